@@ -1,0 +1,387 @@
+Kilwinning-RBT plan
+===================
+
+Kilwinning-RBT is the receive buffer translation block of a dual-port 400G RDMA NIC, one per
+port. It takes write payload from the transport parser, checks it against a region table, cuts
+it into pieces at 4 KiB page boundaries, translates each piece through an ATS-backed cache and
+sends the pieces to the host fabric as 1024-bit posted writes. It is one flat level, ``rbt``,
+on ASAP7 at 1.5 GHz with on-block ÷2 and ÷4 clocks, about 85,000 instances and 30 SRAM macros.
+What is seen at the ports is in the interface note. This note is the specification of the
+inside.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+     - macros
+   * - ``rbt_clock_gen``
+     - all
+     - scan root mux, phase counter, ÷2 and ÷4 clock gates, forwarded clocks, reset synchronizers
+     -
+   * - ``rbt_rx``
+     - core
+     - receive input register, descriptor capture, receive data FIFO
+     -
+   * - ``rbt_region``
+     - core
+     - region table lookup and check, row access, clear after reset
+     - 4 × fakeram_256x128
+   * - ``rbt_split``
+     - core
+     - pieces, piece queue, byte realignment, eastward bus source
+     -
+   * - ``rbt_xlate``
+     - core
+     - two lookup lanes, bank steering, admission and reservation, fill and walk arbitration
+     -
+   * - ``rbt_cache_bank`` × BANKS
+     - core
+     - 64 sets × 4 ways, valid bits, same-cycle tag compare, invalidation match
+     - 2 × fakeram7_64x256 each
+   * - ``rbt_miss``
+     - core
+     - 8 miss entries per bank, entry match and lifecycle, ATS tags, generation
+     -
+   * - ``rbt_stage``
+     - core
+     - eastward bus end, result queue, 32 KiB staging buffer, piece lists, park and replay
+     - 8 × fakeram_256x128, 2 × fakeram_256x64
+   * - ``rbt_fmt``
+     - core, h
+     - invalidation check at entry, packing into 128-byte beats, gearbox, credits, host port
+     -
+   * - ``rbt_ats``
+     - q, core
+     - ATS ports, request, completion and invalidation queues, invalidation control, epoch
+     -
+   * - ``rbt_csr``
+     - h, core
+     - AXI4-Lite slave, registers, row access, counters, interrupt
+     -
+
+SRAMs, clock gates, the clock mux and synchronizers sit behind the wrappers ``rbt_sram_*``,
+``rbt_clock_gate``, ``rbt_clock_mux``, ``rbt_sync`` and ``rbt_reset_sync``. The records that
+pass between units are in ``rbt_pkg``, and ``rbt.sv`` wires the units.
+
+Sizes
+-----
+
+- ``BANKS`` is 8 (accepted 4 to 8). Bank = VPN mod ``BANKS``, set = VPN bits 8:3, so the two
+  pieces of a write, whose VPNs differ by one, never share a bank.
+- A tag is ``{VPN[44:9], VPN[2:0], PASID}``, 59 bits, which keeps the tag exact for every
+  accepted ``BANKS``. A data word is ``{PPN[39:0]}`` in a 64-bit way. Four ways make one
+  256-bit macro word of 64 sets.
+- A write is at most 4096 bytes, so it makes at most two pieces and 65 receive beats, and its
+  realigned pieces need at most 66 staging slots of 64 bytes.
+- Staging holds 512 slots in two groups of four fakeram_256x128 (a slot is one row across the
+  four macros of a group). Each piece-list macro holds one 64-bit entry per slot of its group:
+  next slot, byte count and the piece header.
+- The generation is 4 bits. It is cleared by the core reset and incremented by each q reset.
+  ``ats_up`` is low across both, and the controller forgets all requests when it falls, so a
+  completion of an older generation can only meet the block after 16 q resets with no core
+  reset and a controller that broke the rule.
+
+Data path
+---------
+
+Region check and translation start together from the receive input register. The descriptor of
+each write goes to ``rbt_region`` and ``rbt_split``. The payload waits in the receive data FIFO
+(16 beats) until its write is admitted.
+
+``rbt_split`` turns each descriptor into one or two pieces in its piece queue. The two lanes of
+``rbt_xlate`` take the next two pieces each cycle, from one write or from successive writes, and
+steer each to its bank. Two pieces for one bank go in order, one per cycle. A bank reads its
+tag and data macros in one cycle, and the tag compare and way select finish in that cycle into
+a register.
+
+Admission is at write boundaries. The write at the head is admitted when its region verdict and
+the lookup results of all its pieces are known, and each piece that missed either joins a live
+entry of its page or holds a free entry of its bank, and the slots for all its missing pieces
+are reserved. A faulted write is admitted as dropped and its data is discarded in the splitter.
+No piece of an admitted write ever waits for a resource that only a replay frees, so a receive
+stall cannot block a replay. Hits reserve nothing.
+
+Admitted data leaves the FIFO into the realigner, which shifts it to the 64-byte grid of the
+host address. Realigned beats travel east on one 512-bit bus with two pipeline stages and a
+credit return, so that no ready signal crosses the die. At the east end each piece meets its
+lookup result from the result queue. A hit goes to the formatter, a miss is written into the
+slots of its entry's list, and its entry is told when the piece has parked.
+
+The formatter takes whole pieces from hits and replays by round robin, checks each piece
+against the active invalidation as it enters, and packs pairs of 64-byte beats into 128-byte
+host beats. A gearbox of two host beats hands them to the clk_h host port register at each
+clk_h edge when a credit is held.
+
+Miss entries
+------------
+
+Each bank has 8 entries in the states free, waiting, replaying and draining, with a flag
+stale.
+
+- Allocation happens at admission and is visible to the next cycle's match. The match compares
+  the piece's VPN and PASID with every live entry of its bank that is not stale.
+- An entry counts the pieces that joined it and have not finished parking. Each park reported
+  by ``rbt_stage`` takes one off.
+- A completion of a waiting entry sends ``CMD_REPLAY`` with the PPN to staging, starts a fill
+  of the cache, and moves the entry to replaying. Staging sends the entry's list, including
+  pieces that join and park later, until the list is empty.
+- An entry is freed when its list is empty, its count is zero, and its completion has arrived,
+  and ``CMD_FREE`` is sent. Staging reports each entry's list empty and idle only after it has
+  appended every park that it has reported.
+- A stale entry accepts no joins. ``CMD_CANCEL`` makes staging free its list without sending,
+  counting each piece. A waiting stale entry stays allocated until its completion arrives, which
+  is then discarded, so that its tag is never reused while the request is outstanding.
+- A fault completion cancels the list like a stale entry and frees the entry.
+- A q reset marks every entry that has its completion stale, and every waiting entry sends its
+  request again under the new generation.
+
+Fills are a read-modify-write of the set. A fill whose entry becomes stale before its tag write
+is dropped, and a walk of a set waits for a fill of that set in flight.
+
+Invalidations
+-------------
+
+``rbt_ats`` takes one invalidation at a time from its queue.
+
+1. It sends the range to ``rbt_xlate``. Every live entry in the range is marked stale in the
+   first cycle, and ``CMD_CANCEL`` is sent for each.
+2. The walk clears the valid bits of matching ways, in one set of one bank for a one-page
+   invalidation, and in every set of every bank in parallel (64 cycles) for a larger one.
+   Lookups wait while a bank walks.
+3. ``inv_done`` is returned when the walk is over and every ``CMD_CANCEL`` has been accepted.
+   The epoch bit then flips.
+4. Every piece carries the epoch at which its valid bits were read, or at which its replay was
+   read from staging. Each of ``rbt_xlate``, ``rbt_stage`` and ``rbt_fmt`` reports whether it
+   holds a piece of each epoch that has not yet entered the formatter. The formatter cancels an
+   entering piece whose epoch is the old one and whose page and PASID are in the active range.
+5. When no unit holds a piece of the old epoch, the acknowledge is queued and the invalidation
+   ends.
+
+One epoch bit is enough, because the next invalidation starts only after the previous one has
+drained every piece of the epoch before it. A piece translated after the walk has the new epoch,
+so it is never cancelled by an invalidation that it did not see.
+
+A q reset makes ``rbt_ats`` run an internal invalidation of every page in every PASID without an
+acknowledge, once the reset is released.
+
+Unit connections
+----------------
+
+Every connection between units is registered on at least one side, and no ready signal
+crosses the die. Records are those of ``rbt_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - rule
+   * - rx to region and split
+     - ``desc_valid``, ``desc``, ``desc_region_ready``, ``desc_split_ready``
+     - one descriptor per write, held until both have taken it
+   * - rx to split
+     - ``beat_valid``, ``beat_ready``, ``beat_data``, ``beat_eop``
+     - raw payload beats in order
+   * - region to xlate
+     - ``verdict_valid``, ``verdict``, ``verdict_ready``
+     - one verdict per write, in order
+   * - split to xlate
+     - ``piece_valid[1:0]``, ``piece0``, ``piece1``, ``piece_take[1:0]``
+     - the two oldest pieces; ``piece1`` and ``piece_take[1]`` only with the first
+   * - xlate to split
+     - ``admit_valid``, ``admit_drop``
+     - one pulse per write in order; a dropped write's beats are discarded up to ``rx_eop``
+   * - split to stage
+     - ``bus_valid``, ``bus_beat``, ``bus_credit``
+     - realigned beats; the splitter starts with ``BUS_CREDITS`` and each ``bus_credit`` pulse
+       returns one
+   * - xlate to stage
+     - ``result_valid[1:0]``, ``result0``, ``result1``, ``result_room``
+     - one result per piece of each admitted write, in piece order, pushed no later than its
+       admission; up to two in a cycle in which ``result_room`` is 1
+   * - xlate to stage
+     - ``cmd_valid``, ``cmd``, ``cmd_ready``
+     - ``CMD_REPLAY``, ``CMD_CANCEL`` and ``CMD_FREE`` for one entry
+   * - stage to xlate
+     - ``park_done_*``
+     - a parked piece is in its entry's list, at most one per cycle
+   * - stage to xlate
+     - ``entry_idle``
+     - list empty and nothing in flight, registered, never 1 for an entry with a reported park
+       still in its list
+   * - stage to xlate
+     - ``slot_release``
+     - slots freed in the cycle, for the reservation counter
+   * - stage to xlate
+     - ``info_bank``, ``info_entry``, ``info``
+     - ``info`` holds the PPN, VPN and PASID of the selected entry one cycle later
+   * - xlate and ats
+     - ``req_*``, ``cpl_*``
+     - requests and completions, valid and ready
+   * - ats to xlate
+     - ``inv_valid``, ``inv``, ``inv_ready``, ``inv_done``
+     - one invalidation at a time; ``inv_done`` when the walk is over and every cancel is
+       accepted
+   * - ats to all
+     - ``epoch``, ``inv_active``, ``inv_check``
+     - the epoch at tag reads and replay reads, and the active range with the epoch that it
+       cancels
+   * - xlate, stage, fmt to ats
+     - ``holds_epoch[1:0]``
+     - bit e is 1 while the unit holds a piece of epoch e that has not entered the formatter
+   * - stage to fmt
+     - ``hit_*``, ``rep_*``
+     - beats of whole pieces, valid and ready
+   * - region and csr
+     - ``prog_req``, ``prog_write``, ``prog_index``, ``prog_wdata``, ``prog_ack``,
+       ``prog_rdata``
+     - four-phase handshake, ``prog_ack`` follows ``prog_req``
+   * - all to csr
+     - ``events``
+     - one pulse per event and core cycle, ORed at the top
+
+The formatter cancels a piece at entry when ``inv_active`` is 1, its VPN lies in the range,
+its PASID matches or ``any_pasid`` is 1, and its epoch equals ``inv_check.epoch``. Before the
+epoch flips every piece has that epoch, and after it only the pieces translated before the walk
+ended do.
+
+Pipeline
+--------
+
+Core cycles from the edge that takes the first receive beat (edge 0), for a hit, with no
+contention. The first host beat of a write at a 128-byte boundary needs receive beat 1, one
+cycle behind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - lookup
+     - data
+   * - 0
+     - descriptor in the receive input register
+     - beat 0 in the receive input register
+   * - 1
+     - pieces in the piece queue, region row read
+     - beat 0 in the FIFO
+   * - 2
+     - lane register, macro address
+     -
+   * - 3
+     - tag compare and way select registered, region verdict
+     -
+   * - 4
+     - admission
+     -
+   * - 5
+     -
+     - beat 0 leaves the FIFO
+   * - 6
+     -
+     - realigned beat
+   * - 7, 8
+     -
+     - bus stages
+   * - 9
+     -
+     - east end, result paired
+   * - 10
+     -
+     - formatter entry and invalidation check
+   * - 11, 12
+     -
+     - packing with beat 1, gearbox
+   * - 13 or 14
+     -
+     - host port register at the next clk_h edge
+
+The first RTL aims at 14 cycles at the worst clk_h phase, which leaves 2 cycles of the 16 that
+the requirements allow. The testbench measures the latency from edge 0 to the core edge that
+shows the first host beat on the port, over both clk_h phases, VA mod 128 in {0, 32, 64, 96},
+lengths of 64, 128 and 256 bytes and a page-crossing write.
+
+Throughput
+----------
+
+- The receive port takes one beat per core cycle. A 4 KiB write at random alignment needs 65 or
+  66 realigned beats and two pieces, and the host port carries one 128-byte beat per clk_h
+  cycle, which is 64 bytes per core cycle. The host port is therefore the limit, at about 33 host
+  beats (66 core cycles) for 65 receive beats, so about 980 beats per 1,000 cycles can be reached
+  against the 800 required.
+- The lookup stage handles two pieces per cycle when they are in different banks.
+  ``hit_pieces_per_kcycle`` counts pieces translated per 1,000 cycles in which at least two hit
+  pieces wait at the lanes in different banks and the result queue has room. The goal is 2,000.
+
+Clocks
+------
+
+``clk_core`` enters at the south centre. A root mux selects ``scan_clk`` when ``scan_mode`` is
+1. A 2-bit phase counter on the root clock enables two clock gates on the ``clk_core`` tree, so
+``clk_h`` (÷2) and ``clk_q`` (÷4) are gated copies of ``clk_core`` that pass the same cells as
+core sinks. Every clk_h and clk_q rising edge is a clk_core rising edge, and the high phase is
+half a core period. Two more gates with the same enables drive ``clk_h_out`` and ``clk_q_out``.
+
+- In shift mode the gates' test enable (``scan_mode``) opens them and every domain runs on
+  ``scan_clk``.
+- Crossings between clk_core, clk_h and clk_q are synchronous and get one core period. There is
+  no multicycle path. ``h_tick`` and ``q_tick`` tell core logic that the next core edge is also
+  a clk_h or clk_q edge.
+- Insertion is at most 380 ps on clk_core and 450 ps on clk_h and clk_q, and launch and capture
+  flops of every crossing line up within 60 ps, at every corner.
+
+Resets
+------
+
+Each reset pin goes through a two-flop synchronizer on the root clock, which synchronizes
+assertion and release. No functional flop, port gating, phase counter or clock-gate enable ever
+sees an asynchronous edge. Functional flops reset synchronously, because ASAP7 has no scan flop
+with an asynchronous reset.
+
+- ``rst_core`` resets every core flop and holds the phase counter. While it is asserted the
+  internal clk_h and clk_q gates are held open, so the h and q domains run at the core rate and
+  take their own synchronous reset. The forwarded clocks stop.
+- ``rst_h`` is the core reset or the synchronized h reset, held until two clk_h edges have
+  passed after both are released. ``rst_q`` is the same with two clk_q edges.
+- The minimum pin lengths follow from two synchronizer cycles, the wait for the domain's next
+  edge and two of its own cycles: 4 core cycles for ``rst_core_n`` (2 + 1 + margin), 8 for
+  ``rst_h_n`` (2 + 2 + 2 × 2), and 16 for ``rst_q_n`` (2 + 4 + 2 × 4, rounded up).
+- Every port's valid and ready are flops of its own domain with synchronous reset, and the
+  domain's clock runs during every reset, so no port takes or offers a transfer while the logic
+  behind it is in reset.
+- After the core reset, ``rbt_region`` clears its 1,024 rows in 256 cycles, writing the four
+  macros in parallel, and holds ``rx_ready`` low and row commands off until it has finished.
+
+Floorplan
+---------
+
+The first synthesis and the trial placement set these figures, and runs/ records them.
+
+- Macros: 12 × 1,404 um² (fakeram_256x128), 16 × 1,556 um² (fakeram7_64x256) and 2 × 702 um²
+  (fakeram_256x64), 43,160 um² in all. With the standard cells the core is sized at 62%
+  utilization, 1.4:1 with the long edges west and east.
+- West strip: receive registers against the edge, region check and splitter. The region macros
+  stand in the north-west corner in two facing columns of two.
+- Centre north: the cache, 4 macro columns by 4 rows. Each bank's tag and data macros face each
+  other across a channel that holds the valid bits, tag compare, way select and the macro hold
+  buffers.
+- Centre south: the eastward bus and its stages, the miss entries, the piece-list macros, replay
+  control and the clock root.
+- East: staging in two facing columns of four, with the formatter in the channel between them.
+  Host pins cross the outer column on M6.
+- Pins: ``rx_*`` west, ``host_*`` east, ``ats_*`` and ``axil_*`` north, clocks, resets and scan
+  south with the clock pins at the centre. Signals use M1 to M7, and M8 and M9 carry power.
+- Power: M1 followpins, M5 and M6 straps, M8 and M9 mesh, with the block supply pins on M9.
+
+Verification
+------------
+
+- The self-checking testbench is written from the interface note and runs in Verilator and in
+  the simulator. A reference model in SystemVerilog predicts every host write.
+- ``make model`` runs two Murphi models at two banks, two entries and two slots, one of the ATS
+  messages and one of the translation pipeline. What they found is listed below.
+- The sign-off command runs the testbench on RTL and netlists, coverage and mutants.
