@@ -2,7 +2,7 @@
 package rbt_pkg;
 
   // SIZES
-  localparam int BANKS = 8;                      // cache banks, accepted 4 to 8
+  localparam int BANKS = 4;                      // cache banks, accepted 4 to 8
   localparam int BANK_W = 3;
   localparam int SETS = 64;
   localparam int SET_W = 6;

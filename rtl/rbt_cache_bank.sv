@@ -1,0 +1,279 @@
+// One bank of the translation cache with its tag and data macros and valid bits.
+module rbt_cache_bank
+  import rbt_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
+  input  logic                clear_all,         // q reset: every way invalid
+
+  // LOOKUP
+  output logic                lookup_ready,      // from flops, for the take decision
+  input  logic                lookup_valid,
+  input  logic [VPN_W-1:0]    lookup_vpn,
+  input  logic [PASID_W-1:0]  lookup_pasid,
+  output logic                result_valid,      // compare of the lookup read last cycle
+  output logic                result_hit,
+  output logic [PPN_W-1:0]    result_ppn,
+
+  // FILL
+  input  logic                fill_load,
+  input  logic [ENTRY_W-1:0]  fill_entry,
+  input  logic [VPN_W-1:0]    fill_vpn,
+  input  logic [PASID_W-1:0]  fill_pasid,
+  input  logic [PPN_W-1:0]    fill_ppn,
+  input  logic                fill_drop,         // entry of the held fill is stale
+  input  logic                fill_hold,         // invalidation taken, marking or walking
+  output logic                fill_busy,
+  output logic [ENTRY_W-1:0]  fill_busy_entry,
+
+  // WALK
+  input  logic                walk_read,
+  input  logic [SET_W-1:0]    walk_set,
+  input  logic [VPN_W-1:0]    walk_vpn,
+  input  logic [VPN_W-1:0]    walk_mask,
+  input  logic [PASID_W-1:0]  walk_pasid,
+  input  logic                walk_any_pasid
+);
+
+  localparam int LOW_W = 3;                          // VPN bits below the set index
+  localparam int HIGH_W = VPN_W - SET_W - LOW_W;
+  localparam int TAG_W = HIGH_W + LOW_W + PASID_W;   // 59
+  localparam int WORD_W = 64;
+
+  // VALID BITS AND VICTIM POINTER
+  logic [WAYS-1:0] valid_q [SETS];
+  logic [1:0]      victim_ptr_q;
+
+  // READ CYCLE
+  logic              read_lookup_q;
+  logic              read_walk_q;
+  logic [SET_W-1:0]  read_set_q;
+  logic [TAG_W-1:0]  lookup_tag_q;
+  logic [WAYS-1:0]   read_valid;
+
+  // HELD FILL
+  logic               fill_busy_q;
+  logic               fill_read_q;
+  logic               fill_write_q;
+  logic [ENTRY_W-1:0] fill_entry_q;
+  logic [SET_W-1:0]   fill_set_q;
+  logic [TAG_W-1:0]   fill_tag_q;
+  logic [PPN_W-1:0]   fill_ppn_q;
+
+  // MACROS
+  logic              ram_ce;
+  logic              ram_we;
+  logic              data_ce;
+  logic [SET_W-1:0]  ram_addr;
+  logic [255:0]      tag_wdata;
+  logic [255:0]      tag_rdata;
+  logic [255:0]      data_wdata;
+  logic [255:0]      data_rdata;
+
+  // OPERATION SELECT
+  // One macro operation per cycle. The fill read is decided a cycle ahead, so the lookup
+  // slot is known from flops. A fill read is never decided while an invalidation is taken,
+  // marked or walked, so its write always lands before the first walk read.
+  logic op_walk;
+  logic op_lookup;
+  logic fill_read_next;
+
+  assign op_walk = walk_read && !fill_write_q;
+  assign lookup_ready = !fill_read_q && !fill_write_q && !walk_read;
+  assign op_lookup = lookup_valid && lookup_ready;
+  assign fill_read_next = fill_busy_q && !fill_read_q && !fill_write_q && !fill_hold && !fill_drop;
+
+  always_comb begin
+    ram_addr = lookup_vpn[SET_W+LOW_W-1:LOW_W];
+    if (fill_read_q || fill_write_q) begin
+      ram_addr = fill_set_q;
+    end else if (op_walk) begin
+      ram_addr = walk_set;
+    end
+  end
+
+  assign ram_we = fill_write_q;
+  assign ram_ce = (fill_write_q && !fill_drop) || op_walk || fill_read_q || op_lookup;
+  assign data_ce = (fill_write_q && !fill_drop) || fill_read_q || op_lookup;
+
+  rbt_sram_64x256 u_tag_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (tag_wdata),
+    .rdata (tag_rdata)
+  );
+
+  rbt_sram_64x256 u_data_ram (
+    .clk   (clk),
+    .ce    (data_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (data_wdata),
+    .rdata (data_rdata)
+  );
+
+  // READ CYCLE REGISTERS
+  logic lookup_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_lookup_q <= 1'b0;
+      read_walk_q <= 1'b0;
+    end else begin
+      read_lookup_q <= op_lookup;
+      read_walk_q <= op_walk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_set_q <= ram_addr;
+  end
+
+  rbt_clock_gate u_lookup_gate (
+    .clk       (clk),
+    .en        (op_lookup),
+    .test_en   (scan_en),
+    .clk_gated (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_tag_q <= {lookup_vpn[VPN_W-1:SET_W+LOW_W], lookup_vpn[LOW_W-1:0], lookup_pasid};
+  end
+
+  assign read_valid = valid_q[read_set_q];
+
+  // TAG COMPARE AND WAY SELECT
+  // Kept to an equality, an AND with the valid bit and a one-hot AND-OR, because the
+  // macro outputs arrive late in the cycle. The result goes straight to the queue register.
+  logic [WAYS-1:0]  way_hit;
+  logic [PPN_W-1:0] way_ppn;
+
+  always_comb begin
+    way_ppn = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      way_hit[w] = read_valid[w] && (tag_rdata[w*WORD_W +: TAG_W] == lookup_tag_q);
+      way_ppn = way_ppn | ({PPN_W{way_hit[w]}} & data_rdata[w*WORD_W +: PPN_W]);
+    end
+  end
+
+  assign result_valid = read_lookup_q;
+  assign result_hit = |way_hit;
+  assign result_ppn = way_ppn;
+
+  // WALK MATCH
+  logic [WAYS-1:0] walk_clear;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      logic [TAG_W-1:0] tag;
+      logic [VPN_W-1:0] vpn;
+      tag = tag_rdata[w*WORD_W +: TAG_W];
+      vpn = {tag[TAG_W-1:LOW_W+PASID_W], read_set_q, tag[LOW_W+PASID_W-1:PASID_W]};
+      walk_clear[w] = read_walk_q && read_valid[w]
+                      && (((vpn ^ walk_vpn) & walk_mask) == '0)
+                      && (walk_any_pasid || (tag[PASID_W-1:0] == walk_pasid));
+    end
+  end
+
+  // FILL
+  // The macros have no write mask, so the fill writes back the three other ways from the
+  // read of the previous cycle. Nothing else writes the macros, so that copy is current.
+  // The write cycle finds the set of the fill read in read_set_q, so the victim comes from
+  // the same valid read as the compare. Word bits above the tag and the PPN are zero.
+  logic [WAYS-1:0] victim;
+  logic            victim_by_ptr;
+
+  always_comb begin
+    victim = '0;
+    victim_by_ptr = 1'b1;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (!read_valid[w]) begin
+        victim = '0;
+        victim[w] = 1'b1;
+        victim_by_ptr = 1'b0;
+      end
+    end
+    if (victim_by_ptr) begin
+      victim[victim_ptr_q] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    tag_wdata = '0;
+    data_wdata = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (victim[w]) begin
+        tag_wdata[w*WORD_W +: TAG_W] = fill_tag_q;
+        data_wdata[w*WORD_W +: PPN_W] = fill_ppn_q;
+      end else begin
+        tag_wdata[w*WORD_W +: TAG_W] = tag_rdata[w*WORD_W +: TAG_W];
+        data_wdata[w*WORD_W +: PPN_W] = data_rdata[w*WORD_W +: PPN_W];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_busy_q <= 1'b0;
+      fill_read_q <= 1'b0;
+      fill_write_q <= 1'b0;
+    end else begin
+      if (fill_load) begin
+        fill_busy_q <= 1'b1;
+      end else if (fill_write_q || (fill_busy_q && !fill_read_q && fill_drop)) begin
+        fill_busy_q <= 1'b0;
+      end
+      fill_read_q <= fill_read_next;
+      fill_write_q <= fill_read_q;
+    end
+  end
+
+  // FILL REGISTERS
+  logic fill_clk;
+
+  rbt_clock_gate u_fill_gate (
+    .clk       (clk),
+    .en        (fill_load),
+    .test_en   (scan_en),
+    .clk_gated (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_entry_q <= fill_entry;
+    fill_set_q <= fill_vpn[SET_W+LOW_W-1:LOW_W];
+    fill_tag_q <= {fill_vpn[VPN_W-1:SET_W+LOW_W], fill_vpn[LOW_W-1:0], fill_pasid};
+    fill_ppn_q <= fill_ppn;
+  end
+
+  assign fill_busy = fill_busy_q;
+  assign fill_busy_entry = fill_entry_q;
+
+  // VALID UPDATE
+  // The fill write and the walk compare both update the set in read_set_q, and never in
+  // the same cycle.
+  logic             valid_write;
+  logic [WAYS-1:0]  valid_next;
+
+  assign valid_write = (fill_write_q && !fill_drop) || read_walk_q;
+  assign valid_next = fill_write_q ? (read_valid | victim) : (read_valid & ~walk_clear);
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_all) begin
+      for (int s = 0; s < SETS; s++) begin
+        valid_q[s] <= '0;
+      end
+      victim_ptr_q <= '0;
+    end else begin
+      if (valid_write) begin
+        valid_q[read_set_q] <= valid_next;
+      end
+      if (fill_write_q && !fill_drop && victim_by_ptr) begin
+        victim_ptr_q <= victim_ptr_q + 2'd1;
+      end
+    end
+  end
+
+endmodule
