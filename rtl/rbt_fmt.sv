@@ -1,0 +1,545 @@
+// Formatter: piece selection, invalidation check, packing into host beats, gearbox, credits and host port.
+module rbt_fmt
+  import rbt_pkg::*;
+(
+  input  logic           clk,
+  input  logic           clk_h,
+  input  logic           rst,
+  input  logic           rst_h,
+  input  logic           h_tick,
+  input  logic           scan_en,
+
+  // PIECES
+  input  logic           hit_valid,
+  input  xbeat_t         hit_beat,
+  output logic           hit_ready,
+  input  logic           rep_valid,
+  input  xbeat_t         rep_beat,
+  output logic           rep_ready,
+
+  // INVALIDATION
+  input  logic           inv_active,
+  input  inv_t           inv_check,
+  output logic [1:0]     holds_epoch,
+
+  // HOST PORT, clk_h
+  output logic           host_valid,
+  output logic           host_sop,
+  output logic           host_eop,
+  output logic [51:7]    host_addr,
+  output logic [127:0]   host_be,
+  output logic [1023:0]  host_data,
+  input  logic           host_credit,
+  output logic           host_up,
+
+  output event_t         events
+);
+
+  localparam int CREDITS = 64;
+
+  function automatic logic covers(input inv_t check, input logic [VPN_W-1:0] vpn, input logic [PASID_W-1:0] pasid);
+    return (vpn >= check.vpn_first) && (vpn <= check.vpn_last) && (check.any_pasid || pasid == check.pasid);
+  endfunction
+
+  // INVALIDATION EDGES
+  // When an invalidation ends, every piece still waiting here has been checked against it,
+  // so it takes the new epoch and is checked by the next one.
+  logic inv_active_q;
+  logic inv_epoch_q;
+  logic relabel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inv_active_q <= 1'b0;
+      inv_epoch_q <= 1'b0;
+    end else begin
+      inv_active_q <= inv_active;
+      if (inv_active) begin
+        inv_epoch_q <= inv_check.epoch;
+      end
+    end
+  end
+
+  assign relabel = inv_active_q & ~inv_active;
+
+  // INPUT SELECT
+  // Whole pieces, round robin between hits and replays. The selection and the position in
+  // the current piece live through an h reset, so that the rest of a cut piece is drained.
+  logic   select;                                // 0 hits, 1 replays
+  logic   last_source;
+  logic   in_piece;
+  logic   in_drop;
+  logic   ready_q;
+  logic   source_valid;
+  logic   other_valid;
+  xbeat_t in_beat;
+  logic   accept;
+  logic   keep;                                  // accepted beat goes into the entry buffer
+  logic   capture;                               // accepted beat opens a piece
+  logic   in_piece_next;
+  logic   in_drop_next;
+  logic   select_next;
+
+  assign source_valid = select ? rep_valid : hit_valid;
+  assign other_valid = select ? hit_valid : rep_valid;
+  assign in_beat = select ? rep_beat : hit_beat;
+  assign hit_ready = ready_q & ~select & ~rst_h;
+  assign rep_ready = ready_q & select & ~rst_h;
+  assign accept = source_valid & ready_q & ~rst_h;
+  assign keep = accept & ~in_drop;
+  assign capture = keep & in_beat.first;
+  assign in_piece_next = accept ? ~in_beat.last : in_piece;
+
+  always_comb begin
+    if (rst_h) begin
+      in_drop_next = in_drop | in_piece;
+    end else if (accept && in_beat.last) begin
+      in_drop_next = 1'b0;
+    end else begin
+      in_drop_next = in_drop;
+    end
+    select_next = select;
+    if (!in_piece_next) begin
+      if (other_valid && (last_source == select || !source_valid || accept)) begin
+        select_next = ~select;
+      end else if (!source_valid && !other_valid) begin
+        select_next = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select <= 1'b0;
+      last_source <= 1'b1;
+      in_piece <= 1'b0;
+      in_drop <= 1'b0;
+    end else begin
+      select <= select_next;
+      in_piece <= in_piece_next;
+      in_drop <= in_drop_next;
+      if (accept && in_beat.first) begin
+        last_source <= select;
+      end
+    end
+  end
+
+  // ENTRY BUFFER
+  // Two beats, so that the ready to staging can come from a flop.
+  xbeat_t     entry_mem [2];
+  logic       entry_head;
+  logic       entry_tail;
+  logic [1:0] entry_count;
+  logic [1:0] entry_count_next;
+  logic [1:0] entry_clk;
+  logic       head_valid;
+  xbeat_t     head;
+  logic       head_pop;
+
+  assign head_valid = (entry_count != '0);
+  assign head = entry_mem[entry_head];
+  assign entry_count_next = entry_count + 2'(keep) - 2'(head_pop);
+
+  for (genvar j = 0; j < 2; j++) begin : g_entry
+    rbt_clock_gate u_gate (
+      .clk       (clk),
+      .en        (keep && entry_tail == 1'(j)),
+      .test_en   (scan_en),
+      .clk_gated (entry_clk[j])
+    );
+
+    xbeat_t stored;
+
+    always_ff @(posedge entry_clk[j]) begin
+      stored <= in_beat;
+    end
+
+    assign entry_mem[j] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_h) begin
+      entry_head <= 1'b0;
+      entry_tail <= 1'b0;
+      entry_count <= '0;
+    end else begin
+      entry_head <= entry_head ^ head_pop;
+      entry_tail <= entry_tail ^ keep;
+      entry_count <= entry_count_next;
+    end
+  end
+
+  // WAITING PIECES
+  // At most two pieces wait here before their first host beat: the one whose first beat is
+  // in the entry buffer, and the one that is being packed or waits in the gearbox. Each is
+  // checked against the active invalidation until it starts, so a piece held back by credits
+  // is still cancelled.
+  logic               entry_piece;
+  logic [VPN_W-1:0]   entry_vpn;
+  logic [PASID_W-1:0] entry_pasid;
+  logic               entry_epoch;
+  logic               entry_drop;
+  logic               entry_clear;               // checked, outside the range
+  logic               entry_check;
+  logic               entry_cancel;
+  logic               entry_pass;
+  logic               gear_piece;
+  logic [VPN_W-1:0]   gear_vpn;
+  logic [PASID_W-1:0] gear_pasid;
+  logic               gear_epoch;
+  logic               gear_clear;
+  logic               gear_check;
+  logic               gear_cancel;
+  logic               gear_pass;
+  logic               gear_hold;                 // the first host beat must wait for the check
+  logic               gear_start;
+
+  assign entry_check = inv_active & entry_piece & ~entry_drop & ~entry_clear & (entry_epoch == inv_check.epoch);
+  assign entry_cancel = entry_check & covers(inv_check, entry_vpn, entry_pasid);
+  assign entry_pass = entry_check & ~entry_cancel;
+  assign gear_check = inv_active & gear_piece & ~gear_clear & (gear_epoch == inv_check.epoch);
+  assign gear_cancel = gear_check & covers(inv_check, gear_vpn, gear_pasid);
+  assign gear_pass = gear_check & ~gear_cancel;
+  assign gear_hold = inv_active & ~gear_clear & (gear_epoch == inv_check.epoch);
+
+  // PACKING
+  // A beat with an even chunk fills the low half of a host beat, an odd one the high half.
+  logic       pack_open;                         // more beats of the packed piece to come
+  logic       pack_gear;                         // the packed piece is the waiting gearbox piece
+  logic       pack_drop;                         // the packed piece is cancelled
+  logic       half;                              // low half of the write entry is filled
+  logic       write_entry;
+  logic [1:0] gear_full;
+  logic [1:0] gear_own;                          // entry belongs to the waiting gearbox piece
+  logic       write_ok;
+  logic       move_first;
+  logic       drop_first;
+  logic       move_next;
+  logic       drop_next;
+  logic       write;
+  logic       odd;
+  logic       complete;
+  logic       own_after;
+
+  assign write_ok = ~gear_full[write_entry];
+  assign odd = head.chunk[0];
+  assign complete = odd | head.last;
+  assign move_first = head_valid & head.first & ~(entry_drop | entry_cancel) & (~gear_piece | gear_start) & write_ok;
+  assign drop_first = head_valid & head.first & (entry_drop | entry_cancel);
+  assign drop_next = head_valid & ~head.first & (pack_drop | (pack_gear & gear_cancel));
+  assign move_next = head_valid & ~head.first & ~drop_next & write_ok;
+  assign write = move_first | move_next;
+  assign head_pop = move_first | drop_first | move_next | drop_next;
+  assign own_after = move_first | (pack_gear & ~gear_start);
+
+  always_ff @(posedge clk) begin
+    if (rst_h) begin
+      entry_piece <= 1'b0;
+      entry_drop <= 1'b0;
+      entry_clear <= 1'b0;
+    end else if (capture) begin
+      entry_piece <= 1'b1;
+      entry_drop <= 1'b0;
+      entry_clear <= 1'b0;
+    end else if (move_first || drop_first) begin
+      entry_piece <= 1'b0;
+    end else if (relabel) begin
+      entry_clear <= 1'b0;
+    end else begin
+      entry_drop <= entry_drop | entry_cancel;
+      entry_clear <= entry_clear | entry_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      entry_vpn <= in_beat.vpn;
+      entry_pasid <= in_beat.pasid;
+      entry_epoch <= in_beat.epoch;
+    end else if (relabel) begin
+      entry_epoch <= ~inv_epoch_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_h) begin
+      gear_piece <= 1'b0;
+      gear_clear <= 1'b0;
+    end else if (move_first) begin
+      gear_piece <= 1'b1;
+      gear_clear <= ~relabel & (entry_clear | entry_pass);
+    end else if (gear_start || gear_cancel) begin
+      gear_piece <= 1'b0;
+    end else if (relabel) begin
+      gear_clear <= 1'b0;
+    end else begin
+      gear_clear <= gear_clear | gear_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move_first) begin
+      gear_vpn <= entry_vpn;
+      gear_pasid <= entry_pasid;
+      gear_epoch <= relabel ? ~inv_epoch_q : entry_epoch;
+    end else if (relabel) begin
+      gear_epoch <= ~inv_epoch_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_h) begin
+      pack_open <= 1'b0;
+      pack_gear <= 1'b0;
+      pack_drop <= 1'b0;
+    end else begin
+      if (move_first || drop_first) begin
+        pack_open <= ~head.last;
+      end else if ((move_next || drop_next) && head.last) begin
+        pack_open <= 1'b0;
+      end
+
+      if (move_first) begin
+        pack_gear <= 1'b1;
+      end else if (drop_first || gear_start || gear_cancel) begin
+        pack_gear <= 1'b0;
+      end
+
+      if (move_first) begin
+        pack_drop <= 1'b0;
+      end else if (drop_first) begin
+        pack_drop <= ~head.last;
+      end else if ((move_next || drop_next) && head.last) begin
+        pack_drop <= 1'b0;
+      end else if (gear_cancel && pack_gear && pack_open) begin
+        pack_drop <= 1'b1;
+      end
+    end
+  end
+
+  // READY
+  // A new piece is taken only when no first beat waits in the entry buffer, which keeps the
+  // waiting pieces to two.
+  logic entry_piece_next;
+
+  assign entry_piece_next = capture | (entry_piece & ~(move_first | drop_first));
+
+  always_ff @(posedge clk) begin
+    if (rst_h) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= in_drop_next | ((entry_count_next <= 2'd1) & (in_piece_next | ~entry_piece_next));
+    end
+  end
+
+  // GEARBOX
+  // Two host beats. An entry that clk_h may take is full and is not written until it has
+  // been taken, so the host port register always loads from flops that are stable across
+  // the clk_h edge. A cancelled gearbox piece owns the youngest entries, which are emptied.
+  logic [511:0]  gear_low [2];
+  logic [511:0]  gear_high [2];
+  logic [63:0]   gear_low_be [2];
+  logic [63:0]   gear_high_be [2];
+  logic [51:7]   gear_addr [2];
+  logic [1:0]    gear_sop;
+  logic [1:0]    gear_eop;
+  logic [1:0]    low_clk;
+  logic [1:0]    high_clk;
+  logic          read_entry;                     // clk_h register
+  logic [6:0]    credits;                        // clk_h register
+  logic          take;
+
+  // Taken at the next clk_h edge. Both domains use this one signal, the h side at its edge and
+  // the core side to empty the entry at the same edge.
+  assign take = h_tick & ~rst_h & gear_full[read_entry] & (credits != '0) & ~(gear_own[read_entry] & gear_hold);
+  assign gear_start = take & gear_own[read_entry];
+
+  for (genvar j = 0; j < 2; j++) begin : g_gear
+    rbt_clock_gate u_low_gate (
+      .clk       (clk),
+      .en        (write && write_entry == 1'(j) && !odd),
+      .test_en   (scan_en),
+      .clk_gated (low_clk[j])
+    );
+
+    rbt_clock_gate u_high_gate (
+      .clk       (clk),
+      .en        (write && write_entry == 1'(j) && odd),
+      .test_en   (scan_en),
+      .clk_gated (high_clk[j])
+    );
+
+    logic [511:0] low_data;
+    logic [511:0] high_data;
+
+    always_ff @(posedge low_clk[j]) begin
+      low_data <= head.data;
+    end
+
+    always_ff @(posedge high_clk[j]) begin
+      high_data <= head.data;
+    end
+
+    assign gear_low[j] = low_data;
+    assign gear_high[j] = high_data;
+
+    always_ff @(posedge clk) begin
+      if (write && write_entry == 1'(j)) begin
+        gear_eop[j] <= head.last;
+        if (!odd) begin
+          gear_low_be[j] <= head.be;
+          gear_high_be[j] <= '0;
+        end else begin
+          gear_high_be[j] <= head.be;
+        end
+        if (!odd || !half) begin
+          gear_addr[j] <= {head.ppn, head.chunk[5:1]};
+          gear_sop[j] <= head.first;
+        end
+        if (odd && !half) begin
+          gear_low_be[j] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_h) begin
+      gear_full <= '0;
+      gear_own <= '0;
+      write_entry <= 1'b0;
+      half <= 1'b0;
+    end else begin
+      for (int j = 0; j < 2; j++) begin
+        if (write && write_entry == 1'(j)) begin
+          gear_own[j] <= own_after;
+        end else if (gear_start || gear_cancel) begin
+          gear_own[j] <= 1'b0;
+        end
+        if (write && write_entry == 1'(j) && complete) begin
+          gear_full[j] <= 1'b1;
+        end else if ((take && read_entry == 1'(j)) || (gear_cancel && gear_own[j])) begin
+          gear_full[j] <= 1'b0;
+        end
+      end
+
+      if (gear_cancel) begin
+        if (gear_full[read_entry] && gear_own[read_entry]) begin
+          write_entry <= read_entry;
+        end else if (gear_full[~read_entry] && gear_own[~read_entry]) begin
+          write_entry <= ~read_entry;
+        end
+      end else if (write && complete) begin
+        write_entry <= ~write_entry;
+      end
+
+      if (gear_cancel && pack_gear) begin
+        half <= 1'b0;
+      end else if (write) begin
+        half <= ~complete;
+      end
+    end
+  end
+
+  // HOST PORT
+  logic credit_q;
+  logic host_clk;
+  logic [7:0] credit_sum;
+
+  assign credit_sum = 8'(credits) + 8'(credit_q) - 8'(take);
+
+  always_ff @(posedge clk_h) begin
+    host_up <= ~rst_h;
+    if (rst_h) begin
+      credit_q <= 1'b0;
+      credits <= '0;
+      read_entry <= 1'b0;
+      host_valid <= 1'b0;
+    end else begin
+      credit_q <= host_credit;
+      credits <= (credit_sum > 8'(CREDITS)) ? 7'(CREDITS) : credit_sum[6:0];
+      read_entry <= read_entry ^ take;
+      host_valid <= take;
+    end
+  end
+
+  rbt_clock_gate u_host_gate (
+    .clk       (clk_h),
+    .en        (take),
+    .test_en   (scan_en),
+    .clk_gated (host_clk)
+  );
+
+  always_ff @(posedge host_clk) begin
+    host_sop <= gear_sop[read_entry];
+    host_eop <= gear_eop[read_entry];
+    host_addr <= gear_addr[read_entry];
+    host_be <= {gear_high_be[read_entry], gear_low_be[read_entry]};
+    host_data <= {gear_high[read_entry], gear_low[read_entry]};
+  end
+
+  // STARTED PIECE
+  logic started_open;
+
+  always_ff @(posedge clk) begin
+    if (rst_h) begin
+      started_open <= 1'b0;
+    end else if (take && gear_eop[read_entry]) begin
+      started_open <= 1'b0;
+    end else if (gear_start) begin
+      started_open <= 1'b1;
+    end
+  end
+
+  // EPOCHS HELD
+  assign holds_epoch[0] = (entry_piece & ~entry_drop & ~entry_clear & ~entry_epoch)
+                          | (gear_piece & ~gear_clear & ~gear_epoch);
+  assign holds_epoch[1] = (entry_piece & ~entry_drop & ~entry_clear & entry_epoch)
+                          | (gear_piece & ~gear_clear & gear_epoch);
+
+  // EVENTS
+  // Two cancels can fall in one cycle and an h reset drops up to three pieces, so both are
+  // counted out one per cycle.
+  logic       rst_h_q;
+  logic [2:0] cancel_pending;
+  logic [2:0] drop_pending;
+  logic [2:0] cancel_total;
+  logic [2:0] drop_total;
+  logic [1:0] live;
+  logic       entry_live;
+
+  assign entry_live = entry_piece & ~entry_drop;
+  assign live = 2'(entry_live) + 2'(gear_piece) + 2'(started_open);
+  assign cancel_total = cancel_pending + 3'(entry_cancel) + 3'(gear_cancel);
+  assign drop_total = drop_pending + ((rst_h & ~rst_h_q) ? 3'(live) : 3'd0);
+
+  logic cancel_event;
+  logic drop_event;
+  logic write_event;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rst_h_q <= 1'b1;
+      cancel_pending <= '0;
+      drop_pending <= '0;
+      cancel_event <= 1'b0;
+      drop_event <= 1'b0;
+      write_event <= 1'b0;
+    end else begin
+      rst_h_q <= rst_h;
+      cancel_pending <= cancel_total - 3'(cancel_total != '0);
+      drop_pending <= drop_total - 3'(drop_total != '0);
+      cancel_event <= (cancel_total != '0);
+      drop_event <= (drop_total != '0);
+      write_event <= take & gear_eop[read_entry];
+    end
+  end
+
+  always_comb begin
+    events = '0;
+    events.cancel_fmt = cancel_event;
+    events.host_drop = drop_event;
+    events.host_write = write_event;
+  end
+
+endmodule

@@ -1,0 +1,1011 @@
+// East end of the realigned bus, result queue, staging buffer with its piece lists, park and replay.
+module rbt_stage
+  import rbt_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+
+  // REALIGNED BUS
+  input  logic                     bus_valid,
+  input  bus_beat_t                bus_beat,
+  output logic                     bus_credit,
+
+  // LOOKUP RESULTS
+  input  logic [1:0]               result_valid,
+  input  result_t                  result0,
+  input  result_t                  result1,
+  output logic                     result_room,
+
+  // MISS ENTRIES
+  input  logic                     cmd_valid,
+  input  cmd_t                     cmd,
+  output logic                     cmd_ready,
+  output logic                     park_done_valid,
+  output logic [BANK_W-1:0]        park_done_bank,
+  output logic [ENTRY_W-1:0]       park_done_entry,
+  output logic [BANKS*ENTRIES-1:0] entry_idle,
+  output logic [1:0]               slot_release,
+  output logic [BANK_W-1:0]        info_bank,
+  output logic [ENTRY_W-1:0]       info_entry,
+  input  entry_info_t              info,
+
+  // EPOCHS
+  input  logic                     epoch,
+  output logic [1:0]               holds_epoch,
+
+  // FORMATTER
+  output logic                     hit_valid,
+  output xbeat_t                   hit_beat,
+  input  logic                     hit_ready,
+  output logic                     rep_valid,
+  output xbeat_t                   rep_beat,
+  input  logic                     rep_ready,
+
+  output event_t                   events
+);
+
+  localparam int TOTAL = BANKS * ENTRIES;
+  localparam int INDEX_W = $clog2(TOTAL);
+  localparam int EAST = BUS_CREDITS;
+  localparam int EAST_W = $clog2(EAST);
+  localparam int QUEUE = 16;                     // results waiting for their beats
+  localparam int QUEUE_W = 4;
+
+  // Field word of one parked beat. The list word of a slot holds the next slot and the
+  // fields of that next slot, so that a park writes a single list word.
+  typedef struct packed {
+    logic [5:0] chunk;
+    logic [5:0] low;                             // first enabled byte
+    logic [5:0] high;                            // last enabled byte
+    logic       first;
+    logic       last;
+  } field_t;
+
+  localparam int FIELD_W = $bits(field_t);
+  localparam int LINK_W = SLOT_W + FIELD_W;
+
+  typedef struct packed {
+    logic               hit;
+    logic [PPN_W-1:0]   ppn;
+    logic [INDEX_W-1:0] index;
+    logic               epoch;
+    logic [VPN_W-1:0]   vpn;
+    logic [PASID_W-1:0] pasid;
+    logic [11:0]        offset;
+    logic [5:0]         end_byte;
+  } queued_t;
+
+  typedef enum logic [1:0] {
+    MODE_WAIT = 2'd0,
+    MODE_REPLAY = 2'd1,
+    MODE_CANCEL = 2'd2
+  } mode_t;
+
+  typedef enum logic [2:0] {
+    ENG_IDLE = 3'd0,
+    ENG_LOAD = 3'd1,
+    ENG_ISSUE = 3'd2,
+    ENG_WAIT = 3'd3,
+    ENG_DATA = 3'd4
+  } eng_state_t;
+
+  function automatic logic [INDEX_W-1:0] index_of(input logic [BANK_W-1:0] bank, input logic [ENTRY_W-1:0] entry);
+    return INDEX_W'(bank * ENTRIES + entry);
+  endfunction
+
+  function automatic queued_t queued_of(input result_t result);
+    queued_t entry;
+    entry.hit = result.hit;
+    entry.ppn = result.ppn;
+    entry.index = index_of(result.bank, result.entry);
+    entry.epoch = result.epoch;
+    entry.vpn = result.piece.vpn;
+    entry.pasid = result.piece.pasid;
+    entry.offset = result.piece.offset;
+    entry.end_byte = result.piece.offset[5:0] + result.piece.len[5:0] - 6'd1;
+    return entry;
+  endfunction
+
+  function automatic logic [63:0] mask_of(input logic [5:0] low, input logic [5:0] high);
+    logic [63:0] mask;
+    for (int k = 0; k < 64; k++) begin
+      mask[k] = (6'(k) >= low) && (6'(k) <= high);
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [EAST_W-1:0] east_next(input logic [EAST_W-1:0] pointer);
+    return (pointer == EAST_W'(EAST - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // BUS STAGES
+  // Two register stages carry the bus across the die. No ready comes back, only credits.
+  logic      bus1_valid;
+  logic      bus2_valid;
+  bus_beat_t bus1_beat;
+  bus_beat_t bus2_beat;
+  logic      bus1_clk;
+  logic      bus2_clk;
+
+  rbt_clock_gate u_bus1_gate (
+    .clk       (clk),
+    .en        (bus_valid),
+    .test_en   (scan_en),
+    .clk_gated (bus1_clk)
+  );
+
+  rbt_clock_gate u_bus2_gate (
+    .clk       (clk),
+    .en        (bus1_valid),
+    .test_en   (scan_en),
+    .clk_gated (bus2_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus1_valid <= 1'b0;
+      bus2_valid <= 1'b0;
+    end else begin
+      bus1_valid <= bus_valid;
+      bus2_valid <= bus1_valid;
+    end
+  end
+
+  always_ff @(posedge bus1_clk) begin
+    bus1_beat <= bus_beat;
+  end
+
+  always_ff @(posedge bus2_clk) begin
+    bus2_beat <= bus1_beat;
+  end
+
+  // EAST BUFFER
+  // The second bus stage bypasses the buffer when the buffer is empty.
+  bus_beat_t         east_mem [EAST];
+  logic [EAST_W-1:0] east_head;
+  logic [EAST_W-1:0] east_tail;
+  logic [EAST_W:0]   east_count;
+  logic              east_empty;
+  logic              east_write;
+  logic              beat_valid;
+  bus_beat_t         beat;
+  logic              beat_take;
+  logic [EAST-1:0]   east_clk;
+  logic              east_pop;
+
+  bus_beat_t         east_out;
+
+  always_comb begin
+    east_out = '0;
+    for (int i = 0; i < EAST; i++) begin
+      if (east_head == EAST_W'(i)) begin
+        east_out = east_mem[i];
+      end
+    end
+  end
+
+  assign east_empty = (east_count == '0);
+  assign beat_valid = ~east_empty | bus2_valid;
+  assign beat = east_empty ? bus2_beat : east_out;
+  assign east_write = bus2_valid & ~(east_empty & beat_take);
+  assign east_pop = beat_take & ~east_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      east_head <= '0;
+      east_tail <= '0;
+      east_count <= '0;
+      bus_credit <= 1'b0;
+    end else begin
+      if (east_pop) begin
+        east_head <= east_next(east_head);
+      end
+      if (east_write) begin
+        east_tail <= east_next(east_tail);
+      end
+      east_count <= east_count + (EAST_W+1)'(east_write) - (EAST_W+1)'(east_pop);
+      bus_credit <= beat_take;
+    end
+  end
+
+  for (genvar i = 0; i < EAST; i++) begin : g_east
+    rbt_clock_gate u_gate (
+      .clk       (clk),
+      .en        (east_write && east_tail == EAST_W'(i)),
+      .test_en   (scan_en),
+      .clk_gated (east_clk[i])
+    );
+
+    bus_beat_t stored;
+
+    always_ff @(posedge east_clk[i]) begin
+      stored <= bus2_beat;
+    end
+
+    assign east_mem[i] = stored;
+  end
+
+  // RESULT QUEUE
+  // Results are registered on arrival and then queued. The head is kept in its own register
+  // with its entry decoded, so that the pairing logic starts from flops. The room counts the
+  // arrival register.
+  queued_t            queue_mem [QUEUE];
+  logic [QUEUE-1:0]   queue_valid;
+  logic [QUEUE_W-1:0] queue_head;
+  logic [QUEUE_W-1:0] queue_tail;
+  logic [QUEUE_W:0]   queue_count;
+  logic [QUEUE_W:0]   queue_count_next;
+  logic [QUEUE_W-1:0] queue_head_next;
+  queued_t            result;                    // head of the queue
+  logic [TOTAL-1:0]   result_entry;              // its miss entry, one-hot
+  logic               result_ok;
+  logic               result_pop;
+  logic [1:0]         arrive_valid;
+  result_t            arrive0;
+  result_t            arrive1;
+  queued_t            push0;
+  queued_t            push1;
+  queued_t            head_next;
+  logic [1:0]         push_count;
+  logic [1:0]         arrive_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrive_valid <= '0;
+    end else begin
+      arrive_valid <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid[0]) begin
+      arrive0 <= result0;
+    end
+    if (result_valid[1]) begin
+      arrive1 <= result1;
+    end
+  end
+
+  assign push0 = arrive_valid[0] ? queued_of(arrive0) : queued_of(arrive1);
+  assign push1 = queued_of(arrive1);
+  assign push_count = 2'(arrive_valid[0]) + 2'(arrive_valid[1]);
+  assign arrive_count = 2'(result_valid[0]) + 2'(result_valid[1]);
+  assign queue_head_next = queue_head + QUEUE_W'(result_pop);
+  assign queue_count_next = queue_count + (QUEUE_W+1)'(push_count) - (QUEUE_W+1)'(result_pop);
+  assign head_next = (queue_count - (QUEUE_W+1)'(result_pop) == '0) ? push0 : queue_mem[queue_head_next];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      queue_valid <= '0;
+      result_ok <= 1'b0;
+      result_room <= 1'b0;
+    end else begin
+      queue_head <= queue_head_next;
+      queue_tail <= queue_tail + QUEUE_W'(push_count);
+      queue_count <= queue_count_next;
+      result_ok <= (queue_count_next != '0);
+      result_room <= (QUEUE_W+2)'(queue_count_next) + (QUEUE_W+2)'(arrive_count) <= (QUEUE_W+2)'(QUEUE - RESULT_ROOM);
+      if (result_pop) begin
+        queue_valid[queue_head] <= 1'b0;
+      end
+      if (push_count != 2'd0) begin
+        queue_valid[queue_tail] <= 1'b1;
+      end
+      if (push_count == 2'd2) begin
+        queue_valid[queue_tail + 1'b1] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_count != 2'd0) begin
+      queue_mem[queue_tail] <= push0;
+    end
+    if (push_count == 2'd2) begin
+      queue_mem[queue_tail + 1'b1] <= push1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result <= head_next;
+    for (int i = 0; i < TOTAL; i++) begin
+      result_entry[i] <= (head_next.index == INDEX_W'(i));
+    end
+  end
+
+  // PAIRING
+  logic [5:0] beat_index;
+  logic [5:0] chunk;
+  logic       beat_first;
+  logic       hit_room;
+  logic       hit_take;
+  logic       park_want;
+  logic       park_go;
+  field_t     park_field;
+
+  assign chunk = result.offset[11:6] + beat_index;
+  assign beat_first = (beat_index == '0);
+  assign hit_room = ~hit_valid | hit_ready;
+  assign hit_take = beat_valid & result_ok & result.hit & hit_room;
+  assign beat_take = hit_take | park_go;
+  assign result_pop = beat_take & beat.last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_index <= '0;
+    end else if (beat_take) begin
+      beat_index <= beat.last ? '0 : beat_index + 1'b1;
+    end
+  end
+
+  // HIT OUTPUT
+  logic hit_clk;
+
+  rbt_clock_gate u_hit_gate (
+    .clk       (clk),
+    .en        (hit_take),
+    .test_en   (scan_en),
+    .clk_gated (hit_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hit_valid <= 1'b0;
+    end else if (hit_take) begin
+      hit_valid <= 1'b1;
+    end else if (hit_ready) begin
+      hit_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hit_clk) begin
+    hit_beat.ppn <= result.ppn;
+    hit_beat.vpn <= result.vpn;
+    hit_beat.pasid <= result.pasid;
+    hit_beat.epoch <= result.epoch;
+    hit_beat.chunk <= chunk;
+    hit_beat.first <= beat_first;
+    hit_beat.last <= beat.last;
+    hit_beat.be <= beat.be;
+    hit_beat.data <= beat.data;
+  end
+
+  // ENTRY LISTS
+  // An entry's list is a chain of slots from head to tail. The fields of the head slot sit
+  // in a register, the fields of every later slot in the list word of the slot before it.
+  logic [TOTAL-1:0]  list_busy;                  // list not empty
+  logic [TOTAL-1:0]  head_open;                  // head piece still parking
+  logic [SLOT_W-1:0] list_head [TOTAL];
+  field_t            head_field [TOTAL];
+  logic [SLOT_W-1:0] list_tail [TOTAL];
+  mode_t             mode [TOTAL];
+
+  // FREE SLOTS
+  logic [1:0]        free_avail;
+  logic [7:0]        free_row [2];
+  logic [1:0]        free_take;
+  logic              release_valid;
+  logic [SLOT_W-1:0] release_slot;
+
+  for (genvar g = 0; g < 2; g++) begin : g_free
+    rbt_stage_free u_free (
+      .clk           (clk),
+      .rst           (rst),
+      .release_valid (release_valid && release_slot[8] == 1'(g)),
+      .release_row   (release_slot[7:0]),
+      .take          (free_take[g]),
+      .avail         (free_avail[g]),
+      .row           (free_row[g])
+    );
+  end
+
+  // PARK REQUEST
+  // A park writes the beat into a new slot and, when the list is not empty, links it from
+  // the tail's list word. The new slot is taken from the tail's group when that has one.
+  logic [INDEX_W-1:0] park_index;
+  logic               park_link;
+  logic [SLOT_W-1:0]  park_tail;
+  logic               park_prefer;
+  logic               park_group;
+  logic [SLOT_W-1:0]  park_slot;
+  logic               park_active;               // a piece has parked some of its beats
+  logic [INDEX_W-1:0] park_active_index;
+  logic [SLOT_W-1:0]  park_first;
+  logic               new_list_group;
+  logic               engine_busy;
+  logic               engine_group;
+
+  assign park_index = result.index;
+  assign park_link = |(list_busy & result_entry);
+
+  always_comb begin
+    park_tail = '0;
+    for (int i = 0; i < TOTAL; i++) begin
+      park_tail = park_tail | (result_entry[i] ? list_tail[i] : '0);
+    end
+  end
+
+  assign park_prefer = park_link ? park_tail[8] : (engine_busy ? ~engine_group : new_list_group);
+  assign park_group = free_avail[park_prefer] ? park_prefer : ~park_prefer;
+  assign park_slot = {park_group, free_row[park_group]};
+  assign park_want = beat_valid & result_ok & ~result.hit & (|free_avail);
+
+  assign park_field.chunk = chunk;
+  assign park_field.low = beat_first ? result.offset[5:0] : 6'd0;
+  assign park_field.high = beat.last ? result.end_byte : 6'd63;
+  assign park_field.first = beat_first;
+  assign park_field.last = beat.last;
+
+  // REPLAY ENGINE
+  // One piece at a time. A slot is read every second cycle at best: the read data gives the
+  // next slot, which goes straight into the next read.
+  eng_state_t         eng_state;
+  logic [INDEX_W-1:0] eng_index;
+  logic               eng_first;                 // next read is the piece's first slot
+  logic               eng_cancel;
+  logic               eng_epoch;
+  logic [SLOT_W-1:0]  eng_slot;
+  field_t             eng_field;
+  logic [INDEX_W-1:0] rr_last;
+
+  typedef struct packed {
+    logic   group;
+    logic   cancel;
+    logic   tail;
+    field_t field;
+  } token_t;
+
+  token_t             token;                     // read in flight
+  logic [LINK_W-1:0]  link_rdata;
+  logic [SLOT_W-1:0]  link_next;
+  field_t             link_field;
+  logic [511:0]       data_rdata;
+  logic [63:0]        list_rdata [2];
+  logic [511:0]       stage_rdata [2];
+
+  assign link_rdata = list_rdata[token.group][LINK_W-1:0];
+  assign link_next = link_rdata[LINK_W-1 -: SLOT_W];
+  assign link_field = link_rdata[FIELD_W-1:0];
+  assign data_rdata = stage_rdata[token.group];
+  assign engine_busy = (eng_state != ENG_IDLE);
+  assign engine_group = eng_slot[8];
+
+  // Candidate entries for the next piece, round robin from the last one served. The next
+  // piece is picked in the data cycle of the last slot too, then from the other entries,
+  // because the finishing entry's head is written in that cycle.
+  logic [TOTAL-1:0]   ready_entry;
+  logic [TOTAL-1:0]   ready_above;
+  logic               ready_any;
+  logic [INDEX_W-1:0] ready_pick;
+
+  function automatic logic [2:0] lowest_of8(input logic [7:0] bits);
+    logic [2:0] index;
+    index = '0;
+    for (int k = 7; k >= 0; k--) begin
+      if (bits[k]) begin
+        index = 3'(k);
+      end
+    end
+    return index;
+  endfunction
+
+  // Two levels of eight, to keep the search shallow.
+  function automatic logic [INDEX_W-1:0] lowest_of(input logic [TOTAL-1:0] bits);
+    logic [63:0] wide;
+    logic [7:0]  group_any;
+    logic [2:0]  group_low [8];
+    logic [2:0]  group;
+    wide = 64'(bits);
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |wide[8*g +: 8];
+      group_low[g] = lowest_of8(wide[8*g +: 8]);
+    end
+    group = lowest_of8(group_any);
+    return INDEX_W'({group, group_low[group]});
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < TOTAL; i++) begin
+      ready_entry[i] = list_busy[i] & ~head_open[i] & (mode[i] != MODE_WAIT)
+                       & ~((eng_state == ENG_DATA) & (eng_index == INDEX_W'(i)));
+      ready_above[i] = ready_entry[i] & (INDEX_W'(i) > rr_last);
+    end
+    ready_any = |ready_entry;
+    ready_pick = (|ready_above) ? lowest_of(ready_above) : lowest_of(ready_entry);
+  end
+
+  // The finishing entry goes on with its next piece when no other entry is ready and that
+  // piece has parked whole.
+  logic same_ready;
+  logic head_follows_park;                       // the next head is the piece still parking
+
+  assign same_ready = ~token.tail & ~head_follows_park & (mode[eng_index] != MODE_WAIT);
+
+  // Read request.
+  logic              read_want;
+  logic [SLOT_W-1:0] read_slot;
+  field_t            read_field;
+  logic              read_cancel;
+  logic              read_tail;
+  logic              read_room;
+  logic              read_go;
+  logic              conflict;
+  logic              data_landing;
+  logic              data_done;
+  logic [1:0]        rep_count;
+  logic              rep_pop;
+
+  always_comb begin
+    if (eng_state == ENG_DATA) begin
+      read_slot = link_next;
+      read_field = link_field;
+    end else begin
+      read_slot = eng_slot;
+      read_field = eng_field;
+    end
+  end
+
+  assign read_cancel = eng_cancel;
+  assign read_tail = (read_slot == list_tail[eng_index]);
+  assign data_landing = (eng_state == ENG_DATA) & ~token.cancel;
+  assign data_done = (eng_state == ENG_DATA) & token.field.last;
+  assign rep_pop = rep_valid & rep_ready;
+  assign read_room = read_cancel | (2'(rep_count) + 2'(data_landing) - 2'(rep_pop) <= 2'd1);
+  assign read_want = ((eng_state == ENG_ISSUE) | ((eng_state == ENG_DATA) & ~token.field.last)) & read_room;
+
+  // A conflict is a park and a read on one macro. A read straight from the data cycle loses
+  // it and waits in ENG_ISSUE, where the park gives way whatever the groups, which keeps the
+  // park decision short and free of read data.
+  assign conflict = park_want & read_want
+                    & ((park_link & (park_tail[8] == read_slot[8])) | (~read_cancel & (park_group == read_slot[8])));
+  assign read_go = read_want & ((eng_state == ENG_ISSUE) | ~conflict);
+  assign park_go = park_want & ~((eng_state == ENG_ISSUE) & read_want);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eng_state <= ENG_IDLE;
+      eng_first <= 1'b0;
+      eng_index <= '0;
+      rr_last <= INDEX_W'(TOTAL - 1);
+    end else begin
+      case (eng_state)
+        ENG_IDLE: begin
+          if (ready_any) begin
+            eng_state <= ENG_LOAD;
+            eng_index <= ready_pick;
+            eng_first <= 1'b1;
+            rr_last <= ready_pick;
+          end
+        end
+        ENG_LOAD: begin
+          eng_state <= ENG_ISSUE;
+        end
+        ENG_ISSUE: begin
+          if (read_go) begin
+            eng_state <= ENG_WAIT;
+            eng_first <= 1'b0;
+          end
+        end
+        ENG_WAIT: begin
+          eng_state <= ENG_DATA;
+        end
+        ENG_DATA: begin
+          if (token.field.last && ready_any) begin
+            eng_state <= ENG_LOAD;
+            eng_index <= ready_pick;
+            eng_first <= 1'b1;
+            rr_last <= ready_pick;
+          end else if (token.field.last && same_ready) begin
+            eng_state <= ENG_LOAD;
+            eng_first <= 1'b1;
+          end else if (token.field.last) begin
+            eng_state <= ENG_IDLE;
+          end else if (read_go) begin
+            eng_state <= ENG_WAIT;
+          end else begin
+            eng_state <= ENG_ISSUE;
+          end
+        end
+        default: begin
+          eng_state <= ENG_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Until the first slot is read, the piece follows the entry's mode, so that a piece of an
+  // entry cancelled before its first read is not sent.
+  logic cancel_next;
+
+  always_comb begin
+    cancel_next = (mode[eng_index] == MODE_CANCEL);
+    if (cmd_valid && cmd_ready && index_of(cmd.bank, cmd.entry) == eng_index) begin
+      cancel_next = (cmd.op == CMD_CANCEL);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eng_state == ENG_LOAD) begin
+      eng_slot <= list_head[eng_index];
+      eng_field <= head_field[eng_index];
+    end else if (read_go) begin
+      eng_slot <= read_slot;
+    end else if (eng_state == ENG_DATA) begin
+      eng_slot <= link_next;
+      eng_field <= link_field;
+    end
+    if (read_go) begin
+      token.group <= read_slot[8];
+      token.cancel <= read_cancel;
+      token.tail <= read_tail;
+      token.field <= read_field;
+    end
+    if (eng_first && !read_go) begin
+      eng_cancel <= cancel_next;
+    end
+    if (read_go && eng_first) begin
+      eng_epoch <= epoch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= read_go;
+    end
+    if (read_go) begin
+      release_slot <= read_slot;
+    end
+  end
+
+  assign info_bank = BANK_W'(eng_index / ENTRIES);
+  assign info_entry = ENTRY_W'(eng_index % ENTRIES);
+
+  // PARK STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_active <= 1'b0;
+      new_list_group <= 1'b0;
+    end else if (park_go) begin
+      park_active <= ~beat.last;
+      if (~park_link) begin
+        new_list_group <= ~new_list_group;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_go && beat_first) begin
+      park_first <= park_slot;
+      park_active_index <= park_index;
+    end
+  end
+
+  assign free_take[0] = park_go & (park_group == 1'b0);
+  assign free_take[1] = park_go & (park_group == 1'b1);
+
+  // LIST UPDATE
+  logic [TOTAL-1:0] busy_next;
+  logic [TOTAL-1:0] open_next;
+  logic [TOTAL-1:0] head_from_park;
+  logic [TOTAL-1:0] head_from_read;
+  assign head_follows_park = park_active & (park_active_index == eng_index) & (park_first == link_next);
+
+  always_comb begin
+    for (int i = 0; i < TOTAL; i++) begin
+      logic parks_here;
+      parks_here = park_go && result_entry[i];
+      busy_next[i] = list_busy[i];
+      open_next[i] = head_open[i];
+      head_from_park[i] = 1'b0;
+      head_from_read[i] = 1'b0;
+      if (data_done && ~token.tail && eng_index == INDEX_W'(i)) begin
+        head_from_read[i] = 1'b1;
+        open_next[i] = head_follows_park;
+      end
+      if (parks_here && ~list_busy[i]) begin
+        busy_next[i] = 1'b1;
+        head_from_park[i] = 1'b1;
+        open_next[i] = 1'b1;
+      end
+      if (parks_here && beat.last) begin
+        open_next[i] = 1'b0;
+      end
+      if (read_go && read_tail && eng_index == INDEX_W'(i)) begin
+        busy_next[i] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_busy <= '0;
+      head_open <= '0;
+    end else begin
+      list_busy <= busy_next;
+      head_open <= open_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TOTAL; i++) begin
+      if (head_from_park[i]) begin
+        list_head[i] <= park_slot;
+        head_field[i] <= park_field;
+      end else if (head_from_read[i]) begin
+        list_head[i] <= link_next;
+        head_field[i] <= link_field;
+      end
+      if (park_go && result_entry[i]) begin
+        list_tail[i] <= park_slot;
+      end
+    end
+  end
+
+  // COMMANDS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_ready <= 1'b0;
+      for (int i = 0; i < TOTAL; i++) begin
+        mode[i] <= MODE_WAIT;
+      end
+    end else begin
+      cmd_ready <= 1'b1;
+      if (cmd_valid && cmd_ready) begin
+        case (cmd.op)
+          CMD_REPLAY: mode[index_of(cmd.bank, cmd.entry)] <= MODE_REPLAY;
+          CMD_CANCEL: mode[index_of(cmd.bank, cmd.entry)] <= MODE_CANCEL;
+          default: mode[index_of(cmd.bank, cmd.entry)] <= MODE_WAIT;
+        endcase
+      end
+    end
+  end
+
+  // ENTRY STATUS
+  // An entry stays busy until its last read data has left the engine, because that read
+  // takes the entry's translation from the info lookup.
+  // A newly picked entry has a busy list, so the pick itself need not be looked at here.
+  logic eng_busy_next;
+
+  assign eng_busy_next = (eng_state == ENG_LOAD) | (eng_state == ENG_ISSUE) | (eng_state == ENG_WAIT)
+                         | ((eng_state == ENG_DATA) & ~token.field.last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_idle <= '1;
+      park_done_valid <= 1'b0;
+      slot_release <= '0;
+    end else begin
+      for (int i = 0; i < TOTAL; i++) begin
+        entry_idle[i] <= ~busy_next[i] & ~(eng_busy_next & (eng_index == INDEX_W'(i)));
+      end
+      park_done_valid <= park_go & beat.last;
+      slot_release <= {1'b0, read_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_go && beat.last) begin
+      park_done_bank <= BANK_W'(park_index / ENTRIES);
+      park_done_entry <= ENTRY_W'(park_index % ENTRIES);
+    end
+  end
+
+  // STAGING AND LIST MACROS
+  // Macro inputs come from flops. Per group one access in a cycle: a park writes data and
+  // maybe a link word, a read takes data and list word of one slot.
+  logic [1:0]         data_ce;
+  logic [1:0]         data_we;
+  logic [7:0]         data_addr [2];
+  logic [511:0]       data_wdata;
+  logic [1:0]         list_ce;
+  logic [1:0]         list_we;
+  logic [7:0]         list_addr [2];
+  logic [LINK_W-1:0]  list_wdata;
+  logic               data_clk;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 2; g++) begin
+      logic parks_data;
+      logic parks_link;
+      logic reads;
+      parks_data = park_go && park_group == 1'(g);
+      parks_link = park_go && park_link && park_tail[8] == 1'(g);
+      reads = read_go && read_slot[8] == 1'(g);
+      if (rst) begin
+        data_ce[g] <= 1'b0;
+        list_ce[g] <= 1'b0;
+      end else begin
+        data_ce[g] <= parks_data | (reads & ~read_cancel);
+        list_ce[g] <= parks_link | reads;
+      end
+      data_we[g] <= parks_data;
+      list_we[g] <= parks_link;
+      if (parks_data) begin
+        data_addr[g] <= park_slot[7:0];
+      end else if (reads) begin
+        data_addr[g] <= read_slot[7:0];
+      end
+      if (parks_link) begin
+        list_addr[g] <= park_tail[7:0];
+      end else if (reads) begin
+        list_addr[g] <= read_slot[7:0];
+      end
+    end
+  end
+
+  rbt_clock_gate u_data_gate (
+    .clk       (clk),
+    .en        (park_go),
+    .test_en   (scan_en),
+    .clk_gated (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_wdata <= beat.data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_go) begin
+      list_wdata <= {park_slot, park_field};
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    for (genvar m = 0; m < 4; m++) begin : g_data
+      rbt_sram_256x128 u_data (
+        .clk   (clk),
+        .ce    (data_ce[g]),
+        .we    (data_we[g]),
+        .addr  (data_addr[g]),
+        .wdata (data_wdata[128*m +: 128]),
+        .rdata (stage_rdata[g][128*m +: 128])
+      );
+    end
+
+    rbt_sram_256x64 u_list (
+      .clk   (clk),
+      .ce    (list_ce[g]),
+      .we    (list_we[g]),
+      .addr  (list_addr[g]),
+      .wdata ({(64 - LINK_W)'(0), list_wdata}),
+      .rdata (list_rdata[g])
+    );
+  end
+
+  // REPLAY OUTPUT
+  // The output register and one spare behind it, so that the beat leaves from a flop.
+  xbeat_t     rep_spare;
+  logic       rep_spare_valid;
+  logic       rep_out_free;
+  logic       rep_out_load;
+  logic       rep_spare_load;
+  logic       rep_out_clk;
+  logic       rep_spare_clk;
+  xbeat_t     rep_in;
+
+  assign rep_in.ppn = info.ppn;
+  assign rep_in.vpn = info.vpn;
+  assign rep_in.pasid = info.pasid;
+  assign rep_in.epoch = eng_epoch;
+  assign rep_in.chunk = token.field.chunk;
+  assign rep_in.first = token.field.first;
+  assign rep_in.last = token.field.last;
+  assign rep_in.be = mask_of(token.field.low, token.field.high);
+  assign rep_in.data = data_rdata;
+
+  assign rep_out_free = ~rep_valid | rep_ready;
+  assign rep_out_load = rep_out_free & (rep_spare_valid | data_landing);
+  assign rep_spare_load = data_landing & ~(rep_out_free & ~rep_spare_valid);
+  assign rep_count = 2'(rep_valid) + 2'(rep_spare_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rep_valid <= 1'b0;
+      rep_spare_valid <= 1'b0;
+    end else begin
+      if (rep_out_free) begin
+        rep_valid <= rep_spare_valid | data_landing;
+      end
+      if (rep_spare_load) begin
+        rep_spare_valid <= 1'b1;
+      end else if (rep_out_free) begin
+        rep_spare_valid <= 1'b0;
+      end
+    end
+  end
+
+  rbt_clock_gate u_rep_out_gate (
+    .clk       (clk),
+    .en        (rep_out_load),
+    .test_en   (scan_en),
+    .clk_gated (rep_out_clk)
+  );
+
+  rbt_clock_gate u_rep_spare_gate (
+    .clk       (clk),
+    .en        (rep_spare_load),
+    .test_en   (scan_en),
+    .clk_gated (rep_spare_clk)
+  );
+
+  always_ff @(posedge rep_out_clk) begin
+    rep_beat <= rep_spare_valid ? rep_spare : rep_in;
+  end
+
+  always_ff @(posedge rep_spare_clk) begin
+    rep_spare <= rep_in;
+  end
+
+  // EPOCHS HELD
+  // Hit results, the hit output and replayed pieces count until the formatter takes their
+  // first beat. The flag is registered and adds what arrives at the same edge, so a piece is
+  // flagged from its arrival on and one cycle longer than it stays.
+  logic [1:0] holds_now;
+
+  always_comb begin
+    holds_now = '0;
+    if (result_valid[0] && result0.hit) begin
+      holds_now[result0.epoch] = 1'b1;
+    end
+    if (result_valid[1] && result1.hit) begin
+      holds_now[result1.epoch] = 1'b1;
+    end
+    if (arrive_valid[0] && arrive0.hit) begin
+      holds_now[arrive0.epoch] = 1'b1;
+    end
+    if (arrive_valid[1] && arrive1.hit) begin
+      holds_now[arrive1.epoch] = 1'b1;
+    end
+    for (int i = 0; i < QUEUE; i++) begin
+      if (queue_valid[i] && queue_mem[i].hit && !(QUEUE_W'(i) == queue_head && beat_index != '0)) begin
+        holds_now[queue_mem[i].epoch] = 1'b1;
+      end
+    end
+    if (hit_valid && hit_beat.first) begin
+      holds_now[hit_beat.epoch] = 1'b1;
+    end
+    if (rep_valid && rep_beat.first) begin
+      holds_now[rep_beat.epoch] = 1'b1;
+    end
+    if (rep_spare_valid && rep_spare.first) begin
+      holds_now[rep_spare.epoch] = 1'b1;
+    end
+    if ((eng_state == ENG_WAIT || eng_state == ENG_DATA) && ~token.cancel && token.field.first) begin
+      holds_now[eng_epoch] = 1'b1;
+    end
+    if (read_go && eng_first && ~read_cancel) begin
+      holds_now[epoch] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holds_epoch <= '0;
+    end else begin
+      holds_epoch <= holds_now;
+    end
+  end
+
+  // EVENTS
+  logic cancel_event;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cancel_event <= 1'b0;
+    end else begin
+      cancel_event <= read_go & read_cancel & read_field.last;
+    end
+  end
+
+  always_comb begin
+    events = '0;
+    events.cancel_stage = cancel_event;
+  end
+
+endmodule
