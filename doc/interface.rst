@@ -257,7 +257,8 @@ it.
   completion has arrived, and the matching pieces that have been translated and not yet
   started. A completion that arrives for a request whose page was invalidated meanwhile is
   discarded, and the pieces that waited for it are cancelled. ``CANCELLED`` counts each piece.
-- The acknowledge waits for nothing outside the block except the request port.
+- Outside the block, the acknowledge waits only for the request port and for the host credits
+  that the pieces already started need to finish.
 
 Host port
 ---------
@@ -406,7 +407,7 @@ Each must be held low for at least its minimum length.
 
 - No port takes or offers a transfer while the logic behind it is in reset. ``rx_ready``,
   ``host_valid``, ``ats_req_valid``, ``ats_rsp_ready``, ``axil_*ready`` and ``axil_*valid``
-  fall within 4 core cycles of the reset's pin falling and stay 0 until its logic is out of
+  fall within 8 core cycles of the reset's pin falling and stay 0 until its logic is out of
   reset.
 - The core reset is a whole-block reset. The cache, miss entries, staging, counters and the
   generation are cleared, ``host_up`` and ``ats_up`` fall, and ``clk_h_out`` and ``clk_q_out``

@@ -219,7 +219,7 @@ crosses the die. Records are those of ``rbt_pkg``.
      - slots freed in the cycle, for the reservation counter
    * - stage to xlate
      - ``info_bank``, ``info_entry``, ``info``
-     - ``info`` holds the PPN, VPN and PASID of the selected entry one cycle later
+     - ``info`` holds the PPN, VPN and PASID of the selected entry from the second cycle after the select changes
    * - xlate and ats
      - ``req_*``, ``cpl_*``
      - requests and completions, valid and ready

@@ -419,6 +419,7 @@ module rbt
     .prog_ack     (prog_ack),
     .prog_rdata   (prog_rdata),
     .region_busy  (region_clear_busy),
+    .ats_up       (ats_up),
     .events       (events)
   );
 

@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. Each fault below
+was shown with a concrete case. The plan was changed to remove it, and the last column names
+the testbench run, model run or flow run that covers it. Testbench runs are named by their
+plusargs, and the models run with ``make model``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A 1 KiB write at page offset 0xE00 hits on its first piece and misses on its second in
+       a bank whose 8 entries are busy. The receive port stalls after beat 5 while the
+       formatter has opened the first piece and waits for beats 6 and 7, and the replay that
+       would free an entry never gets the formatter. A 4 KiB hit behind seven parked misses
+       with staging full deadlocks the same way.
+     - serious
+     - A write passes the lookup point only when every missing piece holds its entry and all
+       of its staging slots, so the receive stall happens at write boundaries and never
+       blocks a replay.
+     - ``make model`` (pipeline model, deadlock and slot ownership); ``+test=miss`` with
+       completions held for 2,000 cycles in both shapes; ``+test=random +seed=1``
+   * - DR-2
+     - Write B joins the entry of write A at its tag read, and the completion arrives one
+       cycle later. The replay walks only A's slots and frees the entry, so B parks into a
+       freed or reused entry and is lost or sent to the wrong page, and a later hit C
+       overtakes it.
+     - serious
+     - Entries go through waiting, replaying and draining and count the joined pieces that
+       have not parked. An entry is freed only at a count of zero with an empty list, a
+       lookup that matches a live entry joins it, and an allocation is visible to the next
+       cycle's match.
+     - ``make model`` (pipeline model with the join-to-park delay); ``+test=miss`` sweeping
+       the completion from 2 cycles before to 70 cycles after B's tag read at 256 B and
+       4 KiB
+   * - DR-3
+     - Page-crossing single-beat hits give two lookups in one cycle, but every piece needs its
+       own host beat, so the host port limits the rate to 0.5 pieces per core cycle and the
+       two-per-cycle figure could never be shown.
+     - serious
+     - The figure is defined at the lookup stage. A piece queue feeds the lanes from
+       successive writes, a result queue lets lookups run ahead of the data, and the count
+       is taken over cycles with two waiting hits in different banks. The rate for random
+       pages is reported beside it.
+     - ``+test=workload`` (``hit_pieces_per_kcycle``, goal 2,000, and the random-page rate)
+   * - DR-4
+     - For a 4 KiB aligned write the first 128-byte host beat needs receive beat 1, and at
+       the odd clk_h phase the gearbox waits one more edge, which gives 17 or 18 cycles
+       against 16.
+     - serious
+     - Latency is defined at the worst clk_h phase including the second receive beat. Lookup
+       starts from the receive input register, and the first RTL aims at 14 cycles.
+     - ``+test=latency`` over both clk_h phases, VA mod 128 in {0, 32, 64, 96}, 64, 128 and
+       256 B and a page-crossing write (``hit_latency_cycles`` is the maximum)
+   * - DR-5
+     - A region row with a 57-bit base, a 57-bit limit and a 20-bit PASID already needs 134
+       bits before the rights and a 22-bit key tag, so it does not fit the 128-bit macro.
+     - serious
+     - A row holds base 57, length 32, PASID 20, key tag 16, rights 2 and valid 1, and the
+       key becomes 6 reserved bits, a 16-bit tag and a 10-bit index. The macros have no
+       write mask, so row writes are whole rows.
+     - ``+test=faults`` (last byte of a region and one past it, the largest region, a key
+       that differs only in its top tag bit or in a reserved bit); ``+test=csr``
+   * - DR-6
+     - A hit reads its tag at cycle 4, the invalidation clears the valid bit at cycle 7,
+       finds nothing parked or queued and acknowledges at cycle 8, and the hit enters the
+       formatter at cycle 9 with the old PPN. A new write that joins a stale entry after the
+       acknowledge gets the old PPN as well.
+     - serious
+     - Pieces carry VPN and PASID to the formatter, which checks every entering piece against
+       the active invalidation. The acknowledge waits until the pipeline from the last tag
+       read to the formatter has drained, and stale entries take no joins.
+     - ``+test=invalidate`` sweeping the invalidation from 4 cycles before to 20 cycles
+       after a hit's first beat, a replay's start and a stale marking; ``make model``
+       (message and pipeline models)
+   * - DR-7
+     - A completion is in the q-to-core crossing when rst_q_n falls. The entry sends its
+       request again with the same tag and is then reused for page B, and the late second
+       completion writes page A's PPN under B. A 512-page invalidation that the reset cuts
+       off at set 25 leaves sets 25 to 63 valid.
+     - serious
+     - The request tag holds a generation next to bank and entry. A q reset increments the
+       generation, clears every valid bit and makes outstanding entries request again.
+     - ``+test=reset_q`` asserting rst_q_n in each q cycle of a completion crossing, with a
+       controller that still answers old requests; ``make model`` (message model)
+   * - DR-8
+     - A 4 KiB hit has sent 12 of its 32 host beats when rst_h_n falls. Hits are not kept in
+       staging, so its first 1,536 bytes can't be sent again, and credits returned while the
+       h synchronizer holds the reset are lost.
+     - serious
+     - An h reset drops the pieces held in the formatter and counts them, and ``host_up``
+       tells the fabric when it may return credits.
+     - ``+test=reset_h`` asserting rst_h_n at every host beat of a hit and of a replay;
+       ``+test=credits``
+   * - DR-9
+     - rst_core_n stops the divided clocks, so synchronously reset h and q flops keep
+       ats_rsp_ready and host_valid at 1 through the reset and up to the first divided edge
+       after it.
+     - serious
+     - No port takes or offers a transfer while the logic behind it is in reset. The reset
+       plan was changed again in the second review below.
+     - ``+test=reset_core``, ``+test=reset_h``, ``+test=reset_q``, ``+test=reset_min`` with
+       every external valid held at 1
+   * - DR-10
+     - At SS in LVT a divider flop and a bypass mux cost about 150 ps before the clk_h tree,
+       so far clk_h sinks arrive at about 537 ps against 450 ps, and the matching core
+       branch exceeds 380 ps.
+     - serious
+     - clk_h and clk_q are clock-gated copies of clk_core on one H-tree on M7 with SLVT
+       clock cells.
+     - Clock-tree trial at SS on the first placed database; ``scripts/clock_report.tcl``
+       (insertion and crossing skew at every corner)
+   * - DR-11
+     - Four banks' valid bits, miss entries, compares and macro hold buffers need about
+       2,840 um² in a cache channel of 2,621 um², and the drawn widths leave 18.6 um for the
+       formatter channel and every halo.
+     - serious
+     - The miss entries move to the centre south. The cache channels keep only valid bits,
+       tag compare, way select and hold buffers, and their widths come from the first
+       synthesis at no more than 70% local density.
+     - First synthesis cell count and area per unit in runs/; ``scripts/check_floorplan.tcl``
+       with channel density after global placement
+   * - DR-12
+     - About 6,000 macro inputs need 50 ps of hold at every corner, which costs about 30,000
+       hold buffers at five each.
+     - minor
+     - The macro clock pins are clocked early within the 60 ps skew limit, and the remaining
+       hold buffers are budgeted in the channels.
+     - Clock-tree trial (hold buffer count); first synthesis cell count and trial placement
+       instance count in runs/
+
+Second review
+-------------
+
+The changed plan was reviewed again with the same rules. These cases were found, and each
+changed the plan as its outcome states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - case
+     - failing case
+     - outcome
+     - covered by
+   * - 1
+     - After a core reset the controller still holds requests of the old block. The
+       generation restarts at 0, so an old completion can match a new request of the same
+       bank and entry and install the wrong translation.
+     - ``ats_up`` falls during every core and q reset and the controller forgets every
+       request when it falls. The generation separates q resets.
+     - ``+test=reset_core``; ``make model`` (message model, fault 1)
+   * - 2
+     - An invalidation stays active until its drain ends, so the formatter check also
+       cancels pieces whose translation came from a completion taken after the walk.
+     - Each piece carries the epoch bit at its tag read or replay read. The epoch flips when
+       the walk and its cancels are done, and the formatter cancels only pieces of the old
+       epoch.
+     - ``+test=invalidate``; ``make model`` (pipeline model)
+   * - 3
+     - Resets assert asynchronously into synchronously reset flops and into clock-gate
+       enables while the other domains keep running.
+     - Every reset pin goes through a two-flop synchronizer on the root clock for assertion
+       and release, and a core reset holds the h and q gates open so that those domains take
+       their reset.
+     - ``+test=reset_min``; ``+test=reset_core``, ``+test=reset_h``, ``+test=reset_q``
+   * - 4
+     - A clk_q reset can lose an accepted invalidation, and the old translation stays in use
+       in miss entries and queued pieces.
+     - A q reset runs an internal invalidation of every page in every PASID without an
+       acknowledge. The pipeline model added two conditions, given in the model notes.
+     - ``+test=reset_q``; ``make model`` (both models)
+   * - 5
+     - Region permissions survive a whole-block reset, because their valid bits are kept in
+       SRAM, which the reset does not clear.
+     - ``rbt_region`` clears its 1,024 rows after every core reset and holds ``rx_ready`` low
+       until it is done.
+     - ``+test=reset_core``

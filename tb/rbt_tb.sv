@@ -1,0 +1,2077 @@
+`timescale 1ns/1ps
+module rbt_tb;
+  import rbt_ref_pkg::*;
+
+  // REGISTERS
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_CONFIG = 12'h004;
+  localparam logic [11:0] A_STATUS = 12'h008;
+  localparam logic [11:0] A_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] A_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] A_INDEX = 12'h020;
+  localparam logic [11:0] A_DATA0 = 12'h024;
+  localparam logic [11:0] A_CMD = 12'h034;
+  localparam logic [11:0] A_WRITES = 12'h040;
+  localparam logic [11:0] A_REGION_FAULTS = 12'h044;
+  localparam logic [11:0] A_HIT = 12'h048;
+  localparam logic [11:0] A_MISS = 12'h04C;
+  localparam logic [11:0] A_REQUESTS = 12'h050;
+  localparam logic [11:0] A_ATS_FAULTS = 12'h054;
+  localparam logic [11:0] A_STALE = 12'h058;
+  localparam logic [11:0] A_INVALIDATIONS = 12'h05C;
+  localparam logic [11:0] A_BAD = 12'h060;
+  localparam logic [11:0] A_CANCELLED = 12'h064;
+  localparam logic [11:0] A_HOST_DROPS = 12'h068;
+  localparam logic [11:0] A_HOST_WRITES = 12'h06C;
+
+  // REGIONS used by every run
+  localparam int ROW_A = 1;
+  localparam int ROW_B = 'h2C5;
+  localparam logic [15:0] TAG_A = 16'h1A2B;
+  localparam logic [15:0] TAG_B = 16'hC0DE;
+  localparam logic [19:0] PASID_A = 20'h00A11;
+  localparam logic [19:0] PASID_B = 20'h55B22;
+  localparam logic [56:0] BASE_A = 57'h0_0012_3400_0000;
+  localparam logic [31:0] LENGTH_A = 32'h4000_0000;
+  localparam logic [31:0] KEY_A = {6'b0, TAG_A, 10'(ROW_A)};
+  localparam logic [31:0] KEY_B = {6'b0, TAG_B, 10'(ROW_B)};
+
+  // CLOCKS
+  real period_ns;
+  realtime high_time;
+  realtime low_time;
+  logic clk_core;
+  logic scan_clk;
+
+  initial begin
+    period_ns = 0.6667;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_time = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low_time = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - high_time;
+    clk_core = 0;
+    forever begin
+      #(low_time);
+      core_rise_time = $realtime;
+      clk_core = 1;
+      #(high_time);
+      clk_core = 0;
+    end
+  end
+
+  initial begin
+    scan_clk = 0;
+    forever #5 scan_clk = ~scan_clk;
+  end
+
+  always @(posedge clk_core) cyc = cyc + 1;
+
+  // DESIGN
+  logic rst_core_n;
+  logic rst_h_n;
+  logic rst_q_n;
+  logic scan_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic clk_h_out;
+  logic clk_q_out;
+  logic rx_valid;
+  logic rx_ready;
+  logic rx_sop;
+  logic rx_eop;
+  logic [511:0] rx_data;
+  logic [31:0] rx_key;
+  logic [63:0] rx_va;
+  logic [12:0] rx_len;
+  logic [19:0] rx_pasid;
+  logic host_valid;
+  logic host_sop;
+  logic host_eop;
+  logic [51:7] host_addr;
+  logic [127:0] host_be;
+  logic [1023:0] host_data;
+  logic host_credit;
+  logic host_up;
+  logic ats_req_valid;
+  logic ats_req_ready;
+  logic [127:0] ats_req_data;
+  logic ats_rsp_valid;
+  logic ats_rsp_ready;
+  logic [127:0] ats_rsp_data;
+  logic ats_up;
+  logic axil_awvalid;
+  logic axil_awready;
+  logic [11:0] axil_awaddr;
+  logic axil_wvalid;
+  logic axil_wready;
+  logic [31:0] axil_wdata;
+  logic [3:0] axil_wstrb;
+  logic axil_bvalid;
+  logic axil_bready;
+  logic [1:0] axil_bresp;
+  logic axil_arvalid;
+  logic axil_arready;
+  logic [11:0] axil_araddr;
+  logic axil_rvalid;
+  logic axil_rready;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+  logic axil_irq;
+
+  rbt dut (
+    .clk_core      (clk_core),
+    .scan_clk      (scan_clk),
+    .rst_core_n    (rst_core_n),
+    .rst_h_n       (rst_h_n),
+    .rst_q_n       (rst_q_n),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .clk_h_out     (clk_h_out),
+    .clk_q_out     (clk_q_out),
+    .rx_valid      (rx_valid),
+    .rx_ready      (rx_ready),
+    .rx_sop        (rx_sop),
+    .rx_eop        (rx_eop),
+    .rx_data       (rx_data),
+    .rx_key        (rx_key),
+    .rx_va         (rx_va),
+    .rx_len        (rx_len),
+    .rx_pasid      (rx_pasid),
+    .host_valid    (host_valid),
+    .host_sop      (host_sop),
+    .host_eop      (host_eop),
+    .host_addr     (host_addr),
+    .host_be       (host_be),
+    .host_data     (host_data),
+    .host_credit   (host_credit),
+    .host_up       (host_up),
+    .ats_req_valid (ats_req_valid),
+    .ats_req_ready (ats_req_ready),
+    .ats_req_data  (ats_req_data),
+    .ats_rsp_valid (ats_rsp_valid),
+    .ats_rsp_ready (ats_rsp_ready),
+    .ats_rsp_data  (ats_rsp_data),
+    .ats_up        (ats_up),
+    .axil_awvalid  (axil_awvalid),
+    .axil_awready  (axil_awready),
+    .axil_awaddr   (axil_awaddr),
+    .axil_wvalid   (axil_wvalid),
+    .axil_wready   (axil_wready),
+    .axil_wdata    (axil_wdata),
+    .axil_wstrb    (axil_wstrb),
+    .axil_bvalid   (axil_bvalid),
+    .axil_bready   (axil_bready),
+    .axil_bresp    (axil_bresp),
+    .axil_arvalid  (axil_arvalid),
+    .axil_arready  (axil_arready),
+    .axil_araddr   (axil_araddr),
+    .axil_rvalid   (axil_rvalid),
+    .axil_rready   (axil_rready),
+    .axil_rdata    (axil_rdata),
+    .axil_rresp    (axil_rresp),
+    .axil_irq      (axil_irq)
+  );
+
+  // AGENTS
+  rbt_rx_agent u_rx (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .rx_valid   (rx_valid),
+    .rx_ready   (rx_ready),
+    .rx_sop     (rx_sop),
+    .rx_eop     (rx_eop),
+    .rx_data    (rx_data),
+    .rx_key     (rx_key),
+    .rx_va      (rx_va),
+    .rx_len     (rx_len),
+    .rx_pasid   (rx_pasid)
+  );
+
+  rbt_host_agent u_host (
+    .clk_core    (clk_core),
+    .clk_h_out   (clk_h_out),
+    .host_valid  (host_valid),
+    .host_sop    (host_sop),
+    .host_eop    (host_eop),
+    .host_addr   (host_addr),
+    .host_be     (host_be),
+    .host_data   (host_data),
+    .host_credit (host_credit),
+    .host_up     (host_up)
+  );
+
+  rbt_ats_agent u_ats (
+    .clk_core      (clk_core),
+    .clk_q_out     (clk_q_out),
+    .ats_req_valid (ats_req_valid),
+    .ats_req_ready (ats_req_ready),
+    .ats_req_data  (ats_req_data),
+    .ats_rsp_valid (ats_rsp_valid),
+    .ats_rsp_ready (ats_rsp_ready),
+    .ats_rsp_data  (ats_rsp_data),
+    .ats_up        (ats_up)
+  );
+
+  rbt_axil_agent u_axil (
+    .clk_core     (clk_core),
+    .clk_h_out    (clk_h_out),
+    .axil_awvalid (axil_awvalid),
+    .axil_awready (axil_awready),
+    .axil_awaddr  (axil_awaddr),
+    .axil_wvalid  (axil_wvalid),
+    .axil_wready  (axil_wready),
+    .axil_wdata   (axil_wdata),
+    .axil_wstrb   (axil_wstrb),
+    .axil_bvalid  (axil_bvalid),
+    .axil_bready  (axil_bready),
+    .axil_bresp   (axil_bresp),
+    .axil_arvalid (axil_arvalid),
+    .axil_arready (axil_arready),
+    .axil_araddr  (axil_araddr),
+    .axil_rvalid  (axil_rvalid),
+    .axil_rready  (axil_rready),
+    .axil_rdata   (axil_rdata),
+    .axil_rresp   (axil_rresp),
+    .axil_irq     (axil_irq),
+    .host_up      (host_up)
+  );
+
+  rbt_tb_monitor u_monitor (
+    .clk_core      (clk_core),
+    .clk_h_out     (clk_h_out),
+    .clk_q_out     (clk_q_out),
+    .rst_core_n    (rst_core_n),
+    .rst_h_n       (rst_h_n),
+    .rst_q_n       (rst_q_n),
+    .rx_ready      (rx_ready),
+    .host_valid    (host_valid),
+    .host_up       (host_up),
+    .ats_req_valid (ats_req_valid),
+    .ats_rsp_ready (ats_rsp_ready),
+    .ats_up        (ats_up),
+    .axil_awready  (axil_awready),
+    .axil_wready   (axil_wready),
+    .axil_arready  (axil_arready),
+    .axil_bvalid   (axil_bvalid),
+    .axil_rvalid   (axil_rvalid)
+  );
+
+  // END OF RUN
+  longint watchdog;
+  bit finished;
+
+  initial begin
+    watchdog = 200000;
+    finished = 0;
+  end
+
+  always @(negedge clk_core) begin
+    #0.003;
+    if (!finished && !failed && cyc > watchdog) fail($sformatf("watchdog: run not finished after %0d core cycles", watchdog));
+    if (!finished && failed) begin
+      finished = 1;
+      $display("BENCH FAIL %s: %s", test_name, fail_msg);
+      $error("%s", fail_msg);
+      $finish;
+    end
+  end
+
+  // STEPS
+  task automatic step();
+    @(negedge clk_core);
+    #0.002;
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) step();
+  endtask
+
+  function automatic longint next_q_edge(longint at_least);
+    longint edge_index;
+    edge_index = last_q_edge_seen;
+    while (edge_index < at_least) edge_index += 4;
+    return edge_index;
+  endfunction
+
+  function automatic bit is_h_edge(longint edge_index);
+    return ((edge_index - last_h_edge_seen) % 2) == 0;
+  endfunction
+
+  // CONTROL REGISTERS
+  task automatic csr_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    int id;
+    int count;
+    id = axi_write(addr, data, strb);
+    count = 0;
+    while (!ax_done.exists(id)) begin
+      step();
+      count++;
+      if (count > 4000) begin
+        fail($sformatf("AXI write to %03h not answered", addr));
+        return;
+      end
+    end
+    if (ax_lost.exists(id)) fail($sformatf("AXI write to %03h lost", addr));
+  endtask
+
+  task automatic csr_read(logic [11:0] addr, output logic [31:0] data);
+    int id;
+    int count;
+    id = axi_read(addr);
+    count = 0;
+    data = 0;
+    while (!ax_done.exists(id)) begin
+      step();
+      count++;
+      if (count > 4000) begin
+        fail($sformatf("AXI read of %03h not answered", addr));
+        return;
+      end
+    end
+    if (ax_lost.exists(id)) fail($sformatf("AXI read of %03h lost", addr));
+    else data = ax_rdata[id];
+  endtask
+
+  task automatic csr_expect(logic [11:0] addr, logic [31:0] want, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    csr_read(addr, data);
+    if ((data & mask) != (want & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", addr, data, want, mask));
+  endtask
+
+  task automatic wait_row_idle();
+    logic [31:0] status;
+    int count;
+    count = 0;
+    do begin
+      csr_read(A_STATUS, status);
+      count++;
+      if (count > 200) begin
+        fail("STATUS bit 0 (region busy) never cleared");
+        return;
+      end
+    end while (status[0]);
+  endtask
+
+  task automatic region_write(int index, logic [127:0] row);
+    for (int k = 0; k < 4; k++) csr_write(A_DATA0 + 12'(4 * k), row[32*k +: 32]);
+    csr_write(A_INDEX, 32'(index));
+    csr_write(A_CMD, 32'd1);
+    wait_row_idle();
+    region_row[index] = row;
+  endtask
+
+  task automatic region_read(int index, output logic [127:0] row);
+    logic [31:0] data;
+    csr_write(A_INDEX, 32'(index));
+    csr_write(A_CMD, 32'd2);
+    wait_row_idle();
+    for (int k = 0; k < 4; k++) begin
+      csr_read(A_DATA0 + 12'(4 * k), data);
+      row[32*k +: 32] = data;
+    end
+  endtask
+
+  // COUNTERS
+  typedef struct {
+    logic [31:0] writes;
+    logic [31:0] region_faults;
+    logic [31:0] hit;
+    logic [31:0] miss;
+    logic [31:0] requests;
+    logic [31:0] ats_faults;
+    logic [31:0] stale;
+    logic [31:0] invalidations;
+    logic [31:0] bad;
+    logic [31:0] cancelled;
+    logic [31:0] host_drops;
+    logic [31:0] host_writes;
+  } counters_t;
+
+  task automatic read_counters(output counters_t c);
+    csr_read(A_WRITES, c.writes);
+    csr_read(A_REGION_FAULTS, c.region_faults);
+    csr_read(A_HIT, c.hit);
+    csr_read(A_MISS, c.miss);
+    csr_read(A_REQUESTS, c.requests);
+    csr_read(A_ATS_FAULTS, c.ats_faults);
+    csr_read(A_STALE, c.stale);
+    csr_read(A_INVALIDATIONS, c.invalidations);
+    csr_read(A_BAD, c.bad);
+    csr_read(A_CANCELLED, c.cancelled);
+    csr_read(A_HOST_DROPS, c.host_drops);
+    csr_read(A_HOST_WRITES, c.host_writes);
+  endtask
+
+  function automatic void expect_count(string name, logic [31:0] seen, int low, int high);
+    if (int'(seen) < low || int'(seen) > high) begin
+      if (low == high) fail($sformatf("%s reads %0d, expected %0d", name, seen, low));
+      else fail($sformatf("%s reads %0d, expected %0d to %0d", name, seen, low, high));
+    end
+  endfunction
+
+  task automatic check_counters();
+    counters_t c;
+    read_counters(c);
+    expect_count("WRITES", c.writes, e_writes, e_writes);
+    expect_count("REGION_FAULTS", c.region_faults, e_region_faults, e_region_faults);
+    expect_count("HIT_PIECES + MISS_PIECES", c.hit + c.miss, e_pieces, e_pieces);
+    expect_count("ATS_REQUESTS", c.requests, e_requests, e_requests);
+    expect_count("ATS_FAULTS", c.ats_faults, e_ats_faults_min, e_ats_faults_max);
+    expect_count("STALE_COMPLETIONS", c.stale, e_stale_min, e_stale_max);
+    expect_count("INVALIDATIONS", c.invalidations, e_invalidations, e_invalidations);
+    expect_count("BAD_MESSAGES", c.bad, e_bad, e_bad);
+    expect_count("CANCELLED + HOST_DROPS", c.cancelled + c.host_drops, e_skipped, e_skipped);
+    if (e_h_resets == 0) expect_count("HOST_DROPS without an h reset", c.host_drops, 0, 0);
+    if (e_cancel_sources == 0) expect_count("CANCELLED without an invalidation, fault or q reset", c.cancelled, 0, 0);
+    expect_count("HOST_WRITES", c.host_writes, e_host_writes, e_host_writes + e_host_cut);
+    note($sformatf("counters: writes %0d faults %0d hit %0d miss %0d requests %0d ats_faults %0d stale %0d inval %0d bad %0d cancelled %0d drops %0d host_writes %0d",
+                   c.writes, c.region_faults, c.hit, c.miss, c.requests, c.ats_faults, c.stale, c.invalidations, c.bad,
+                   c.cancelled, c.host_drops, c.host_writes));
+  endtask
+
+  // TRAFFIC
+  logic [44:0] next_vpn;
+
+  function automatic logic [63:0] va_of(logic [44:0] vpn, int offset);
+    logic [56:0] va;
+    va = {vpn, 12'(offset)};
+    return {{7{va[56]}}, va};
+  endfunction
+
+  function automatic logic [44:0] fresh_vpn(int bank = -1);
+    logic [44:0] vpn;
+    while (bank >= 0 && int'(next_vpn % NBANKS) != bank) next_vpn++;
+    vpn = next_vpn;
+    next_vpn++;
+    return vpn;
+  endfunction
+
+  function automatic logic [44:0] fresh_block(int pages);
+    logic [44:0] vpn;
+    next_vpn = (next_vpn + 45'(pages) - 1) & ~(45'(pages) - 1);
+    vpn = next_vpn;
+    next_vpn += 45'(pages);
+    return vpn;
+  endfunction
+
+  function automatic int send(logic [31:0] key, logic [63:0] va, int len, logic [19:0] pasid);
+    int id;
+    id = new_write(key, va, len, pasid);
+    rx_q.push_back(id);
+    return id;
+  endfunction
+
+  function automatic int send_a(logic [44:0] vpn, int offset, int len);
+    return send(KEY_A, va_of(vpn, offset), len, PASID_A);
+  endfunction
+
+  function automatic int send_b(logic [44:0] vpn, int offset, int len);
+    return send(KEY_B, va_of(vpn, offset), len, PASID_B);
+  endfunction
+
+  function automatic page_t page_a(logic [44:0] vpn);
+    return page_of(PASID_A, vpn);
+  endfunction
+
+  function automatic page_t page_b(logic [44:0] vpn);
+    return page_of(PASID_B, vpn);
+  endfunction
+
+  task automatic wait_received(int id, int limit = 5000);
+    int count;
+    count = 0;
+    while (!writes[id].received) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("write %0d not taken by the receive port after %0d cycles", id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_settled(int id, int limit = 20000);
+    int count;
+    count = 0;
+    while (!write_settled(id)) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("write %0d (va %016h, %0d bytes) not delivered after %0d cycles", id, writes[id].va,
+                       writes[id].len, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_all_settled(int ids [$], int limit = 40000);
+    foreach (ids[k]) wait_settled(ids[k], limit);
+  endtask
+
+  task automatic wait_request(page_t page, longint since, int limit = 4000);
+    int count;
+    count = 0;
+    while (!ats_requested_since(page, since)) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("no ATS request for %s after %0d cycles", page_name(page), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_inv(int n, int limit = 3000);
+    int count;
+    count = 0;
+    while (!inv_done(n)) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("invalidation %02h not acknowledged after %0d cycles", invs[n].itag, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit traffic_busy();
+    return rx_q.size() > 0 || rx_busy || pending_strict() > 0 || areqs.size() > 0 || aout.size() > 0 || fab_open;
+  endfunction
+
+  task automatic wait_quiet(int limit = 40000, int quiet = 200);
+    int count;
+    longint since;
+    count = 0;
+    since = cyc;
+    forever begin
+      step();
+      count++;
+      if (traffic_busy()) since = cyc;
+      if (fab_last_beat > since) since = fab_last_beat;
+      if (ats_last_activity > since) since = ats_last_activity;
+      if (cyc - since >= quiet) break;
+      if (count > limit) begin
+        fail($sformatf("traffic not quiet after %0d cycles: %0d writes queued, %0d pieces pending, %0d ATS requests open",
+                       limit, rx_q.size(), pending_strict(), areqs.size()));
+        return;
+      end
+    end
+  endtask
+
+  // Pieces that may be cancelled are taken as cancelled once nothing has moved for a while.
+  task automatic settle(int quiet = 120);
+    wait_quiet(40000, quiet);
+    resolve_pending();
+  endtask
+
+  task automatic settle_and_check();
+    wait_quiet();
+    resolve_pending();
+    check_counters();
+  endtask
+
+  task automatic prefill(logic [44:0] vpns [$], bit both = 0);
+    int ids [$];
+    foreach (vpns[k]) begin
+      ids.push_back(send_a(vpns[k], 12'h040, 64));
+      if (both) ids.push_back(send_b(vpns[k], 12'h040, 64));
+    end
+    wait_all_settled(ids);
+    foreach (ids[k])
+      if (!write_sent(ids[k])) fail($sformatf("prefill write %0d was not delivered", ids[k]));
+  endtask
+
+  // Restore the fabric to its normal behaviour, with the credits it owes.
+  task automatic fabric_normal();
+    fab_hold = 0;
+    fab_credit_cap = 64;
+    fab_drain_pct = 100;
+    if (fab_manual) begin
+      fab_manual = 0;
+      fab_occupancy = 0;
+      fab_owed = fab_buffer - block_credits;
+      if (fab_owed < 0) fab_owed = 0;
+    end
+  endtask
+
+  // Leave the block with exactly "keep" credits and the fabric returning none.
+  task automatic fabric_starve(logic [44:0] filler_vpn, int keep);
+    int need;
+    int beats;
+    int id;
+    int ids [$];
+    int count;
+    fab_manual = 1;
+    fab_owed = 0;
+    fab_grants = 0;
+    cycles(8);
+    need = block_credits - keep;
+    while (need > 0) begin
+      beats = need > 32 ? 32 : need;
+      id = send_a(filler_vpn, 0, beats * 128);
+      ids.push_back(id);
+      need -= beats;
+    end
+    wait_all_settled(ids);
+    count = 0;
+    while (block_credits != keep) begin
+      step();
+      count++;
+      if (count > 500) begin
+        fail($sformatf("block holds %0d credits, expected %0d after the filler", block_credits, keep));
+        return;
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic power_on();
+    rst_core_n = 0;
+    rst_h_n = 0;
+    rst_q_n = 0;
+    cycles(16);
+    rst_core_n = 1;
+    rst_h_n = 1;
+    rst_q_n = 1;
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    int count;
+    count = 0;
+    while (!(rx_ready_now === 1'b1 && host_up_now === 1'b1 && ats_up_now === 1'b1 && fab_up)) begin
+      step();
+      count++;
+      if (count > 1000) begin
+        fail("block not ready 1000 cycles after the reset");
+        return;
+      end
+    end
+    wait_row_idle();
+  endtask
+
+  task automatic setup_regions();
+    region_write(ROW_A, make_row(BASE_A, LENGTH_A, PASID_A, TAG_A, 1, 1, 1));
+    region_write(ROW_B, make_row(BASE_A, LENGTH_A, PASID_B, TAG_B, 1, 0, 1));
+  endtask
+
+  // Pulse a reset pin low for a number of core cycles from the next edge on.
+  task automatic pulse_reset(int which, int length);
+    if (which == 0) rst_core_n = 0;
+    if (which == 1) rst_h_n = 0;
+    if (which == 2) rst_q_n = 0;
+    cycles(length);
+    if (which == 0) rst_core_n = 1;
+    if (which == 1) rst_h_n = 1;
+    if (which == 2) rst_q_n = 1;
+  endtask
+
+  // WORKLOAD
+  function automatic int piece_rate(int ids [$], output int window);
+    longint start;
+    longint stop;
+    int pieces;
+    start = writes[ids[0]].rx_edge;
+    stop = rx_first_stall >= 0 ? rx_first_stall : writes[ids[ids.size() - 1]].rx_edge + 1;
+    pieces = 0;
+    foreach (ids[k]) if (writes[ids[k]].rx_edge < stop) pieces += writes[ids[k]].npieces;
+    window = int'(stop - start);
+    if (verbose) foreach (ids[k]) if (k < 40) note($sformatf("write %0d first beat at %0d", k, writes[ids[k]].rx_edge - start));
+    if (stop <= start) return 0;
+    return int'(longint'(pieces) * 1000 / (stop - start));
+  endfunction
+
+  task automatic wait_rx_beats(longint target, int limit);
+    int count;
+    count = 0;
+    while (rx_beats < target) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("receive port took %0d of %0d beats in %0d cycles", rx_beats, target, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    logic [44:0] base;
+    logic [44:0] vpns [$];
+    int ids [$];
+    int all [$];
+    longint start_beats;
+    longint c0;
+    longint c1;
+    longint b0;
+    longint b1;
+    int rx_rate;
+    int hit_rate;
+    int random_rate;
+    int window;
+    int pieces;
+    counters_t counts_before;
+    counters_t counts_after;
+    base = fresh_block(64);
+    for (int k = 0; k < 40; k++) vpns.push_back(base + 45'(k));
+    prefill(vpns);
+    wait_quiet();
+    read_counters(counts_before);
+
+    // sustained 4 KiB writes at random alignment
+    for (int k = 0; k < 48; k++) ids.push_back(send_a(base + 45'(range(0, 38)), range(0, 4095), 4096));
+    start_beats = rx_beats;
+    wait_rx_beats(start_beats + 4 * 64, 2000);
+    c0 = cyc;
+    b0 = rx_beats;
+    wait_rx_beats(start_beats + 44 * 64, 6000);
+    c1 = cyc;
+    b1 = rx_beats;
+    rx_rate = int'((b1 - b0) * 1000 / (c1 - c0));
+    wait_all_settled(ids);
+    all = ids;
+
+    // lookup rate, page-crossing one-beat writes to cached pages
+    wait_quiet();
+    ids.delete();
+    rx_first_stall = -1;
+    rx_armed_beats = 0;
+    rx_stall_armed = 1;
+    for (int k = 0; k < 128; k++) ids.push_back(send_a(base + 45'(k % 39), 4096 - 32, 64));
+    wait_all_settled(ids);
+    rx_stall_armed = 0;
+    hit_rate = piece_rate(ids, window);
+    note($sformatf("lookup window %0d cycles before the first receive stall, %0d pieces per 1000 cycles", window, hit_rate));
+    foreach (ids[k]) all.push_back(ids[k]);
+
+    // the same at random cached pages
+    wait_quiet();
+    ids.delete();
+    rx_first_stall = -1;
+    rx_armed_beats = 0;
+    rx_stall_armed = 1;
+    for (int k = 0; k < 128; k++) ids.push_back(send_a(base + 45'(range(0, 38)), 4096 - range(1, 63), 64));
+    wait_all_settled(ids);
+    rx_stall_armed = 0;
+    random_rate = piece_rate(ids, window);
+    note($sformatf("random-page window %0d cycles before the first receive stall, %0d pieces per 1000 cycles", window, random_rate));
+    foreach (ids[k]) all.push_back(ids[k]);
+
+    wait_quiet();
+    read_counters(counts_after);
+    pieces = 0;
+    foreach (all[k]) begin
+      if (!write_sent(all[k])) fail($sformatf("workload write %0d not delivered", all[k]));
+      pieces += writes[all[k]].npieces;
+    end
+    expect_count("HIT_PIECES during the workload", counts_after.hit - counts_before.hit, pieces, pieces);
+    expect_count("MISS_PIECES during the workload", counts_after.miss - counts_before.miss, 0, 0);
+    expect_count("ATS_REQUESTS during the workload", counts_after.requests - counts_before.requests, 0, 0);
+
+    $display("FIGURE rx_beats_per_kcycle %0d", rx_rate);
+    $display("FIGURE hit_pieces_per_kcycle %0d", hit_rate);
+    $display("FIGURE random_page_pieces_per_kcycle %0d", random_rate);
+    if (rx_rate < 800) fail($sformatf("rx_beats_per_kcycle %0d is below 800", rx_rate));
+    if (hit_rate < 2000) fail($sformatf("hit_pieces_per_kcycle %0d is below 2000", hit_rate));
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    logic [44:0] base;
+    logic [44:0] vpns [$];
+    int id;
+    int len;
+    int offset;
+    int latency;
+    int worst;
+    int count;
+    bit phase_seen [2];
+    int phase;
+    base = fresh_block(16);
+    for (int k = 0; k < 10; k++) vpns.push_back(base + 45'(k));
+    prefill(vpns);
+    wait_quiet();
+    worst = 0;
+    phase_seen[0] = 0;
+    phase_seen[1] = 0;
+    count = 0;
+    for (int want = 0; want < 2; want++) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int shape = 0; shape < 4; shape++) begin
+          len = shape == 0 ? 64 : shape == 1 ? 128 : 256;
+          offset = shape == 3 ? 12'hF80 + 32 * m : 12'h200 + 32 * m;
+          cycles(2);
+          while (is_h_edge(cyc + 2) != (want == 0)) step();
+          id = send_a(base + 45'(count % 8), offset, len);
+          count++;
+          wait_settled(id, 2000);
+          if (!write_sent(id)) begin
+            fail($sformatf("latency write %0d not delivered", id));
+            return;
+          end
+          latency = int'(write_first_visible(id) - writes[id].rx_edge);
+          phase = is_h_edge(writes[id].rx_edge) ? 0 : 1;
+          phase_seen[phase] = 1;
+          note($sformatf("hit latency %0d cycles: first beat on %s edge, va mod 128 = %0d, %0d bytes%s", latency,
+                         phase == 0 ? "an h" : "a core-only", offset % 128, len, shape == 3 ? ", page crossing" : ""));
+          if (latency > worst) worst = latency;
+          cycles(40);
+        end
+      end
+    end
+    if (!phase_seen[0] || !phase_seen[1]) fail("latency sweep did not cover both clk_h phases");
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > 16) fail($sformatf("hit latency %0d cycles is above 16", worst));
+  endtask
+
+  // MISSES
+  task automatic test_miss();
+    logic [44:0] v;
+    logic [44:0] c;
+    logic [44:0] c2;
+    logic [44:0] h;
+    logic [44:0] p;
+    logic [44:0] vpns [$];
+    int ids [$];
+    int id;
+    int a;
+    int b;
+    int w;
+    int bank;
+    int requests;
+    int offset_low;
+    int offset_high;
+    longint t0;
+    longint t_c;
+    longint t_b;
+    longint done_at;
+    longint c0;
+    longint b0;
+    int rate;
+
+    // misses, joins and replay order
+    ats_lat_min = 40;
+    ats_lat_max = 40;
+    v = fresh_vpn();
+    void'(fresh_vpn());
+    t0 = cyc;
+    ids.push_back(send_a(v, 12'h100, 512));
+    ids.push_back(send_a(v, 12'h300, 200));
+    ids.push_back(send_a(v, 12'hF00, 512));
+    ids.push_back(send_a(v + 1, 12'h000, 64));
+    ids.push_back(send_a(v, 12'h010, 16));
+    wait_all_settled(ids);
+    requests = 0;
+    foreach (req_log_page[k]) if (req_log_edge[k] >= t0 && req_log_page[k] == page_a(v)) requests++;
+    if (requests != 1) fail($sformatf("%0d requests for one page whose pieces should have joined", requests));
+    t0 = cyc;
+    id = send_a(v, 12'h700, 100);
+    wait_settled(id);
+    if (ats_requested_since(page_a(v), t0)) fail("a filled page missed again");
+
+    ats_lat_min = 4;
+    ats_lat_max = 400;
+    ids.delete();
+    for (int k = 0; k < 24; k++) begin
+      v = fresh_vpn();
+      void'(fresh_vpn());
+      ids.push_back(send_a(v, range(0, 4095), range(1, 4096)));
+      if (chance(50)) ids.push_back(send_a(v, range(0, 4095), range(1, 600)));
+    end
+    wait_all_settled(ids);
+    wait_quiet();
+
+    // DR-1: a full bank behind a piece that hits
+    ats_lat_min = 8;
+    ats_lat_max = 40;
+    c = fresh_vpn();
+    void'(fresh_vpn());
+    h = fresh_vpn();
+    void'(fresh_vpn());
+    c2 = fresh_vpn();
+    void'(fresh_vpn());
+    vpns.delete();
+    vpns.push_back(c);
+    vpns.push_back(h);
+    vpns.push_back(h + 1);
+    vpns.push_back(c2);
+    prefill(vpns);
+    wait_quiet();
+    ats_lat_min = 2000;
+    ats_lat_max = 2000;
+    bank = int'((c + 1) % NBANKS);
+    ids.delete();
+    t0 = cyc;
+    for (int k = 0; k < 8; k++) begin
+      v = fresh_vpn(bank);
+      ids.push_back(send_a(v, 12'h080, 64));
+      wait_request(page_a(v), t0);
+    end
+    w = send_a(c, 12'hE00, 1024);
+    ids.push_back(w);
+    for (int k = 0; k < 4; k++) ids.push_back(send_a(h, range(0, 4095), 4096));
+    cycles(300);
+    if (ats_requested_since(page_a(c + 1), t0)) fail("a ninth miss entry was used in a full bank");
+    wait_all_settled(ids, 8000);
+    foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("write %0d behind the full bank was not delivered", ids[k]));
+    wait_quiet();
+
+    // DR-1: staging full behind seven parked misses, then a write whose second piece misses
+    ids.delete();
+    for (int k = 0; k < 7; k++) begin
+      v = fresh_vpn();
+      void'(fresh_vpn());
+      ids.push_back(send_a(v, range(1, 4095), 4096));
+    end
+    ids.push_back(send_a(fresh_vpn(), 12'h000, 3072));
+    ids.push_back(send_a(c2, 12'h400, 4096));
+    ids.push_back(send_a(h, 12'h000, 4096));
+    ids.push_back(send_a(h, range(1, 4095), 4096));
+    wait_all_settled(ids, 10000);
+    foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("write %0d behind the full staging was not delivered", ids[k]));
+    wait_quiet();
+
+    // staging back to full: 495 slots of misses must all be taken before any completion
+    ats_lat_min = 1500;
+    ats_lat_max = 1500;
+    ids.delete();
+    t0 = cyc;
+    for (int k = 0; k < 7; k++) begin
+      v = fresh_vpn();
+      void'(fresh_vpn());
+      ids.push_back(send_a(v, range(1, 4095), 4096));
+    end
+    ids.push_back(send_a(fresh_vpn(), 12'h000, 2048));
+    foreach (ids[k]) wait_received(ids[k], 3000);
+    if (writes[ids[ids.size() - 1]].rx_edge > t0 + 1400)
+      fail("staging did not take 495 slots of misses: slots were not all freed");
+    wait_all_settled(ids, 6000);
+    ats_lat_min = 8;
+    ats_lat_max = 40;
+    wait_quiet();
+    ids.delete();
+    for (int k = 0; k < 12; k++) ids.push_back(send_a(h, range(0, 4095), 4096));
+    wait_rx_beats(rx_beats + 2 * 64, 1000);
+    c0 = cyc;
+    b0 = rx_beats;
+    wait_rx_beats(b0 + 8 * 64, 3000);
+    rate = int'((rx_beats - b0) * 1000 / (cyc - c0));
+    note($sformatf("hit throughput after the misses: %0d beats per 1000 cycles", rate));
+    if (rate < 800) fail($sformatf("hit throughput after the misses is %0d beats per 1000 cycles", rate));
+    wait_all_settled(ids);
+    wait_quiet();
+
+    // DR-2: completion from -2 to +70 cycles around a joining write
+    ats_lat_min = 8;
+    ats_lat_max = 40;
+    offset_low = 1000;
+    offset_high = -1000;
+    for (int size = 0; size < 2; size++) begin
+      for (int d = -2; d <= 70; d++) begin
+        p = fresh_vpn();
+        ats_hold = 1;
+        t0 = cyc;
+        a = send_a(p, 12'h000, 256);
+        wait_request(page_a(p), t0);
+        ats_hold = 0;
+        t_c = next_q_edge(cyc + 8 > cyc + 3 + d ? cyc + 8 : cyc + 3 + d);
+        t_b = t_c - d;
+        void'(ats_release_page(page_a(p), t_c - 4));
+        while (cyc < t_b - 2) step();
+        b = size == 0 ? send_a(p, 12'h400, 256) : send_a(p, 12'h000, 4096);
+        id = send_a(p, 12'h800, 64);
+        wait_settled(a);
+        wait_settled(b);
+        wait_settled(id);
+        if (!write_sent(a) || !write_sent(b) || !write_sent(id)) fail($sformatf("DR-2 case %0d lost a piece", d));
+        done_at = ats_completed_at(page_a(p), t0);
+        if (done_at - writes[b].rx_edge < offset_low) offset_low = int'(done_at - writes[b].rx_edge);
+        if (done_at - writes[b].rx_edge > offset_high) offset_high = int'(done_at - writes[b].rx_edge);
+      end
+    end
+    note($sformatf("DR-2 sweep: completion from %0d to %0d cycles after the joining write's first beat",
+                   offset_low, offset_high));
+  endtask
+
+  // INVALIDATIONS
+  task automatic test_invalidate();
+    logic [44:0] v;
+    logic [44:0] other;
+    logic [44:0] p;
+    logic [44:0] o1;
+    logic [44:0] vpns [$];
+    int ids [$];
+    int queued [$];
+    int s;
+    int f;
+    int wt;
+    int nw;
+    int n;
+    int m;
+    int id;
+    int a;
+    int count;
+    longint t0;
+    longint t_i;
+    longint t_x;
+    int step_size;
+
+    // POINTS IN A PIECE'S LIFE, with the host port starved
+    v = fresh_block(4);
+    other = fresh_vpn();
+    vpns.push_back(v);
+    vpns.push_back(v + 1);
+    vpns.push_back(other);
+    prefill(vpns);
+    wait_quiet();
+    fabric_starve(other, 1);
+    s = send_a(v, 12'h000, 512);
+    count = 0;
+    while (!(fab_open && block_credits == 0)) begin
+      step();
+      count++;
+      if (count > 500) begin
+        fail("the 4 KiB hit did not start on the single credit");
+        return;
+      end
+    end
+    for (int k = 0; k < 3; k++) queued.push_back(send_a(v + 1, 12'h100 * (k + 1), 64));
+    foreach (queued[k]) wait_received(queued[k]);
+    ats_lat_min = 20;
+    ats_lat_max = 20;
+    t0 = cyc;
+    f = send_a(v + 3, 12'h200, 256);
+    wait_request(page_a(v + 3), t0);
+    count = 0;
+    while (ats_completed_at(page_a(v + 3), t0) < 0 && count < 400) begin
+      step();
+      count++;
+    end
+    cycles(60);
+    ats_hold = 1;
+    wt = send_a(v + 2, 12'h300, 256);
+    wait_request(page_a(v + 2), t0);
+    ats_hold = 0;
+    cycles(20);
+    mark_write(s, 1, 0);
+    foreach (queued[k]) mark_write(queued[k], 0, 1);
+    mark_write(f, 0, 1);
+    mark_write(wt, 0, 1);
+    // The started piece needs host credits to finish, and the acknowledge waits for it.
+    n = ats_invalidate(v, 2, PASID_A, 0, cyc);
+    cycles(200);
+    fabric_normal();
+    wait_inv(n, 2000);
+    if (invs[n].state != I_ACKED) fail("invalidation not acknowledged once the started piece had credits");
+    void'(ats_release_page(page_a(v + 2), cyc));
+    cycles(40);
+    t0 = cyc;
+    nw = send_a(v + 1, 12'h600, 128);
+    wait_received(nw);
+    mark_write(nw, 1, 0);
+    wait_request(page_a(v + 1), t0);
+    cycles(100);
+    fabric_normal();
+    wait_settled(s);
+    wait_settled(nw);
+    if (!write_sent(s)) fail("a started piece was not sent whole");
+    if (!write_sent(nw)) fail("a piece translated after the invalidation was not sent");
+    wait_quiet();
+
+    // DR-6: invalidation from -4 to +20 cycles around a hit, a replay start and a join
+    ats_lat_min = 8;
+    ats_lat_max = 40;
+    for (int kind = 0; kind < 3; kind++) begin
+      step_size = kind == 1 ? 4 : 1;
+      for (int d = -4; d <= 20; d += step_size) begin
+        p = fresh_vpn();
+        if (kind == 0) begin
+          vpns.delete();
+          vpns.push_back(p);
+          prefill(vpns);
+          cycles(20);
+          t_i = next_q_edge(cyc + 8 > cyc + 3 + d ? cyc + 8 : cyc + 3 + d);
+          t_x = t_i - d;
+          n = ats_invalidate(p, 0, PASID_A, 0, t_i - 4);
+          while (cyc < t_x - 2) step();
+          id = send_a(p, 12'h100, 256);
+        end else if (kind == 1) begin
+          ats_hold = 1;
+          t0 = cyc;
+          id = send_a(p, 12'h100, 512);
+          wait_request(page_a(p), t0);
+          ats_hold = 0;
+          t_x = next_q_edge(cyc + 12);
+          void'(ats_release_page(page_a(p), t_x - 4));
+          n = ats_invalidate(p, 0, PASID_A, 0, t_x + d - 4);
+        end else begin
+          ats_hold = 1;
+          t0 = cyc;
+          a = send_a(p, 12'h100, 512);
+          wait_request(page_a(p), t0);
+          ats_hold = 0;
+          mark_write(a, 0, 1);
+          t_i = next_q_edge(cyc + 8 > cyc + 3 + d ? cyc + 8 : cyc + 3 + d);
+          t_x = t_i - d;
+          n = ats_invalidate(p, 0, PASID_A, 0, t_i - 4);
+          while (cyc < t_x - 2) step();
+          id = send_a(p, 12'h400, 256);
+        end
+        wait_inv(n);
+        if (kind == 2) void'(ats_release_page(page_a(p), cyc));
+        settle();
+        t0 = cyc;
+        m = send_a(p, 12'h800, 128);
+        wait_settled(m);
+        if (!write_sent(m)) fail($sformatf("write after the acknowledge (case %0d, offset %0d) was not sent", kind, d));
+        if (!ats_requested_since(page_a(p), invs[n].accepted))
+          fail($sformatf("page still cached after its invalidation (case %0d, offset %0d)", kind, d));
+      end
+    end
+    wait_quiet();
+
+    // LARGE RANGES AND ANY PASID
+    v = fresh_block(64);
+    o1 = fresh_vpn();
+    vpns.delete();
+    for (int k = 0; k < 20; k++) vpns.push_back(v + 45'(k));
+    vpns.push_back(o1);
+    prefill(vpns, 1);
+    wait_quiet();
+    for (int round = 0; round < 3; round++) begin
+      if (round == 0) n = ats_invalidate(v, 4, PASID_A, 0, cyc);
+      if (round == 1) n = ats_invalidate(v + 5, 6, PASID_B, 1, cyc);
+      if (round == 2) n = ats_invalidate(45'h1234, 45, 20'h0, 1, cyc);
+      wait_inv(n);
+      t0 = cyc;
+      ids.delete();
+      foreach (vpns[k]) begin
+        ids.push_back(send_a(vpns[k], 12'h100, 64));
+        ids.push_back(send_b(vpns[k], 12'h100, 64));
+      end
+      wait_all_settled(ids);
+      foreach (vpns[k]) begin
+        bit want_a;
+        bit want_b;
+        want_a = round == 2 || (vpns[k] != o1 && (round == 1 || k < 16));
+        want_b = round == 2 || (vpns[k] != o1 && round == 1);
+        if (ats_requested_since(page_a(vpns[k]), t0) != want_a)
+          fail($sformatf("invalidation round %0d: %s %s", round, page_name(page_a(vpns[k])),
+                         want_a ? "still hit" : "was invalidated without being covered"));
+        if (ats_requested_since(page_b(vpns[k]), t0) != want_b)
+          fail($sformatf("invalidation round %0d: %s %s", round, page_name(page_b(vpns[k])),
+                         want_b ? "still hit" : "was invalidated without being covered"));
+      end
+      wait_quiet();
+    end
+  endtask
+  // FAULTS
+  int fault_ids [$];
+  bit fault_want [$];
+
+  function automatic void fault_case(logic [31:0] key, logic [63:0] va, int len, logic [19:0] pasid, bit pass);
+    fault_ids.push_back(send(key, va, len, pasid));
+    fault_want.push_back(pass);
+  endfunction
+
+  task automatic expect_irq(logic [3:0] status, string where);
+    logic [31:0] data;
+    logic [31:0] enable;
+    csr_read(A_IRQ_STATUS, data);
+    if (data[3:0] != status) fail($sformatf("%s: IRQ_STATUS is %01h, expected %01h", where, data[3:0], status));
+    csr_read(A_IRQ_ENABLE, enable);
+    cycles(8);
+    if (axil_irq_now !== |(data[3:0] & enable[3:0]))
+      fail($sformatf("%s: axil_irq is %0d with IRQ_STATUS %01h and IRQ_ENABLE %01h", where, axil_irq_now, data[3:0], enable[3:0]));
+  endtask
+
+  task automatic test_faults();
+    localparam int ROW_C = 'h155;
+    localparam int ROW_WIDE = 'h0AA;
+    localparam int ROW_TOP = 'h3FF;
+    localparam int ROW_OFF = 'h200;
+    localparam int ROW_RO = 'h201;
+    localparam logic [15:0] TAG_C = 16'h8C01;
+    localparam logic [19:0] PASID_C = 20'h30303;
+    localparam logic [19:0] PASID_WIDE = 20'h40404;
+    localparam logic [19:0] PASID_TOP = 20'hFFFFF;
+    localparam logic [56:0] BASE_TOP = 57'h1FF_FFFF_0000_0001;
+    logic [56:0] base_c;
+    logic [31:0] key_c;
+    logic [31:0] key_wide;
+    logic [31:0] key_top;
+    logic [63:0] va;
+    logic [44:0] f1;
+    logic [44:0] f2;
+    logic [44:0] s1;
+    logic [127:0] data;
+    logic [9:0] tag;
+    int ids [$];
+    int id;
+    int k;
+    longint t0;
+
+    csr_write(A_IRQ_ENABLE, 32'h0);
+    csr_write(A_IRQ_STATUS, 32'hF);
+    expect_irq(4'h0, "before the faults");
+
+    // REGION FAULTS
+    base_c = BASE_A + 57'h0100_0800;
+    key_c = {6'b0, TAG_C, 10'(ROW_C)};
+    key_wide = {6'b0, 16'h4444, 10'(ROW_WIDE)};
+    key_top = {6'b0, 16'hFFFF, 10'(ROW_TOP)};
+    region_write(ROW_C, make_row(base_c, 32'h0001_0000, PASID_C, TAG_C, 1, 0, 1));
+    region_write(ROW_WIDE, make_row(57'h0, 32'hFFFF_FFFF, PASID_WIDE, 16'h4444, 1, 1, 1));
+    region_write(ROW_TOP, make_row(BASE_TOP, 32'hFFFF_FFFF, PASID_TOP, 16'hFFFF, 1, 1, 1));
+    region_write(ROW_OFF, make_row(BASE_A, LENGTH_A, 20'h60606, 16'h6666, 1, 1, 0));
+    region_write(ROW_RO, make_row(BASE_A, LENGTH_A, 20'h70707, 16'h7777, 0, 1, 1));
+
+    va = {7'b0, base_c};
+    fault_case(key_c, va + 64'hFFFF, 1, PASID_C, 1);
+    fault_case(key_c, va + 64'h1_0000, 1, PASID_C, 0);
+    fault_case(key_c, va + 64'hFFF8, 16, PASID_C, 0);
+    fault_case(key_c, va - 64'h1, 2, PASID_C, 0);
+    fault_case(key_c, va, 4096, PASID_C, 1);
+    fault_case({6'b0, TAG_C ^ 16'h8000, 10'(ROW_C)}, va + 64'h100, 64, PASID_C, 0);
+    fault_case(key_c | 32'h0400_0000, va + 64'h100, 64, PASID_C, 0);
+    fault_case(key_c | 32'h8000_0000, va + 64'h100, 64, PASID_C, 0);
+    fault_case(key_c, va + 64'h100, 64, PASID_C ^ 20'h00001, 0);
+    fault_case(key_c, va + 64'h100, 64, PASID_C ^ 20'h80000, 0);
+    fault_case({6'b0, 16'h6666, 10'(ROW_OFF)}, va_of(fresh_vpn(), 12'h100), 64, 20'h60606, 0);
+    fault_case({6'b0, 16'h7777, 10'(ROW_RO)}, va_of(fresh_vpn(), 12'h100), 64, 20'h70707, 0);
+    fault_case(key_c, va + 64'h200, 0, PASID_C, 0);
+    fault_case(key_c, va + 64'h200, 4097, PASID_C, 0);
+    fault_case(key_c, va + 64'h200, 8191, PASID_C, 0);
+    fault_case(key_c, va | 64'h0200_0000_0000_0000, 64, PASID_C, 0);
+    fault_case(key_c, va | 64'h0100_0000_0000_0000, 64, PASID_C, 0);
+    fault_case(key_wide, 64'hFFFF_FFFE, 1, PASID_WIDE, 1);
+    fault_case(key_wide, 64'hFFFF_FFFF, 1, PASID_WIDE, 0);
+    fault_case(key_wide, 64'hFFFF_F000, 4096, PASID_WIDE, 0);
+    fault_case(key_wide, 64'hFFFF_E000, 4096, PASID_WIDE, 1);
+    fault_case(key_wide, 64'h0, 64, PASID_WIDE, 1);
+    fault_case(key_top, 64'hFFFF_FFFF_FFFF_FFFF, 1, PASID_TOP, 1);
+    fault_case(key_top, 64'hFFFF_FFFF_FFFF_FFF0, 32, PASID_TOP, 0);
+    fault_case(key_top, 64'hFFFF_FFFF_FFFF_F000, 4096, PASID_TOP, 1);
+    fault_case(key_top, 64'hFFFF_FFFF_FFFF_EFF8, 16, PASID_TOP, 1);
+    fault_case(key_top, 64'h01FF_FFFF_FFFF_F000, 64, PASID_TOP, 0);
+    foreach (fault_ids[n]) wait_received(fault_ids[n]);
+    foreach (fault_ids[n])
+      if ((writes[fault_ids[n]].verdict == V_PASS) != fault_want[n])
+        fail($sformatf("region case %0d: reference verdict %0d disagrees with the case", n, writes[fault_ids[n]].verdict));
+    wait_quiet();
+    expect_irq(4'h1, "after region faults");
+    csr_write(A_IRQ_ENABLE, 32'h1);
+    expect_irq(4'h1, "region fault enabled");
+    csr_write(A_IRQ_STATUS, 32'h1);
+    expect_irq(4'h0, "region fault cleared");
+    check_counters();
+
+    // ATS FAULT COMPLETIONS
+    csr_write(A_IRQ_ENABLE, 32'hA);
+    f1 = fresh_vpn();
+    f2 = fresh_vpn();
+    void'(fresh_vpn());
+    set_fault(page_a(f1), 1);
+    set_fault(page_a(f2), 1);
+    ids.delete();
+    ids.push_back(send_a(f1, 12'h100, 300));
+    ids.push_back(send_a(f1, 12'h800, 100));
+    ids.push_back(send_a(f2, 12'hF00, 512));
+    foreach (ids[n]) wait_received(ids[n]);
+    mark_page_pending(page_a(f1), 0, 0, 1);
+    mark_page_pending(page_a(f2), 0, 0, 1);
+    wait_quiet();
+    expect_irq(4'hA, "after ATS faults");
+    csr_write(A_IRQ_STATUS, 32'h2);
+    expect_irq(4'h8, "ATS fault cleared");
+    csr_write(A_IRQ_STATUS, 32'h8);
+    expect_irq(4'h0, "cancel cleared");
+
+    // UNEXPECTED MESSAGES
+    csr_write(A_IRQ_ENABLE, 32'h4);
+    for (int t = 0; t < 16; t++) begin
+      if (t == 1 || t == 2) continue;
+      data = {rand32(), rand32(), rand32(), rand32()};
+      data[3:0] = 4'(t);
+      ats_push(data, M_BAD, -1, cyc);
+    end
+    wait_quiet();
+    expect_irq(4'h4, "after unexpected messages");
+    csr_write(A_IRQ_STATUS, 32'h4);
+    expect_irq(4'h0, "unexpected message cleared");
+    settle_and_check();
+
+    // STALE COMPLETIONS
+    s1 = fresh_vpn();
+    ats_hold = 1;
+    t0 = cyc;
+    id = send_a(s1, 12'h100, 128);
+    wait_request(page_a(s1), t0);
+    ats_hold = 0;
+    k = ats_find(page_a(s1));
+    tag = areqs[k].tag;
+    data = '0;
+    data[3:0] = 4'd1;
+    data[13:4] = {4'(tag[9:6] + 4'd5), tag[5:0]};
+    data[55:16] = fresh_ppn();
+    ats_push(data, M_STALE, -1, cyc);
+    cycles(80);
+    void'(ats_release_page(page_a(s1), cyc));
+    wait_settled(id);
+    if (!write_sent(id)) fail("write lost after a completion of the wrong generation");
+    wait_quiet();
+    data[13:4] = tag;
+    data[55:16] = fresh_ppn();
+    ats_push(data, M_STALE, -1, cyc);
+    cycles(40);
+    data[13:4] = {tag[9:6], 3'(range(0, NBANKS - 1)), 3'(range(0, 7))};
+    data[55:16] = fresh_ppn();
+    ats_push(data, M_STALE, -1, cyc);
+    wait_quiet();
+    id = send_a(s1, 12'h400, 64);
+    wait_settled(id);
+    if (!write_sent(id)) fail("write to a page after stale completions not delivered");
+    t0 = cyc;
+    id = send_a(s1, 12'h600, 64);
+    wait_settled(id);
+    if (ats_requested_since(page_a(s1), t0)) fail("page missed again after stale completions");
+  endtask
+
+  // CREDITS
+  task automatic test_credits();
+    logic [44:0] h;
+    logic [44:0] vpns [$];
+    int ids [$];
+    longint b0;
+    longint s0;
+    int credits_before;
+    h = fresh_block(16);
+    for (int k = 0; k < 10; k++) vpns.push_back(h + 45'(k));
+    prefill(vpns);
+    wait_quiet();
+    if (block_credits != 64) fail($sformatf("block holds %0d credits when idle, expected 64", block_credits));
+
+    // long stretches without credits
+    for (int round = 0; round < 3; round++) begin
+      wait_quiet();
+      ids.delete();
+      credits_before = block_credits;
+      b0 = fab_beats;
+      s0 = rx_stall_edges;
+      fab_hold = 1;
+      for (int k = 0; k < 12; k++) ids.push_back(send_a(h + 45'(range(0, 8)), range(0, 4095), 4096));
+      cycles(1500);
+      if (fab_beats - b0 != credits_before)
+        fail($sformatf("block sent %0d beats on %0d credits", fab_beats - b0, credits_before));
+      if (rx_stall_edges == s0) fail("back-pressure from the host port never reached rx_ready");
+      fab_hold = 0;
+      cycles(range(50, 300));
+      fab_hold = 1;
+      cycles(range(200, 600));
+      fab_hold = 0;
+      wait_all_settled(ids);
+    end
+    wait_quiet();
+
+    // one credit at a time
+    fab_credit_cap = 1;
+    ids.delete();
+    for (int k = 0; k < 4; k++) ids.push_back(send_a(h + 45'(range(0, 8)), range(0, 4095), range(1, 4096)));
+    wait_all_settled(ids);
+    fab_credit_cap = 64;
+    wait_quiet();
+
+    // exact grants
+    fabric_starve(h + 9, 0);
+    ids.delete();
+    for (int k = 0; k < 2; k++) ids.push_back(send_a(h + 45'(k), 12'h000, 4096));
+    for (int grant = 1; grant <= 6; grant++) begin
+      b0 = fab_beats;
+      fab_grants = grant;
+      cycles(120);
+      if (fab_beats - b0 != grant) fail($sformatf("block sent %0d beats on %0d granted credits", fab_beats - b0, grant));
+    end
+    fabric_normal();
+    wait_all_settled(ids);
+    wait_quiet();
+
+    // random drain, credits at their maximum in between
+    fab_drain_pct = 30;
+    ids.delete();
+    for (int k = 0; k < 10; k++) ids.push_back(send_a(h + 45'(range(0, 8)), range(0, 4095), range(1, 4096)));
+    wait_all_settled(ids);
+    fab_drain_pct = 100;
+    wait_quiet();
+    if (block_credits != 64) fail($sformatf("block holds %0d credits after the traffic, expected 64", block_credits));
+  endtask
+
+  // CONTROL REGISTERS
+  task automatic test_csr();
+    logic [11:0] ro [$];
+    logic [11:0] unmapped [$];
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [31:0] want;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] snapshot [8];
+    logic [127:0] row;
+    logic [127:0] back;
+    logic [44:0] v;
+    logic [3:0] strb;
+    int rd;
+    int wr;
+    int id;
+    int count;
+    bit busy_seen;
+
+    ax_stall = 5;
+    csr_expect(A_ID, 32'h5242_5401);
+    csr_expect(A_CONFIG, {16'd512, 8'd8, 8'(NBANKS)});
+    csr_expect(A_STATUS, 32'h0000_0006, 32'h0000_0007);
+    csr_expect(A_CMD, 32'h0, 32'h1);
+
+    // read-only registers ignore writes
+    ro = '{A_ID, A_CONFIG, A_STATUS, A_WRITES, A_REGION_FAULTS, A_HIT, A_MISS, A_REQUESTS, A_ATS_FAULTS, A_STALE,
+           A_INVALIDATIONS, A_BAD, A_CANCELLED, A_HOST_DROPS, A_HOST_WRITES};
+    foreach (ro[k]) begin
+      csr_read(ro[k], value);
+      csr_write(ro[k], ~value);
+      csr_expect(ro[k], value);
+    end
+
+    // RW registers and their byte strobes
+    for (int r = 0; r < 6; r++) begin
+      addr = r < 4 ? A_DATA0 + 12'(4 * r) : r == 4 ? A_INDEX : A_IRQ_ENABLE;
+      mask = r < 4 ? 32'hFFFF_FFFF : r == 4 ? 32'h0000_03FF : 32'h0000_000F;
+      want = rand32();
+      csr_write(addr, want);
+      csr_expect(addr, want, mask);
+      for (int n = 0; n < 8; n++) begin
+        strb = n < 4 ? 4'(1 << n) : 4'(rand32());
+        value = rand32();
+        csr_write(addr, value, strb);
+        for (int b = 0; b < 4; b++) if (strb[b]) want[8*b +: 8] = value[8*b +: 8];
+        csr_expect(addr, want, mask);
+      end
+      csr_write(addr, ~want, 4'h0);
+      csr_expect(addr, want, mask);
+    end
+    csr_write(A_IRQ_ENABLE, 32'h0);
+
+    // write one to clear, and the interrupt
+    csr_write(A_IRQ_STATUS, 32'hF);
+    expect_irq(4'h0, "cleared");
+    id = send(KEY_A ^ 32'h0000_0400, va_of(fresh_vpn(), 0), 64, PASID_A);
+    data = '0;
+    data[3:0] = 4'h9;
+    ats_push(data, M_BAD, -1, cyc);
+    wait_quiet();
+    expect_irq(4'h5, "region fault and unexpected message");
+    csr_write(A_IRQ_STATUS, 32'h0);
+    expect_irq(4'h5, "write of zero");
+    csr_write(A_IRQ_ENABLE, 32'h4);
+    expect_irq(4'h5, "unexpected message enabled");
+    csr_write(A_IRQ_STATUS, 32'h1);
+    expect_irq(4'h4, "region fault cleared");
+    csr_write(A_IRQ_ENABLE, 32'h1);
+    expect_irq(4'h4, "enable moved away");
+    csr_write(A_IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_irq(4'h0, "all cleared");
+    csr_write(A_IRQ_ENABLE, 32'h0);
+
+    // unmapped addresses
+    for (int r = 0; r < 4; r++) csr_write(A_DATA0 + 12'(4 * r), rand32());
+    csr_write(A_INDEX, 32'h0000_0123);
+    csr_write(A_IRQ_ENABLE, 32'h0000_0002);
+    for (int r = 0; r < 4; r++) csr_read(A_DATA0 + 12'(4 * r), snapshot[r]);
+    csr_read(A_INDEX, snapshot[4]);
+    csr_read(A_IRQ_ENABLE, snapshot[5]);
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h038, 12'h03C, 12'h070, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    foreach (unmapped[k]) begin
+      csr_expect(unmapped[k], 32'h0);
+      csr_write(unmapped[k], 32'hFFFF_FFFF);
+      csr_expect(unmapped[k], 32'h0);
+    end
+    for (int r = 0; r < 4; r++) csr_expect(A_DATA0 + 12'(4 * r), snapshot[r]);
+    csr_expect(A_INDEX, snapshot[4], 32'h3FF);
+    csr_expect(A_IRQ_ENABLE, snapshot[5], 32'hF);
+    csr_write(A_IRQ_ENABLE, 32'h0);
+
+    // row write and read commands
+    for (int n = 0; n < 6; n++) begin
+      rd = n == 0 ? 0 : n == 1 ? 1023 : range(2, 1022);
+      if (rd == ROW_A || rd == ROW_B) rd = 3;
+      row = {rand32(), rand32(), rand32(), rand32()};
+      region_write(rd, row);
+      for (int r = 0; r < 4; r++) csr_write(A_DATA0 + 12'(4 * r), 32'h0);
+      region_read(rd, back);
+      if (back != row) fail($sformatf("row %0d reads back %032h, written %032h", rd, back, row));
+    end
+
+    // busy: a status read right behind a row command
+    busy_seen = 0;
+    for (int n = 0; n < 4; n++) begin
+      csr_write(A_INDEX, 32'd5);
+      wr = axi_write(A_CMD, 32'd2, 4'hF);
+      rd = axi_read(A_STATUS);
+      count = 0;
+      while (!(ax_done.exists(wr) && ax_done.exists(rd)) && count < 2000) begin
+        step();
+        count++;
+      end
+      if (ax_rdata.exists(rd) && ax_rdata[rd][0]) busy_seen = 1;
+      wait_row_idle();
+    end
+    note($sformatf("row access busy %s seen by a status read behind the command", busy_seen ? "was" : "was not"));
+
+    // a row write is seen by every write received after it finishes
+    v = fresh_vpn();
+    id = send_a(v, 12'h100, 64);
+    wait_settled(id);
+    if (!write_sent(id)) fail("write before the row change not delivered");
+    region_write(ROW_A, make_row(BASE_A, LENGTH_A, PASID_A, TAG_A, 0, 1, 1));
+    id = send_a(v, 12'h200, 64);
+    wait_settled(id);
+    if (writes[id].verdict == V_PASS) fail("bench: write after the row change was not expected to pass");
+    region_write(ROW_A, make_row(BASE_A, LENGTH_A, PASID_A, TAG_A, 1, 1, 1));
+    id = send_a(v, 12'h300, 64);
+    wait_settled(id);
+    if (!write_sent(id)) fail("write after the row was restored not delivered");
+
+    // a read and a write at once, with stalls on every channel
+    for (int n = 0; n < 20; n++) begin
+      value = rand32();
+      wr = axi_write(A_DATA0 + 12'(4 * (n % 4)), value, 4'hF);
+      rd = axi_read(A_ID);
+      count = 0;
+      while (!(ax_done.exists(wr) && ax_done.exists(rd)) && count < 2000) begin
+        step();
+        count++;
+      end
+      if (!ax_rdata.exists(rd) || ax_rdata[rd] != 32'h5242_5401) fail("ID read beside a write returned a wrong value");
+      csr_expect(A_DATA0 + 12'(4 * (n % 4)), value);
+    end
+    ax_stall = 0;
+  endtask
+  // CORE RESET
+  task automatic wait_idle(int limit = 20000);
+    int count;
+    count = 0;
+    while (traffic_busy()) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("traffic not idle after %0d cycles", limit));
+        return;
+      end
+    end
+    cycles(20);
+  endtask
+
+  task automatic wait_axi(int id, int limit = 1000);
+    int count;
+    count = 0;
+    while (!ax_done.exists(id)) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("AXI transaction %0d not answered after the reset", id));
+        return;
+      end
+    end
+    if (ax_lost.exists(id)) fail($sformatf("AXI transaction %0d held through the reset was lost", id));
+  endtask
+
+  task automatic random_traffic(logic [44:0] hot, int count);
+    logic [44:0] v;
+    for (int k = 0; k < count; k++) begin
+      if (chance(50)) v = hot + 45'(range(0, 3));
+      else begin
+        v = fresh_vpn();
+        void'(fresh_vpn());
+      end
+      void'(send_a(v, range(0, 4095), chance(30) ? range(1, 4096) : range(1, 512)));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    logic [44:0] h;
+    logic [44:0] vpns [$];
+    logic [31:0] status;
+    int leftover;
+    int rd;
+    int n;
+    int count;
+    bit busy_seen;
+    for (int round = 0; round < 3; round++) begin
+      h = fresh_block(8);
+      vpns.delete();
+      for (int k = 0; k < 4; k++) vpns.push_back(h + 45'(k));
+      prefill(vpns);
+      ats_lat_min = 20;
+      ats_lat_max = 300;
+      random_traffic(h, 16);
+      cycles(range(150, 500));
+
+      // reset in mid-traffic, with a write, a read and an ATS message waiting at the ports
+      rx_q.delete();
+      ax_hold_in_reset = 1;
+      ats_hold_in_reset = 1;
+      rst_core_n = 0;
+      cycles(3);
+      leftover = send_a(h, 12'h100, 64);
+      rd = axi_read(A_ID);
+      cycles(range(1, 12));
+      rst_core_n = 1;
+      wait_axi(rd);
+      if (ax_rdata.exists(rd) && ax_rdata[rd] != 32'h5242_5401) fail("ID read in the first cycle after the reset is wrong");
+      ax_hold_in_reset = 0;
+      ats_hold_in_reset = 0;
+      busy_seen = 0;
+      count = 0;
+      do begin
+        csr_read(A_STATUS, status);
+        if (status[0]) busy_seen = 1;
+        count++;
+      end while (status[0] && count < 200);
+      if (!busy_seen) fail("STATUS bit 0 was not seen during the region clear");
+      wait_ready();
+      wait_received(leftover);
+      n = ats_invalidate(h, 0, PASID_A, 0, cyc);
+      wait_inv(n);
+      settle_and_check();
+      if (e_writes != 1 || e_region_faults != 1) fail("bench: the write waiting at the port was not the only one after the reset");
+
+      // after the reset the table is empty until it is written again
+      setup_regions();
+      ats_lat_min = 8;
+      ats_lat_max = 60;
+      random_traffic(h, 12);
+      wait_quiet();
+    end
+  endtask
+
+  // H RESET
+  task automatic test_reset_h();
+    logic [44:0] h;
+    logic [44:0] p;
+    logic [44:0] r;
+    logic [44:0] vpns [$];
+    longint b0;
+    longint t0;
+    int id;
+    int pk;
+    int hr;
+    int count;
+    h = fresh_block(8);
+    vpns.push_back(h);
+    vpns.push_back(h + 1);
+    prefill(vpns);
+    wait_quiet();
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int beat = 0; beat < 32; beat++) begin
+        p = fresh_vpn();
+        ats_hold = 1;
+        t0 = cyc;
+        pk = send_a(p, 12'h100, 256);
+        wait_request(page_a(p), t0);
+        ats_hold = 0;
+        b0 = fab_beats;
+        if (kind == 0) id = send_a(h, 12'h000, 4096);
+        else begin
+          r = fresh_vpn();
+          id = send_a(r, 12'h000, 4096);
+        end
+        count = 0;
+        while (fab_beats - b0 < beat + 1) begin
+          step();
+          count++;
+          if (count > 3000) begin
+            fail($sformatf("host beat %0d of the %s never came", beat, kind == 0 ? "hit" : "replay"));
+            return;
+          end
+        end
+        rst_h_n = 0;
+        cycles(12);
+        hr = send_a(h + 1, 12'h200, 128);
+        cycles(range(0, 6));
+        rst_h_n = 1;
+        count = 0;
+        while (host_up_now !== 1'b1 && count < 100) begin
+          step();
+          count++;
+        end
+        mark_write(pk, 1, 0);
+        void'(ats_release_page(page_a(p), cyc + 10));
+        wait_settled(pk);
+        wait_settled(hr);
+        if (!write_sent(pk)) fail("parked piece lost by an h reset");
+        if (!write_sent(hr)) fail("write received during the h reset was lost");
+        settle();
+      end
+    end
+    csr_expect(A_ID, 32'h5242_5401);
+  endtask
+
+  // Q RESET
+  task automatic test_reset_q();
+    logic [44:0] v;
+    logic [44:0] p;
+    logic [44:0] q;
+    logic [44:0] other;
+    logic [44:0] vpns [$];
+    int ids [$];
+    int queued [$];
+    longint t0;
+    longint t_c;
+    longint t_i;
+    int a;
+    int n;
+    int s;
+    int f;
+    int wt;
+    int count;
+    ats_replay_forgotten = 1;
+
+    // each cycle of a completion crossing
+    for (int o = -4; o <= 16; o++) begin
+      p = fresh_vpn();
+      ats_hold = 1;
+      t0 = cyc;
+      a = send_a(p, 12'h100, 256);
+      wait_request(page_a(p), t0);
+      ats_hold = 0;
+      t_c = next_q_edge(cyc + 12);
+      void'(ats_release_page(page_a(p), t_c - 4));
+      while (cyc < t_c + o - 1) step();
+      rst_q_n = 0;
+      cycles(16);
+      rst_q_n = 1;
+      if (ats_completed_at(page_a(p), t0) < 0) mark_write(a, 1, 0);
+      count = 0;
+      while (ats_up_now !== 1'b1 && count < 200) begin
+        step();
+        count++;
+      end
+      cycles(160);
+      q = fresh_vpn(int'(p % NBANKS));
+      ids.delete();
+      ids.push_back(send_a(q, 12'h100, 64));
+      ids.push_back(send_a(p, 12'h300, 64));
+      wait_all_settled(ids);
+      foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("write after the q reset (offset %0d) not delivered", o));
+      settle();
+    end
+
+    // each cycle of an invalidation in progress
+    for (int o = 0; o <= 40; o += 4) begin
+      v = fresh_block(8);
+      vpns.delete();
+      for (int k = 0; k < 8; k++) vpns.push_back(v + 45'(k));
+      prefill(vpns);
+      n = ats_invalidate(v, 3, PASID_A, 0, cyc);
+      count = 0;
+      while (invs[n].state == I_QUEUED && count < 400) begin
+        step();
+        count++;
+      end
+      t_i = invs[n].accepted;
+      while (cyc < t_i + o - 1) step();
+      rst_q_n = 0;
+      cycles(16);
+      rst_q_n = 1;
+      count = 0;
+      while (ats_up_now !== 1'b1 && count < 200) begin
+        step();
+        count++;
+      end
+      cycles(160);
+      t0 = cyc;
+      ids.delete();
+      foreach (vpns[k]) ids.push_back(send_a(vpns[k], 12'h500, 64));
+      wait_all_settled(ids);
+      foreach (vpns[k]) begin
+        if (!write_sent(ids[k])) fail($sformatf("write after the q reset (offset %0d) not delivered", o));
+        if (!ats_requested_since(page_a(vpns[k]), t0))
+          fail($sformatf("%s hit after a q reset during its invalidation (offset %0d)", page_name(page_a(vpns[k])), o));
+      end
+      wait_idle();
+    end
+
+    // filled pieces not yet sent are cancelled, waiting requests go again
+    v = fresh_block(4);
+    other = fresh_vpn();
+    vpns.delete();
+    vpns.push_back(v);
+    vpns.push_back(v + 1);
+    vpns.push_back(other);
+    prefill(vpns);
+    wait_quiet();
+    fabric_starve(other, 1);
+    s = send_a(v, 12'h000, 512);
+    count = 0;
+    while (!(fab_open && block_credits == 0) && count < 500) begin
+      step();
+      count++;
+    end
+    for (int k = 0; k < 3; k++) queued.push_back(send_a(v + 1, 12'h100 * (k + 1), 64));
+    foreach (queued[k]) wait_received(queued[k]);
+    ats_lat_min = 20;
+    ats_lat_max = 20;
+    t0 = cyc;
+    f = send_a(v + 2, 12'h200, 256);
+    wait_request(page_a(v + 2), t0);
+    count = 0;
+    while (ats_completed_at(page_a(v + 2), t0) < 0 && count < 400) begin
+      step();
+      count++;
+    end
+    cycles(60);
+    ats_hold = 1;
+    wt = send_a(v + 3, 12'h300, 256);
+    wait_request(page_a(v + 3), t0);
+    ats_hold = 0;
+    ats_lat_min = 8;
+    ats_lat_max = 40;
+    cycles(20);
+    rst_q_n = 0;
+    cycles(1);
+    mark_write(s, 1, 0);
+    foreach (queued[k]) mark_write(queued[k], 0, 1);
+    mark_write(f, 0, 1);
+    mark_write(wt, 1, 0);
+    cycles(15);
+    rst_q_n = 1;
+    t0 = cyc;
+    wait_request(page_a(v + 3), t0, 1000);
+    cycles(100);
+    fabric_normal();
+    wait_settled(s);
+    wait_settled(wt);
+    if (!write_sent(s)) fail("a started piece was not sent whole across a q reset");
+    if (!write_sent(wt)) fail("a waiting piece was not sent after its request went again");
+  endtask
+
+  // MINIMUM RESETS
+  task automatic min_reset(int kind);
+    bit core;
+    bit h;
+    bit q;
+    int rd;
+    int wr;
+    int held;
+    logic [31:0] data;
+    core = kind == 0 || kind == 3;
+    h = kind == 1 || kind == 3;
+    q = kind == 2 || kind == 3;
+    rd = -1;
+    wr = -1;
+    held = -1;
+    ax_hold_in_reset = 1;
+    ats_hold_in_reset = 1;
+    if (core) rst_core_n = 0;
+    if (h) rst_h_n = 0;
+    if (q) rst_q_n = 0;
+    for (int k = 1; k <= 16; k++) begin
+      step();
+      if (k == 3) begin
+        rd = axi_read(A_ID);
+        wr = axi_write(A_IRQ_ENABLE, 32'h5, 4'hF);
+        if (core) begin
+          rx_q.delete();
+          held = send_a(fresh_vpn(), 12'h100, 64);
+        end
+      end
+      if (k == 4 && core) rst_core_n = 1;
+      if (k == 8 && h) rst_h_n = 1;
+      if (k == 16 && q) rst_q_n = 1;
+    end
+    wait_axi(rd);
+    wait_axi(wr);
+    if (ax_rdata.exists(rd) && ax_rdata[rd] != 32'h5242_5401) fail("ID read held through a reset is wrong");
+    ax_hold_in_reset = 0;
+    ats_hold_in_reset = 0;
+    wait_ready();
+    csr_expect(A_IRQ_ENABLE, 32'h5, 32'hF);
+    csr_write(A_IRQ_ENABLE, 32'h0);
+    if (core) begin
+      wait_received(held);
+      if (writes[held].verdict == V_PASS) fail("bench: the write held through the core reset should fault");
+      setup_regions();
+    end
+  endtask
+
+  task automatic traffic_after_reset();
+    logic [44:0] p;
+    int ids [$];
+    int n;
+    p = fresh_vpn();
+    void'(fresh_vpn());
+    ids.push_back(send_a(p, 12'hF00, 512));
+    ids.push_back(send_a(p, 12'h100, 256));
+    wait_all_settled(ids);
+    ids.push_back(send_a(p, 12'h300, 128));
+    wait_all_settled(ids);
+    foreach (ids[k]) if (!write_sent(ids[k])) fail("traffic after a minimum reset was not delivered");
+    n = ats_invalidate(p, 0, PASID_A, 0, cyc);
+    wait_inv(n);
+    csr_expect(A_ID, 32'h5242_5401);
+    wait_idle();
+  endtask
+
+  task automatic test_reset_min();
+    logic [44:0] p;
+    longint t0;
+    longint anchor;
+    int id;
+    int count;
+    ats_lat_min = 8;
+    ats_lat_max = 40;
+
+    // each reset alone and together, at each core cycle within a clk_q period
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int o = 0; o < 4; o++) begin
+        wait_idle();
+        void'(send_a(fresh_vpn(), 12'h000, 64));
+        void'(send_a(fresh_vpn(), 12'h000, 64));
+        while (((cyc + 1 - last_q_edge_seen) % 4) != o) step();
+        min_reset(kind);
+        traffic_after_reset();
+      end
+    end
+
+    // each cycle of a transfer between clocks: host beat (core to h), completion (q to core)
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int o = 0; o < 8; o++) begin
+        wait_idle();
+        p = fresh_vpn();
+        void'(fresh_vpn());
+        ats_hold = 1;
+        t0 = cyc;
+        id = send_a(p, 12'h000, 1024);
+        wait_request(page_a(p), t0);
+        ats_hold = 0;
+        if (kind == 1) begin
+          void'(ats_release_page(page_a(p), cyc));
+          count = 0;
+          while (fab_last_sop_visible < t0 && count < 2000) begin
+            step();
+            count++;
+          end
+          anchor = fab_last_sop_visible;
+        end else begin
+          anchor = next_q_edge(cyc + 12);
+          void'(ats_release_page(page_a(p), anchor - 4));
+        end
+        while (cyc < anchor + o - 1) step();
+        min_reset(kind);
+        traffic_after_reset();
+      end
+    end
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random();
+    logic [44:0] pool [$];
+    logic [44:0] v;
+    logic [44:0] base;
+    logic [44:0] vpns [$];
+    logic [127:0] data;
+    int len;
+    int kind;
+    int n;
+    base = fresh_block(64);
+    for (int k = 0; k < 48; k++) pool.push_back(base + 45'(k));
+    for (int k = 0; k < 48; k += 2) vpns.push_back(pool[k]);
+    prefill(vpns, 1);
+    set_fault(page_a(pool[45]), 1);
+    set_fault(page_b(pool[46]), 1);
+    wait_quiet();
+    rx_gap_pct = 10;
+    ats_lat_min = 4;
+    ats_lat_max = 300;
+    ats_ready_pct = 70;
+    ax_stall = 3;
+    for (int step_index = 0; step_index < 220; step_index++) begin
+      kind = range(0, 99);
+      if (kind < 82) begin
+        v = pool[range(0, 47)];
+        len = chance(40) ? range(1, 256) : chance(50) ? range(257, 2048) : range(2049, 4096);
+        if (kind < 4) void'(send(KEY_A ^ 32'(1 << range(10, 31)), va_of(v, range(0, 4095)), len, PASID_A));
+        else if (chance(60)) void'(send_a(v, range(0, 4095), len));
+        else void'(send_b(v, range(0, 4095), len));
+      end else if (kind < 89) begin
+        v = pool[range(0, 47)];
+        n = ats_invalidate(v, range(0, 3), chance(50) ? PASID_A : PASID_B, chance(20), cyc);
+      end else if (kind < 92) begin
+        data = {rand32(), rand32(), rand32(), rand32()};
+        data[3:0] = 4'(range(3, 15));
+        ats_push(data, M_BAD, -1, cyc);
+      end else if (kind < 95) begin
+        void'(axi_read(A_STATUS));
+      end else begin
+        fab_drain_pct = range(30, 100);
+      end
+      if (step_index % 60 == 59) begin
+        fab_hold = 1;
+        cycles(range(50, 300));
+        fab_hold = 0;
+      end
+      cycles(range(0, 30));
+    end
+    rx_gap_pct = 0;
+    ats_ready_pct = 100;
+    fab_drain_pct = 100;
+    ax_stall = 0;
+  endtask
+
+  // RUN
+  initial begin
+    int seed;
+    rst_core_n = 0;
+    rst_h_n = 0;
+    rst_q_n = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    init();
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    if ($test$plusargs("verbose")) verbose = 1;
+    next_vpn = BASE_A[56:12] + 45'h100;
+    $display("rbt_tb: test %s seed %0d period %0.4f ns BANKS %0d", test_name, seed, period_ns, NBANKS);
+
+    power_on();
+    setup_regions();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "miss": test_miss();
+      "invalidate": test_invalidate();
+      "faults": test_faults();
+      "credits": test_credits();
+      "csr": test_csr();
+      "reset_core": test_reset_core();
+      "reset_h": test_reset_h();
+      "reset_q": test_reset_q();
+      "reset_min": test_reset_min();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    settle_and_check();
+    cycles(4);
+    if (!failed) begin
+      finished = 1;
+      $display("rbt_tb: %0d writes, %0d host writes, %0d core cycles", writes.size(), host_writes_seen, cyc);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
