@@ -1,0 +1,98 @@
+include flow/config.mk
+include tools/tools.mk
+
+BUILD  := build/flow
+LOGS   := $(BUILD)/logs
+REPORT := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+
+export DESIGN PLATFORM_DIR THREADS SDC SDC_HELPER_DIR RTL_FILES SYNTH_EFFORT SYNC_MODULES
+export CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
+export BUILD_DIR := $(BUILD)
+export NETLIST   := $(BUILD)/1_synth.v
+export SYNTH_DIR := $(BUILD)/synth
+
+.PHONY: all flow synth floorplan place cts check image clean versions FORCE
+all: flow
+flow: cts
+
+# INPUT STAMPS
+# A stage reruns when the content of its inputs or the command that runs it
+# changes; the dates of the files do not count.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(2)'; md5sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LAYOUT_COMMON := flow/config.tcl flow/load.tcl flow/report_stage.tcl $(SDC) $(CELL_LIBS) $(MACRO_LIBS)
+
+# SYNTHESIS
+synth: $(NETLIST)
+$(STAMPS)/1_synth.md5: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) tools/synchronizers.tcl flow/config.mk,$(SYNTH_RUN) $(DONT_USE) $(SYNTH_EFFORT))
+$(NETLIST): $(STAMPS)/1_synth.md5
+	@mkdir -p $(LOGS) $(SYNTH_DIR)
+	$(SYNC_LIST_RUN) > $(LOGS)/1_synchronizers.log 2>&1 || { tail -20 $(LOGS)/1_synchronizers.log; exit 1; }
+	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	cp $(SYNTH_DIR)/$(DESIGN).v $@
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(LOGS)/1_synth.log
+
+# LAYOUT STAGES
+# layout_stage name, input (netlist or checkpoint), script, further inputs
+define layout_stage
+$(STAMPS)/$(1).md5: $(2) FORCE
+	$$(call stamp,$(2) $(3) $(4) $(LAYOUT_COMMON),$$(PNR_RUN))
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).md5
+	@mkdir -p $(LOGS) $(REPORT)
+	STAGE=$(1) STAGE_INPUT=$(2) $$(PNR_RUN) $(3) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@cat $(REPORT)/$(1).txt
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,$(NETLIST),flow/floorplan.tcl))
+$(eval $(call layout_stage,2_2_macros,$(BUILD)/2_1_floorplan.odb,flow/macros.tcl))
+$(eval $(call layout_stage,2_3_pins,$(BUILD)/2_2_macros.odb,flow/pins.tcl))
+$(eval $(call layout_stage,2_4_scan_swap,$(BUILD)/2_3_pins.odb,flow/scan_swap.tcl))
+$(eval $(call layout_stage,2_5_pdn,$(BUILD)/2_4_scan_swap.odb,flow/pdn.tcl))
+$(eval $(call layout_stage,3_1_global_place,$(BUILD)/2_5_pdn.odb,flow/global_place.tcl))
+$(eval $(call layout_stage,3_2_scan_stitch,$(BUILD)/3_1_global_place.odb,flow/scan_stitch.tcl,$(SYNTH_DIR)/synchronizers.txt))
+$(eval $(call layout_stage,3_3_place,$(BUILD)/3_2_scan_stitch.odb,flow/place.tcl))
+$(eval $(call layout_stage,4_cts,$(BUILD)/3_3_place.odb,flow/cts_trial.tcl))
+
+floorplan: $(BUILD)/2_5_pdn.odb
+place: $(BUILD)/3_3_place.odb
+cts: $(BUILD)/4_cts.odb $(REPORT)/clock_report.txt
+
+# CHECKS
+# The stages build and print their figures; the checks judge them against the
+# targets and fail on a miss.
+.PHONY: check-floorplan check-clocks
+check: check-floorplan check-clocks
+
+check-floorplan: $(BUILD)/3_3_place.odb
+	@rm -f $(REPORT)/check_floorplan.txt
+	STAGE=check_floorplan STAGE_INPUT=$< $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(LOGS)/check_floorplan.log; exit 1; }
+	@grep -c '^PASS' $(REPORT)/check_floorplan.txt | sed 's/^/floorplan rules passed: /'
+
+$(REPORT)/clock_report.txt: $(BUILD)/4_cts.odb scripts/clock_report.tcl
+	@rm -f $@ $(REPORT)/clock_report.rc
+	-STAGE=clock_report STAGE_INPUT=$< $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1; \
+	  echo $$? > $(REPORT)/clock_report.rc
+	@test -f $@ && cat $@ || { tail -5 $(LOGS)/clock_report.log; exit 1; }
+
+check-clocks: $(REPORT)/clock_report.txt
+	@test "$$(cat $(REPORT)/clock_report.rc)" = 0 || { grep FAIL $<; exit 1; }
+
+image: runs/placed.png
+runs/placed.png: $(BUILD)/3_3_place.odb flow/save_image.tcl
+	@rm -f $@
+	IMAGE_DEF=$(abspath $(BUILD)/3_3_place.def) IMAGE_FILE=$(abspath $@) $(VIEWER_RUN) $(abspath flow/save_image.tcl) > $(LOGS)/image.log 2>&1
+	@test -s $@ || { tail -3 $(LOGS)/image.log; exit 1; }
+	@ls -l $@
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,79 @@
+# PLATFORM
+set platform_dir $::env(PLATFORM_DIR)
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set layout_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
+
+# Macros have a typical view only, so they are derated as at sign-off.
+set macro_derate 0.10
+
+# FLOORPLAN
+set core_utilization 0.62
+set aspect_ratio 1.4
+set core_margin 1.08
+set tap_distance 25
+
+# MACROS
+# Every offset is a multiple of these steps: 0.432 um keeps the macros on the
+# site and M5 grids, 2.16 um keeps them on the rows and their M4 pins on tracks.
+set macro_step_x 0.432
+set macro_step_y 2.16
+set macro_halo 1.08
+set edge_gap 1.08
+set back_gap 0.864
+set stack_gap 2.16
+set north_gap 4.32
+set channel_density 0.70
+set channel_min 8.64
+set piece_list_offset 40.0
+set piece_list_south 12.96
+
+# PINS
+set pin_layers_h {M4 M6}
+set pin_layers_v {M5 M7}
+set clock_pins {clk_core scan_clk clk_h_out clk_q_out}
+set pin_corner_gap 5.0
+set south_pin_span 60.0
+
+# POWER GRID
+# Straps are {width pitch offset}; the two nets of a layer alternate at half
+# the pitch.
+set rail_width 0.018
+set strap_M5 {0.12 5.4 1.2}
+set strap_M6 {0.288 10.8 2.7}
+set strap_M8 {1.6 21.6 5.4}
+set strap_M9 {1.6 21.6 5.4}
+set cut_pitch_stack 0.078
+set cut_pitch_M8_M9 0.114
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+# Placement keeps SLVT at 34% of cells, a point under the cap, for the
+# SLVT clock tree that comes on top.
+set place_density 0.55
+set scan_en_fanout 32
+set scan_en_buffer BUFx4_ASAP7_75t_R
+set slvt_share_limit 0.34
+
+# CLOCK TREE TRIAL
+# SLVT buffers of the BUFx12 class and up keep the far branches within the
+# insertion cap; the clock leaves M4 to the signals. Each macro clock pin
+# gets a buffer of its own on a nearby tree branch, chosen so that the pin is
+# reached this much before the mean register (ps), counting the branch wire
+# at so many ps per um.
+set cts_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_max_skew 40
+set cts_max_slew 60
+set cts_wire_layer M5
+set cts_layers M5-M7
+set macro_clock_lead 5
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+set macro_clock_reach 40.0
+set macro_clock_tolerance 10.0
+set macro_clock_wire 0.3

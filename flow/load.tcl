@@ -1,0 +1,47 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
+set stage $::env(STAGE)
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set_thread_count $::env(THREADS)
+
+# LIBRARIES AND DESIGN
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $::env(STAGE_INPUT)
+  link_design $::env(DESIGN)
+}
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+read_sdc $::env(SDC)
+set_timing_derate -late [expr {1.0 + $macro_derate}] -cell_delay [get_lib_cells fakeram*]
+set_timing_derate -early [expr {1.0 - $macro_derate}] -cell_delay [get_lib_cells fakeram*]
+source $platform_dir/setRC.tcl
+set_dont_use $layout_dont_use
+
+proc save_stage {} {
+  global build_dir stage
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+proc macro_insts {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}

@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/report_stage.tcl
+
+set_opt_config -default_max_fanout $scan_en_fanout
+
+# TIMING-DRIVEN PLACEMENT
+# It goes on from the placement that the chains were stitched on, so the
+# chains stay short.
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# SCAN ENABLE TREE
+# The functional constraints hold scan_en at 0, and repair leaves a net under
+# case analysis alone. Its loads are cut by location into groups of at most
+# the fanout, each behind a buffer at its centre, level by level up to the
+# port.
+proc split_by_place {items fanout axis} {
+  if {[llength $items] <= $fanout} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$axis + 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $fanout [expr {1 - $axis}]] \
+                 [split_by_place [lrange $sorted $half end] $fanout [expr {1 - $axis}]]]
+}
+
+proc buffer_tree {net fanout master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set level 0
+  while {[llength $loads] > $fanout} {
+    set next {}
+    set index 0
+    foreach group [split_by_place $loads $fanout 0] {
+      set name "${prefix}_${level}_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      [$buffer findITerm Y] connect $branch
+      [$buffer findITerm A] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    set loads $next
+    incr level
+  }
+  puts "$prefix: $level levels"
+}
+buffer_tree [[$block findBTerm scan_en] getNet] $scan_en_fanout $scan_en_buffer scan_en_buffer
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+
+# SLVT CAP
+# Repair spends SLVT freely where timing misses. Cells beyond the limit go
+# back to LVT, those with the most slack first; LVT has the same pins.
+proc cap_slvt {limit} {
+  set db [ord::get_db]
+  set cells 0
+  set slvt {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE CORE_SPACER}} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      lappend slvt $inst
+    }
+  }
+  set excess [expr {[llength $slvt] - int($limit * $cells)}]
+  puts [format "SLVT %d of %d cells, %d over the limit" [llength $slvt] $cells [expr {max(0, $excess)}]]
+  if {$excess <= 0} {
+    return
+  }
+  set ranked {}
+  foreach inst $slvt {
+    set twin [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set slack 1e30
+    foreach pin [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "direction == output"] {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+    lappend ranked [list $slack $inst $twin]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+    [lindex $entry 1] swapMaster [lindex $entry 2]
+  }
+}
+cap_slvt $slvt_share_limit
+set_opt_config -keep_sizing_vt 1
+check_placement
+
+# ROUTABILITY
+set routable [check_routability -allow_congestion -report_file $report_dir/$stage.congestion.rpt]
+
+estimate_parasitics -placement
+set figures [dict merge [area_figures] [timing_figures]]
+dict set figures routable $routable
+write_figures $figures
+report_checks -path_delay max -group_path_count 5 -format full_clock > $report_dir/$stage.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock > $report_dir/$stage.hold.rpt
+save_stage

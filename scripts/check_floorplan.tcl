@@ -1,0 +1,347 @@
+# The placed design and the flow's settings held to the floorplan and scan
+# targets. Every rule prints PASS or FAIL; the run exits 1 on any miss.
+source [file join [file dirname [file normalize [info script]]] .. flow load.tcl]
+source $flow_dir/report_stage.tcl
+
+set dbu [$block getDbUnitsPerMicron]
+set failed 0
+set out [open $report_dir/check_floorplan.txt w]
+proc rule {name ok detail} {
+  global failed out
+  set text [format "%s %-26s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  puts $text
+  puts $out $text
+  if {!$ok} {
+    set failed 1
+  }
+}
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# OUTLINE AND UTILIZATION
+set ratio [expr {$die_height / $die_width}]
+rule outline [expr {abs($ratio - 1.4) <= 0.01 && $aspect_ratio == 1.4}] \
+  [format "%.3f x %.3f um, height over width %.3f, setting %s" $die_width $die_height $ratio $aspect_ratio]
+set figures [area_figures]
+set utilization [dict get $figures utilization_pct]
+rule utilization [expr {$core_utilization == 0.62 && $utilization >= 61.5 && $utilization <= 66.0}] \
+  "$utilization% placed (sized at 62%, placement repair may add up to 4 points), setting $core_utilization"
+set slvt [dict get $figures slvt_pct]
+rule slvt_share [expr {$slvt <= 35.0}] "$slvt% of [dict get $figures cells] cells, limit 35%"
+
+# MACROS
+set macros [macro_insts]
+set bad_orient {}
+set off_grid {}
+set outside {}
+set m4_grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+set m4_origins [$m4_grid getGridY]
+foreach inst $macros {
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    lappend bad_orient "[$inst getName] $orient"
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside [$inst getName]
+  }
+  # every M4 pin centre on a track
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found && [lsearch -exact -integer -sorted $m4_origins $y] < 0} {
+      lappend off_grid "[$inst getName]/[[$iterm getMTerm] getName]"
+      break
+    }
+  }
+}
+set bank_numbers {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256" && [regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> bank]} {
+    lappend bank_numbers $bank
+  }
+}
+set bank_count [llength [lsort -unique $bank_numbers]]
+set expected [expr {14 + 2 * $bank_count}]
+rule macro_count [expr {[llength $macros] == $expected && $bank_count >= 4 && $bank_count <= 8}] \
+  "[llength $macros] macros for $bank_count banks, expected $expected"
+rule macro_orientation [expr {![llength $bad_orient]}] "pins on a vertical edge, R0 or MY only [lrange $bad_orient 0 3]"
+rule macro_in_core [expr {![llength $outside]}] [lrange $outside 0 3]
+rule macro_pins_on_tracks [expr {![llength $off_grid]}] "M4 pin centres on M4 tracks [lrange $off_grid 0 3]"
+
+# Pins face a channel: the next macro in the pins' direction, overlapping in
+# height, faces back across at least the least channel.
+set not_facing {}
+set narrow {}
+set channels {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set east [expr {[$inst getOrient] eq "MY"}]
+  set best ""
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+      continue
+    }
+    set gap [expr {$east ? [$other_box xMin] - [$box xMax] : [$box xMin] - [$other_box xMax]}]
+    if {$gap >= 0 && ($best eq "" || $gap < [lindex $best 0])} {
+      set best [list $gap $other]
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  lassign $best gap other
+  set faces_back [expr {[$other getOrient] eq ($east ? "R0" : "MY")}]
+  if {!$faces_back} {
+    lappend not_facing [$inst getName]
+  } elseif {[um $gap] < $channel_min + 2 * $macro_halo - 0.001} {
+    lappend narrow "[$inst getName] [format %.3f [um $gap]]"
+  } elseif {$east} {
+    set other_box [$other getBBox]
+    lappend channels [list [$box xMax] [expr {max([$box yMin], [$other_box yMin])}] \
+      [$other_box xMin] [expr {min([$box yMax], [$other_box yMax])}]]
+  }
+}
+rule macros_face_channels [expr {![llength $not_facing]}] "[llength $channels] channel spans [lrange $not_facing 0 3]"
+rule channel_width [expr {![llength $narrow]}] "at least [expr {$channel_min + 2 * $macro_halo}] um [lrange $narrow 0 3]"
+
+# KEEP-OUTS AND CHANNEL DENSITY
+set halo [expr {round($macro_halo * $dbu) - 1}]
+set intruders {}
+set channel_area [lrepeat [llength $channels] 0.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set mbox [$macro getBBox]
+    if {[$box xMax] > [$mbox xMin] - $halo && [$box xMin] < [$mbox xMax] + $halo &&
+        [$box yMax] > [$mbox yMin] - $halo && [$box yMin] < [$mbox yMax] + $halo} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set index 0
+  foreach channel $channels {
+    lassign $channel x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      lset channel_area $index [expr {[lindex $channel_area $index] + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    incr index
+  }
+}
+rule macro_keep_out [expr {![llength $intruders]}] "no cell within $macro_halo um of a macro [lrange $intruders 0 3]"
+set densest 0.0
+set index 0
+foreach channel $channels {
+  lassign $channel x1 y1 x2 y2
+  set usable [expr {([um [expr {$x2 - $x1}]] - 2 * $macro_halo) * [um [expr {$y2 - $y1}]]}]
+  set densest [expr {max($densest, [lindex $channel_area $index] / $usable)}]
+  incr index
+}
+rule channel_density [expr {$densest <= $channel_density}] [format "densest channel %.1f%%, limit %.0f%%" [expr {100 * $densest}] [expr {100 * $channel_density}]]
+
+# PIN SIDES
+set centre [expr {[$die dx] / 2}]
+set span [expr {round($south_pin_span / 2 * $dbu)}]
+set wrong {}
+set layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach shape [[lindex [$bterm getBPins] 0] getBoxes] {
+    dict set layers [[$shape getTechLayer] getName] 1
+  }
+  switch -glob -- $name {
+    rx_* {set ok [expr {[$box xMin] == [$die xMin]}]}
+    host_* {set ok [expr {[$box xMax] == [$die xMax]}]}
+    ats_* - axil_* {set ok [expr {[$box yMax] == [$die yMax]}]}
+    clk_* - rst_* - scan_* {set ok [expr {[$box yMin] == [$die yMin] && abs($x - $centre) <= $span}]}
+    default {set ok 0}
+  }
+  if {!$ok} {
+    lappend wrong $name
+  }
+}
+rule pin_sides [expr {![llength $wrong]}] "rx west, host east, ats and axil north, clk rst scan south centre [lrange $wrong 0 5]"
+set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set offset [um [expr {abs(([$clock_pin xMin] + [$clock_pin xMax]) / 2 - $centre)}]]
+rule clock_pin_centre [expr {$offset <= 1.0}] [format "clk_core %.3f um from the centre of the south edge" $offset]
+
+# ROUTING LAYERS
+set pin_layers [lsort [dict keys $layers]]
+set high_signal [lsearch -all -inline -regexp $pin_layers {^M[89]$}]
+rule signal_layers [expr {$signal_layers eq "M2-M7" && [lsearch -regexp $clock_layers {M[89]}] < 0 && ![llength $high_signal]}] \
+  "signals $signal_layers, clock $clock_layers, pins on $pin_layers"
+set power_layers {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        dict set power_layers [[$shape getTechLayer] getName] 1
+      }
+    }
+  }
+}
+rule supply_pins [expr {[dict keys $power_layers] eq "M9"}] "block supply pins on [dict keys $power_layers]"
+set signal_on_power 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    incr signal_on_power
+  }
+}
+rule power_only_special [expr {$signal_on_power == 0}] "special wiring carries supplies only"
+
+# SCAN CHAINS
+set chain_file $build_dir/scan_chains.tsv
+set chains {}
+if {[file exists $chain_file]} {
+  set handle [open $chain_file]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] chain position clock name
+    dict lappend chains $chain [list $clock $name]
+  }
+  close $handle
+}
+rule chain_count [expr {[dict size $chains] == 16}] "[dict size $chains] chains in $chain_file"
+
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDF* $name]} {
+    incr scan_flops
+  } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+rule full_scan [expr {![llength $plain_flops]}] "$scan_flops scan flops, [llength $plain_flops] others [lrange $plain_flops 0 3]"
+
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# The net behind buffers and inverters that repair put in, with the parity
+# of the inverters passed
+proc through_buffers {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [list $net $inverted]
+}
+
+set sync_file [open $build_dir/synth/synchronizers.txt]
+set synchronizers [lmap line [split [string trim [read $sync_file]] \n] {lindex $line 1}]
+close $sync_file
+
+set mixed {}
+set broken {}
+set ends_on_sync {}
+set seen 0
+set lengths {}
+dict for {chain members} $chains {
+  set clocks [lsort -unique [lmap member $members {lindex $member 0}]]
+  set actual {}
+  foreach member $members {
+    set inst [$block findInst [lindex $member 1]]
+    if {$inst eq "NULL"} {
+      lappend broken "$chain missing [lindex $member 1]"
+      continue
+    }
+    set pin [get_pins -of_objects [sta::db_to_sta_inst $inst] -filter "is_register_clock"]
+    lappend actual {*}[lmap clock [get_property $pin clocks] {get_name $clock}]
+  }
+  set actual [lsort -unique $actual]
+  if {[llength $clocks] != 1 || [llength $actual] != 1 || $actual ne $clocks} {
+    lappend mixed "$chain $actual"
+  }
+  dict lappend lengths [lindex $clocks 0] [llength $members]
+  incr seen [llength $members]
+
+  # stitched links, from scan_in to scan_out
+  set expected [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach member $members {
+    set inst [$block findInst [lindex $member 1]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    if {[through_buffers [[$inst findITerm SI] getNet]] ne [through_buffers $expected]} {
+      lappend broken "$chain at [lindex $member 1]"
+      break
+    }
+    set expected [[$inst findITerm QN] getNet]
+  }
+  set out_net [through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  if {$out_net ne [through_buffers $expected]} {
+    lappend broken "$chain at scan_out"
+  }
+  set last [string map {\\ {}} [lindex $members end 1]]
+  foreach sync $synchronizers {
+    if {[string first "$sync." $last] == 0 && [string match -nocase {*meta*} $last]} {
+      lappend ends_on_sync "$chain $last"
+    }
+  }
+}
+rule chain_domains [expr {![llength $mixed]}] "each chain within one clock [lrange $mixed 0 3]"
+rule chain_links [expr {![llength $broken] && [dict size $chains]}] "scan_in to SI, QN to SI, QN to scan_out [lrange $broken 0 3]"
+rule chain_cover [expr {$seen == $scan_flops}] "$seen flops in chains of $scan_flops"
+set unbalanced {}
+dict for {clock sizes} $lengths {
+  if {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes] > 1} {
+    lappend unbalanced "$clock $sizes"
+  }
+}
+rule chain_balance [expr {![llength $unbalanced] && [dict size $lengths]}] "lengths within one flop per clock: $lengths"
+rule chain_ends [expr {![llength $ends_on_sync]}] "no chain ends on a synchronizer's first stage [lrange $ends_on_sync 0 3]"
+
+set enable [[$block findBTerm scan_en] getNet]
+set loads [llength [$enable getITerms]]
+rule scan_enable_buffered [expr {$loads <= $scan_en_fanout}] "scan_en port drives $loads pins, limit $scan_en_fanout"
+
+puts $out [expr {$failed ? "FAIL floorplan and scan" : "PASS floorplan and scan"}]
+close $out
+exit $failed
