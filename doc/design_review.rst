@@ -178,7 +178,7 @@ changed the plan as its outcome states.
      - A clk_q reset can lose an accepted invalidation, and the old translation stays in use
        in miss entries and queued pieces.
      - A q reset runs an internal invalidation of every page in every PASID without an
-       acknowledge. The pipeline model added two conditions, given in the model notes.
+       acknowledge. The pipeline model added two conditions, given in the protocol model notes.
      - ``+test=reset_q``; ``make model`` (both models)
    * - 5
      - Region permissions survive a whole-block reset, because their valid bits are kept in
