@@ -224,10 +224,14 @@ module rbt_fmt
   assign write_ok = ~gear_full[write_entry];
   assign odd = head.chunk[0];
   assign complete = odd | head.last;
-  assign move_first = head_valid & head.first & ~(entry_drop | entry_cancel) & (~gear_piece | gear_start) & write_ok;
-  assign drop_first = head_valid & head.first & (entry_drop | entry_cancel);
-  assign drop_next = head_valid & ~head.first & (pack_drop | (pack_gear & gear_cancel));
-  assign move_next = head_valid & ~head.first & ~drop_next & write_ok;
+
+  // Moves use registered flags only, to keep the compare out of the gearbox enables. A first
+  // beat that matches as it moves is cancelled in the next cycle as the gearbox piece, and the
+  // next beat of a gearbox piece waits while its check is pending.
+  assign move_first = head_valid & head.first & ~entry_drop & (~gear_piece | gear_start) & write_ok;
+  assign drop_first = head_valid & head.first & entry_drop;
+  assign drop_next = head_valid & ~head.first & pack_drop;
+  assign move_next = head_valid & ~head.first & ~pack_drop & ~(pack_gear & gear_piece & gear_hold) & write_ok;
   assign write = move_first | move_next;
   assign head_pop = move_first | drop_first | move_next | drop_next;
   assign own_after = move_first | (pack_gear & ~gear_start);
@@ -510,7 +514,7 @@ module rbt_fmt
 
   assign entry_live = entry_piece & ~entry_drop;
   assign live = 2'(entry_live) + 2'(gear_piece) + 2'(started_open);
-  assign cancel_total = cancel_pending + 3'(entry_cancel) + 3'(gear_cancel);
+  assign cancel_total = cancel_pending + 3'(entry_cancel & ~move_first) + 3'(gear_cancel);
   assign drop_total = drop_pending + ((rst_h & ~rst_h_q) ? 3'(live) : 3'd0);
 
   logic cancel_event;

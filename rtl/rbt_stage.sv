@@ -173,7 +173,6 @@ module rbt_stage
   logic              beat_take;
   logic [EAST-1:0]   east_clk;
   logic              east_pop;
-
   bus_beat_t         east_out;
 
   always_comb begin
@@ -525,7 +524,7 @@ module rbt_stage
 
   assign same_ready = ~token.tail & ~head_follows_park & (mode[eng_index] != MODE_WAIT);
 
-  // Read request.
+  // Read request
   logic              read_want;
   logic [SLOT_W-1:0] read_slot;
   field_t            read_field;
@@ -694,6 +693,7 @@ module rbt_stage
   logic [TOTAL-1:0] open_next;
   logic [TOTAL-1:0] head_from_park;
   logic [TOTAL-1:0] head_from_read;
+
   assign head_follows_park = park_active & (park_active_index == eng_index) & (park_first == link_next);
 
   always_comb begin
@@ -768,8 +768,8 @@ module rbt_stage
 
   // ENTRY STATUS
   // An entry stays busy until its last read data has left the engine, because that read
-  // takes the entry's translation from the info lookup.
-  // A newly picked entry has a busy list, so the pick itself need not be looked at here.
+  // takes the entry's translation from the info lookup. A newly picked entry has a busy
+  // list, so the pick itself need not be looked at here.
   logic eng_busy_next;
 
   assign eng_busy_next = (eng_state == ENG_LOAD) | (eng_state == ENG_ISSUE) | (eng_state == ENG_WAIT)
