@@ -54,6 +54,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $rx_in $host_in $axi
 set_load 4 $rx_out
 set_load 8 [concat $host_out $axil_out]
 set_load 10 [concat $ats_out [get_ports {clk_h_out clk_q_out}]]
+set_load 10 [get_ports scan_out*]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -102,6 +103,10 @@ set reset_first [get_pins {*u_clock_gen?u_sync_core?first*/D *u_clock_gen?u_sync
 set_max_delay 666.7 -ignore_clock_latency -from $reset_pins -to $reset_first
 set_false_path -hold -from $reset_pins -to $reset_first
 
-# SCAN
-# Scan outputs carry chain data that nothing samples in functional mode.
-set_false_path -to [get_ports scan_out*]
+# SCAN OUTPUTS
+# In functional mode the chain ends carry functional register values to the
+# tester pins. They get the receive budget against clk_core, which also bounds
+# the chains of the slow domains, whose edges are core edges.
+set outside [at_mean_arrival clk_core]
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -229,4 +229,9 @@ write_figures $figures
 report_clock_latency > $report_dir/$stage.latency.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock > $report_dir/$stage.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock > $report_dir/$stage.hold.rpt
+
+# SUPPLIES of the tree and repair buffers
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 save_stage

@@ -2,9 +2,13 @@ include = "signoff/rbt.limits.toml"
 design = "design.json"
 patience = 3
 
+# CI gives an earlier checkpoint with -D def=...
+[vars]
+def = "build/flow/final/rbt.def"
+
 [files]
 synth = "build/flow/synth/rbt.v"
-def = "build/flow/final/rbt.def"
+def = "$def"
 gds = "build/flow/final/rbt.gds"
 
 # MODES
@@ -86,5 +90,12 @@ name = "ats_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
