@@ -125,15 +125,25 @@ module rbt_fmt
   end
 
   // ENTRY BUFFER
-  // Two beats, so that the ready to staging can come from a flop.
-  xbeat_t     entry_mem [2];
+  // Two beats, so that the ready to staging can come from a flop. The page, PASID and epoch
+  // are taken from the input at the first beat and are not buffered.
+  typedef struct packed {
+    logic [PPN_W-1:0] ppn;
+    logic [5:0]       chunk;
+    logic             first;
+    logic             last;
+    logic [63:0]      be;
+    logic [511:0]     data;
+  } entry_t;
+
+  entry_t     entry_mem [2];
   logic       entry_head;
   logic       entry_tail;
   logic [1:0] entry_count;
   logic [1:0] entry_count_next;
   logic [1:0] entry_clk;
   logic       head_valid;
-  xbeat_t     head;
+  entry_t     head;
   logic       head_pop;
 
   assign head_valid = (entry_count != '0);
@@ -148,10 +158,15 @@ module rbt_fmt
       .clk_gated (entry_clk[j])
     );
 
-    xbeat_t stored;
+    entry_t stored;
 
     always_ff @(posedge entry_clk[j]) begin
-      stored <= in_beat;
+      stored.ppn <= in_beat.ppn;
+      stored.chunk <= in_beat.chunk;
+      stored.first <= in_beat.first;
+      stored.last <= in_beat.last;
+      stored.be <= in_beat.be;
+      stored.data <= in_beat.data;
     end
 
     assign entry_mem[j] = stored;
@@ -207,10 +222,9 @@ module rbt_fmt
   logic       pack_open;                         // more beats of the packed piece to come
   logic       pack_gear;                         // the packed piece is the waiting gearbox piece
   logic       pack_drop;                         // the packed piece is cancelled
-  logic       half;                              // low half of the write entry is filled
-  logic       write_entry;
-  logic [1:0] gear_full;
-  logic [1:0] gear_own;                          // entry belongs to the waiting gearbox piece
+  logic       half;                              // low half of the packing register is filled
+  logic       gear_full;
+  logic       gear_own;                          // the register belongs to the waiting gearbox piece
   logic       write_ok;
   logic       move_first;
   logic       drop_first;
@@ -220,8 +234,9 @@ module rbt_fmt
   logic       odd;
   logic       complete;
   logic       own_after;
+  logic       take;                              // the packing register goes to the host port
 
-  assign write_ok = ~gear_full[write_entry];
+  assign write_ok = ~gear_full | take;
   assign odd = head.chunk[0];
   assign complete = odd | head.last;
 
@@ -337,104 +352,83 @@ module rbt_fmt
   end
 
   // GEARBOX
-  // Two host beats. An entry that clk_h may take is full and is not written until it has
-  // been taken, so the host port register always loads from flops that are stable across
-  // the clk_h edge. A cancelled gearbox piece owns the youngest entries, which are emptied.
-  logic [511:0]  gear_low [2];
-  logic [511:0]  gear_high [2];
-  logic [63:0]   gear_low_be [2];
-  logic [63:0]   gear_high_be [2];
-  logic [51:7]   gear_addr [2];
-  logic [1:0]    gear_sop;
-  logic [1:0]    gear_eop;
-  logic [1:0]    low_clk;
-  logic [1:0]    high_clk;
-  logic          read_entry;                     // clk_h register
+  // One packing register of a host beat. The host port register takes it at a clk_h edge, and
+  // the next beat is written at that same edge, so one host beat per clk_h cycle needs no
+  // second register. A cancelled gearbox piece empties the register if it owns it.
+  logic [511:0]  gear_low;
+  logic [511:0]  gear_high;
+  logic [63:0]   gear_low_be;
+  logic [63:0]   gear_high_be;
+  logic [51:7]   gear_addr;
+  logic          gear_sop;
+  logic          gear_eop;
+  logic          low_clk;
+  logic          high_clk;
   logic [6:0]    credits;                        // clk_h register
-  logic          take;
+  logic          credits_any;                    // clk_h register
 
   // Taken at the next clk_h edge. Both domains use this one signal, the h side at its edge and
-  // the core side to empty the entry at the same edge.
-  assign take = h_tick & ~rst_h & gear_full[read_entry] & (credits != '0) & ~(gear_own[read_entry] & gear_hold);
-  assign gear_start = take & gear_own[read_entry];
+  // the core side to empty the register at the same edge.
+  assign take = h_tick & ~rst_h & gear_full & credits_any & ~(gear_own & gear_hold);
+  assign gear_start = take & gear_own;
 
-  for (genvar j = 0; j < 2; j++) begin : g_gear
-    rbt_clock_gate u_low_gate (
-      .clk       (clk),
-      .en        (write && write_entry == 1'(j) && !odd),
-      .test_en   (scan_en),
-      .clk_gated (low_clk[j])
-    );
+  rbt_clock_gate u_low_gate (
+    .clk       (clk),
+    .en        (write && !odd),
+    .test_en   (scan_en),
+    .clk_gated (low_clk)
+  );
 
-    rbt_clock_gate u_high_gate (
-      .clk       (clk),
-      .en        (write && write_entry == 1'(j) && odd),
-      .test_en   (scan_en),
-      .clk_gated (high_clk[j])
-    );
+  rbt_clock_gate u_high_gate (
+    .clk       (clk),
+    .en        (write && odd),
+    .test_en   (scan_en),
+    .clk_gated (high_clk)
+  );
 
-    logic [511:0] low_data;
-    logic [511:0] high_data;
+  always_ff @(posedge low_clk) begin
+    gear_low <= head.data;
+  end
 
-    always_ff @(posedge low_clk[j]) begin
-      low_data <= head.data;
-    end
+  always_ff @(posedge high_clk) begin
+    gear_high <= head.data;
+  end
 
-    always_ff @(posedge high_clk[j]) begin
-      high_data <= head.data;
-    end
-
-    assign gear_low[j] = low_data;
-    assign gear_high[j] = high_data;
-
-    always_ff @(posedge clk) begin
-      if (write && write_entry == 1'(j)) begin
-        gear_eop[j] <= head.last;
-        if (!odd) begin
-          gear_low_be[j] <= head.be;
-          gear_high_be[j] <= '0;
-        end else begin
-          gear_high_be[j] <= head.be;
-        end
-        if (!odd || !half) begin
-          gear_addr[j] <= {head.ppn, head.chunk[5:1]};
-          gear_sop[j] <= head.first;
-        end
-        if (odd && !half) begin
-          gear_low_be[j] <= '0;
-        end
+  always_ff @(posedge clk) begin
+    if (write) begin
+      gear_eop <= head.last;
+      if (!odd) begin
+        gear_low_be <= head.be;
+        gear_high_be <= '0;
+      end else begin
+        gear_high_be <= head.be;
+      end
+      if (!odd || !half) begin
+        gear_addr <= {head.ppn, head.chunk[5:1]};
+        gear_sop <= head.first;
+      end
+      if (odd && !half) begin
+        gear_low_be <= '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_h) begin
-      gear_full <= '0;
-      gear_own <= '0;
-      write_entry <= 1'b0;
+      gear_full <= 1'b0;
+      gear_own <= 1'b0;
       half <= 1'b0;
     end else begin
-      for (int j = 0; j < 2; j++) begin
-        if (write && write_entry == 1'(j)) begin
-          gear_own[j] <= own_after;
-        end else if (gear_start || gear_cancel) begin
-          gear_own[j] <= 1'b0;
-        end
-        if (write && write_entry == 1'(j) && complete) begin
-          gear_full[j] <= 1'b1;
-        end else if ((take && read_entry == 1'(j)) || (gear_cancel && gear_own[j])) begin
-          gear_full[j] <= 1'b0;
-        end
+      if (write) begin
+        gear_own <= own_after;
+      end else if (gear_start || gear_cancel) begin
+        gear_own <= 1'b0;
       end
 
-      if (gear_cancel) begin
-        if (gear_full[read_entry] && gear_own[read_entry]) begin
-          write_entry <= read_entry;
-        end else if (gear_full[~read_entry] && gear_own[~read_entry]) begin
-          write_entry <= ~read_entry;
-        end
-      end else if (write && complete) begin
-        write_entry <= ~write_entry;
+      if (write && complete) begin
+        gear_full <= 1'b1;
+      end else if (take || (gear_cancel && gear_own)) begin
+        gear_full <= 1'b0;
       end
 
       if (gear_cancel && pack_gear) begin
@@ -449,20 +443,22 @@ module rbt_fmt
   logic credit_q;
   logic host_clk;
   logic [7:0] credit_sum;
+  logic [6:0] credit_next;
 
   assign credit_sum = 8'(credits) + 8'(credit_q) - 8'(take);
+  assign credit_next = (credit_sum > 8'(CREDITS)) ? 7'(CREDITS) : credit_sum[6:0];
 
   always_ff @(posedge clk_h) begin
     host_up <= ~rst_h;
     if (rst_h) begin
       credit_q <= 1'b0;
       credits <= '0;
-      read_entry <= 1'b0;
+      credits_any <= 1'b0;
       host_valid <= 1'b0;
     end else begin
       credit_q <= host_credit;
-      credits <= (credit_sum > 8'(CREDITS)) ? 7'(CREDITS) : credit_sum[6:0];
-      read_entry <= read_entry ^ take;
+      credits <= credit_next;
+      credits_any <= (credit_next != '0);
       host_valid <= take;
     end
   end
@@ -475,11 +471,11 @@ module rbt_fmt
   );
 
   always_ff @(posedge host_clk) begin
-    host_sop <= gear_sop[read_entry];
-    host_eop <= gear_eop[read_entry];
-    host_addr <= gear_addr[read_entry];
-    host_be <= {gear_high_be[read_entry], gear_low_be[read_entry]};
-    host_data <= {gear_high[read_entry], gear_low[read_entry]};
+    host_sop <= gear_sop;
+    host_eop <= gear_eop;
+    host_addr <= gear_addr;
+    host_be <= {gear_high_be, gear_low_be};
+    host_data <= {gear_high, gear_low};
   end
 
   // STARTED PIECE
@@ -488,7 +484,7 @@ module rbt_fmt
   always_ff @(posedge clk) begin
     if (rst_h) begin
       started_open <= 1'b0;
-    end else if (take && gear_eop[read_entry]) begin
+    end else if (take && gear_eop) begin
       started_open <= 1'b0;
     end else if (gear_start) begin
       started_open <= 1'b1;
@@ -535,7 +531,7 @@ module rbt_fmt
       drop_pending <= drop_total - 3'(drop_total != '0);
       cancel_event <= (cancel_total != '0);
       drop_event <= (drop_total != '0);
-      write_event <= take & gear_eop[read_entry];
+      write_event <= take & gear_eop;
     end
   end
 

@@ -17,7 +17,7 @@ package rbt_pkg;
   localparam int GEN_W = 4;
   localparam int ATS_TAG_W = GEN_W + BANK_W + ENTRY_W;
   localparam int REGIONS = 1024;
-  localparam int BUS_CREDITS = 12;               // east buffer of the realigned bus
+  localparam int BUS_CREDITS = 4;                // east buffer of the realigned bus
   localparam int RESULT_ROOM = 4;                // result queue room that lets two results in
 
   // WRITE DESCRIPTOR

@@ -48,8 +48,8 @@ module rbt_stage
   localparam int TOTAL = BANKS * ENTRIES;
   localparam int INDEX_W = $clog2(TOTAL);
   localparam int EAST = BUS_CREDITS;
-  localparam int EAST_W = $clog2(EAST);
-  localparam int QUEUE = 16;                     // results waiting for their beats
+  localparam int EAST_W = (EAST > 1) ? $clog2(EAST) : 1;
+  localparam int QUEUE = 10;                     // results waiting for their beats
   localparam int QUEUE_W = 4;
 
   // Field word of one parked beat. The list word of a slot holds the next slot and the
@@ -115,80 +115,43 @@ module rbt_stage
     return mask;
   endfunction
 
+  function automatic logic [QUEUE_W-1:0] queue_step(input logic [QUEUE_W-1:0] pointer, input logic [1:0] count);
+    logic [QUEUE_W:0] sum;
+    sum = (QUEUE_W+1)'(pointer) + (QUEUE_W+1)'(count);
+    return (sum >= (QUEUE_W+1)'(QUEUE)) ? QUEUE_W'(sum - (QUEUE_W+1)'(QUEUE)) : QUEUE_W'(sum);
+  endfunction
+
   function automatic logic [EAST_W-1:0] east_next(input logic [EAST_W-1:0] pointer);
     return (pointer == EAST_W'(EAST - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  // BUS STAGES
-  // Two register stages carry the bus across the die. No ready comes back, only credits.
-  logic      bus1_valid;
-  logic      bus2_valid;
-  bus_beat_t bus1_beat;
-  bus_beat_t bus2_beat;
-  logic      bus1_clk;
-  logic      bus2_clk;
-
-  rbt_clock_gate u_bus1_gate (
-    .clk       (clk),
-    .en        (bus_valid),
-    .test_en   (scan_en),
-    .clk_gated (bus1_clk)
-  );
-
-  rbt_clock_gate u_bus2_gate (
-    .clk       (clk),
-    .en        (bus1_valid),
-    .test_en   (scan_en),
-    .clk_gated (bus2_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bus1_valid <= 1'b0;
-      bus2_valid <= 1'b0;
-    end else begin
-      bus1_valid <= bus_valid;
-      bus2_valid <= bus1_valid;
-    end
-  end
-
-  always_ff @(posedge bus1_clk) begin
-    bus1_beat <= bus_beat;
-  end
-
-  always_ff @(posedge bus2_clk) begin
-    bus2_beat <= bus1_beat;
-  end
-
   // EAST BUFFER
-  // The second bus stage bypasses the buffer when the buffer is empty.
-  bus_beat_t         east_mem [EAST];
+  // Every beat lands here from the bus register of the splitter, one cycle across the die.
+  // The byte enables are not kept, because the result gives them again.
+  typedef struct packed {
+    logic [511:0] data;
+    logic         last;
+  } east_t;
+
+  east_t             east_mem [EAST];
   logic [EAST_W-1:0] east_head;
   logic [EAST_W-1:0] east_tail;
   logic [EAST_W:0]   east_count;
-  logic              east_empty;
-  logic              east_write;
   logic              beat_valid;
-  bus_beat_t         beat;
+  east_t             beat;
   logic              beat_take;
   logic [EAST-1:0]   east_clk;
-  logic              east_pop;
-  bus_beat_t         east_out;
 
   always_comb begin
-    east_out = '0;
+    beat = '0;
     for (int i = 0; i < EAST; i++) begin
       if (east_head == EAST_W'(i)) begin
-        east_out = east_mem[i];
+        beat = east_mem[i];
       end
     end
   end
 
-  assign east_empty = (east_count == '0);
-  assign beat_valid = ~east_empty | bus2_valid;
-  assign beat = east_empty ? bus2_beat : east_out;
-  assign east_write = bus2_valid & ~(east_empty & beat_take);
-  assign east_pop = beat_take & ~east_empty;
+  assign beat_valid = (east_count != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -197,13 +160,13 @@ module rbt_stage
       east_count <= '0;
       bus_credit <= 1'b0;
     end else begin
-      if (east_pop) begin
+      if (beat_take) begin
         east_head <= east_next(east_head);
       end
-      if (east_write) begin
+      if (bus_valid) begin
         east_tail <= east_next(east_tail);
       end
-      east_count <= east_count + (EAST_W+1)'(east_write) - (EAST_W+1)'(east_pop);
+      east_count <= east_count + (EAST_W+1)'(bus_valid) - (EAST_W+1)'(beat_take);
       bus_credit <= beat_take;
     end
   end
@@ -211,24 +174,25 @@ module rbt_stage
   for (genvar i = 0; i < EAST; i++) begin : g_east
     rbt_clock_gate u_gate (
       .clk       (clk),
-      .en        (east_write && east_tail == EAST_W'(i)),
+      .en        (bus_valid && east_tail == EAST_W'(i)),
       .test_en   (scan_en),
       .clk_gated (east_clk[i])
     );
 
-    bus_beat_t stored;
+    east_t stored;
 
     always_ff @(posedge east_clk[i]) begin
-      stored <= bus2_beat;
+      stored.data <= bus_beat.data;
+      stored.last <= bus_beat.last;
     end
 
     assign east_mem[i] = stored;
   end
 
   // RESULT QUEUE
-  // Results are registered on arrival and then queued. The head is kept in its own register
-  // with its entry decoded, so that the pairing logic starts from flops. The room counts the
-  // arrival register.
+  // Results are queued as they arrive. The head is kept in its own register with its entry
+  // decoded, so that the pairing logic starts from flops. The room leaves space for the two
+  // cycles of results that the lanes send before they see it fall.
   queued_t            queue_mem [QUEUE];
   logic [QUEUE-1:0]   queue_valid;
   logic [QUEUE_W-1:0] queue_head;
@@ -236,41 +200,21 @@ module rbt_stage
   logic [QUEUE_W:0]   queue_count;
   logic [QUEUE_W:0]   queue_count_next;
   logic [QUEUE_W-1:0] queue_head_next;
+  logic [QUEUE_W-1:0] queue_tail_second;
   queued_t            result;                    // head of the queue
   logic [TOTAL-1:0]   result_entry;              // its miss entry, one-hot
   logic               result_ok;
   logic               result_pop;
-  logic [1:0]         arrive_valid;
-  result_t            arrive0;
-  result_t            arrive1;
   queued_t            push0;
   queued_t            push1;
   queued_t            head_next;
   logic [1:0]         push_count;
-  logic [1:0]         arrive_count;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      arrive_valid <= '0;
-    end else begin
-      arrive_valid <= result_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (result_valid[0]) begin
-      arrive0 <= result0;
-    end
-    if (result_valid[1]) begin
-      arrive1 <= result1;
-    end
-  end
-
-  assign push0 = arrive_valid[0] ? queued_of(arrive0) : queued_of(arrive1);
-  assign push1 = queued_of(arrive1);
-  assign push_count = 2'(arrive_valid[0]) + 2'(arrive_valid[1]);
-  assign arrive_count = 2'(result_valid[0]) + 2'(result_valid[1]);
-  assign queue_head_next = queue_head + QUEUE_W'(result_pop);
+  assign push0 = result_valid[0] ? queued_of(result0) : queued_of(result1);
+  assign push1 = queued_of(result1);
+  assign push_count = 2'(result_valid[0]) + 2'(result_valid[1]);
+  assign queue_head_next = queue_step(queue_head, 2'(result_pop));
+  assign queue_tail_second = queue_step(queue_tail, 2'd1);
   assign queue_count_next = queue_count + (QUEUE_W+1)'(push_count) - (QUEUE_W+1)'(result_pop);
   assign head_next = (queue_count - (QUEUE_W+1)'(result_pop) == '0) ? push0 : queue_mem[queue_head_next];
 
@@ -284,10 +228,10 @@ module rbt_stage
       result_room <= 1'b0;
     end else begin
       queue_head <= queue_head_next;
-      queue_tail <= queue_tail + QUEUE_W'(push_count);
+      queue_tail <= queue_step(queue_tail, push_count);
       queue_count <= queue_count_next;
       result_ok <= (queue_count_next != '0);
-      result_room <= (QUEUE_W+2)'(queue_count_next) + (QUEUE_W+2)'(arrive_count) <= (QUEUE_W+2)'(QUEUE - RESULT_ROOM);
+      result_room <= (queue_count_next <= (QUEUE_W+1)'(QUEUE - RESULT_ROOM));
       if (result_pop) begin
         queue_valid[queue_head] <= 1'b0;
       end
@@ -295,7 +239,7 @@ module rbt_stage
         queue_valid[queue_tail] <= 1'b1;
       end
       if (push_count == 2'd2) begin
-        queue_valid[queue_tail + 1'b1] <= 1'b1;
+        queue_valid[queue_tail_second] <= 1'b1;
       end
     end
   end
@@ -305,7 +249,7 @@ module rbt_stage
       queue_mem[queue_tail] <= push0;
     end
     if (push_count == 2'd2) begin
-      queue_mem[queue_tail + 1'b1] <= push1;
+      queue_mem[queue_tail_second] <= push1;
     end
   end
 
@@ -320,7 +264,8 @@ module rbt_stage
   logic [5:0] beat_index;
   logic [5:0] chunk;
   logic       beat_first;
-  logic       hit_room;
+  logic [5:0] low_byte;
+  logic [5:0] high_byte;
   logic       hit_take;
   logic       park_want;
   logic       park_go;
@@ -328,8 +273,9 @@ module rbt_stage
 
   assign chunk = result.offset[11:6] + beat_index;
   assign beat_first = (beat_index == '0);
-  assign hit_room = ~hit_valid | hit_ready;
-  assign hit_take = beat_valid & result_ok & result.hit & hit_room;
+  assign low_byte = beat_first ? result.offset[5:0] : 6'd0;
+  assign high_byte = beat.last ? result.end_byte : 6'd63;
+  assign hit_take = hit_valid & hit_ready;
   assign beat_take = hit_take | park_go;
   assign result_pop = beat_take & beat.last;
 
@@ -342,36 +288,18 @@ module rbt_stage
   end
 
   // HIT OUTPUT
-  logic hit_clk;
-
-  rbt_clock_gate u_hit_gate (
-    .clk       (clk),
-    .en        (hit_take),
-    .test_en   (scan_en),
-    .clk_gated (hit_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hit_valid <= 1'b0;
-    end else if (hit_take) begin
-      hit_valid <= 1'b1;
-    end else if (hit_ready) begin
-      hit_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge hit_clk) begin
-    hit_beat.ppn <= result.ppn;
-    hit_beat.vpn <= result.vpn;
-    hit_beat.pasid <= result.pasid;
-    hit_beat.epoch <= result.epoch;
-    hit_beat.chunk <= chunk;
-    hit_beat.first <= beat_first;
-    hit_beat.last <= beat.last;
-    hit_beat.be <= beat.be;
-    hit_beat.data <= beat.data;
-  end
+  // The formatter takes hit beats straight from the buffer head and the queue head, and its
+  // ready comes from a flop.
+  assign hit_valid = beat_valid & result_ok & result.hit;
+  assign hit_beat.ppn = result.ppn;
+  assign hit_beat.vpn = result.vpn;
+  assign hit_beat.pasid = result.pasid;
+  assign hit_beat.epoch = result.epoch;
+  assign hit_beat.chunk = chunk;
+  assign hit_beat.first = beat_first;
+  assign hit_beat.last = beat.last;
+  assign hit_beat.be = mask_of(low_byte, high_byte);
+  assign hit_beat.data = beat.data;
 
   // ENTRY LISTS
   // An entry's list is a chain of slots from head to tail. The fields of the head slot sit
@@ -434,8 +362,8 @@ module rbt_stage
   assign park_want = beat_valid & result_ok & ~result.hit & (|free_avail);
 
   assign park_field.chunk = chunk;
-  assign park_field.low = beat_first ? result.offset[5:0] : 6'd0;
-  assign park_field.high = beat.last ? result.end_byte : 6'd63;
+  assign park_field.low = low_byte;
+  assign park_field.high = high_byte;
   assign park_field.first = beat_first;
   assign park_field.last = beat.last;
 
@@ -530,13 +458,12 @@ module rbt_stage
   field_t            read_field;
   logic              read_cancel;
   logic              read_tail;
-  logic              read_room;
   logic              read_go;
   logic              conflict;
+  logic              rep_out_free;
+  logic              data_move;
   logic              data_landing;
   logic              data_done;
-  logic [1:0]        rep_count;
-  logic              rep_pop;
 
   always_comb begin
     if (eng_state == ENG_DATA) begin
@@ -550,11 +477,13 @@ module rbt_stage
 
   assign read_cancel = eng_cancel;
   assign read_tail = (read_slot == list_tail[eng_index]);
-  assign data_landing = (eng_state == ENG_DATA) & ~token.cancel;
-  assign data_done = (eng_state == ENG_DATA) & token.field.last;
-  assign rep_pop = rep_valid & rep_ready;
-  assign read_room = read_cancel | (2'(rep_count) + 2'(data_landing) - 2'(rep_pop) <= 2'd1);
-  assign read_want = ((eng_state == ENG_ISSUE) | ((eng_state == ENG_DATA) & ~token.field.last)) & read_room;
+  // Read data that finds the replay output busy waits on the macro outputs, which hold until
+  // the next read. The engine issues no read until it has moved on.
+  assign rep_out_free = ~rep_valid | rep_ready;
+  assign data_move = (eng_state == ENG_DATA) & (token.cancel | rep_out_free);
+  assign data_landing = (eng_state == ENG_DATA) & ~token.cancel & rep_out_free;
+  assign data_done = data_move & token.field.last;
+  assign read_want = (eng_state == ENG_ISSUE) | (data_move & ~token.field.last);
 
   // A conflict is a park and a read on one macro. A read straight from the data cycle loses
   // it and waits in ENG_ISSUE, where the park gives way whatever the groups, which keeps the
@@ -593,7 +522,9 @@ module rbt_stage
           eng_state <= ENG_DATA;
         end
         ENG_DATA: begin
-          if (token.field.last && ready_any) begin
+          if (!data_move) begin
+            eng_state <= ENG_DATA;
+          end else if (token.field.last && ready_any) begin
             eng_state <= ENG_LOAD;
             eng_index <= ready_pick;
             eng_first <= 1'b1;
@@ -633,7 +564,7 @@ module rbt_stage
       eng_field <= head_field[eng_index];
     end else if (read_go) begin
       eng_slot <= read_slot;
-    end else if (eng_state == ENG_DATA) begin
+    end else if (data_move) begin
       eng_slot <= link_next;
       eng_field <= link_field;
     end
@@ -773,7 +704,7 @@ module rbt_stage
   logic eng_busy_next;
 
   assign eng_busy_next = (eng_state == ENG_LOAD) | (eng_state == ENG_ISSUE) | (eng_state == ENG_WAIT)
-                         | ((eng_state == ENG_DATA) & ~token.field.last);
+                         | ((eng_state == ENG_DATA) & ~data_done);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -803,11 +734,11 @@ module rbt_stage
   logic [1:0]         data_we;
   logic [7:0]         data_addr [2];
   logic [511:0]       data_wdata;
+  logic [EAST_W-1:0]  park_entry;
   logic [1:0]         list_ce;
   logic [1:0]         list_we;
   logic [7:0]         list_addr [2];
   logic [LINK_W-1:0]  list_wdata;
-  logic               data_clk;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin
@@ -839,15 +770,22 @@ module rbt_stage
     end
   end
 
-  rbt_clock_gate u_data_gate (
-    .clk       (clk),
-    .en        (park_go),
-    .test_en   (scan_en),
-    .clk_gated (data_clk)
-  );
+  // The write data comes from the buffer entry of the parked beat. The entry is free from the
+  // park on, but its credit reaches the splitter only after the macro has taken the data, so
+  // it is not written again before that.
+  always_ff @(posedge clk) begin
+    if (park_go) begin
+      park_entry <= east_head;
+    end
+  end
 
-  always_ff @(posedge data_clk) begin
-    data_wdata <= beat.data;
+  always_comb begin
+    data_wdata = '0;
+    for (int i = 0; i < EAST; i++) begin
+      if (park_entry == EAST_W'(i)) begin
+        data_wdata = east_mem[i].data;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -879,15 +817,8 @@ module rbt_stage
   end
 
   // REPLAY OUTPUT
-  // The output register and one spare behind it, so that the beat leaves from a flop.
-  xbeat_t     rep_spare;
-  logic       rep_spare_valid;
-  logic       rep_out_free;
-  logic       rep_out_load;
-  logic       rep_spare_load;
-  logic       rep_out_clk;
-  logic       rep_spare_clk;
   xbeat_t     rep_in;
+  logic       rep_out_clk;
 
   assign rep_in.ppn = info.ppn;
   assign rep_in.vpn = info.vpn;
@@ -899,51 +830,27 @@ module rbt_stage
   assign rep_in.be = mask_of(token.field.low, token.field.high);
   assign rep_in.data = data_rdata;
 
-  assign rep_out_free = ~rep_valid | rep_ready;
-  assign rep_out_load = rep_out_free & (rep_spare_valid | data_landing);
-  assign rep_spare_load = data_landing & ~(rep_out_free & ~rep_spare_valid);
-  assign rep_count = 2'(rep_valid) + 2'(rep_spare_valid);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       rep_valid <= 1'b0;
-      rep_spare_valid <= 1'b0;
-    end else begin
-      if (rep_out_free) begin
-        rep_valid <= rep_spare_valid | data_landing;
-      end
-      if (rep_spare_load) begin
-        rep_spare_valid <= 1'b1;
-      end else if (rep_out_free) begin
-        rep_spare_valid <= 1'b0;
-      end
+    end else if (rep_out_free) begin
+      rep_valid <= data_landing;
     end
   end
 
   rbt_clock_gate u_rep_out_gate (
     .clk       (clk),
-    .en        (rep_out_load),
+    .en        (data_landing),
     .test_en   (scan_en),
     .clk_gated (rep_out_clk)
   );
 
-  rbt_clock_gate u_rep_spare_gate (
-    .clk       (clk),
-    .en        (rep_spare_load),
-    .test_en   (scan_en),
-    .clk_gated (rep_spare_clk)
-  );
-
   always_ff @(posedge rep_out_clk) begin
-    rep_beat <= rep_spare_valid ? rep_spare : rep_in;
-  end
-
-  always_ff @(posedge rep_spare_clk) begin
-    rep_spare <= rep_in;
+    rep_beat <= rep_in;
   end
 
   // EPOCHS HELD
-  // Hit results, the hit output and replayed pieces count until the formatter takes their
+  // Hit results and replayed pieces count until the formatter takes their
   // first beat. The flag is registered and adds what arrives at the same edge, so a piece is
   // flagged from its arrival on and one cycle longer than it stays.
   logic [1:0] holds_now;
@@ -956,25 +863,13 @@ module rbt_stage
     if (result_valid[1] && result1.hit) begin
       holds_now[result1.epoch] = 1'b1;
     end
-    if (arrive_valid[0] && arrive0.hit) begin
-      holds_now[arrive0.epoch] = 1'b1;
-    end
-    if (arrive_valid[1] && arrive1.hit) begin
-      holds_now[arrive1.epoch] = 1'b1;
-    end
     for (int i = 0; i < QUEUE; i++) begin
       if (queue_valid[i] && queue_mem[i].hit && !(QUEUE_W'(i) == queue_head && beat_index != '0)) begin
         holds_now[queue_mem[i].epoch] = 1'b1;
       end
     end
-    if (hit_valid && hit_beat.first) begin
-      holds_now[hit_beat.epoch] = 1'b1;
-    end
     if (rep_valid && rep_beat.first) begin
       holds_now[rep_beat.epoch] = 1'b1;
-    end
-    if (rep_spare_valid && rep_spare.first) begin
-      holds_now[rep_spare.epoch] = 1'b1;
     end
     if ((eng_state == ENG_WAIT || eng_state == ENG_DATA) && ~token.cancel && token.field.first) begin
       holds_now[eng_epoch] = 1'b1;

@@ -69,6 +69,8 @@ module rbt_fmt_tb;
   logic rep_ready;
   logic inv_active = 1'b0;
   inv_t inv_check = '0;
+  logic inv_active_in = 1'b0;
+  inv_t inv_check_in = '0;
   logic [1:0] holds_epoch;
   logic host_valid;
   logic host_sop;
@@ -93,8 +95,8 @@ module rbt_fmt_tb;
     .rep_valid   (rep_valid),
     .rep_beat    (rep_beat),
     .rep_ready   (rep_ready),
-    .inv_active  (inv_active),
-    .inv_check   (inv_check),
+    .inv_active  (inv_active_in),
+    .inv_check   (inv_check_in),
     .holds_epoch (holds_epoch),
     .host_valid  (host_valid),
     .host_sop    (host_sop),
@@ -106,6 +108,14 @@ module rbt_fmt_tb;
     .host_up     (host_up),
     .events      (events)
   );
+
+  // The phases below change the invalidation inputs just after a rising edge, in the same time
+  // step as the edge. They reach the formatter at the next falling edge, like the outputs of a
+  // flop, so that no flop or clock gate of the formatter sees them early.
+  always @(negedge clk) begin
+    inv_active_in <= inv_active;
+    inv_check_in <= inv_check;
+  end
 
   // MODEL STATE
   longint cycle = 0;

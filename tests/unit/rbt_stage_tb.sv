@@ -638,7 +638,7 @@ module rbt_stage_tb;
     rst <= 1'b0;
     wait_cycles(10);
 
-    // hits at full rate, the first beat three edges after the bus register
+    // hits at full rate, the first beat one edge after the bus register
     hit_percent = 100;
     hit_ready_percent = 100;
     max_beats = 64;
@@ -676,8 +676,8 @@ module rbt_stage_tb;
         fail("hits below full rate");
       end
     end
-    if (first_hit - first_bus != 3) begin
-      fail($sformatf("hit latency %0d edges from the bus register, expected 3", first_hit - first_bus));
+    if (first_hit - first_bus != 1) begin
+      fail($sformatf("hit latency %0d edges from the bus register, expected 1", first_hit - first_bus));
     end
     $display("NOTE hit latency from the bus register: %0d edges", first_hit - first_bus);
     drain();
