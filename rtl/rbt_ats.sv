@@ -45,6 +45,10 @@ module rbt_ats
   // are stable for the whole core cycle before that edge.
 
   // CLK_Q SIDE
+  // The q side is held in reset while the invalidation control settles after a q reset.
+  // Requests taken meanwhile wait in the hold register.
+  logic             settling;
+  logic             q_hold;
   logic             cpl_head_valid;
   ats_cpl_t         cpl_head;
   logic             cpl_pop;
@@ -64,10 +68,12 @@ module rbt_ats
   logic             sent_ack;
   logic             bad_message;
 
+  assign q_hold = rst_q | settling;
+
   rbt_ats_q u_q (
     .clk_q          (clk_q),
     .rst            (rst),
-    .rst_q          (rst_q),
+    .rst_q          (q_hold),
     .ats_req_valid  (ats_req_valid),
     .ats_req_ready  (ats_req_ready),
     .ats_req_data   (ats_req_data),
@@ -98,7 +104,7 @@ module rbt_ats
   // COMPLETION HANDOFF
   logic cpl_hold_valid;
 
-  assign cpl_pop = q_tick & ~rst_q & cpl_head_valid & ~cpl_hold_valid;
+  assign cpl_pop = q_tick & ~q_hold & cpl_head_valid & ~cpl_hold_valid;
   assign cpl_valid = cpl_hold_valid & ~rst_q;
 
   always_ff @(posedge clk) begin
@@ -180,7 +186,7 @@ module rbt_ats
   // OUTBOUND HANDOFF
   // Acknowledges go first. They are at most one per invalidation, so
   // translation requests still get every other slot.
-  assign out_push = q_tick & ~rst_q & out_room & (ack_valid | req_hold_valid);
+  assign out_push = q_tick & ~q_hold & out_room & (ack_valid | req_hold_valid);
   assign out_push_ack = ack_valid;
   assign ack_pop = out_push & ack_valid;
   assign req_pop = out_push & ~ack_valid;
@@ -208,7 +214,8 @@ module rbt_ats
     .holds      (holds_xlate | holds_stage | holds_fmt),
     .ack_room   (ack_room),
     .ack_push   (ack_push),
-    .ack_tag    (ack_tag)
+    .ack_tag    (ack_tag),
+    .settling   (settling)
   );
 
   // EVENTS

@@ -29,7 +29,10 @@ module rbt_ats_inv
   // ACKNOWLEDGE
   input  logic                 ack_room,
   output logic                 ack_push,
-  output logic [7:0]           ack_tag
+  output logic [7:0]           ack_tag,
+
+  // PORT HOLD
+  output logic                 settling           // reset-cut or internal invalidation open
 );
 
   typedef enum logic [2:0] {
@@ -156,6 +159,12 @@ module rbt_ats_inv
       internal_pending <= 1'b0;
     end
   end
+
+  // PORT HOLD
+  // The port stays down from a q reset until the invalidation that it cut and the internal
+  // one have drained, so the controller never sees the block up while a revoked
+  // translation can still be used. Both never wait for the port.
+  assign settling = internal_pending | (no_ack & (state != INV_IDLE));
 
   // RECORD
   // A q reset may have dropped queued invalidations, so an invalidation in

@@ -129,7 +129,7 @@ module rbt_xlate
   logic [BANKS-1:0][PASID_W-1:0] probe_pasid;
   logic [BANKS-1:0][NEED_W-1:0]  probe_need;
   logic [BANKS-1:0]              probe_same;
-  logic [BANKS-1:0][1:0]         queue_holds;
+  logic                          walk_end;
 
   // MISS ENTRY SIGNALS
   logic [BANKS-1:0][VPN_W-1:0]   cmp_vpn;
@@ -502,16 +502,16 @@ module rbt_xlate
   assign new_pasid[1] = result1.piece.pasid;
 
   // EPOCHS HELD
-  // Registered, so it reports the pieces of the previous cycle. That only lengthens the
-  // time a piece is reported, because every piece stays at least one cycle and the
-  // result register hands it to staging, which reports it from the next edge.
+  // Only the result registers count. Pieces that wait for admission are not counted, so
+  // that the drain never waits for a miss entry. Instead every waiting piece is marked
+  // when a walk ends or a q reset starts, and a marked hit is admitted as a miss. The
+  // flag is registered, which the settle cycle of the ATS side allows for.
   logic [1:0] holds_now;
+
+  assign walk_end = inv_done || rst_q;
 
   always_comb begin
     holds_now = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      holds_now = holds_now | queue_holds[b];
-    end
     if (result_valid[0]) begin
       holds_now[result0.epoch] = 1'b1;
     end
@@ -648,6 +648,7 @@ module rbt_xlate
       .rst          (rst),
       .scan_en      (scan_en),
       .epoch        (epoch),
+      .walk_end     (walk_end),
       .full         (queue_full[b]),
       .push         (bank_lookup_valid[b]),
       .push_piece   (bank_piece[b]),
@@ -665,8 +666,7 @@ module rbt_xlate
       .probe_vpn    (probe_vpn[b]),
       .probe_pasid  (probe_pasid[b]),
       .probe_need   (probe_need[b]),
-      .probe_same   (probe_same[b]),
-      .holds_epoch  (queue_holds[b])
+      .probe_same   (probe_same[b])
     );
   end
 

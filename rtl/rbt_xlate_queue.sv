@@ -9,6 +9,7 @@ module rbt_xlate_queue
   input  logic                rst,
   input  logic                scan_en,
   input  logic                epoch,
+  input  logic                walk_end,          // invalidation walk over or q reset
 
   // TAKE
   output logic                full,              // from a flop
@@ -34,9 +35,7 @@ module rbt_xlate_queue
   output logic [VPN_W-1:0]    probe_vpn,
   output logic [PASID_W-1:0]  probe_pasid,
   output logic [NEED_W-1:0]   probe_need,
-  output logic                probe_same,        // same page as the oldest
-
-  output logic [1:0]          holds_epoch
+  output logic                probe_same         // same page as the oldest
 );
 
   localparam int PTR_W = (DEPTH > 2) ? $clog2(DEPTH) : 1;
@@ -54,6 +53,7 @@ module rbt_xlate_queue
   logic [DEPTH-1:0]   epoch_q;
   logic [DEPTH-1:0]   valid_q;
   logic [DEPTH-1:0]   done_q;
+  logic [DEPTH-1:0]   walked_q;                  // waited across the end of a walk
 
   // POINTERS
   logic [PTR_W-1:0]   head_q;
@@ -100,13 +100,18 @@ module rbt_xlate_queue
       if (rst) begin
         valid_q[i] <= 1'b0;
         done_q[i] <= 1'b0;
+        walked_q[i] <= 1'b0;
       end else begin
+        if (walk_end && valid_q[i]) begin
+          walked_q[i] <= 1'b1;
+        end
         if (pop && head_q == PTR_W'(i)) begin
           valid_q[i] <= 1'b0;
           done_q[i] <= 1'b0;
         end
         if (load) begin
           valid_q[i] <= 1'b1;
+          walked_q[i] <= 1'b0;
         end
         if (land) begin
           done_q[i] <= 1'b1;
@@ -141,9 +146,11 @@ module rbt_xlate_queue
   end
 
   // OUTPUTS
+  // A piece that waited here while a walk ended may hold a translation that the walk
+  // revoked, and it is no longer counted in the epochs held, so its hit is dropped.
   assign head_done = done_q[head_q];
   assign head_piece = piece_q[head_q];
-  assign head_hit = hit_q[head_q];
+  assign head_hit = hit_q[head_q] && !walked_q[head_q];
   assign head_ppn = ppn_q[head_q];
   assign head_epoch = epoch_q[head_q];
 
@@ -160,15 +167,5 @@ module rbt_xlate_queue
   end
 
   assign probe_same = (piece_q[second].vpn == piece_q[head_q].vpn) && (piece_q[second].pasid == piece_q[head_q].pasid);
-
-  // A piece whose valid bits have not been read yet counts under the present epoch.
-  always_comb begin
-    holds_epoch = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (valid_q[i]) begin
-        holds_epoch[done_q[i] ? epoch_q[i] : epoch] = 1'b1;
-      end
-    end
-  end
 
 endmodule

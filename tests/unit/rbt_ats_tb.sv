@@ -131,15 +131,23 @@ module rbt_ats_tb;
   int           acks_on_port = 0;
   logic [7:0]   released_tags[$];
   bit           q_reset_edge = 1'b0;
+  bit           settle_edge = 1'b0;
 
   always @(posedge clk_q) begin
-    // port outputs must be quiet after an edge that sampled rst_q
+    // port outputs must be quiet after an edge that sampled rst_q, and stay so until the
+    // internal invalidation that follows has drained
     if (q_reset_edge) begin
       if (ats_req_valid | ats_rsp_ready | ats_up) begin
         fail("ATS port active in reset");
       end
     end
+    if (settle_edge & ~q_reset_edge) begin
+      if (ats_req_valid | ats_rsp_ready | ats_up) begin
+        fail("ATS port up before the internal invalidation drained");
+      end
+    end
     q_reset_edge = rst_q;
+    settle_edge = settle_model;
 
     if (ats_rsp_valid & ats_rsp_ready) begin
       void'(rsp_queue.pop_front());
@@ -219,6 +227,8 @@ module rbt_ats_tb;
   int       late_left = 0;
   logic     late_epoch;
   logic [7:0] late_tag;
+  bit       settle_model = 1'b1;
+  int       settle_end = 0;
 
   always @(posedge clk) begin
     // requests
@@ -299,6 +309,10 @@ module rbt_ats_tb;
       if (drain_left == 0) begin
         draining = 1'b0;
         holds_stage[taken.epoch] <= 1'b0;
+        if (taken_internal & ~rst_q) begin
+          settle_model = 1'b0;
+          settle_end = cycle;
+        end
         if (!late_hold) begin
           released_tags.push_back(taken_tag);
         end
@@ -325,6 +339,9 @@ module rbt_ats_tb;
       late_tag = taken_tag;
     end
 
+    if (rst_q) begin
+      settle_model = 1'b1;
+    end
     if (inv_valid & inv_ready) begin
       take_invalidation();
     end
@@ -691,6 +708,44 @@ module rbt_ats_tb;
       fail("no internal invalidation after the last q reset");
     end
     $display("NOTE q reset with waiting traffic done at cycle %0d", cycle);
+
+    // the port stays down until the internal invalidation has drained, and requests
+    // and responses offered meanwhile wait
+    for (int k = 0; k < 4; k++) begin
+      int up_at;
+      ready_percent = 80;
+      cpl_percent = 80;
+      walk_cycles = 30;
+      drain_cycles = 60 + 10 * k;
+      if (k[0]) begin
+        send_invalidation(6'd5, 1'b0);
+        wait (walking == 1'b1);
+        repeat (3) @(posedge clk);
+      end
+      expect_internal();
+      pulse_q_reset(16);
+      for (int i = 0; i < 5; i++) begin
+        send_request();
+      end
+      wait (rst_q == 1'b0);
+      repeat (4 * k) @(posedge clk);
+      send_completion();
+      send_invalidation(6'd1, 1'b1);
+      wait (ats_up == 1'b1);
+      up_at = cycle;
+      if (settle_model) begin
+        fail("ats_up rose before the internal invalidation drained");
+      end else if (up_at - settle_end > 16) begin
+        fail($sformatf("ats_up rose %0d cycles after the drain", up_at - settle_end));
+      end
+      walk_cycles = 6;
+      wait_quiet(3000);
+      drain_cycles = 0;
+    end
+    if (internal_taken != 14) begin
+      fail($sformatf("%0d internal invalidations, expected 14", internal_taken));
+    end
+    $display("NOTE port held down until the internal invalidation drained, at cycle %0d", cycle);
 
     // traffic works after the resets
     for (int i = 0; i < 10; i++) begin

@@ -1117,7 +1117,8 @@ module rbt_xlate_tb;
     end
   endtask
 
-  // a hit that waits in the core while its page is invalidated is cancelled
+  // a hit that waits in the core while its page is invalidated is looked up again as a
+  // miss, and the drain does not wait for it
   task automatic test_held_hit();
     logic [VPN_W-1:0] v;
     int p;
@@ -1131,15 +1132,78 @@ module rbt_xlate_tb;
     write(va_of(v, 64), 64, 20'h57, 0);
     cycles(10);
     fork
-      invalidate(v, v, 20'h57, 0, 0, 1);
+      begin
+        invalidate(v, v, 20'h57, 0, 0, 1);
+        if (room_pct == 100) begin
+          fail("drain waited for a hit held at admission");
+        end
+      end
       begin
         cycles(150);
         room_pct = 100;
       end
     join
     drain("held hit", 2000);
-    if (p_state[p] != P_CANCELLED) begin
-      fail("hit held across the invalidation of its page was sent");
+    if (p_state[p] != P_SENT || p_hit[p]) begin
+      fail("hit held across the invalidation of its page was not sent as a miss");
+    end
+  endtask
+
+  // F4: a crossing write waits for an entry of a full bank while its other piece hits.
+  // Completions are held until the acknowledge, which must not wait for that write. The
+  // second round ends two walks while it waits, the third a q reset.
+  task automatic test_held_crossing();
+    logic [VPN_W-1:0] hot;
+    int p;
+    int w;
+    int start;
+    int took;
+    $display("test: crossing write held at admission across an invalidation");
+    for (int round = 0; round < 3; round++) begin
+      hot = page(2, 110 + 4 * round, 11);
+      write(va_of(hot, 0), 64, 20'h45, 0);
+      drain("crossing fill", 2000);
+      cpl_manual = 1;
+      for (int i = 0; i < ENTRIES; i++) begin
+        write(va_of(page(3, 120 + 10 * round + i, 11), 0), 64, 20'h45, 0);
+      end
+      p = n_pieces;
+      w = n_writes;
+      write(va_of(hot, 12'he00), 1024, 20'h45, 0);
+      write(va_of(hot, 12'h100), 64, 20'h45, 0);
+      cycles(60);
+      if (w_admit[w] >= 0 || p_take[p] < 0 || p_take[p + 2] < 0) begin
+        fail("crossing write not held at admission with its pieces looked up");
+      end
+      watch_vpn = hot;
+      watch_requests = 0;
+      start = now;
+      if (round == 2) begin
+        q_reset(20);
+      end else begin
+        invalidate(hot, hot, 20'h45, 0, 0, 1);
+        if (round == 1) begin
+          invalidate(hot + 8, hot + 8, 20'h45, 0, 0, 1);
+        end
+      end
+      took = now - start;
+      if (took > (round == 2 ? 300 : 200)) begin
+        fail($sformatf("round %0d: invalidation drained after %0d cycles", round, took));
+      end
+      if (w_admit[w] >= 0) begin
+        fail("crossing write admitted before any completion");
+      end
+      cycles(30);
+      release_all(now + 2);
+      cpl_manual = 0;
+      drain("held crossing", 4000);
+      if (p_state[p] != P_SENT || p_hit[p] || p_state[p + 1] != P_SENT || p_state[p + 2] != P_SENT) begin
+        fail($sformatf("round %0d: held pieces not sent as misses (states %0d %0d %0d)", round, p_state[p],
+                       p_state[p + 1], p_state[p + 2]));
+      end
+      if (watch_requests != 1) begin
+        fail($sformatf("round %0d: %0d requests for the invalidated page", round, watch_requests));
+      end
     end
   endtask
 
@@ -1346,6 +1410,7 @@ module rbt_xlate_tb;
     test_invalidation();
     test_inv_sweep();
     test_held_hit();
+    test_held_crossing();
     test_fault();
     test_stale();
     test_q_reset();
