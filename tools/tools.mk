@@ -13,7 +13,11 @@ PNR_RUN       = $(PNR) -threads $(THREADS) -exit
 
 # PICTURES
 VIEWER       := openroad
-VIEWER_RUN    = QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -no_init -threads $(THREADS) -gui
+VIEWER_RUN    = QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -no_init -threads $(THREADS) -exit
+
+# Cells show only at a fine resolution, so the picture is drawn large and
+# shrunk for the records.
+IMAGE_SHRINK := convert -resize 62% -colors 64
 
 # SIMULATION AND EQUIVALENCE
 SIM          := poppy

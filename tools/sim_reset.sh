@@ -1,0 +1,74 @@
+#!/bin/bash
+# usage: tools/sim_reset.sh reset_sim|clock_align [NETLIST]   (FAULT=1 plants a fault in a copy of the RTL)
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+test=$1
+netlist=${2:-}
+fault=${FAULT:-0}
+SIM=${SIM:-poppy}
+start=$SECONDS
+
+out=build/verify/$test
+[ "$fault" = 1 ] && out=${out}_fault
+rm -rf "$out"
+mkdir -p "$out"
+
+failed=0
+tests/cell_models.sh "$PLATFORM_DIR" "$out/cells.v"
+
+# FAULT IN A COPY
+# reset_sim: host_valid loses its reset. clock_align: the forwarded clk_h gate
+# takes the inverted root clock, so its edges fall between core edges.
+rtl=()
+for file in $RTL_FILES; do
+  rtl+=("$file")
+done
+if [ "$fault" = 1 ]; then
+  mkdir -p "$out/rtl"
+  case $test in
+    reset_sim)
+      target=rtl/rbt_fmt.sv
+      sed "/^ *host_valid <= 1'b0;/d" "$target" > "$out/rtl/$(basename "$target")"
+      ;;
+    clock_align)
+      target=rtl/rbt_clock_gen.sv
+      awk '/u_gate_h_out/ { inside = 1 } inside && /\.clk / { sub(/\(clk_root\)/, "(~clk_root)"); inside = 0 } { print }' \
+        "$target" > "$out/rtl/$(basename "$target")"
+      ;;
+  esac
+  if cmp -s "$target" "$out/rtl/$(basename "$target")"; then
+    echo "FAIL $test: the fault could not be planted in $target"
+    exit 1
+  fi
+  diff "$target" "$out/rtl/$(basename "$target")" | sed 's/^/fault: /' | head -4 || true
+  rtl=("${rtl[@]/#$target/$out/rtl/$(basename "$target")}")
+  netlist=
+fi
+
+# RUNS
+run() {
+  local name=$1
+  shift
+  local begin=$SECONDS
+  set +e
+  $SIM sim "$out/cells.v" tb/macros/*.sv "$@" "tests/${test}_tb.sv" --top "${test}_tb" -nospecify --threads 1 \
+    > "$out/$name.log" 2>&1
+  local result=$?
+  set -e
+  local line
+  line=$(grep -E "(PASS|FAIL) $test" "$out/$name.log" | tail -1 | sed 's/^ERROR: [^ ]* //')
+  if [ "$result" -ne 0 ] || [[ $line != PASS* ]]; then
+    grep -E '^cycle |unknown in' "$out/$name.log" | head -8 || true
+    [ -n "$line" ] || line="FAIL $test: no verdict, see $out/$name.log"
+    failed=1
+  fi
+  echo "${line/$test:/$test $name:} ($((SECONDS - begin)) s)"
+}
+
+run rtl +define+INTERNAL_CLOCKS "${rtl[@]}"
+if [ -n "$netlist" ]; then
+  run netlist "$netlist"
+fi
+
+exit $failed
