@@ -1,5 +1,6 @@
 include flow/config.mk
 include tools/tools.mk
+include tools/verify.mk
 
 BUILD  := build/flow
 LOGS   := $(BUILD)/logs
@@ -53,7 +54,7 @@ $(eval $(call layout_stage,2_1_floorplan,$(NETLIST),flow/floorplan.tcl))
 $(eval $(call layout_stage,2_2_macros,$(BUILD)/2_1_floorplan.odb,flow/macros.tcl))
 $(eval $(call layout_stage,2_3_pins,$(BUILD)/2_2_macros.odb,flow/pins.tcl))
 $(eval $(call layout_stage,2_4_scan_swap,$(BUILD)/2_3_pins.odb,flow/scan_swap.tcl))
-$(eval $(call layout_stage,2_5_pdn,$(BUILD)/2_4_scan_swap.odb,flow/pdn.tcl))
+$(eval $(call layout_stage,2_5_pdn,$(BUILD)/2_4_scan_swap.odb,flow/pdn.tcl,flow/taps.tcl))
 $(eval $(call layout_stage,3_1_global_place,$(BUILD)/2_5_pdn.odb,flow/global_place.tcl))
 $(eval $(call layout_stage,3_2_scan_stitch,$(BUILD)/3_1_global_place.odb,flow/scan_stitch.tcl,$(SYNTH_DIR)/synchronizers.txt))
 $(eval $(call layout_stage,3_3_place,$(BUILD)/3_2_scan_stitch.odb,flow/place.tcl))
@@ -87,8 +88,10 @@ check-clocks: $(REPORT)/clock_report.txt
 image: runs/placed.png
 runs/placed.png: $(BUILD)/3_3_place.odb flow/save_image.tcl
 	@rm -f $@
-	IMAGE_DEF=$(abspath $(BUILD)/3_3_place.def) IMAGE_FILE=$(abspath $@) $(VIEWER_RUN) $(abspath flow/save_image.tcl) > $(LOGS)/image.log 2>&1
-	@test -s $@ || { tail -3 $(LOGS)/image.log; exit 1; }
+	IMAGE_DEF=$(abspath $(BUILD)/3_3_place.def) IMAGE_FILE=$(abspath $(REPORT)/placed_full.png) \
+	  $(VIEWER_RUN) $(abspath flow/save_image.tcl) > $(LOGS)/image.log 2>&1
+	@test -s $(REPORT)/placed_full.png || { tail -3 $(LOGS)/image.log; exit 1; }
+	$(IMAGE_SHRINK) $(REPORT)/placed_full.png PNG8:$@
 	@ls -l $@
 
 versions:
@@ -96,3 +99,4 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+include ci.mk

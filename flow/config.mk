@@ -11,16 +11,22 @@ RTL_FILES ?= $(or $(shell test -f design.json && python3 -c 'import json; print(
 SDC       ?= constraints/func.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 
-# LIBRARIES, SS corner
+# LIBRARIES
+# SS for synthesis and setup, FF for hold; TT only for the hand-off views.
 LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR  := $(PLATFORM_DIR)/lef
 VTS      := L R SL
-vt_libs   = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz \
-            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib \
-            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz
-CELL_LIBS  := $(foreach vt,$(VTS),$(call vt_libs,$(vt)))
+vt_libs   = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_$(2)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_$(2)_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_$(2)_nldm_211120.lib.gz
+CELL_LIBS      := $(foreach vt,$(VTS),$(call vt_libs,$(vt),SS))
+FAST_CELL_LIBS := $(foreach vt,$(VTS),$(call vt_libs,$(vt),FF))
+TYP_CELL_LIBS  := $(foreach vt,$(VTS),$(call vt_libs,$(vt),TT))
+CELL_GDS       := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP      := $(PLATFORM_DIR)/KLayout/asap7.lyt
+RC_RULES       := $(PLATFORM_DIR)/rcx_patterns.rules
 MACROS     := fakeram_256x128 fakeram7_64x256 fakeram_256x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef

@@ -13,7 +13,10 @@ set macro_derate 0.10
 set core_utilization 0.62
 set aspect_ratio 1.4
 set core_margin 1.08
-set tap_distance 25
+# Sign-off wants every cell within 30 um of a tap along both its wells;
+# taps are placed to reach one micron less.
+set tap_reach 29.0
+set tap_limit 30.0
 
 # MACROS
 # Every offset is a multiple of these steps: 0.432 um keeps the macros on the

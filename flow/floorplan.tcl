@@ -3,7 +3,8 @@ source $flow_dir/report_stage.tcl
 
 # MEASURED AREA
 # Flops are counted at the area of their scan twins, which the swap after
-# the floorplan puts in, and taps at one per tap distance in each row.
+# the floorplan puts in, and taps at one per four reaches in each row, with
+# one more for the row ends.
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -33,7 +34,7 @@ foreach pass {1 2} {
   set core_width [expr {sqrt($core_area / $aspect_ratio)}]
   set core_height [expr {$core_width * $aspect_ratio}]
   set rows [expr {$core_height / $row_height}]
-  set tap_estimate [expr {$rows * (ceil($core_width / (2.0 * $tap_distance)) + 2) * $tap_area}]
+  set tap_estimate [expr {$rows * (ceil($core_width / (4.0 * $tap_reach)) + 1) * $tap_area}]
 }
 set core_width [expr {round($core_width / $macro_step_x) * $macro_step_x}]
 set core_height [expr {round($core_height / $macro_step_y) * $macro_step_y}]

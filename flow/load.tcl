@@ -8,8 +8,22 @@ file mkdir $report_dir
 set_thread_count $::env(THREADS)
 
 # LIBRARIES AND DESIGN
-foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# A stage that repairs hold sets ::stage_corners to {slow fast}. The macros
+# have a typical view only, which both corners take, derated.
+if {[info exists ::stage_corners] && [llength $::stage_corners] > 1} {
+  define_corners {*}$::stage_corners
+  dict set corner_libs slow $::env(CELL_LIBS)
+  dict set corner_libs fast $::env(FAST_CELL_LIBS)
+  dict set corner_libs typical $::env(TYP_CELL_LIBS)
+  foreach corner $::stage_corners {
+    foreach lib [concat [dict get $corner_libs $corner] $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
   read_db $::env(STAGE_INPUT)
@@ -24,6 +38,11 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
 set block [ord::get_db_block]
 
 # CONSTRAINTS
+# Behind the clock tree the port budgets count from the propagated arrival
+# at the port registers, so the constraints are read with the tree built.
+if {[info exists ::stage_after_tree] && $::stage_after_tree} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 set_timing_derate -late [expr {1.0 + $macro_derate}] -cell_delay [get_lib_cells fakeram*]
 set_timing_derate -early [expr {1.0 - $macro_derate}] -cell_delay [get_lib_cells fakeram*]

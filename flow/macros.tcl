@@ -135,7 +135,14 @@ lassign [master_size fakeram_256x64] list_width list_height
 # CHANNELS FROM MEASURED AREA
 set region_length [expr {2 * $wide_height + $stack_gap}]
 set cache_length [expr {$cache_rows * $cache_height + ($cache_rows - 1) * $stack_gap}]
-set staging_length [expr {4 * $wide_height + 3 * $stack_gap}]
+# A staging group has four macros. As many as the core height takes stand
+# in the east columns; the rest of each group forms a facing pair in the
+# south, next to the east columns and clear of the cache.
+set staging_rows [expr {min(4, int(($core_top - $core_bottom - 2 * $edge_gap + $stack_gap) / ($wide_height + $stack_gap)))}]
+if {$staging_rows < 2} {
+  error [format "staging columns of two do not fit the core height of %.3f um" [expr {$core_top - $core_bottom}]]
+}
+set staging_length [expr {$staging_rows * $wide_height + ($staging_rows - 1) * $stack_gap}]
 # The region check sits in the west strip, so its channel only lets the
 # macro pins out.
 set region_channel [channel_width 0 $region_length]
@@ -208,31 +215,52 @@ foreach bank $bank_numbers order [lsearch -all $bank_numbers *] {
   put $data [expr {$pair_x + $cache_width + [lindex $cache_channel $pair]}] $y R0
 }
 
-# STAGING, east, two facing columns of four around the formatter
-if {$staging_length > $core_top - $core_bottom - 2 * $edge_gap} {
-  error [format "staging columns of %.3f um do not fit the core height of %.3f um" $staging_length [expr {$core_top - $core_bottom}]]
-}
+# STAGING, east, two facing columns around the formatter, one per group
 set x [expr {$core_right - $edge_gap - $staging_block}]
 set bottom [expr {$core_bottom + (($core_top - $core_bottom) - $staging_length) / 2}]
+set south_staging {}
 foreach inst $staging index {0 1 2 3 4 5 6 7} {
   set column [expr {$index / 4}]
   set row [expr {$index % 4}]
+  if {$row >= $staging_rows} {
+    lappend south_staging [list $inst $column [expr {$row - $staging_rows}]]
+    continue
+  }
   set y [expr {$bottom + $row * ($wide_height + $stack_gap)}]
   put $inst [expr {$x + $column * ($wide_width + $format_channel)}] $y [expr {$column ? "R0" : "MY"}]
 }
+set east_left $x
 
-# PIECE LISTS, centre south, facing
-set centre [expr {($core_left + $core_right) / 2 + $piece_list_offset}]
-set x [expr {$centre - $list_width - $list_channel / 2}]
+# STAGING BEYOND THE COLUMNS, south, facing pairs west of the east columns
+set south_channel [channel_width 0 $wide_height]
+set south_width [expr {2 * $wide_width + $south_channel}]
+set x [expr {$east_left - $back_gap - $south_width}]
+set y [expr {$core_bottom + $piece_list_south}]
+set cache_bottom $core_top
+foreach inst $cache {
+  set cache_bottom [expr {min($cache_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+}
+foreach entry $south_staging {
+  lassign $entry inst column row
+  set macro_y [expr {$y + $row * ($wide_height + $stack_gap)}]
+  if {$macro_y + $wide_height + $macro_halo > $cache_bottom - $macro_halo} {
+    error [format "south staging at %.3f um runs into the cache at %.3f um" [expr {$macro_y + $wide_height}] $cache_bottom]
+  }
+  put $inst [expr {$x + $column * ($wide_width + $south_channel)}] $macro_y [expr {$column ? "R0" : "MY"}]
+}
+set lists_right [expr {[llength $south_staging] ? $x - $back_gap : $east_left - $back_gap}]
+
+# PIECE LISTS, centre south, facing, west of the staging
+set x [expr {min($lists_right, ($core_left + $core_right) / 2 + $piece_list_offset + $list_width + $list_channel / 2) - 2 * $list_width - $list_channel}]
 set y [expr {$core_bottom + $piece_list_south}]
 put [lindex $lists 0] $x $y MY
 put [lindex $lists 1] [expr {$x + $list_width + $list_channel}] $y R0
 
-# ROWS AND TAPS
+# ROWS
 # Rows end one halo short of every macro, which keeps cells off the macro
-# pins; each row piece gets a tap at both ends.
-tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+# pins. Taps follow the power grid, which drops the slivers of rows that no
+# strap reaches.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 set figures [area_figures]
 dict set figures region_channel_um $region_channel

@@ -36,6 +36,12 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# TAPS
+source $flow_dir/taps.tcl
+set taps [place_taps $tap_cell $tap_reach]
+puts "$taps taps within $tap_reach um of every point of every well"
+global_connect
+
 # CHECKS
 # The platform gives M8 and M9 no resistance, which the drop analysis needs.
 set_layer_rc -layer M8 -resistance 8.4e-3

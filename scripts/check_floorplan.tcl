@@ -158,6 +158,19 @@ foreach channel $channels {
 }
 rule channel_density [expr {$densest <= $channel_density}] [format "densest channel %.1f%%, limit %.0f%%" [expr {100 * $densest}] [expr {100 * $channel_density}]]
 
+# WELL TAPS
+source $flow_dir/taps.tcl
+set gaps [well_gaps $tap_limit]
+set short_rows [lsort -unique [lmap gap $gaps {lindex $gap 0}]]
+set worst 0.0
+foreach gap $gaps {
+  set worst [expr {max($worst, [lindex $gap 2])}]
+}
+set row_count [llength [$block getRows]]
+rule tap_reach [expr {![llength $gaps] && $row_count}] \
+  [format "%d of %d rows with a point of a well over %.1f um from a tap, worst %.1f um %s" \
+    [llength $short_rows] $row_count $tap_limit $worst [lmap row [lrange $short_rows 0 3] {$row getName}]]
+
 # PIN SIDES
 set centre [expr {[$die dx] / 2}]
 set span [expr {round($south_pin_span / 2 * $dbu)}]
