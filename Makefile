@@ -1,21 +1,22 @@
 include flow/config.mk
 include tools/tools.mk
-include tools/verify.mk
 
 BUILD  := build/flow
+FINAL  := $(BUILD)/final
 LOGS   := $(BUILD)/logs
 REPORT := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
 
 export DESIGN PLATFORM_DIR THREADS SDC SDC_HELPER_DIR RTL_FILES SYNTH_EFFORT SYNC_MODULES
-export CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
+export CELL_LIBS FAST_CELL_LIBS TYP_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
+export CELL_GDS LAYER_MAP RC_RULES
 export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
 export SYNTH_DIR := $(BUILD)/synth
 
-.PHONY: all flow synth floorplan place cts check image clean versions FORCE
+.PHONY: all flow synth floorplan place cts repair groute route finish gds views check image clean versions FORCE
 all: flow
-flow: cts
+flow: gds
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs or the command that runs it
@@ -59,10 +60,32 @@ $(eval $(call layout_stage,3_1_global_place,$(BUILD)/2_5_pdn.odb,flow/global_pla
 $(eval $(call layout_stage,3_2_scan_stitch,$(BUILD)/3_1_global_place.odb,flow/scan_stitch.tcl,$(SYNTH_DIR)/synchronizers.txt))
 $(eval $(call layout_stage,3_3_place,$(BUILD)/3_2_scan_stitch.odb,flow/place.tcl))
 $(eval $(call layout_stage,4_cts,$(BUILD)/3_3_place.odb,flow/cts_trial.tcl))
+$(eval $(call layout_stage,4_2_cts_repair,$(BUILD)/4_cts.odb,flow/cts_repair.tcl,flow/slvt.tcl))
+$(eval $(call layout_stage,5_1_global_route,$(BUILD)/4_2_cts_repair.odb,flow/global_route.tcl,flow/slvt.tcl))
+$(eval $(call layout_stage,5_2_detail_route,$(BUILD)/5_1_global_route.odb,flow/detail_route.tcl))
+$(eval $(call layout_stage,6_finish,$(BUILD)/5_2_detail_route.odb,flow/finish.tcl))
 
 floorplan: $(BUILD)/2_5_pdn.odb
 place: $(BUILD)/3_3_place.odb
 cts: $(BUILD)/4_cts.odb $(REPORT)/clock_report.txt
+repair: $(BUILD)/4_2_cts_repair.odb
+groute: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_2_detail_route.odb
+finish: $(FINAL)/$(DESIGN).def
+
+# FINAL DATABASE AND GDS
+# Sign-off reads the final DEF, the GDS and the synthesized netlist under
+# these names (signoff/rbt.toml).
+$(FINAL)/$(DESIGN).def: $(BUILD)/6_finish.odb flow/final_def.tcl
+	STAGE=final STAGE_INPUT=$< FINAL_DEF=$@ $(PNR_RUN) flow/final_def.tcl > $(LOGS)/final_def.log 2>&1 || { tail -20 $(LOGS)/final_def.log; exit 1; }
+
+gds: $(FINAL)/$(DESIGN).gds
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/def_to_gds.py
+	$(LAYOUT_VIEWER_RUN) -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) -rd top=$(DESIGN) \
+	  -rd tech_lef=$(TECH_LEF) -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS)" \
+	  -rd layer_map=$(LAYER_MAP) -rd empty_cells="$(EMPTY_CELLS)" \
+	  -r flow/def_to_gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -3 $(LOGS)/gds.log
 
 # CHECKS
 # The stages build and print their figures; the checks judge them against the
@@ -99,4 +122,5 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+include tools/verify.mk
 include ci.mk

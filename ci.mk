@@ -6,6 +6,10 @@ CI_STAGE ?= 4_cts
 CI_DEF   := build/flow/$(CI_STAGE).def
 CI_JOBS  ?= 4
 
+# Commands with commas are kept in variables, since call splits at commas.
+CI_FUNCTION := signoff run signoff/rbt.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci-function
+CI_LAYOUT   := signoff run signoff/rbt.toml --only placement,macros,grid -D def=$(CI_DEF) -j $(CI_JOBS) --out build/signoff/ci-layout
+
 define ci_step
 	@mkdir -p $(CI_LOG)
 	@echo "== $(1)"
@@ -16,10 +20,10 @@ endef
 .PHONY: ci model
 ci:
 	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG); : > $(CI_LOG)/summary
-	$(call ci_step,function,signoff run signoff/rbt.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci-function)
+	$(call ci_step,function,$(CI_FUNCTION))
 	$(call ci_step,flow,$(MAKE) $(CI_DEF:.def=.odb))
 	$(call ci_step,early,signoff run signoff/rbt.toml --early $(CI_DEF))
-	$(call ci_step,layout,signoff run signoff/rbt.toml --only placement,macros,grid -D def=$(CI_DEF) --out build/signoff/ci-layout)
+	$(call ci_step,layout,$(CI_LAYOUT))
 	$(call ci_step,floorplan,$(MAKE) check-floorplan)
 	$(call ci_step,clocks,$(MAKE) check-clocks)
 	$(call ci_step,slack,python3 scripts/pending_slack.py build/flow/reports/$(CI_STAGE).txt signoff/pending)

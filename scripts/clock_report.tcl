@@ -99,7 +99,12 @@ foreach launch $domains {
     set worst 0.0
     set worst_pair ""
     foreach path $paths {
-      set capture_pin [get_full_name [get_property $path endpoint_clock_pin]]
+      # An endpoint at a port or a macro pin has no register clock pin.
+      set capture_object [get_property $path endpoint_clock_pin]
+      if {$capture_object eq ""} {
+        continue
+      }
+      set capture_pin [get_full_name $capture_object]
       if {![dict exists $pin_domain $capture_pin]} {
         continue
       }

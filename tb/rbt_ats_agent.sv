@@ -106,6 +106,7 @@ module rbt_ats_agent
         areqs.push_back(r);
         req_log_page.push_back(page);
         req_log_edge.push_back(cyc);
+        req_log_tag.push_back(tag);
         if (verbose) note($sformatf("ATS request tag %03h for %s", tag, page_name(page)));
       end
       4'd2: begin
@@ -184,6 +185,27 @@ module rbt_ats_agent
     end
   endfunction
 
+  // A completion of a request that was open when the block took an invalidation of its page must be discarded.
+  // It carries a translation looked up before the change, with a PPN of its own that no host write may use.
+  function automatic bit must_discard(int k);
+    int n;
+    if (!areqs[k].stale_sure || ptab[areqs[k].page].fault) return 0;
+    n = areqs[k].stale_inv;
+    if (invs[n].state == I_QUEUED || invs[n].accepted < 0 || cyc < invs[n].accepted + 4) return 0;
+    for (int m = 0; m < n; m++) if (invs[m].state == I_QUEUED || invs[m].state == I_TAKEN) return 0;
+    return 1;
+  endfunction
+
+  function automatic logic [39:0] poison_ppn(page_t page, longint limit);
+    logic [39:0] ppn;
+    ppn = fresh_ppn();
+    ppn_page[ppn] = page;
+    ppn_sop_limit[ppn] = limit;
+    ppn_rx_limit[ppn] = limit;
+    ppn_retired_by[ppn] = -4;
+    return ppn;
+  endfunction
+
   function automatic void offer_next();
     int best_out;
     int best_req;
@@ -208,6 +230,7 @@ module rbt_ats_agent
       offer_tag = areqs[best_req].tag;
       rsp_valid = 1;
       rsp_data = completion(areqs[best_req].tag, areqs[best_req].page, page_ppn(areqs[best_req].page));
+      if (must_discard(best_req)) rsp_data[55:16] = poison_ppn(areqs[best_req].page, invs[areqs[best_req].stale_inv].accepted);
     end
   endfunction
 
@@ -216,7 +239,12 @@ module rbt_ats_agent
     up = 0;
     if (ats_replay_forgotten) foreach (areqs[n]) forgotten.push_back(areqs[n]);
     areqs.delete();
-    foreach (invs[n]) if (invs[n].state == I_TAKEN) invs[n].state = I_LOST;
+    foreach (invs[n]) begin
+      if (invs[n].state == I_TAKEN) begin
+        invs[n].state = I_LOST;
+        invs[n].lost = cyc;
+      end
+    end
     if (rsp_valid && (offer_is_cpl || !ats_hold_in_reset)) begin
       if (!offer_is_cpl) aout.push_front(offer_msg);
       rsp_valid = 0;
@@ -291,6 +319,8 @@ module rbt_ats_agent
     s_rsp_ready = ats_rsp_ready;
     s_up = ats_up;
     ats_up_now = ats_up;
+    ats_req_valid_now = ats_req_valid;
+    ats_req_data_now = ats_req_data;
   end
 
 endmodule

@@ -125,7 +125,9 @@ package rbt_ref_pkg;
   page_t ppn_page [logic [39:0]];
   longint ppn_sop_limit [logic [39:0]];          // retired: no write may start after this edge
   longint ppn_rx_limit [logic [39:0]];           // retired: no piece received after this edge may use it
-  int ppn_retired_by [logic [39:0]];             // invalidation that retired it, -1 for a q reset
+  int ppn_retired_by [logic [39:0]];             // invalidation that retired it, -1 for a q reset, -2 for a core reset
+  logic [39:0] remap_to [page_t];                // PPN that the next change of a page's mapping gives
+  int ppn_writes [logic [39:0]];                 // host writes seen per PPN
 
   function automatic page_t page_of(logic [19:0] pasid, logic [44:0] vpn);
     return {pasid, vpn};
@@ -161,6 +163,12 @@ package rbt_ref_pkg;
     ptab[page].fault = fault;
   endfunction
 
+  function automatic void unretire(logic [39:0] ppn);
+    ppn_sop_limit.delete(ppn);
+    ppn_rx_limit.delete(ppn);
+    ppn_retired_by.delete(ppn);
+  endfunction
+
   function automatic void remap(page_t page, int by);
     logic [39:0] old;
     logic [39:0] ppn;
@@ -169,8 +177,51 @@ package rbt_ref_pkg;
     ppn_rx_limit[old] = FAR;
     ppn_retired_by[old] = by;
     ppn = fresh_ppn();
+    if (remap_to.exists(page)) begin
+      if (remap_to[page] != old) begin
+        ppn = remap_to[page];
+        unretire(ppn);
+      end
+      remap_to.delete(page);
+    end
     ptab[page].ppn = ppn;
     ppn_page[ppn] = page;
+  endfunction
+
+  // Give a quiet page a chosen PPN; the PPN it had may no longer be used.
+  function automatic void map_page(page_t page, logic [39:0] ppn);
+    logic [39:0] old;
+    old = page_ppn(page);
+    // two steps, because a read of a missing key adds it in Verilator
+    if (ppn_page.exists(ppn)) begin
+      if (ppn_page[ppn] != page) begin
+        fail($sformatf("bench: PPN %010h already belongs to %s", ppn, page_name(ppn_page[ppn])));
+        return;
+      end
+    end
+    if (old != ppn) begin
+      ppn_sop_limit[old] = cyc;
+      ppn_rx_limit[old] = cyc;
+      ppn_retired_by[old] = -3;
+    end
+    unretire(ppn);
+    ptab[page].ppn = ppn;
+    ppn_page[ppn] = page;
+  endfunction
+
+  // Retire every PPN at once, for a core reset: nothing received after it may use one.
+  function automatic void remap_all_now(int by);
+    page_t keys [$];
+    foreach (ptab[key]) keys.push_back(key);
+    foreach (keys[k]) begin
+      remap(keys[k], by);
+    end
+    foreach (ppn_retired_by[ppn]) begin
+      if (ppn_retired_by[ppn] == by) begin
+        ppn_sop_limit[ppn] = cyc;
+        ppn_rx_limit[ppn] = cyc;
+      end
+    end
   endfunction
 
   // EXPECTED COUNTERS, since the last core reset
@@ -221,6 +272,9 @@ package rbt_ref_pkg;
     int npieces;
     int piece0;
     bit received;
+    int beat_period;                             // offer beats only at edges that are multiples of it
+    int first_gap;                               // cycles without rx_valid after the first beat
+    longint last_edge;                           // edge that took the last beat
   } write_t;
 
   localparam int P_PENDING = 0;
@@ -262,6 +316,9 @@ package rbt_ref_pkg;
     w.npieces = 0;
     w.piece0 = -1;
     w.received = 0;
+    w.beat_period = 0;
+    w.first_gap = 0;
+    w.last_edge = -1;
     writes.push_back(w);
     return writes.size() - 1;
   endfunction
@@ -289,6 +346,7 @@ package rbt_ref_pkg;
     bit any;
     int size;
     int state;
+    longint lost;
     longint pushed;
     longint accepted;
     longint acked;
@@ -494,6 +552,8 @@ package rbt_ref_pkg;
     host_writes_seen++;
     e_host_writes++;
     ppn = hw_addr[0][44:5];
+    if (ppn_writes.exists(ppn)) ppn_writes[ppn]++;
+    else ppn_writes[ppn] = 1;
 
     // shape of the write
     first = -1;
@@ -582,6 +642,8 @@ package rbt_ref_pkg;
   longint rx_first_stall;
   bit rx_busy;
   logic rx_ready_now;
+  bit rx_wait_ats_up;                            // a write starts only while ats_up is 1
+  bit rx_partial;                                // a write is partly taken
 
   // HOST FABRIC CONTROL
   int fab_buffer;                                // credits returned after host_up rises
@@ -640,6 +702,11 @@ package rbt_ref_pkg;
   bit cpl_log_fault [$];
   page_t req_log_page [$];
   longint req_log_edge [$];
+  logic [9:0] req_log_tag [$];
+  logic ats_req_valid_now;
+  logic [127:0] ats_req_data_now;
+  bit q_reset_remap;                             // a q reset gives every page a new PPN
+  bit lost_inv_done_at_up;                       // an invalidation lost in a q reset is done when ats_up rises
 
 
   function automatic bit ats_requested_since(page_t page, longint since);
@@ -655,6 +722,12 @@ package rbt_ref_pkg;
       if (cpl_log_edge[k] < since) break;
       if (cpl_log_page[k] == page) return cpl_log_edge[k];
     end
+    return -1;
+  endfunction
+
+  function automatic longint ats_first_completed_at(page_t page, longint since);
+    foreach (cpl_log_page[k])
+      if (cpl_log_edge[k] >= since && cpl_log_page[k] == page) return cpl_log_edge[k];
     return -1;
   endfunction
 
@@ -712,6 +785,7 @@ package rbt_ref_pkg;
     inv.pushed = cyc;
     inv.accepted = -1;
     inv.acked = -1;
+    inv.lost = -1;
     invs.push_back(inv);
     n = invs.size() - 1;
 
@@ -784,6 +858,7 @@ package rbt_ref_pkg;
   // PORT STATE seen by the runs
   logic host_up_now;
   logic ats_up_now;
+  longint ats_up_rose;                           // last edge at which ats_up rose
 
   function automatic void init();
     cyc = 0;
@@ -800,6 +875,8 @@ package rbt_ref_pkg;
     ppn_sop_limit.delete();
     ppn_rx_limit.delete();
     ppn_retired_by.delete();
+    remap_to.delete();
+    ppn_writes.delete();
     clear_expected();
     writes.delete();
     pieces.delete();
@@ -821,6 +898,8 @@ package rbt_ref_pkg;
     rx_first_stall = -1;
     rx_busy = 0;
     rx_ready_now = 0;
+    rx_wait_ats_up = 0;
+    rx_partial = 0;
     fab_buffer = 64;
     fab_drain_pct = 100;
     fab_hold = 0;
@@ -853,6 +932,11 @@ package rbt_ref_pkg;
     cpl_log_fault.delete();
     req_log_page.delete();
     req_log_edge.delete();
+    req_log_tag.delete();
+    ats_req_valid_now = 0;
+    ats_req_data_now = '0;
+    q_reset_remap = 1;
+    lost_inv_done_at_up = 0;
     axw_q.delete();
     axr_q.delete();
     ax_next_id = 1;
@@ -864,6 +948,7 @@ package rbt_ref_pkg;
     axil_irq_now = 0;
     host_up_now = 0;
     ats_up_now = 0;
+    ats_up_rose = -1;
   endfunction
 
 endpackage

@@ -4,6 +4,7 @@ module rbt_rx_agent
 (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         ats_up,
   output logic         rx_valid,
   input  logic         rx_ready,
   output logic         rx_sop,
@@ -17,6 +18,7 @@ module rbt_rx_agent
 
   int current;                                   // write being sent, -1 when none
   int beat;
+  int gap;
   bit offered;
   logic sampled_ready;
   logic sampled_reset_n;
@@ -24,6 +26,7 @@ module rbt_rx_agent
   initial begin
     current = -1;
     beat = 0;
+    gap = 0;
     offered = 0;
     sampled_ready = 0;
     sampled_reset_n = 0;
@@ -42,10 +45,16 @@ module rbt_rx_agent
     if (offered && sampled_ready) begin
       rx_beats++;
       if (rx_stall_armed) rx_armed_beats++;
-      if (beat == 0) write_received(current, cyc);
+      if (beat == 0) begin
+        write_received(current, cyc);
+        gap = writes[current].first_gap;
+      end
       beat++;
       offered = 0;
-      if (beat == writes[current].beats) current = -1;
+      if (beat == writes[current].beats) begin
+        writes[current].last_edge = cyc;
+        current = -1;
+      end
     end else if (offered) begin
       rx_stall_edges++;
       if (rx_stall_armed && rx_armed_beats > 0 && rx_first_stall < 0) rx_first_stall = cyc;
@@ -58,14 +67,20 @@ module rbt_rx_agent
     end
 
     // NEXT BEAT
-    if (current < 0 && rx_q.size() > 0) begin
+    if (current < 0 && rx_q.size() > 0 && (!rx_wait_ats_up || ats_up === 1'b1)) begin
       current = rx_q.pop_front();
       beat = 0;
+      gap = 0;
     end
     if (current >= 0 && !offered) begin
-      if (rx_gap_pct == 0 || !chance(rx_gap_pct)) offered = 1;
+      if (gap > 0) begin
+        gap--;
+      end else if (writes[current].beat_period <= 1 || (cyc + 1) % writes[current].beat_period == 0) begin
+        if (rx_gap_pct == 0 || !chance(rx_gap_pct)) offered = 1;
+      end
     end
     rx_busy = current >= 0;
+    rx_partial = current >= 0 && beat > 0;
 
     if (offered) begin
       rx_valid <= 1;

@@ -36,6 +36,13 @@ module rbt_tb;
   localparam logic [31:0] KEY_A = {6'b0, TAG_A, 10'(ROW_A)};
   localparam logic [31:0] KEY_B = {6'b0, TAG_B, 10'(ROW_B)};
 
+  // REGION OF THE MODEL CASES, on row 1 in place of ROW_A
+  localparam logic [15:0] TAG_MC = 16'h0001;
+  localparam logic [19:0] PASID_MC = 20'h00011;
+  localparam logic [56:0] BASE_MC = 57'h1000_0000;
+  localparam logic [31:0] LENGTH_MC = 32'h0100_0000;
+  localparam logic [31:0] KEY_MC = 32'h0000_0401;
+
   // CLOCKS
   real period_ns;
   realtime high_time;
@@ -178,6 +185,7 @@ module rbt_tb;
   rbt_rx_agent u_rx (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
+    .ats_up     (ats_up),
     .rx_valid   (rx_valid),
     .rx_ready   (rx_ready),
     .rx_sop     (rx_sop),
@@ -480,6 +488,14 @@ module rbt_tb;
     return page_of(PASID_B, vpn);
   endfunction
 
+  function automatic int send_mc(logic [44:0] vpn, int offset, int len);
+    return send(KEY_MC, va_of(vpn, offset), len, PASID_MC);
+  endfunction
+
+  function automatic page_t page_mc(logic [44:0] vpn);
+    return page_of(PASID_MC, vpn);
+  endfunction
+
   task automatic wait_received(int id, int limit = 5000);
     int count;
     count = 0;
@@ -598,7 +614,7 @@ module rbt_tb;
   endtask
 
   // Leave the block with exactly "keep" credits and the fabric returning none.
-  task automatic fabric_starve(logic [44:0] filler_vpn, int keep);
+  task automatic fabric_starve(logic [44:0] filler_vpn, int keep, bit mc = 0);
     int need;
     int beats;
     int id;
@@ -611,7 +627,7 @@ module rbt_tb;
     need = block_credits - keep;
     while (need > 0) begin
       beats = need > 32 ? 32 : need;
-      id = send_a(filler_vpn, 0, beats * 128);
+      id = mc ? send_mc(filler_vpn, 0, beats * 128) : send_a(filler_vpn, 0, beats * 128);
       ids.push_back(id);
       need -= beats;
     end
@@ -993,6 +1009,50 @@ module rbt_tb;
     end
     note($sformatf("DR-2 sweep: completion from %0d to %0d cycles after the joining write's first beat",
                    offset_low, offset_high));
+    wait_quiet();
+
+    // pages whose sets differ in one bit share a tag, in every bank; each must keep its own line
+    v = fresh_block(512);
+    vpns.delete();
+    for (int bank_index = 0; bank_index < NBANKS; bank_index++) begin
+      vpns.push_back(v + 45'(bank_index));
+      for (int bit_index = 0; bit_index < 6; bit_index++) vpns.push_back(v + 45'(bank_index) + 45'(8 << bit_index));
+      vpns.push_back(v + 45'(bank_index) + 45'(8 * 63));
+    end
+    prefill(vpns);
+    for (int round = 0; round < 2; round++) begin
+      t0 = cyc;
+      ids.delete();
+      for (int k = 0; k < vpns.size(); k++) begin
+        p = vpns[round == 0 ? vpns.size() - 1 - k : k];
+        ids.push_back(send_a(p, 12'h200 + 12'(16 * k), 64));
+      end
+      wait_all_settled(ids);
+      foreach (vpns[k]) if (ats_requested_since(page_a(vpns[k]), t0)) fail($sformatf("%s missed although cached", page_name(page_a(vpns[k]))));
+    end
+    wait_quiet();
+
+    // entries of one bank freed and taken again back to back
+    ats_lat_min = 4;
+    ats_lat_max = 16;
+    ids.delete();
+    for (int k = 0; k < 64; k++) begin
+      v = fresh_vpn(1);
+      ids.push_back(send_a(v, 12'h040, 64));
+      if (k % 3 == 0) ids.push_back(send_a(v, 12'h800, 128));
+    end
+    wait_all_settled(ids);
+    foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("write %0d of the entry churn was not delivered", ids[k]));
+    ats_lat_min = 8;
+    ats_lat_max = 40;
+    wait_quiet();
+
+    // MODEL CASES
+    mc_region();
+    if (mc_wanted(5)) mc5_miss();
+    if (mc_wanted(7)) mc7_miss();
+    if (mc_wanted(6)) mc6_miss();
+    setup_regions();
   endtask
 
   // INVALIDATIONS
@@ -1166,6 +1226,33 @@ module rbt_tb;
       end
       wait_quiet();
     end
+
+    // page-crossing writes back to back while every bank walks, so the piece queue fills
+    v = fresh_block(64);
+    vpns.delete();
+    for (int k = 0; k < 16; k++) vpns.push_back(v + 45'(k));
+    prefill(vpns);
+    wait_quiet();
+    n = ats_invalidate(45'h0, 45, 20'h0, 1, cyc);
+    wait_taken(n);
+    cycles(10);
+    ids.delete();
+    for (int k = 0; k < 48; k++) ids.push_back(send_a(v + 45'(k % 15), 12'hFE0 - 12'(16 * (k % 4)), 64 + 16 * (k % 3)));
+    foreach (ids[k]) begin
+      wait_received(ids[k]);
+      mark_write(ids[k], 1, 0);
+    end
+    wait_inv(n);
+    wait_all_settled(ids);
+    wait_quiet();
+
+    // MODEL CASES
+    mc_region();
+    if (mc_wanted(3)) mc3_invalidate();
+    if (mc_wanted(8)) mc8_invalidate();
+    if (mc_wanted(10)) for (int variant = 0; variant < 3; variant++) mc10_invalidate(variant);
+    if (mc_wanted(12)) mc12_invalidate();
+    setup_regions();
   endtask
   // FAULTS
   int fault_ids [$];
@@ -1337,6 +1424,41 @@ module rbt_tb;
     id = send_a(s1, 12'h600, 64);
     wait_settled(id);
     if (ats_requested_since(page_a(s1), t0)) fail("page missed again after stale completions");
+
+    // a completion whose tag names a bank that does not exist
+    data[13:4] = {tag[9:6], 3'b111, 3'(range(0, 7))};
+    data[55:16] = fresh_ppn();
+    ats_push(data, M_STALE, -1, cyc);
+    wait_quiet();
+
+    // fault completions of parked and of arriving pieces, more slots than staging holds, then every slot and entry free
+    mc_region();
+    ids.delete();
+    for (int n = 0; n < 10; n++) begin
+      f1 = 45'h10800 + 45'(NBANKS * n);
+      mc_prepare('{f1});
+      set_fault(page_mc(f1), 1);
+      ats_hold = n % 2;
+      t0 = cyc;
+      id = send_mc(f1, 12'h000, 4096);
+      ids.push_back(id);
+      ids.push_back(send_mc(f1, 12'h100, 256));
+      wait_request(page_mc(f1), t0);
+      if (n % 2 == 1) begin
+        wait_received(id);
+        cycles(100);
+        void'(ats_release_page(page_mc(f1), cyc));
+      end
+      ats_hold = 0;
+      foreach (ids[k]) if (writes[ids[k]].received) mark_write(ids[k], 0, 1);
+    end
+    foreach (ids[k]) wait_received(ids[k]);
+    foreach (ids[k]) mark_write(ids[k], 0, 1);
+    ats_release_all(cyc);
+    settle();
+    check_resources(45'h10A00, "after the fault completions");
+    settle_and_check();
+    setup_regions();
   endtask
 
   // CREDITS
@@ -1652,6 +1774,7 @@ module rbt_tb;
       random_traffic(h, 12);
       wait_quiet();
     end
+    if (mc_wanted(1)) mc1_core_reset();
   endtask
 
   // H RESET
@@ -1846,13 +1969,31 @@ module rbt_tb;
     cycles(15);
     rst_q_n = 1;
     t0 = cyc;
-    wait_request(page_a(v + 3), t0, 1000);
     cycles(100);
     fabric_normal();
+    wait_request(page_a(v + 3), t0, 1000);
     wait_settled(s);
     wait_settled(wt);
     if (!write_sent(s)) fail("a started piece was not sent whole across a q reset");
     if (!write_sent(wt)) fail("a waiting piece was not sent after its request went again");
+    wait_quiet();
+
+    // MODEL CASES, with a controller that answers no request from before ats_up fell
+    ats_replay_forgotten = 0;
+    ats_lat_min = 20;
+    ats_lat_max = 20;
+    mc_region();
+    if (mc_wanted(2)) mc2_completion_reset();
+    if (mc_wanted(4)) mc_inv_q_reset(45'h10001, 4, 13, "MC-4");
+    if (mc_wanted(11)) begin
+      mc11_reset_q(100);
+      mc11_reset_q(20);
+      mc11_reset_q(60);
+      check_resources(45'h10400, "after MC-11");
+    end
+    if (mc_wanted(13)) mc13_reset_q();
+    if (mc_wanted(9)) mc_inv_q_reset(45'h10000, 1, 1, "MC-9");
+    setup_regions();
   endtask
 
   // MINIMUM RESETS
@@ -2028,6 +2169,721 @@ module rbt_tb;
     ax_stall = 0;
   endtask
 
+  // MODEL CASES
+  int mc_only;                                   // +mc=N runs only that model case of the run
+
+  function automatic bit mc_wanted(int n);
+    return mc_only == 0 || mc_only == n;
+  endfunction
+
+  function automatic logic [39:0] ppn_old(logic [44:0] vpn);
+    return 40'h0A_0000 + 40'(vpn - 45'h10000);
+  endfunction
+
+  function automatic logic [39:0] ppn_new(logic [44:0] vpn);
+    return 40'h0B_0000 + 40'(vpn - 45'h10000);
+  endfunction
+
+  function automatic int piece_id(int id, int k);
+    return writes[id].piece0 + k;
+  endfunction
+
+  function automatic int ppn_count(logic [39:0] ppn);
+    return ppn_writes.exists(ppn) ? ppn_writes[ppn] : 0;
+  endfunction
+
+  function automatic void expect_sent(int id, int k, logic [39:0] ppn, string what);
+    int pid;
+    if (!writes[id].received || writes[id].verdict != V_PASS || writes[id].npieces <= k) begin
+      fail($sformatf("%s was not received as a passing write", what));
+      return;
+    end
+    pid = piece_id(id, k);
+    if (pieces[pid].state != P_SENT) fail($sformatf("%s was not sent", what));
+    else if (pieces[pid].ppn != ppn) fail($sformatf("%s was sent with PPN %010h, expected %010h", what, pieces[pid].ppn, ppn));
+  endfunction
+
+  task automatic read_count(logic [11:0] addr, output int value);
+    logic [31:0] data;
+    csr_read(addr, data);
+    value = int'(data);
+  endtask
+
+  task automatic wait_ats_up(int limit = 1000);
+    int count;
+    count = 0;
+    while (ats_up_now !== 1'b1) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("ats_up still 0 %0d cycles after the q reset", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_taken(int n, int limit = 400);
+    int count;
+    count = 0;
+    while (invs[n].state == I_QUEUED) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("invalidation %02h not taken after %0d cycles", invs[n].itag, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_piece_sent(int pid, string what, int limit = 3000);
+    int count;
+    count = 0;
+    while (pieces[pid].state != P_SENT) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%s not sent after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic mc_region();
+    region_write(ROW_A, make_row(BASE_MC, LENGTH_MC, PASID_MC, TAG_MC, 1, 0, 1));
+  endtask
+
+  // Leave the pages uncached and mapped to their first PPN, with the second PPN for the next change.
+  task automatic mc_prepare(logic [44:0] vpns [$]);
+    int ns [$];
+    foreach (vpns[k])
+      if (page_seen.exists(page_mc(vpns[k]))) ns.push_back(ats_invalidate(vpns[k], 0, PASID_MC, 0, cyc));
+    foreach (ns[k]) wait_inv(ns[k]);
+    foreach (vpns[k]) begin
+      map_page(page_mc(vpns[k]), ppn_old(vpns[k]));
+      remap_to[page_mc(vpns[k])] = ppn_new(vpns[k]);
+      set_fault(page_mc(vpns[k]), 0);
+    end
+  endtask
+
+  // Every staging slot and every miss entry of bank 0 must be free again: eight held 4 KiB misses fill the slots,
+  // and eight held one-beat misses in bank 0 each need an entry.
+  task automatic check_resources(logic [44:0] base, string where);
+    logic [44:0] vpns [$];
+    longint t0;
+    int ids [$];
+    int count;
+    for (int k = 0; k < 8; k++) vpns.push_back(base + 45'(k));
+    for (int k = 0; k < 8; k++) vpns.push_back(base + 45'h100 + 45'(NBANKS * k));
+    mc_prepare(vpns);
+    ats_hold = 1;
+    t0 = cyc;
+    for (int k = 0; k < 8; k++) ids.push_back(send_mc(vpns[k], 12'h000, 4096));
+    count = 0;
+    while (writes[ids[7]].last_edge < 0 && count < 1500) begin
+      step();
+      count++;
+    end
+    if (writes[ids[7]].last_edge < 0) fail($sformatf("%s: eight held 4 KiB misses did not fit into the staging slots", where));
+    ats_release_all(cyc);
+    ats_hold = 0;
+    wait_all_settled(ids);
+    ids.delete();
+    ats_hold = 1;
+    t0 = cyc;
+    for (int k = 8; k < 16; k++) ids.push_back(send_mc(vpns[k], 12'h000, 64));
+    foreach (ids[k]) wait_request(page_mc(vpns[k + 8]), t0, 400);
+    ats_release_all(cyc);
+    ats_hold = 0;
+    foreach (ids[k]) mark_write(ids[k], 1, 0);
+    wait_all_settled(ids);
+  endtask
+
+  // MC-1: a request held across a core reset, and its tag used again after it
+  task automatic mc1_core_reset();
+    logic [44:0] va;
+    logic [44:0] vb;
+    logic [9:0] tag_a;
+    logic [9:0] tag_b;
+    logic prev_up;
+    bit low_seen;
+    longint t0;
+    int a;
+    int b;
+    int old_writes;
+    va = 45'h10001;
+    vb = 45'h10009;
+    mc_region();
+    mc_prepare('{va, vb});
+    ats_lat_min = 20;
+    ats_lat_max = 20;
+    ats_hold = 1;
+    t0 = cyc;
+    a = send_mc(va, 12'h000, 64);
+    wait_request(page_mc(va), t0);
+    ats_hold = 0;
+    tag_a = req_log_tag[req_log_tag.size() - 1];
+    old_writes = ppn_count(ppn_old(va));
+
+    prev_up = ats_up_now;
+    low_seen = 0;
+    rst_core_n = 0;
+    for (int k = 0; k < 1000; k++) begin
+      step();
+      if (k == 3) rst_core_n = 1;
+      if (last_q_edge_seen == cyc && prev_up !== 1'b1) low_seen = 1;
+      prev_up = ats_up_now;
+      if (k > 8 && ats_up_now === 1'b1) break;
+    end
+    if (!low_seen) begin
+      fail($sformatf("MC-1: ats_up was 1 at every clk_q edge of the core reset, so the request %03h is still open", tag_a));
+      return;
+    end
+    wait_ready();
+    mc_region();
+    map_page(page_mc(vb), ppn_new(vb));
+    t0 = cyc;
+    b = send_mc(vb, 12'h000, 64);
+    wait_request(page_mc(vb), t0);
+    tag_b = req_log_tag[req_log_tag.size() - 1];
+    if (tag_b != tag_a) note($sformatf("MC-1: B's request has tag %03h and A's had %03h", tag_b, tag_a));
+    wait_settled(b);
+    expect_sent(b, 0, ppn_new(vb), "MC-1 write B");
+    if (ppn_count(ppn_old(va)) != old_writes) fail("MC-1: a host write carried A's PPN after the core reset");
+    settle_and_check();
+    setup_regions();
+  endtask
+
+  // MC-2: a q reset 0 to 7 cycles after a completion, with and without a fault
+  task automatic mc2_completion_reset();
+    logic [44:0] v;
+    logic [9:0] tag0;
+    longint t0;
+    longint t_c;
+    int a;
+    int faults0;
+    int faults1;
+    int stale0;
+    int stale1;
+    int cancelled0;
+    int cancelled1;
+    int count;
+    bit retry;
+    bit sent;
+    string outcome;
+    v = 45'h10001;
+    ats_lat_min = 20;
+    ats_lat_max = 20;
+    outcome = "";
+    for (int fault = 0; fault < 2; fault++) begin
+      for (int k = 0; k < 8; k++) begin
+        mc_prepare('{v});
+        set_fault(page_mc(v), fault);
+        read_count(A_ATS_FAULTS, faults0);
+        read_count(A_STALE, stale0);
+        read_count(A_CANCELLED, cancelled0);
+        ats_hold = 1;
+        t0 = cyc;
+        a = send_mc(v, 12'h000, 64);
+        wait_request(page_mc(v), t0);
+        ats_hold = 0;
+        tag0 = req_log_tag[req_log_tag.size() - 1];
+        t_c = next_q_edge(cyc + 12);
+        void'(ats_release_page(page_mc(v), t_c - 4));
+        while (cyc < t_c + k - 1) step();
+        rst_q_n = 0;
+        cycles(16);
+        rst_q_n = 1;
+        if (ats_first_completed_at(page_mc(v), t0) != t_c) fail("bench: MC-2 completion not taken at its planned edge");
+        set_fault(page_mc(v), 0);
+        wait_ats_up();
+        count = 0;
+        while (!ats_requested_since(page_mc(v), t_c + 1) && count < 200) begin
+          step();
+          count++;
+        end
+        retry = ats_requested_since(page_mc(v), t_c + 1);
+        if (retry) begin
+          mark_write(a, 1, 0);
+          if (req_log_tag[req_log_tag.size() - 1] == tag0) fail($sformatf("MC-2: request tag %03h sent twice", tag0));
+        end
+        settle();
+        read_count(A_ATS_FAULTS, faults1);
+        read_count(A_STALE, stale1);
+        read_count(A_CANCELLED, cancelled1);
+        sent = write_sent(a);
+        if (faults1 - faults0 != ((fault && !retry) ? 1 : 0))
+          fail($sformatf("MC-2 fault %0d k %0d: ATS_FAULTS went up by %0d", fault, k, faults1 - faults0));
+        if (stale1 - stale0 > 1 || (stale1 != stale0 && !retry))
+          fail($sformatf("MC-2 fault %0d k %0d: STALE_COMPLETIONS went up by %0d, request sent again %0d", fault, k,
+                         stale1 - stale0, retry));
+        if (!sent && cancelled1 - cancelled0 != 1)
+          fail($sformatf("MC-2 fault %0d k %0d: A was not sent and CANCELLED went up by %0d", fault, k, cancelled1 - cancelled0));
+        outcome = {outcome, $sformatf(" %0d%0d:", fault, k)};
+        if (sent) outcome = {outcome, "sent"};
+        else outcome = {outcome, "dropped"};
+        if (retry) outcome = {outcome, "+again"};
+      end
+    end
+    note($sformatf("MC-2 outcomes (fault, k):%s", outcome));
+  endtask
+
+  // MC-4 and MC-9: a q reset right after an invalidation is taken, which the controller then counts as done
+  task automatic mc_inv_q_reset(logic [44:0] v, int delay, int count, string name);
+    int ids [$];
+    int a;
+    int n;
+    int first;
+    longint t_i;
+    mc_prepare('{v});
+    a = send_mc(v, 12'h000, 64);
+    wait_settled(a);
+    expect_sent(a, 0, ppn_old(v), {name, " write A"});
+    wait_quiet(40000, 60);
+    q_reset_remap = 0;
+    lost_inv_done_at_up = 1;
+    n = ats_invalidate(v, 0, PASID_MC, 0, cyc);
+    wait_taken(n);
+    t_i = invs[n].accepted;
+    while (cyc < t_i + delay - 1) step();
+    rst_q_n = 0;
+    while (ats_up_now === 1'b1) step();
+    rx_wait_ats_up = 1;
+    first = send_mc(v, 12'h000, 64);
+    ids.push_back(first);
+    while (cyc < t_i + delay + 15) step();
+    rst_q_n = 1;
+    wait_received(first, 2000);
+    rx_wait_ats_up = 0;
+    if (writes[first].rx_edge != ats_up_rose + 1)
+      note($sformatf("%s: first write at edge %0d, ats_up rose at %0d", name, writes[first].rx_edge, ats_up_rose));
+    mark_write(first, 1, 0);
+    for (int k = 1; k < count; k++) begin
+      while (cyc < writes[first].rx_edge + 8 * k - 2) step();
+      ids.push_back(send_mc(v, 12'h000, 64));
+    end
+    foreach (ids[k]) begin
+      wait_received(ids[k]);
+      mark_write(ids[k], 1, 0);
+    end
+    wait_all_settled(ids);
+    if (invs[n].state == I_ACKED) fail($sformatf("%s: the invalidation was acknowledged although the q reset came first", name));
+    if (!ats_requested_since(page_mc(v), ats_up_rose)) fail($sformatf("%s: the first write after ats_up rose hit", name));
+    foreach (ids[k]) expect_sent(ids[k], 0, ppn_new(v), $sformatf("%s write %0d after ats_up rose", name, k));
+    settle();
+    q_reset_remap = 1;
+    lost_inv_done_at_up = 0;
+  endtask
+
+  // MC-11: a q reset while an invalidation of every page waits for a hit whose data is held back
+  task automatic mc11_reset_q(int offset);
+    logic [44:0] v0;
+    logic [44:0] v1;
+    longint t0;
+    longint t_i;
+    int a;
+    int b;
+    int n;
+    v0 = 45'h10000;
+    v1 = 45'h10001;
+    mc_prepare('{v0, v1});
+    q_reset_remap = 0;
+    lost_inv_done_at_up = 1;
+    ats_lat_min = 20;
+    ats_lat_max = 20;
+    ats_hold = 1;
+    t0 = cyc;
+    a = send_mc(v0, 12'hFC0, 128);
+    wait_request(page_mc(v0), t0);
+    wait_request(page_mc(v1), t0);
+    ats_hold = 0;
+    void'(ats_release_page(page_mc(v1), cyc));
+    wait_piece_sent(piece_id(a, 1), "MC-11 piece of A on VPN 10001");
+    b = send_mc(v1, 12'h000, 4096);
+    writes[b].first_gap = 300;
+    wait_received(b);
+    n = ats_invalidate(45'h0, 45, 20'h0, 1, cyc);
+    wait_taken(n);
+    t_i = invs[n].accepted;
+    while (cyc < t_i + offset - 1) step();
+    rst_q_n = 0;
+    cycles(16);
+    rst_q_n = 1;
+    mark_write(b, 0, 1);
+    wait_ats_up();
+    settle();
+    note($sformatf("MC-11 offset %0d: acknowledge %s, piece of A on VPN 10000 %s", offset,
+                   invs[n].state == I_ACKED ? "sent" : "lost", pieces[piece_id(a, 0)].state == P_SENT ? "sent" : "cancelled"));
+    q_reset_remap = 1;
+    lost_inv_done_at_up = 0;
+  endtask
+
+  // MC-13: a hit or join on a filled page d cycles after its completion, and a q reset e cycles after it
+  task automatic mc13_reset_q();
+    logic [44:0] v0;
+    logic [44:0] v1;
+    longint t0;
+    longint t;
+    longint reset_at;
+    int a;
+    int b;
+    int cancelled0;
+    int cancelled1;
+    int skipped0;
+    int sent_both;
+    v0 = 45'h10000;
+    v1 = 45'h10001;
+    ats_lat_min = 20;
+    ats_lat_max = 20;
+    sent_both = 0;
+    settle();
+    for (int d = 0; d <= 12; d++) begin
+      for (int e = 0; e <= 12; e++) begin
+        mc_prepare('{v0, v1});
+        read_count(A_CANCELLED, cancelled0);
+        skipped0 = e_skipped;
+        ats_hold = 1;
+        t0 = cyc;
+        a = send_mc(v0, 12'hFC0, 128);
+        writes[a].first_gap = 40;
+        wait_request(page_mc(v0), t0);
+        wait_request(page_mc(v1), t0);
+        ats_hold = 0;
+        t = next_q_edge(writes[a].rx_edge + 42 > cyc + 8 ? writes[a].rx_edge + 42 : cyc + 8);
+        void'(ats_release_page(page_mc(v0), t - 8));
+        void'(ats_release_page(page_mc(v1), t - 4));
+        b = -1;
+        reset_at = -1;
+        while (b < 0 || reset_at < 0) begin
+          if (b < 0 && cyc >= t + d - 2) b = send_mc(v1, 12'h000, 64);
+          if (reset_at < 0 && cyc >= t + e - 1) begin
+            rst_q_n = 0;
+            reset_at = cyc;
+          end
+          step();
+        end
+        while (cyc < reset_at + 16) step();
+        rst_q_n = 1;
+        wait_ats_up();
+        settle();
+        read_count(A_CANCELLED, cancelled1);
+        if (ats_first_completed_at(page_mc(v1), t0) != t) fail("bench: MC-13 completion not taken at its planned edge");
+        if (writes[b].rx_edge != t + d) note($sformatf("MC-13 d %0d e %0d: B arrived %0d cycles after the completion", d, e,
+                                                       writes[b].rx_edge - t));
+        if (cancelled1 - cancelled0 != e_skipped - skipped0)
+          fail($sformatf("MC-13 d %0d e %0d: %0d pieces not sent, CANCELLED went up by %0d", d, e, e_skipped - skipped0,
+                         cancelled1 - cancelled0));
+        if (pieces[piece_id(a, 1)].state == P_SENT && write_sent(b)) sent_both++;
+      end
+    end
+    note($sformatf("MC-13: A and B both sent on VPN 10001 in %0d of 169 cases", sent_both));
+  endtask
+
+  // MC-3: a write in the cycle after the acknowledge
+  task automatic mc3_invalidate();
+    logic [44:0] v;
+    longint t_ack;
+    int a;
+    int b;
+    int n;
+    int count;
+    int requests0;
+    int requests1;
+    v = 45'h10001;
+    mc_prepare('{v});
+    a = send_mc(v, 12'h000, 64);
+    wait_settled(a);
+    expect_sent(a, 0, ppn_old(v), "MC-3 write A");
+    wait_quiet(40000, 60);
+    read_count(A_REQUESTS, requests0);
+    n = ats_invalidate(v, 0, PASID_MC, 0, cyc);
+    count = 0;
+    while (!(ats_req_valid_now === 1'b1 && ats_req_data_now[3:0] == 4'd2 && (cyc + 1 - last_q_edge_seen) % 4 == 0)) begin
+      step();
+      count++;
+      if (count > 2000) begin
+        fail("MC-3: no acknowledge offered");
+        return;
+      end
+    end
+    t_ack = cyc + 1;
+    b = send_mc(v, 12'h000, 64);
+    wait_inv(n);
+    wait_settled(b);
+    if (invs[n].acked != t_ack || writes[b].rx_edge != t_ack + 1)
+      note($sformatf("MC-3: acknowledge at %0d, B's first beat at %0d", invs[n].acked, writes[b].rx_edge));
+    expect_sent(b, 0, ppn_new(v), "MC-3 write B");
+    read_count(A_REQUESTS, requests1);
+    if (requests1 - requests0 != 1) fail($sformatf("MC-3: ATS_REQUESTS went up by %0d, expected 1", requests1 - requests0));
+  endtask
+
+  // MC-8: an invalidation 4 to 20 cycles behind the completion of its page
+  task automatic mc8_invalidate();
+    logic [44:0] v;
+    longint t0;
+    longint t;
+    int a;
+    int n;
+    int cancelled0;
+    int cancelled1;
+    string outcome;
+    v = 45'h10008;
+    ats_lat_min = 20;
+    ats_lat_max = 20;
+    outcome = "";
+    for (int d = 4; d <= 20; d += 4) begin
+      mc_prepare('{v});
+      read_count(A_CANCELLED, cancelled0);
+      ats_hold = 1;
+      t0 = cyc;
+      a = send_mc(v, 12'h000, 64);
+      wait_request(page_mc(v), t0);
+      ats_hold = 0;
+      t = next_q_edge(cyc + 12);
+      void'(ats_release_page(page_mc(v), t - 4));
+      while (cyc < t - 3) step();
+      n = ats_invalidate(v, 0, PASID_MC, 0, t + d - 4);
+      wait_inv(n);
+      settle();
+      read_count(A_CANCELLED, cancelled1);
+      if (ats_completed_at(page_mc(v), t0) != t || invs[n].accepted != t + d)
+        note($sformatf("MC-8 d %0d: completion at %0d, invalidation at %0d", d, ats_completed_at(page_mc(v), t0) - t,
+                       invs[n].accepted - t));
+      if (write_sent(a)) begin
+        if (pieces[piece_id(a, 0)].visible_edge > invs[n].acked) fail($sformatf("MC-8 d %0d: A started after the acknowledge", d));
+        if (pieces[piece_id(a, 0)].ppn != ppn_old(v)) fail($sformatf("MC-8 d %0d: A sent with a new PPN", d));
+      end else if (cancelled1 - cancelled0 != 1) begin
+        fail($sformatf("MC-8 d %0d: A was not sent and CANCELLED went up by %0d", d, cancelled1 - cancelled0));
+      end
+      if (ats_requested_since(page_mc(v), t + 1)) fail($sformatf("MC-8 d %0d: A was requested again", d));
+      outcome = {outcome, $sformatf(" %0d:", d)};
+      if (write_sent(a)) outcome = {outcome, "sent"};
+      else outcome = {outcome, "cancelled"};
+    end
+    note($sformatf("MC-8 outcomes (d):%s", outcome));
+  endtask
+
+  // MC-10: an invalidation of a piece that waits in the formatter for host credits. Variant 1 puts a hit of another
+  // page behind it, and variant 2 invalidates that page instead.
+  task automatic mc10_invalidate(int variant);
+    logic [44:0] v;
+    logic [44:0] other;
+    logic [44:0] filler;
+    longint t0;
+    longint t_c;
+    longint acked;
+    int ids [$];
+    int a;
+    int c;
+    int n;
+    int count;
+    int cancelled0;
+    int cancelled1;
+    v = 45'h10001;
+    other = 45'h10100;
+    filler = 45'h10104;
+    mc_prepare('{v, other, filler});
+    ids.push_back(send_mc(other, 12'h040, 64));
+    ids.push_back(send_mc(filler, 12'h040, 64));
+    wait_all_settled(ids);
+    wait_quiet(40000, 60);
+    fabric_starve(filler, 0, 1);
+    read_count(A_CANCELLED, cancelled0);
+    ats_lat_min = 20;
+    ats_lat_max = 20;
+    t0 = cyc;
+    a = send_mc(v, 12'h000, 64);
+    count = 0;
+    while (ats_completed_at(page_mc(v), t0) < 0 && count < 400) begin
+      step();
+      count++;
+    end
+    t_c = ats_completed_at(page_mc(v), t0);
+    c = -1;
+    if (variant > 0) begin
+      cycles(10);
+      c = send_mc(other, 12'h100, 64);
+    end
+    while (cyc < t_c + 30) step();
+    if (variant < 2) begin
+      mark_write(a, 0, 1);
+      if (c >= 0) mark_write(c, 1, 0);
+      n = ats_invalidate(v, 0, PASID_MC, 0, cyc);
+    end else begin
+      mark_write(a, 1, 0);
+      mark_write(c, 0, 1);
+      n = ats_invalidate(other, 0, PASID_MC, 0, cyc);
+    end
+    while (!inv_done(n) && cyc < t0 + 2000) step();
+    if (!inv_done(n)) fail($sformatf("MC-10 variant %0d: no acknowledge while the block holds no host credit", variant));
+    acked = cyc;
+    while (cyc < acked + 200) step();
+    fab_grants = 8;
+    cycles(200);
+    fabric_normal();
+    settle();
+    read_count(A_CANCELLED, cancelled1);
+    if (cancelled1 - cancelled0 != 1)
+      fail($sformatf("MC-10 variant %0d: CANCELLED went up by %0d, expected 1", variant, cancelled1 - cancelled0));
+    if (variant == 2) expect_sent(a, 0, ppn_old(v), "MC-10 write A beside the invalidation of another page");
+    if (variant == 1) expect_sent(c, 0, ppn_old(other), "MC-10 hit of another page behind A");
+  endtask
+
+  // MC-12: a write held at admission by a full bank, with its other piece on an invalidated page
+  task automatic mc12_invalidate();
+    logic [44:0] va;
+    logic [44:0] vc;
+    logic [44:0] vpns [$];
+    longint t0;
+    int ids [$];
+    int a;
+    int c;
+    int n;
+    int count;
+    va = 45'h10049;
+    vc = 45'h10048;
+    vpns.push_back(va);
+    vpns.push_back(vc);
+    for (int k = 1; k <= 8; k++) vpns.push_back(45'h10000 + 45'(8 * k));
+    mc_prepare(vpns);
+    ats_lat_min = 20;
+    ats_lat_max = 20;
+    a = send_mc(va, 12'h000, 64);
+    wait_settled(a);
+    expect_sent(a, 0, ppn_old(va), "MC-12 write A");
+    wait_quiet(40000, 60);
+    ats_hold = 1;
+    t0 = cyc;
+    for (int k = 1; k <= 8; k++) begin
+      ids.push_back(send_mc(45'h10000 + 45'(8 * k), 12'h000, 64));
+      wait_request(page_mc(45'h10000 + 45'(8 * k)), t0);
+    end
+    c = send_mc(vc, 12'hFC0, 128);
+    ids.push_back(c);
+    wait_received(c);
+    cycles(40);
+    if (ats_requested_since(page_mc(vc), t0)) fail("MC-12: a ninth miss entry of bank 0 was used");
+    n = ats_invalidate(va, 0, PASID_MC, 0, cyc);
+    wait_taken(n);
+    count = 0;
+    while (!inv_done(n) && count < 200) begin
+      step();
+      count++;
+    end
+    if (!inv_done(n)) begin
+      fail("MC-12: no acknowledge within 200 cycles while the controller holds its completions");
+      return;
+    end
+    ats_release_all(cyc);
+    ats_hold = 0;
+    foreach (ids[k]) mark_write(ids[k], 1, 0);
+    wait_all_settled(ids);
+    expect_sent(c, 0, ppn_old(vc), "MC-12 first piece of C");
+    expect_sent(c, 1, ppn_new(va), "MC-12 second piece of C");
+  endtask
+
+  // MC-5: a 4 KiB miss whose beats come one in eight cycles
+  task automatic mc5_miss();
+    logic [44:0] v;
+    int a;
+    int b;
+    v = 45'h10001;
+    mc_prepare('{v});
+    ats_lat_min = 10;
+    ats_lat_max = 10;
+    a = send_mc(v, 12'h000, 4096);
+    writes[a].beat_period = 8;
+    b = send_mc(v, 12'h040, 64);
+    wait_settled(a, 4000);
+    wait_settled(b, 4000);
+    expect_sent(a, 0, ppn_old(v), "MC-5 write A");
+    expect_sent(b, 0, ppn_old(v), "MC-5 write B");
+    if (writes[a].last_edge - writes[a].rx_edge < 500) fail("bench: MC-5 beats were not spread");
+    if (pieces[piece_id(a, 0)].visible_edge <= writes[a].last_edge) fail("MC-5: A started before its last beat was received");
+    if (pieces[piece_id(b, 0)].visible_edge <= pieces[piece_id(a, 0)].visible_edge) fail("MC-5: B did not follow A");
+  endtask
+
+  // MC-7: the 512 slots filled by eight held 4 KiB misses, and a write behind them
+  task automatic mc7_miss();
+    logic [44:0] vpns [$];
+    longint t0;
+    int ids [$];
+    int c;
+    int count;
+    for (int k = 0; k < 10; k++) vpns.push_back(45'h10000 + 45'(k));
+    mc_prepare(vpns);
+    ats_hold = 1;
+    t0 = cyc;
+    for (int k = 0; k < 8; k++) ids.push_back(send_mc(vpns[k], 12'h000, 4096));
+    c = send_mc(45'h10008, 12'hFC0, 128);
+    count = 0;
+    while (writes[ids[7]].last_edge < 0 && count < 1500) begin
+      step();
+      count++;
+    end
+    if (writes[ids[7]].last_edge < 0) fail("MC-7: eight 4 KiB misses did not fit into the 512 staging slots");
+    while (cyc < t0 + 2000) step();
+    if (ats_requested_since(page_mc(45'h10008), t0) || ats_requested_since(page_mc(45'h10009), t0))
+      fail("MC-7: write C was admitted while the staging slots were full");
+    ats_release_all(cyc);
+    ats_hold = 0;
+    ids.push_back(c);
+    foreach (ids[k]) mark_write(ids[k], 1, 0);
+    wait_all_settled(ids);
+    for (int k = 0; k < 8; k++) expect_sent(ids[k], 0, ppn_old(vpns[k]), $sformatf("MC-7 write %0d", k));
+    expect_sent(c, 0, ppn_old(45'h10008), "MC-7 first piece of C");
+    expect_sent(c, 1, ppn_old(45'h10009), "MC-7 second piece of C");
+  endtask
+
+  // MC-6: a second write on a page d cycles around the start of the first piece on it
+  task automatic mc6_miss();
+    logic [44:0] v0;
+    logic [44:0] v1;
+    longint start;
+    longint first;
+    int a;
+    int b;
+    int delta;
+    int low;
+    int high;
+    int requests0;
+    int requests1;
+    v0 = 45'h10000;
+    v1 = 45'h10001;
+    ats_lat_min = 20;
+    ats_lat_max = 20;
+    delta = 0;
+    low = 1000;
+    high = -1000;
+    for (int d = -5; d <= 16; d++) begin
+      mc_prepare('{v0, v1});
+      read_count(A_REQUESTS, requests0);
+      while (((cyc + 1 - last_q_edge_seen) % 4) != 0 || !is_h_edge(cyc + 1)) step();
+      start = cyc;
+      b = -1;
+      a = send_mc(v0, 12'hFC0, 128);
+      if (d > -5) begin
+        while (cyc < start + delta + d - 2) step();
+        b = send_mc(v0, 12'h040, 64);
+        wait_settled(b);
+      end
+      wait_settled(a);
+      expect_sent(a, 0, ppn_old(v0), "MC-6 first piece of A");
+      expect_sent(a, 1, ppn_old(v1), "MC-6 second piece of A");
+      first = pieces[piece_id(a, 0)].visible_edge;
+      if (d == -5) begin
+        delta = int'(first - start);
+      end else begin
+        expect_sent(b, 0, ppn_old(v0), $sformatf("MC-6 write B at d %0d", d));
+        if (pieces[piece_id(b, 0)].visible_edge <= first) fail($sformatf("MC-6 d %0d: B left before A's first piece", d));
+        if (writes[b].rx_edge - first < low) low = int'(writes[b].rx_edge - first);
+        if (writes[b].rx_edge - first > high) high = int'(writes[b].rx_edge - first);
+      end
+      read_count(A_REQUESTS, requests1);
+      if (requests1 - requests0 != 2) fail($sformatf("MC-6 d %0d: ATS_REQUESTS went up by %0d, expected 2", d, requests1 - requests0));
+    end
+    note($sformatf("MC-6: B's first beat from %0d to %0d cycles after A's first piece started", low, high));
+  endtask
+
   // RUN
   initial begin
     int seed;
@@ -2044,6 +2900,8 @@ module rbt_tb;
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
     if ($test$plusargs("verbose")) verbose = 1;
+    mc_only = 0;
+    void'($value$plusargs("mc=%d", mc_only));
     next_vpn = BASE_A[56:12] + 45'h100;
     $display("rbt_tb: test %s seed %0d period %0.4f ns BANKS %0d", test_name, seed, period_ns, NBANKS);
 

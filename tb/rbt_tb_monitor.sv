@@ -116,6 +116,8 @@ module rbt_tb_monitor
       h_up_due = cyc + 40;
       q_up_due = cyc + 120;
       core_reset_clear();
+      // the block holds no translation after a core reset, so the old ones are retired at once
+      if (checks_on) remap_all_now(-2);
     end
     if (!rst_h_n && !h_low) begin
       h_low = 1;
@@ -143,7 +145,7 @@ module rbt_tb_monitor
         q_cancel_until = FAR;
         keys.delete();
         foreach (ptab[key]) keys.push_back(key);
-        foreach (keys[k]) remap(keys[k], -1);
+        if (q_reset_remap) foreach (keys[k]) remap(keys[k], -1);
         e_cancel_sources++;
         // a completion still crossing into the core may meet its entry already marked stale
         for (int k = cpl_log_edge.size() - 1; k >= 0 && cpl_log_edge[k] >= cyc - 40; k--) begin
@@ -170,7 +172,17 @@ module rbt_tb_monitor
       q_cancel_until = cyc + 150;
       foreach (ppn_retired_by[ppn])
         if (ppn_retired_by[ppn] == -1 && ppn_rx_limit[ppn] == FAR) ppn_rx_limit[ppn] = cyc + 150;
+      // the controller takes an invalidation lost in the reset as done once ats_up is 1 again
+      if (lost_inv_done_at_up) begin
+        foreach (ppn_retired_by[ppn]) begin
+          if (ppn_retired_by[ppn] >= 0 && invs[ppn_retired_by[ppn]].state == I_LOST && ppn_sop_limit[ppn] == FAR) begin
+            ppn_sop_limit[ppn] = cyc;
+            ppn_rx_limit[ppn] = cyc;
+          end
+        end
+      end
     end
+    if (ats_up === 1'b1 && !ats_up_prev) ats_up_rose = cyc;
     ats_up_prev = ats_up;
     if (!checks_on && core_low && cyc >= core_fall + 3) checks_on = 1;
 
@@ -207,6 +219,9 @@ module rbt_tb_monitor
         fail("rx_ready still 0 more than 300 core cycles after the core reset");
       if (!core_low && !h_low && !host_up_since_release && cyc == h_up_due)
         fail("host_up still 0 40 core cycles after the resets were released");
+      // The internal invalidation of a q reset waits for started pieces and for hits whose data is still coming,
+      // so the limit runs only while the fabric returns credits and no write is partly received.
+      if (!ats_up_since_release && (fab_hold || fab_manual || rx_partial) && q_up_due < cyc + 120) q_up_due = cyc + 120;
       if (!core_low && !q_low && !ats_up_since_release && cyc == q_up_due)
         fail("ats_up still 0 120 core cycles after the resets were released");
 
