@@ -244,7 +244,9 @@ it.
   current generation is discarded and counted in ``STALE_COMPLETIONS``.
 - The controller answers every request that it has taken once, unless ``ats_up`` falls first.
   When ``ats_up`` falls, the controller must forget every request taken before, send no
-  completion for them, and send nothing until ``ats_up`` rises again.
+  completion for them, and send nothing until ``ats_up`` rises again. After a q or core reset
+  ``ats_up`` rises only once the block has invalidated every page, so an invalidation that was
+  not acknowledged before ``ats_up`` fell may be taken as done when it rises again.
 - An invalidation covers the pages ``vpn`` to ``vpn + 2^size - 1`` with ``vpn`` aligned down to
   ``2^size`` pages, for ``size`` 0 to 45, in one PASID or in every PASID when ``any PASID`` is
   1. Invalidations are processed one at a time in arrival order, and each gets one acknowledge

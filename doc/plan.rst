@@ -71,7 +71,12 @@ pass between units are in ``rbt_pkg``, and ``rbt.sv`` wires the units.
 Sizes
 -----
 
-- ``BANKS`` is 8 (accepted 4 to 8). Bank = VPN mod ``BANKS``, set = VPN bits 8:3, so the two
+- ``BANKS`` is 4 (accepted 4 to 8). The first synthesis at 8 banks gave 176,000 cells and
+  49,000 registers, twice the planned size, and at 4 banks with the staging and formatter
+  registers cut the block synthesizes to 94,000 cells and about 111,000 instances after the
+  clock-tree trial. The planned size is corrected to that figure, and the block has 22 macros
+  (12 fakeram_256x128, 8 fakeram7_64x256, 2 fakeram_256x64). Every flop costs two cells on
+  ASAP7, because the scan flop has only an inverted output. Bank = VPN mod ``BANKS``, set = VPN bits 8:3, so the two
   pieces of a write, whose VPNs differ by one, never share a bank.
 - A tag is ``{VPN[44:9], VPN[2:0], PASID}``, 59 bits, which keeps the tag exact for every
   accepted ``BANKS``. A data word is ``{PPN[39:0]}`` in a 64-bit way. Four ways make one
@@ -107,7 +112,7 @@ No piece of an admitted write ever waits for a resource that only a replay frees
 stall cannot block a replay. Hits reserve nothing.
 
 Admitted data leaves the FIFO into the realigner, which shifts it to the 64-byte grid of the
-host address. Realigned beats travel east on one 512-bit bus with two pipeline stages and a
+host address. Realigned beats travel east on one 512-bit bus in one cycle into a 4-beat east buffer with a
 credit return, so that no ready signal crosses the die. At the east end each piece meets its
 lookup result from the result queue. A hit goes to the formatter, a miss is written into the
 slots of its entry's list, and its entry is told when the piece has parked.
@@ -167,7 +172,16 @@ drained every piece of the epoch before it. A piece translated after the walk ha
 so it is never cancelled by an invalidation that it did not see.
 
 A q reset makes ``rbt_ats`` run an internal invalidation of every page in every PASID without an
-acknowledge, once the reset is released.
+acknowledge, once the reset is released. An invalidation in progress at the reset widens to every
+page and drains without an acknowledge first. The ATS port stays in reset, with ``ats_up`` low,
+until the internal invalidation has drained, so the controller may treat an unacknowledged
+invalidation as done once ``ats_up`` is 1 again.
+
+A piece still waiting at admission when a walk ends, or while the q reset is asserted, is marked,
+and a marked hit is admitted as a miss. Pieces waiting at admission are therefore not counted in
+``holds_epoch``, and an acknowledge never waits for a write that waits for a miss entry. The
+formatter checks every piece that has not started against the active invalidation in every cycle,
+not only at entry, so a piece waiting for host credits is still cancelled.
 
 Unit connections
 ----------------
@@ -300,8 +314,8 @@ cycle behind.
      -
      - host port register at the next clk_h edge
 
-The first RTL aims at 14 cycles at the worst clk_h phase, which leaves 2 cycles of the 16 that
-the requirements allow. The testbench measures the latency from edge 0 to the core edge that
+The first RTL aimed at 14 cycles at the worst clk_h phase. With the bus stages removed the
+testbench measures 12, which leaves 4 of the 16 cycles that the requirements allow. The testbench measures the latency from edge 0 to the core edge that
 shows the first host beat on the port, over both clk_h phases, VA mod 128 in {0, 32, 64, 96},
 lengths of 64, 128 and 256 bytes and a page-crossing write.
 
