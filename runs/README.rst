@@ -4,9 +4,12 @@ Runs
 Each row is one run of the flow at full size on the RTL of its day, at the SS
 corner (0.63 V, 100 C) with clk_core at 666.7 ps. The slacks rest on
 estimated wires and on the typical-only SRAM views derated by 10%, so they are
-estimates. No run has been routed yet, so the router's overflow and DRC count
-are not known; the overflow column gives the placement's routability check.
-Times are in ps, TNS in ns, areas in um² (cells, then macros).
+estimates. Up to the clock-tree trial the overflow column gives the
+placement's routability check. For routed runs WNS, TNS and hold are
+sign-off's own (``signoff run ... --only slack,electrical``), the overflow is
+the global router's count of gcell edges over the adjusted capacity, and DRC
+is the router's violation count. Times are in ps, TNS in ns, areas in um²
+(cells, then macros).
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +86,36 @@ Times are in ps, TNS in ns, areas in um² (cells, then macros).
      - 
      - 
      - 
+   * - `well taps <08_well_taps.rst>`_
+     - BANKS 4
+     - placement
+     - 
+     - 
+     - 
+     - none
+     - not routed
+     - 12,771 taps down to 4,209
+   * - `first routed run <09_first_route.rst>`_
+     - BANKS 4, lean
+     - GDS
+     - -70.0
+     - -10.6
+     - -70.0 (shift), -2.0 (func)
+     - 18 edges, no track short
+     - 0
+     - 19,880 + 30,707, 65.7%, 129,439 instances
+   * - `second routed run <10_second_route.rst>`_
+     - BANKS 4, lean
+     - GDS
+     - -92.7
+     - -27.4
+     - -4.5 (shift), -1.7 (func)
+     - 31 edges, no track short
+     - 0
+     - 20,127 + 30,707, 66.0%, 131,761 instances
 
-The picture (placed.png) is of the placed database in the build when these
-notes were written (BANKS 4, die 236.7 by 330.5 um). It comes from a later
-floorplan than the runs above, with the fourth staging macro of each group
-south of the east columns.
+The pictures are of the second routed run (BANKS 4, die 237.2 by 330.5 um):
+placed.png after placement and layout.png after routing, without the supply
+mesh and fill. The fourth staging macro of each group stands south of the
+east columns, because columns of four no longer fit the core height at 62%
+utilization.
