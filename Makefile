@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/stamps
 
 export DESIGN PLATFORM_DIR THREADS SDC SDC_HELPER_DIR RTL_FILES SYNTH_EFFORT SYNC_MODULES
 export CELL_LIBS FAST_CELL_LIBS TYP_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
-export CELL_GDS LAYER_MAP RC_RULES
+export CELL_GDS LAYER_MAP RC_RULES SHIFT_SDC
 export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
 export SYNTH_DIR := $(BUILD)/synth
@@ -61,7 +61,8 @@ $(eval $(call layout_stage,3_2_scan_stitch,$(BUILD)/3_1_global_place.odb,flow/sc
 $(eval $(call layout_stage,3_3_place,$(BUILD)/3_2_scan_stitch.odb,flow/place.tcl))
 $(eval $(call layout_stage,4_cts,$(BUILD)/3_3_place.odb,flow/cts_trial.tcl))
 $(eval $(call layout_stage,4_2_cts_repair,$(BUILD)/4_cts.odb,flow/cts_repair.tcl,flow/slvt.tcl))
-$(eval $(call layout_stage,5_1_global_route,$(BUILD)/4_2_cts_repair.odb,flow/global_route.tcl,flow/slvt.tcl))
+$(eval $(call layout_stage,4_3_shift_hold,$(BUILD)/4_2_cts_repair.odb,flow/shift_hold.tcl,$(SHIFT_SDC)))
+$(eval $(call layout_stage,5_1_global_route,$(BUILD)/4_3_shift_hold.odb,flow/global_route.tcl,flow/slvt.tcl))
 $(eval $(call layout_stage,5_2_detail_route,$(BUILD)/5_1_global_route.odb,flow/detail_route.tcl))
 $(eval $(call layout_stage,6_finish,$(BUILD)/5_2_detail_route.odb,flow/finish.tcl))
 
@@ -108,7 +109,15 @@ $(REPORT)/clock_report.txt: $(BUILD)/4_cts.odb scripts/clock_report.tcl
 check-clocks: $(REPORT)/clock_report.txt
 	@test "$$(cat $(REPORT)/clock_report.rc)" = 0 || { grep FAIL $<; exit 1; }
 
-image: runs/placed.png
+image: runs/placed.png runs/layout.png
+runs/layout.png: $(FINAL)/$(DESIGN).def flow/save_image.tcl
+	@rm -f $@
+	IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(REPORT)/layout_full.png) \
+	  $(VIEWER_RUN) $(abspath flow/save_image.tcl) > $(LOGS)/layout_image.log 2>&1
+	@test -s $(REPORT)/layout_full.png || { tail -3 $(LOGS)/layout_image.log; exit 1; }
+	$(IMAGE_SHRINK) $(REPORT)/layout_full.png PNG8:$@
+	@ls -l $@
+
 runs/placed.png: $(BUILD)/3_3_place.odb flow/save_image.tcl
 	@rm -f $@
 	IMAGE_DEF=$(abspath $(BUILD)/3_3_place.def) IMAGE_FILE=$(abspath $(REPORT)/placed_full.png) \
@@ -116,6 +125,27 @@ runs/placed.png: $(BUILD)/3_3_place.odb flow/save_image.tcl
 	@test -s $(REPORT)/placed_full.png || { tail -3 $(LOGS)/image.log; exit 1; }
 	$(IMAGE_SHRINK) $(REPORT)/placed_full.png PNG8:$@
 	@ls -l $@
+
+# HAND-OFF VIEWS
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+view_libs_SS := $(CELL_LIBS)
+view_libs_TT := $(TYP_CELL_LIBS)
+view_libs_FF := $(FAST_CELL_LIBS)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+$(VIEWS)/func_views.sdc: $(SDC)
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell $< > $@
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb $(VIEWS)/func_views.sdc flow/views.tcl
+	STAGE=views STAGE_INPUT=$< VIEW_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEWS)/func_views.sdc \
+	  $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	@ls $(VIEWS)
+
+$(FINAL)/$(DESIGN).odb: $(FINAL)/$(DESIGN).def
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -9,6 +9,7 @@ THREADS      ?= 8
 RTL_FILES ?= $(or $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),\
                   rtl/rbt_pkg.sv $(filter-out rtl/rbt_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 SDC       ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 
 # LIBRARIES
@@ -39,3 +40,8 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 # latches stay out. Scan flops come in by the swap after the floorplan.
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 SYNC_MODULES := rbt_sync* rbt_reset_sync*
+
+# GDS
+# The fake memories ship no layout, so they stay empty cells in the GDS.
+EMPTY_CELLS       := $(MACROS)
+LAYOUT_VIEWER_RUN := klayout -b -zz

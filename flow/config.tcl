@@ -60,7 +60,8 @@ set clock_layers M4-M7
 # SLVT clock tree that comes on top.
 set place_density 0.55
 set scan_en_fanout 32
-set scan_en_buffer BUFx4_ASAP7_75t_R
+set scan_en_buffer BUFx8_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
 set slvt_share_limit 0.34
 
 # CLOCK TREE TRIAL
@@ -80,3 +81,15 @@ set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_clock_reach 40.0
 set macro_clock_tolerance 10.0
 set macro_clock_wire 0.3
+
+# REPAIR
+# Setup aims a little past zero for the wires still to come; hold keeps a
+# margin for routing and for flat timing at the top.
+set setup_margin 5
+set hold_margin 10
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ROUTING
+# M2 and M3 carry the cell pins' access and are crowded first.
+set route_adjustments {M2 0.40 M3 0.30 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
+set route_top_layer M7

@@ -6,6 +6,7 @@ proc area_figures {} {
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
   set physical 0
+  set fill 0
   set slvt 0
   set cell_area 0.0
   set physical_area 0.0
@@ -16,8 +17,12 @@ proc area_figures {} {
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE CORE_SPACER}} {
-      incr physical
-      set physical_area [expr {$physical_area + $area}]
+      if {[$master getType] eq "CORE_SPACER"} {
+        incr fill
+      } else {
+        incr physical
+        set physical_area [expr {$physical_area + $area}]
+      }
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -32,6 +37,9 @@ proc area_figures {} {
   dict set figures instances [expr {$cells + $physical + [llength [macro_insts]]}]
   dict set figures cells $cells
   dict set figures taps $physical
+  if {$fill} {
+    dict set figures fill_cells $fill
+  }
   dict set figures macros [llength [macro_insts]]
   dict set figures cell_area_um2 [format %.1f $cell_area]
   dict set figures macro_area_um2 [format %.1f $macro_area]
@@ -94,6 +102,16 @@ proc timing_figures {} {
       set hold_worst [expr {min($hold_worst, $worst)}]
     }
     set hold_total [expr {$hold_total + $total}]
+  }
+  if {[info exists ::stage_corners] && [llength $::stage_corners] > 1} {
+    foreach corner $::stage_corners {
+      foreach {kind delay} {setup max hold min} {
+        set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
+        if {[llength $paths]} {
+          dict set figures ${kind}_wns_${corner}_ps [format_slack [get_property [lindex $paths 0] slack]]
+        }
+      }
+    }
   }
   dict set figures setup_wns_ps [format_slack $setup_worst]
   dict set figures setup_tns_ps [format %.1f $setup_total]
