@@ -2,14 +2,16 @@ include = "signoff/rbt.limits.toml"
 design = "design.json"
 patience = 3
 
-# CI gives an earlier checkpoint with -D def=...
+# CI gives an earlier checkpoint with -D def=..., and a flow in another
+# build folder comes in with -D flow=... as well.
 [vars]
+flow = "build/flow"
 def = "build/flow/final/rbt.def"
 
 [files]
-synth = "build/flow/synth/rbt.v"
+synth = "$flow/synth/rbt.v"
 def = "$def"
-gds = "build/flow/final/rbt.gds"
+gds = "$flow/final/rbt.gds"
 
 # MODES
 [[mode]]
