@@ -186,3 +186,29 @@ changed the plan as its outcome states.
      - ``rbt_region`` clears its 1,024 rows after every core reset and holds ``rx_ready`` low
        until it is done.
      - ``+test=reset_core``
+
+Floorplan at BANKS 4
+--------------------
+
+The floorplan of the architecture was drawn for 30 macros. At 4 banks the core is smaller, and
+the layout departs from it where the table below says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - FP-1
+     - The core, sized at 62% utilization and 1.4:1, is 330 um tall, and a column of four
+       fakeram_256x128 with its stacking gaps needs 346 um, so staging does not fit as two
+       facing columns of four.
+     - moderate
+     - Each staging group keeps three macros in its east column, and the fourth macros of the
+       two groups face each other at the south edge, with the piece-list macros west of
+       them. Their pins still face the formatter channel and the eastward bus. The longer
+       reach to the south pair is timed like every other path.
+     - routed runs in runs/, ``make check-floorplan``

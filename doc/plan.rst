@@ -385,8 +385,13 @@ The first synthesis and the trial placement set these figures, and runs/ records
   buffers.
 - Centre south: the eastward bus and its stages, the miss entries, the piece-list macros, replay
   control and the clock root.
-- East: staging in two facing columns of four, with the formatter in the channel between them.
-  Host pins cross the outer column on M6.
+- East: staging in two facing columns, with the formatter in the channel between them. Host
+  pins cross the outer column on M6. A fakeram_256x128 is 86.4 um tall with its stacking gap,
+  and the core sized at 62% utilization and 1.4:1 is 330 um tall, so a column holds three
+  macros, not the four that the architecture's floorplan shows. The fourth macro of each group
+  (``g_data[3]``) stands at the south edge next to the columns, the two facing each other,
+  and the two piece-list macros stand west of that pair. The floorplan script counts how many
+  macros the core height takes, so at a taller core the columns hold four again.
 - Pins: ``rx_*`` west, ``host_*`` east, ``ats_*`` and ``axil_*`` north, clocks, resets and scan
   south with the clock pins at the centre. Signals use M1 to M7, and M8 and M9 carry power.
 - Power: M1 followpins, M5 and M6 straps, M8 and M9 mesh, with the block supply pins on M9.
