@@ -204,7 +204,7 @@ the layout departs from it where the table below says.
      - covered by
    * - FP-1
      - The core, sized at 62% utilization and 1.4:1, is 330 um tall, and a column of four
-       fakeram_256x128 with its stacking gaps needs 346 um, so staging does not fit as two
+       fakeram_256x128 with its stacking and edge gaps needs 345 um, so staging does not fit as two
        facing columns of four.
      - moderate
      - Each staging group keeps three macros in its east column, and the fourth macros of the

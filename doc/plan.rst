@@ -386,8 +386,8 @@ The first synthesis and the trial placement set these figures, and runs/ records
 - Centre south: the eastward bus and its stages, the miss entries, the piece-list macros, replay
   control and the clock root.
 - East: staging in two facing columns, with the formatter in the channel between them. Host
-  pins cross the outer column on M6. A fakeram_256x128 is 86.4 um tall with its stacking gap,
-  and the core sized at 62% utilization and 1.4:1 is 330 um tall, so a column holds three
+  pins cross the outer column on M6. A fakeram_256x128 is 84 um tall, so four in a column need 345 um with their gaps,
+  and the core sized at 62% utilization and 1.4:1 is 330 um tall. A column holds three
   macros, not the four that the architecture's floorplan shows. The fourth macro of each group
   (``g_data[3]``) stands at the south edge next to the columns, the two facing each other,
   and the two piece-list macros stand west of that pair. The floorplan script counts how many
