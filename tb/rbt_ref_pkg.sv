@@ -11,6 +11,7 @@ package rbt_ref_pkg;
   string test_name;
   bit verbose;
   bit checks_on;                                 // set once the first reset has acted
+  int scan_test;                                 // 1 while scan mode is entered or left, 2 while it is watched
   realtime core_rise_time;                       // time of the last clk_core rising edge
   longint last_h_edge_seen;
   longint last_q_edge_seen;
@@ -866,6 +867,7 @@ package rbt_ref_pkg;
     fail_msg = "";
     verbose = 0;
     checks_on = 0;
+    scan_test = 0;
     core_rise_time = 0;
     last_h_edge_seen = -1;
     last_q_edge_seen = -1;

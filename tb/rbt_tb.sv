@@ -553,6 +553,31 @@ module rbt_tb;
     end
   endtask
 
+  task automatic wait_open_requests(int count, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (areqs.size() < count) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d ATS requests open after %0d cycles, expected %0d", areqs.size(), limit, count));
+        return;
+      end
+    end
+  endtask
+
+  // One one-beat write to each of 8 new pages per bank, with their requests held, so that every
+  // miss entry is waiting.
+  task automatic fill_every_entry(output int ids [$], output logic [44:0] base);
+    ids.delete();
+    base = fresh_block(8 * NBANKS);
+    ats_hold = 1;
+    for (int k = 0; k < 8 * NBANKS; k++) ids.push_back(send_a(base + 45'(k), 12'h080, 64));
+    wait_open_requests(8 * NBANKS);
+    ats_hold = 0;
+    cycles(20);
+  endtask
+
   function automatic bit traffic_busy();
     return rx_q.size() > 0 || rx_busy || pending_strict() > 0 || areqs.size() > 0 || aout.size() > 0 || fab_open;
   endfunction
@@ -726,6 +751,7 @@ module rbt_tb;
     int rx_rate;
     int hit_rate;
     int random_rate;
+    int sustained_rate;
     int window;
     int pieces;
     counters_t counts_before;
@@ -775,6 +801,15 @@ module rbt_tb;
     note($sformatf("random-page window %0d cycles before the first receive stall, %0d pieces per 1000 cycles", window, random_rate));
     foreach (ids[k]) all.push_back(ids[k]);
 
+    // The same writes sustained. Past the first cycles every piece waits for the host port, so
+    // this is the rate of the port and not of the lookup stage.
+    wait_quiet();
+    ids.delete();
+    for (int k = 0; k < 512; k++) ids.push_back(send_a(base + 45'(k % 39), 4096 - 32, 64));
+    wait_all_settled(ids);
+    sustained_rate = int'(longint'(2 * (448 - 64)) * 1000 / (writes[ids[448]].rx_edge - writes[ids[64]].rx_edge));
+    foreach (ids[k]) all.push_back(ids[k]);
+
     wait_quiet();
     read_counters(counts_after);
     pieces = 0;
@@ -789,6 +824,7 @@ module rbt_tb;
     $display("FIGURE rx_beats_per_kcycle %0d", rx_rate);
     $display("FIGURE hit_pieces_per_kcycle %0d", hit_rate);
     $display("FIGURE random_page_pieces_per_kcycle %0d", random_rate);
+    $display("FIGURE sustained_hit_pieces_per_kcycle %0d", sustained_rate);
     if (rx_rate < 800) fail($sformatf("rx_beats_per_kcycle %0d is below 800", rx_rate));
     if (hit_rate < 2000) fail($sformatf("hit_pieces_per_kcycle %0d is below 2000", hit_rate));
   endtask
@@ -1246,6 +1282,47 @@ module rbt_tb;
     wait_all_settled(ids);
     wait_quiet();
 
+    // Every entry stale and still waiting for its completion. New misses must wait for free
+    // entries, because a tag may not go out again while the controller still holds it.
+    fill_every_entry(ids, v);
+    n = ats_invalidate(v, $clog2(8 * NBANKS), PASID_A, 0, cyc);
+    wait_inv(n);
+    foreach (ids[k]) mark_write(ids[k], 0, 1);
+    queued.delete();
+    other = fresh_block(8 * NBANKS);
+    for (int k = 0; k < 8 * NBANKS; k++) queued.push_back(send_a(other + 45'(k), 12'h100, 64));
+    cycles(300);
+    ats_release_all(cyc);
+    wait_all_settled(queued);
+    foreach (queued[k]) if (!write_sent(queued[k])) fail("a miss behind the stale entries was not delivered");
+    settle();
+
+    // A piece whose first beat waits in the formatter is checked by its own page, not by the
+    // piece offered behind it. The host port has no credit, one piece waits for the host
+    // port, one in the formatter and one is offered to it.
+    p = fresh_block(4);
+    vpns.delete();
+    for (int k = 0; k < 4; k++) vpns.push_back(p + 45'(k));
+    prefill(vpns);
+    for (int variant = 0; variant < 2; variant++) begin
+      wait_quiet();
+      fabric_starve(p + 3, 0);
+      ids.delete();
+      for (int k = 0; k < 3; k++) ids.push_back(send_a(p + 45'(k), 12'h040 * (k + 1), 64));
+      foreach (ids[k]) wait_received(ids[k]);
+      cycles(40);
+      n = ats_invalidate(p + 45'(variant + 1), 0, PASID_A, 0, cyc);
+      wait_inv(n);
+      mark_write(ids[0], 1, 0);
+      mark_write(ids[1], variant == 1, variant == 0);
+      mark_write(ids[2], 0, variant == 1);
+      cycles(20);
+      fabric_normal();
+      settle();
+      if (!write_sent(ids[0]) || write_sent(ids[1]) == (variant == 0))
+        fail($sformatf("waiting pieces in the formatter: wrong pieces sent after invalidating page %0d", variant + 1));
+    end
+
     // MODEL CASES
     mc_region();
     if (mc_wanted(3)) mc3_invalidate();
@@ -1286,6 +1363,7 @@ module rbt_tb;
     localparam logic [19:0] PASID_TOP = 20'hFFFFF;
     localparam logic [56:0] BASE_TOP = 57'h1FF_FFFF_0000_0001;
     logic [56:0] base_c;
+    logic [44:0] base;
     logic [31:0] key_c;
     logic [31:0] key_wide;
     logic [31:0] key_top;
@@ -1459,6 +1537,24 @@ module rbt_tb;
     check_resources(45'h10A00, "after the fault completions");
     settle_and_check();
     setup_regions();
+
+    // fault completions for every entry, then every entry taken again
+    for (int round = 0; round < 2; round++) begin
+      ats_hold = 1;
+      base = fresh_block(8 * NBANKS);
+      ids.delete();
+      for (int k = 0; k < 8 * NBANKS; k++) begin
+        if (round == 0) set_fault(page_a(base + 45'(k)), 1);
+        ids.push_back(send_a(base + 45'(k), 12'h100, 256));
+      end
+      wait_open_requests(8 * NBANKS);
+      ats_hold = 0;
+      foreach (ids[k]) mark_write(ids[k], round == 1, round == 0);
+      cycles(20);
+      ats_release_all(cyc);
+      if (round == 1) wait_all_settled(ids);
+      settle();
+    end
   endtask
 
   // CREDITS
@@ -1502,6 +1598,17 @@ module rbt_tb;
     ids.delete();
     for (int k = 0; k < 4; k++) ids.push_back(send_a(h + 45'(range(0, 8)), range(0, 4095), range(1, 4096)));
     wait_all_settled(ids);
+
+    // The same with one-beat writes that all start in bank 0, half of them across a page. Bank 0
+    // holds up the lanes, so the piece queue stays nearly full while writes of one and two
+    // pieces are taken.
+    ids.delete();
+    for (int k = 0; k < 96; k++) begin
+      if (chance(50)) ids.push_back(send_a(h + 45'(NBANKS * range(0, 1)), 4096 - range(1, 63), 64));
+      else ids.push_back(send_a(h + 45'(NBANKS * range(0, 2)), 64 * range(0, 62), range(1, 64)));
+    end
+    wait_all_settled(ids);
+    foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("short write %0d not delivered one credit at a time", k));
     fab_credit_cap = 64;
     wait_quiet();
 
@@ -1775,6 +1882,59 @@ module rbt_tb;
       wait_quiet();
     end
     if (mc_wanted(1)) mc1_core_reset();
+    scan_clocks();
+  endtask
+
+  // SCAN MODE CLOCKS
+  // In scan mode every domain runs on scan_clk, so each forwarded clock edge is a scan_clk edge
+  // while clk_core keeps running.
+  int scan_rises;
+  int scan_h_rises;
+  int scan_q_rises;
+
+  always @(posedge scan_clk) if (scan_test == 2) scan_rises++;
+
+  always @(posedge clk_h_out) begin
+    if (scan_test == 2) begin
+      scan_h_rises++;
+      if (scan_clk !== 1'b1) fail("clk_h_out rises while scan_clk is low in scan mode");
+    end
+  end
+
+  always @(posedge clk_q_out) begin
+    if (scan_test == 2) begin
+      scan_q_rises++;
+      if (scan_clk !== 1'b1) fail("clk_q_out rises while scan_clk is low in scan mode");
+    end
+  end
+
+  task automatic scan_clocks();
+    wait_quiet();
+    scan_test = 1;
+    rst_core_n = 0;
+    rst_h_n = 0;
+    rst_q_n = 0;
+    cycles(8);
+    scan_mode = 1;
+    cycles(20);
+    scan_rises = 0;
+    scan_h_rises = 0;
+    scan_q_rises = 0;
+    scan_test = 2;
+    cycles(120);
+    scan_test = 1;
+    if (scan_rises < 6) fail($sformatf("bench: %0d scan_clk edges in the scan mode window", scan_rises));
+    if (scan_h_rises != scan_rises || scan_q_rises != scan_rises)
+      fail($sformatf("in scan mode clk_h_out rose %0d and clk_q_out %0d times on %0d scan_clk edges", scan_h_rises,
+                     scan_q_rises, scan_rises));
+    scan_mode = 0;
+    cycles(8);
+    scan_test = 0;
+    rst_core_n = 1;
+    rst_h_n = 1;
+    rst_q_n = 1;
+    wait_ready();
+    setup_regions();
   endtask
 
   // H RESET
@@ -1978,6 +2138,7 @@ module rbt_tb;
     if (!write_sent(wt)) fail("a waiting piece was not sent after its request went again");
     wait_quiet();
 
+
     // MODEL CASES, with a controller that answers no request from before ats_up fell
     ats_replay_forgotten = 0;
     ats_lat_min = 20;
@@ -1994,6 +2155,107 @@ module rbt_tb;
     if (mc_wanted(13)) mc13_reset_q();
     if (mc_wanted(9)) mc_inv_q_reset(45'h10000, 1, 1, "MC-9");
     setup_regions();
+    ats_replay_forgotten = 1;
+    ats_lat_min = 8;
+    ats_lat_max = 40;
+
+    // every entry waiting: each request goes again and each piece is sent
+    fill_every_entry(ids, v);
+    pulse_reset(2, 16);
+    foreach (ids[k]) mark_write(ids[k], 1, 0);
+    wait_ats_up();
+    wait_all_settled(ids);
+    settle();
+
+    q_reset_old_translations();
+  endtask
+
+  // Writes received during a q reset find an empty cache, so they miss and are sent after the
+  // reset with a new translation. Every set of every bank gets a page in way 0, which a fill
+  // after the reset's cache clear takes first.
+  // The rounds then write those pages while the q reset is held, and a sweep puts the start
+  // of a q reset on a fill of another page of the same set.
+  task automatic q_reset_old_translations();
+    logic [44:0] base;
+    logic [44:0] fresh;
+    logic [44:0] v;
+    logic [44:0] vpns [$];
+    int ids [$];
+    int a;
+    longint t0;
+    longint t_c;
+    pulse_reset(2, 16);
+    wait_ats_up();
+    base = fresh_block(64 * 8);
+    for (int s = 0; s < 64; s++) for (int b = 0; b < NBANKS; b++) vpns.push_back(base + 45'(s * 8 + b));
+    prefill(vpns);
+    wait_quiet();
+
+    // a round of 8 sets per bank, written while the q reset is held
+    for (int r = 0; r < 8; r++) begin
+      rst_q_n = 0;
+      cycles(12);
+      ids.delete();
+      for (int s = 8 * r; s < 8 * r + 8; s++) for (int b = 0; b < NBANKS; b++) ids.push_back(send_a(base + 45'(s * 8 + b), 12'h0C0, 64));
+      cycles(100);
+      rst_q_n = 1;
+      foreach (ids[k]) mark_write(ids[k], 1, 0);
+      wait_ats_up();
+      wait_all_settled(ids);
+      settle();
+    end
+
+    // One-beat writes across a page in the first 16 cycles after a q reset, which start at a
+    // clk_q edge. Lookups stop soon after the release for the walk of every set, so each pass
+    // moves every page 2 cycles later in the burst, and every page meets each cycle.
+    for (int pass = 0; pass < 8; pass++) begin
+      for (int i = 0; i < 8; i++) begin
+        t_c = next_q_edge(cyc + 4);
+        while (cyc < t_c - 1) step();
+        pulse_reset(2, 16);
+        ids.delete();
+        for (int k = 0; k < 16; k++) begin
+          a = i * 16 + (k + 2 * pass) % 16;
+          ids.push_back(send_a(base + 45'((a / 2) * 8 + (a % 2) * 2), 4096 - 32, 64));
+          step();
+        end
+        foreach (ids[k]) mark_write(ids[k], 1, 0);
+        wait_ats_up();
+        wait_all_settled(ids);
+        settle();
+      end
+    end
+
+    // q reset at each cycle around the completion of a page in a set whose way 0 holds another page
+    fresh = fresh_block(64 * 8);
+    for (int b = 0; b < NBANKS; b++) begin
+      for (int o = -2; o <= 9; o++) begin
+        v = 45'((o + 2) * 8 + b);
+        ats_hold = 1;
+        t0 = cyc;
+        a = send_a(fresh + v, 12'h100, 64);
+        wait_request(page_a(fresh + v), t0);
+        ats_hold = 0;
+        t_c = next_q_edge(cyc + 12);
+        void'(ats_release_page(page_a(fresh + v), t_c - 4));
+        while (cyc < t_c + o - 1) step();
+        rst_q_n = 0;
+        cycles(12);
+        ids.delete();
+        for (int k = 0; k < 6; k++) begin
+          ids.push_back(send_a(base + v, 12'h200 + 12'(k * 64), 64));
+          cycles(6);
+        end
+        cycles(20);
+        rst_q_n = 1;
+        foreach (ids[k]) mark_write(ids[k], 1, 0);
+        if (ats_completed_at(page_a(fresh + v), t0) < 0) mark_write(a, 1, 0);
+        wait_ats_up();
+        wait_all_settled(ids);
+        settle();
+      end
+      fresh = fresh_block(64 * 8);
+    end
   endtask
 
   // MINIMUM RESETS

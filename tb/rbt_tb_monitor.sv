@@ -70,13 +70,13 @@ module rbt_tb_monitor
   // EDGE ALIGNMENT of the forwarded clocks
   always @(posedge clk_h_out) begin
     h_rose = 1;
-    if (checks_on && ($realtime != core_rise_time || clk_core !== 1'b1))
+    if (checks_on && scan_test == 0 && ($realtime != core_rise_time || clk_core !== 1'b1))
       fail($sformatf("clk_h_out rises at %t, not at a clk_core rising edge (%t)", $realtime, core_rise_time));
   end
 
   always @(posedge clk_q_out) begin
     q_rose = 1;
-    if (checks_on && ($realtime != core_rise_time || clk_core !== 1'b1))
+    if (checks_on && scan_test == 0 && ($realtime != core_rise_time || clk_core !== 1'b1))
       fail($sformatf("clk_q_out rises at %t, not at a clk_core rising edge (%t)", $realtime, core_rise_time));
   end
 
@@ -91,6 +91,7 @@ module rbt_tb_monitor
     bit h_quiet;
     bit q_quiet;
     page_t keys [$];
+    logic [39:0] old_ppn;
     h_edge = h_rose;
     q_edge = q_rose;
     h_rose = 0;
@@ -145,7 +146,14 @@ module rbt_tb_monitor
         q_cancel_until = FAR;
         keys.delete();
         foreach (ptab[key]) keys.push_back(key);
-        if (q_reset_remap) foreach (keys[k]) remap(keys[k], -1);
+        // The cache is emptied within a few cycles of the pin, so a write received after that must miss.
+        if (q_reset_remap) begin
+          foreach (keys[k]) begin
+            old_ppn = ptab[keys[k]].ppn;
+            remap(keys[k], -1);
+            ppn_rx_limit[old_ppn] = cyc + 8;
+          end
+        end
         e_cancel_sources++;
         // a completion still crossing into the core may meet its entry already marked stale
         for (int k = cpl_log_edge.size() - 1; k >= 0 && cpl_log_edge[k] >= cyc - 40; k--) begin
@@ -170,8 +178,6 @@ module rbt_tb_monitor
     if (checks_on && q_reset_pending_up && ats_up && !ats_up_prev && !q_low) begin
       q_reset_pending_up = 0;
       q_cancel_until = cyc + 150;
-      foreach (ppn_retired_by[ppn])
-        if (ppn_retired_by[ppn] == -1 && ppn_rx_limit[ppn] == FAR) ppn_rx_limit[ppn] = cyc + 150;
       // the controller takes an invalidation lost in the reset as done once ats_up is 1 again
       if (lost_inv_done_at_up) begin
         foreach (ppn_retired_by[ppn]) begin
@@ -225,8 +231,12 @@ module rbt_tb_monitor
       if (!core_low && !q_low && !ats_up_since_release && cyc == q_up_due)
         fail("ats_up still 0 120 core cycles after the resets were released");
 
-      // FORWARDED CLOCKS
-      if (clk_h_out !== 1'b0 || clk_q_out !== 1'b0) fail("clk_h_out or clk_q_out high in the low phase of clk_core");
+      // FORWARDED CLOCKS, which follow scan_clk in scan mode
+      if (scan_test != 0) begin
+        h_edge = 0;
+        q_edge = 0;
+      end
+      if (scan_test == 0 && (clk_h_out !== 1'b0 || clk_q_out !== 1'b0)) fail("clk_h_out or clk_q_out high in the low phase of clk_core");
       if (cyc >= core_fall + 3 && cyc <= core_rise + 1 && (h_edge || q_edge))
         fail("clk_h_out or clk_q_out runs during the core reset");
       if (h_edge) begin
