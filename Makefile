@@ -14,7 +14,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
 export SYNTH_DIR := $(BUILD)/synth
 
-.PHONY: all flow synth floorplan place cts repair groute route finish gds views check image clean versions FORCE
+.PHONY: all flow synth floorplan place cts repair groute route eco finish gds views check image clean versions FORCE
 all: flow
 flow: gds
 
@@ -64,7 +64,9 @@ $(eval $(call layout_stage,4_2_cts_repair,$(BUILD)/4_cts.odb,flow/cts_repair.tcl
 $(eval $(call layout_stage,4_3_shift_hold,$(BUILD)/4_2_cts_repair.odb,flow/shift_hold.tcl,$(SHIFT_SDC)))
 $(eval $(call layout_stage,5_1_global_route,$(BUILD)/4_3_shift_hold.odb,flow/global_route.tcl,flow/slvt.tcl))
 $(eval $(call layout_stage,5_2_detail_route,$(BUILD)/5_1_global_route.odb,flow/detail_route.tcl))
-$(eval $(call layout_stage,6_finish,$(BUILD)/5_2_detail_route.odb,flow/finish.tcl))
+$(eval $(call layout_stage,5_3_eco_shift,$(BUILD)/5_2_detail_route.odb,flow/eco.tcl,flow/slvt.tcl $(SHIFT_SDC)))
+$(eval $(call layout_stage,5_4_eco_func,$(BUILD)/5_3_eco_shift.odb,flow/eco.tcl,flow/slvt.tcl))
+$(eval $(call layout_stage,6_finish,$(BUILD)/5_4_eco_func.odb,flow/finish.tcl))
 
 floorplan: $(BUILD)/2_5_pdn.odb
 place: $(BUILD)/3_3_place.odb
@@ -72,6 +74,7 @@ cts: $(BUILD)/4_cts.odb $(REPORT)/clock_report.txt
 repair: $(BUILD)/4_2_cts_repair.odb
 groute: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_detail_route.odb
+eco: $(BUILD)/5_4_eco_func.odb
 finish: $(FINAL)/$(DESIGN).def
 
 # FINAL DATABASE AND GDS

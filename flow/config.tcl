@@ -6,9 +6,6 @@ set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
 set layout_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
 
-# Macros have a typical view only, so they are derated as at sign-off.
-set macro_derate 0.10
-
 # FLOORPLAN
 set core_utilization 0.62
 set aspect_ratio 1.4
@@ -88,6 +85,13 @@ set macro_clock_wire 0.3
 set setup_margin 5
 set hold_margin 10
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO ON THE ROUTED DATABASE
+# Extracted wires read within a few ps of sign-off, so the last repair aims
+# only a little past zero. The flow's extraction read hold up to 4 ps better
+# than sign-off's, which the hold margin covers (ps).
+set eco_setup_margin 2
+set eco_hold_margin 5
 
 # ROUTING
 # M2 and M3 carry the cell pins' access and are crowded first.

@@ -11,6 +11,9 @@ set before [timing_figures]
 # REPAIR BEHIND THE TREE
 # Setup at SS, then hold at both corners with a margin for what routing and
 # flat timing at the top take away. Hold buffers may not break setup.
+# Placement holds each cell's threshold voltage, and that setting stays with
+# the database. Repair here may choose SLVT again, and the cap follows it.
+set_opt_config -keep_sizing_vt 0
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -17,6 +17,9 @@ estimate_parasitics -global_routing
 set before [timing_figures]
 
 # REPAIR ON ROUTED WIRES
+# Placement holds each cell's threshold voltage, and that setting stays with
+# the database. Repair here may choose SLVT again, and the cap follows it.
+set_opt_config -keep_sizing_vt 0
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

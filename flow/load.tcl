@@ -43,9 +43,8 @@ set block [ord::get_db_block]
 if {[info exists ::stage_after_tree] && $::stage_after_tree} {
   set ::clock_tree_built 1
 }
+# The constraints carry every derate that sign-off applies, the macros' too.
 read_sdc $::env(SDC)
-set_timing_derate -late [expr {1.0 + $macro_derate}] -cell_delay [get_lib_cells fakeram*]
-set_timing_derate -early [expr {1.0 - $macro_derate}] -cell_delay [get_lib_cells fakeram*]
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use
 
@@ -63,4 +62,21 @@ proc macro_insts {} {
     }
   }
   return $macros
+}
+
+# Extracted wires reach the timer only through a SPEF file, and without one
+# it sees no wires at all. The kit has one set of rules, which every loaded
+# corner reads.
+proc extract_for_timing {} {
+  global build_dir stage
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  set spef $build_dir/$stage.spef
+  write_spef $spef
+  if {[info exists ::stage_corners] && [llength $::stage_corners] > 1} {
+    foreach corner $::stage_corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
 }

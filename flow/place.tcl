@@ -66,6 +66,11 @@ proc buffer_tree {net fanout master_name prefix} {
 }
 buffer_tree [[$block findBTerm scan_en] getNet] $scan_en_fanout $scan_en_buffer scan_en_buffer
 
+# Setup repair at global route took two leaves down to BUFx2, whose SE pins
+# then broke the slew limit. Under the functional constraints no repair sees
+# that net, so the tree buffers keep their size from here on.
+set_dont_touch [get_cells scan_en_buffer_*]
+
 # PORT BUFFERS
 # Every switching port meets a buffer before any logic. The chain inputs are
 # under case analysis in the functional constraints, which buffer_ports

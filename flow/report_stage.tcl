@@ -120,6 +120,16 @@ proc timing_figures {} {
   return $figures
 }
 
+# Liberty's limits at every loaded corner. The flow's timer skips nets held
+# constant by case analysis, which sign-off checks, so the scan_en tree shows
+# here only under the shift constraints.
+proc limit_figures {} {
+  dict set figures slew_violations [sta::max_slew_violation_count]
+  dict set figures capacitance_violations [sta::max_capacitance_violation_count]
+  dict set figures fanout_violations [sta::max_fanout_violation_count]
+  return $figures
+}
+
 proc format_slack {value} {
   if {$value eq "none" || abs($value) > 1e20} {
     return none

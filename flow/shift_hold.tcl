@@ -1,5 +1,5 @@
 # Hold in shift mode: the functional constraints hold scan_en at 0, so the
-# chains get no hold repair before this stage.
+# chains and the scan_en tree get no repair before this stage.
 set stage_corners {slow fast}
 set stage_after_tree 1
 set ::env(SDC) $::env(SHIFT_SDC)
@@ -9,16 +9,17 @@ source $flow_dir/report_stage.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
-set before [timing_figures]
+set before [dict merge [timing_figures] [limit_figures]]
 
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
-set figures [dict merge [area_figures] [timing_figures]]
+set figures [dict merge [area_figures] [timing_figures] [limit_figures]]
 dict for {name value} $before {
-  if {[string match {hold_wns*} $name]} {
+  if {[string match {hold_wns*} $name] || [string match {*_violations} $name]} {
     dict set figures before_$name $value
   }
 }
