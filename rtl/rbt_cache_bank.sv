@@ -55,11 +55,19 @@ module rbt_cache_bank
   // HELD FILL
   logic               fill_busy_q;
   logic               fill_read_q;
+  logic               fill_merge_q;
   logic               fill_write_q;
   logic [ENTRY_W-1:0] fill_entry_q;
   logic [SET_W-1:0]   fill_set_q;
   logic [TAG_W-1:0]   fill_tag_q;
   logic [PPN_W-1:0]   fill_ppn_q;
+  logic [WAYS-1:0]    fill_victim_q;
+  logic               fill_by_ptr_q;
+
+  // WALK CLEAR, applied one cycle after its compare
+  logic               clear_pending_q;
+  logic [SET_W-1:0]   clear_set_q;
+  logic [WAYS-1:0]    clear_ways_q;
 
   // MACROS
   logic              ram_ce;
@@ -72,17 +80,23 @@ module rbt_cache_bank
   logic [255:0]      data_rdata;
 
   // OPERATION SELECT
-  // One macro operation per cycle. The fill read is decided a cycle ahead, so the lookup
-  // slot is known from flops. A fill read is never decided while an invalidation is taken,
-  // marked or walked, so its write always lands before the first walk read.
+  // One macro operation per cycle. A fill reads, merges and writes in three cycles and
+  // takes no lookup in any of them. A lookup in the merge cycle would miss on the old
+  // word after its entry may already be freed, and so request the page a second time.
+  // The fill read is decided a cycle ahead, so the lookup slot is known from flops. A
+  // fill read is never decided while an invalidation is taken, marked or walked, and the
+  // walk starts three cycles after the take, so the fill write always lands before the
+  // first walk read.
   logic op_walk;
   logic op_lookup;
   logic fill_read_next;
+  logic fill_active;
 
+  assign fill_active = fill_read_q || fill_merge_q || fill_write_q;
   assign op_walk = walk_read && !fill_write_q;
-  assign lookup_ready = !fill_read_q && !fill_write_q && !walk_read;
+  assign lookup_ready = !fill_active && !walk_read;
   assign op_lookup = lookup_valid && lookup_ready;
-  assign fill_read_next = fill_busy_q && !fill_read_q && !fill_write_q && !fill_hold && !fill_drop;
+  assign fill_read_next = fill_busy_q && !fill_active && !fill_hold && !fill_drop;
 
   always_comb begin
     ram_addr = lookup_vpn[SET_W+LOW_W-1:LOW_W];
@@ -143,7 +157,13 @@ module rbt_cache_bank
     lookup_tag_q <= {lookup_vpn[VPN_W-1:SET_W+LOW_W], lookup_vpn[LOW_W-1:0], lookup_pasid};
   end
 
-  assign read_valid = valid_q[read_set_q];
+  // A walk clear still on its way to the valid bits is taken out of the read here.
+  always_comb begin
+    read_valid = valid_q[read_set_q];
+    if (clear_pending_q && clear_set_q == read_set_q) begin
+      read_valid = read_valid & ~clear_ways_q;
+    end
+  end
 
   // TAG COMPARE AND WAY SELECT
   // Kept to an equality, an AND with the valid bit and a one-hot AND-OR, because the
@@ -178,19 +198,38 @@ module rbt_cache_bank
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst || clear_all) begin
+      clear_pending_q <= 1'b0;
+    end else begin
+      clear_pending_q <= read_walk_q;
+    end
+    clear_set_q <= read_set_q;
+    clear_ways_q <= walk_clear;
+  end
+
   // FILL
-  // The macros have no write mask, so the fill writes back the three other ways from the
-  // read of the previous cycle. Nothing else writes the macros, so that copy is current.
-  // The write cycle finds the set of the fill read in read_set_q, so the victim comes from
-  // the same valid read as the compare. Word bits above the tag and the PPN are zero.
-  logic [WAYS-1:0] victim;
-  logic            victim_by_ptr;
+  // The macros have no write mask, so the fill writes back the three other ways from its
+  // own read. The merged word is registered in the cycle after the read, which keeps the
+  // macro outputs and the victim choice off the macro inputs. Nothing else writes the
+  // macros and no walk runs during a fill, so the copy and the victim stay current.
+  // Word bits above the tag and the PPN are zero.
+  logic [WAYS-1:0]        victim;
+  logic                   victim_by_ptr;
+  logic [WAYS-1:0]        fill_valid;
+  logic [WAYS*TAG_W-1:0]  merge_tag;
+  logic [WAYS*PPN_W-1:0]  merge_ppn;
+  logic [WAYS*TAG_W-1:0]  write_tag_q;
+  logic [WAYS*PPN_W-1:0]  write_ppn_q;
+  logic                   merge_clk;
+
+  assign fill_valid = valid_q[fill_set_q];
 
   always_comb begin
     victim = '0;
     victim_by_ptr = 1'b1;
     for (int w = WAYS - 1; w >= 0; w--) begin
-      if (!read_valid[w]) begin
+      if (!fill_valid[w]) begin
         victim = '0;
         victim[w] = 1'b1;
         victim_by_ptr = 1'b0;
@@ -202,16 +241,37 @@ module rbt_cache_bank
   end
 
   always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (victim[w]) begin
+        merge_tag[w*TAG_W +: TAG_W] = fill_tag_q;
+        merge_ppn[w*PPN_W +: PPN_W] = fill_ppn_q;
+      end else begin
+        merge_tag[w*TAG_W +: TAG_W] = tag_rdata[w*WORD_W +: TAG_W];
+        merge_ppn[w*PPN_W +: PPN_W] = data_rdata[w*WORD_W +: PPN_W];
+      end
+    end
+  end
+
+  rbt_clock_gate u_merge_gate (
+    .clk       (clk),
+    .en        (fill_merge_q),
+    .test_en   (scan_en),
+    .clk_gated (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    write_tag_q <= merge_tag;
+    write_ppn_q <= merge_ppn;
+    fill_victim_q <= victim;
+    fill_by_ptr_q <= victim_by_ptr;
+  end
+
+  always_comb begin
     tag_wdata = '0;
     data_wdata = '0;
     for (int w = 0; w < WAYS; w++) begin
-      if (victim[w]) begin
-        tag_wdata[w*WORD_W +: TAG_W] = fill_tag_q;
-        data_wdata[w*WORD_W +: PPN_W] = fill_ppn_q;
-      end else begin
-        tag_wdata[w*WORD_W +: TAG_W] = tag_rdata[w*WORD_W +: TAG_W];
-        data_wdata[w*WORD_W +: PPN_W] = data_rdata[w*WORD_W +: PPN_W];
-      end
+      tag_wdata[w*WORD_W +: TAG_W] = write_tag_q[w*TAG_W +: TAG_W];
+      data_wdata[w*WORD_W +: PPN_W] = write_ppn_q[w*PPN_W +: PPN_W];
     end
   end
 
@@ -219,15 +279,17 @@ module rbt_cache_bank
     if (rst) begin
       fill_busy_q <= 1'b0;
       fill_read_q <= 1'b0;
+      fill_merge_q <= 1'b0;
       fill_write_q <= 1'b0;
     end else begin
       if (fill_load) begin
         fill_busy_q <= 1'b1;
-      end else if (fill_write_q || (fill_busy_q && !fill_read_q && fill_drop)) begin
+      end else if (fill_write_q || (fill_busy_q && !fill_active && fill_drop)) begin
         fill_busy_q <= 1'b0;
       end
       fill_read_q <= fill_read_next;
-      fill_write_q <= fill_read_q;
+      fill_merge_q <= fill_read_q;
+      fill_write_q <= fill_merge_q;
     end
   end
 
@@ -252,13 +314,11 @@ module rbt_cache_bank
   assign fill_busy_entry = fill_entry_q;
 
   // VALID UPDATE
-  // The fill write and the walk compare both update the set in read_set_q, and never in
-  // the same cycle.
-  logic             valid_write;
-  logic [WAYS-1:0]  valid_next;
+  // A fill write sets its victim in its own set, a walk clear takes ways out of the set
+  // that it compared. Both are decoded per set, so they may fall in one cycle.
+  logic fill_set_valid;
 
-  assign valid_write = (fill_write_q && !fill_drop) || read_walk_q;
-  assign valid_next = fill_write_q ? (read_valid | victim) : (read_valid & ~walk_clear);
+  assign fill_set_valid = fill_write_q && !fill_drop;
 
   always_ff @(posedge clk) begin
     if (rst || clear_all) begin
@@ -267,10 +327,18 @@ module rbt_cache_bank
       end
       victim_ptr_q <= '0;
     end else begin
-      if (valid_write) begin
-        valid_q[read_set_q] <= valid_next;
+      for (int s = 0; s < SETS; s++) begin
+        logic [WAYS-1:0] next;
+        next = valid_q[s];
+        if (clear_pending_q && clear_set_q == SET_W'(s)) begin
+          next = next & ~clear_ways_q;
+        end
+        if (fill_set_valid && fill_set_q == SET_W'(s)) begin
+          next = next | fill_victim_q;
+        end
+        valid_q[s] <= next;
       end
-      if (fill_write_q && !fill_drop && victim_by_ptr) begin
+      if (fill_set_valid && fill_by_ptr_q) begin
         victim_ptr_q <= victim_ptr_q + 2'd1;
       end
     end

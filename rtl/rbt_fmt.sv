@@ -209,11 +209,27 @@ module rbt_fmt
   logic               gear_hold;                 // the first host beat must wait for the check
   logic               gear_start;
 
-  assign entry_check = inv_active & entry_piece & ~entry_drop & ~entry_clear & (entry_epoch == inv_check.epoch);
-  assign entry_cancel = entry_check & covers(inv_check, entry_vpn, entry_pasid);
+  // RANGE COMPARES
+  // The range compares start from flops and are registered, so a check waits one cycle
+  // after the range becomes active and one cycle after a piece is captured. The gearbox
+  // piece is held meanwhile. A q reset only widens an active range, so a compare one
+  // cycle old never cancels a piece that the range does not cover.
+  logic check_live;
+  logic entry_new;
+  logic entry_covered;
+  logic gear_covered;
+  logic entry_covered_now;
+  logic gear_covered_now;
+
+  assign entry_covered_now = covers(inv_check, entry_vpn, entry_pasid);
+  assign gear_covered_now = covers(inv_check, gear_vpn, gear_pasid);
+
+  assign check_live = inv_active & inv_active_q;
+  assign entry_check = check_live & ~entry_new & entry_piece & ~entry_drop & ~entry_clear & (entry_epoch == inv_check.epoch);
+  assign entry_cancel = entry_check & entry_covered;
   assign entry_pass = entry_check & ~entry_cancel;
-  assign gear_check = inv_active & gear_piece & ~gear_clear & (gear_epoch == inv_check.epoch);
-  assign gear_cancel = gear_check & covers(inv_check, gear_vpn, gear_pasid);
+  assign gear_check = check_live & gear_piece & ~gear_clear & (gear_epoch == inv_check.epoch);
+  assign gear_cancel = gear_check & gear_covered;
   assign gear_pass = gear_check & ~gear_cancel;
   assign gear_hold = inv_active & ~gear_clear & (gear_epoch == inv_check.epoch);
 
@@ -250,6 +266,12 @@ module rbt_fmt
   assign write = move_first | move_next;
   assign head_pop = move_first | drop_first | move_next | drop_next;
   assign own_after = move_first | (pack_gear & ~gear_start);
+
+  always_ff @(posedge clk) begin
+    entry_new <= capture;
+    entry_covered <= entry_covered_now;
+    gear_covered <= move_first ? entry_covered_now : gear_covered_now;
+  end
 
   always_ff @(posedge clk) begin
     if (rst_h) begin
@@ -455,11 +477,17 @@ module rbt_fmt
       credits <= '0;
       credits_any <= 1'b0;
       host_valid <= 1'b0;
+      host_sop <= 1'b0;
+      host_eop <= 1'b0;
     end else begin
       credit_q <= host_credit;
       credits <= credit_next;
       credits_any <= (credit_next != '0);
       host_valid <= take;
+      if (take) begin
+        host_sop <= gear_sop;
+        host_eop <= gear_eop;
+      end
     end
   end
 
@@ -471,8 +499,6 @@ module rbt_fmt
   );
 
   always_ff @(posedge host_clk) begin
-    host_sop <= gear_sop;
-    host_eop <= gear_eop;
     host_addr <= gear_addr;
     host_be <= {gear_high_be, gear_low_be};
     host_data <= {gear_high, gear_low};

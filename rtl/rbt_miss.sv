@@ -19,7 +19,7 @@ module rbt_miss
   output logic [BANKS-1:0]                  free_any,
   output logic [BANKS-1:0][ENTRY_W-1:0]     free_entry,
   input  logic [BANKS-1:0]                  join_entry,
-  input  logic [BANKS-1:0][ENTRY_W-1:0]     join_index,
+  input  logic [BANKS-1:0][ENTRIES-1:0]     join_onehot,
   input  logic [BANKS-1:0]                  alloc_entry,
   input  logic [BANKS-1:0][VPN_W-1:0]       alloc_vpn,
   input  logic [BANKS-1:0][PASID_W-1:0]     alloc_pasid,
@@ -62,7 +62,8 @@ module rbt_miss
   output logic [BANKS-1:0]                  fill_drop,
 
   // INVALIDATION
-  input  logic                              mark,
+  input  logic                              mark,              // compare cycle
+  input  logic                              mark_apply,        // write cycle of the marks
   input  logic                              mark_keep_waiting,
   output logic                              cancel_busy,
 
@@ -84,9 +85,9 @@ module rbt_miss
 
   // ENTRY STATE
   entry_state_t       state_q [TOTAL];
-  logic [VPN_W-1:0]   vpn_q [TOTAL];
-  logic [PASID_W-1:0] pasid_q [TOTAL];
-  logic [PPN_W-1:0]   ppn_q [TOTAL];
+  logic [TOTAL-1:0][VPN_W-1:0] vpn_q;    // packed, so no memory is inferred from the per-entry clocks
+  logic [TOTAL-1:0][PASID_W-1:0] pasid_q;
+  logic [TOTAL-1:0][PPN_W-1:0] ppn_q;
   logic [COUNT_W-1:0] count_q [TOTAL];
   logic [TOTAL-1:0]   stale_q;
   logic [TOTAL-1:0]   req_pend_q;
@@ -141,13 +142,24 @@ module rbt_miss
       allocatable[i] = (state_q[i] == ST_FREE) && !free_pend_q[i] && !cmd_busy[i];
       equal[i] = (((vpn_q[i] ^ cmp_vpn[i / ENTRIES]) & cmp_mask) == '0)
                  && (cmp_any_pasid || (pasid_q[i] == cmp_pasid[i / ENTRIES]));
-      mark_hit[i] = mark && live_flat[i] && equal[i]
-                    && !(mark_keep_waiting && state_q[i] == ST_WAITING);
+      mark_hit[i] = live_flat[i] && equal[i] && !(mark_keep_waiting && state_q[i] == ST_WAITING);
       fill_inflight[i] = fill_busy[i / ENTRIES] && (fill_busy_entry[i / ENTRIES] == ENTRY_W'(i % ENTRIES));
       match[i / ENTRIES][i % ENTRIES] = live_flat[i] && equal[i];
       live[i / ENTRIES][i % ENTRIES] = live_flat[i];
     end
   end
+
+  // STALE MARKS
+  // The compare is registered and written in the next cycle. Completions and frees wait
+  // in both cycles, so no entry that was compared changes state in between.
+  logic [TOTAL-1:0] mark_hit_q;
+  logic [TOTAL-1:0] mark_set;
+
+  always_ff @(posedge clk) begin
+    mark_hit_q <= mark ? mark_hit : '0;
+  end
+
+  assign mark_set = mark_apply ? mark_hit_q : '0;
 
   // FREE ENTRIES
   // The two lowest allocatable entries of each bank are registered. An entry stops being
@@ -216,12 +228,15 @@ module rbt_miss
   logic [INDEX_W-1:0] info_select_q;
   logic [INDEX_W-1:0] info_read_q;
   logic               info_touch_q;
+  logic               info_differ_q;             // select and last read differ
+  logic [INDEX_W-1:0] info_select_next;
   logic               info_go;
   logic               cpl_held_q;
   logic [INDEX_W-1:0] cpl_index;
   logic [INDEX_W-1:0] req_pick_q;
 
-  assign info_go = (info_select_q != info_read_q) || info_touch_q;
+  assign info_go = info_differ_q || info_touch_q;
+  assign info_select_next = (32'(info_bank) < BANKS) ? INDEX_W'(info_bank * ENTRIES + info_entry) : '0;
 
   always_comb begin
     if (info_go) begin
@@ -248,10 +263,14 @@ module rbt_miss
       info_select_q <= '0;
       info_read_q <= '1;
       info_touch_q <= 1'b0;
+      info_differ_q <= 1'b1;
     end else begin
-      info_select_q <= (32'(info_bank) < BANKS) ? INDEX_W'(info_bank * ENTRIES + info_entry) : '0;
+      info_select_q <= info_select_next;
       if (info_go) begin
         info_read_q <= info_select_q;
+        info_differ_q <= info_select_next != info_select_q;
+      end else begin
+        info_differ_q <= info_select_next != info_read_q;
       end
       info_touch_q <= 1'b0;
       for (int b = 0; b < BANKS; b++) begin
@@ -279,12 +298,16 @@ module rbt_miss
   end
 
   // COMPLETION, held one cycle before it is decoded
-  // It waits while the entries are marked, so a stale marking is always seen.
+  // It waits while the entries are marked, so a stale marking is always seen. Its entry
+  // and bank are decoded and its generation compared as it is taken. The generation only
+  // moves under a q reset, which discards a held completion within two cycles.
   ats_cpl_t           cpl_q;
+  logic [TOTAL-1:0]   cpl_onehot_q;
+  logic [BANKS-1:0]   cpl_bank_onehot_q;
+  logic               cpl_current_q;
   logic               cpl_process;
   logic [BANK_W-1:0]  cpl_bank;
   logic [ENTRY_W-1:0] cpl_entry;
-  logic [GEN_W-1:0]   cpl_generation;
   logic               cpl_bank_ok;
   logic               cpl_waiting;
   logic               cpl_stale;
@@ -295,16 +318,22 @@ module rbt_miss
 
   assign cpl_entry = cpl_q.tag[ENTRY_W-1:0];
   assign cpl_bank = cpl_q.tag[ENTRY_W +: BANK_W];
-  assign cpl_generation = cpl_q.tag[ATS_TAG_W-1 -: GEN_W];
   assign cpl_bank_ok = 32'(cpl_bank) < BANKS;
   assign cpl_index = cpl_bank_ok ? INDEX_W'(cpl_bank * ENTRIES + cpl_entry) : '0;
 
-  assign cpl_waiting = cpl_bank_ok && !rst_q && (cpl_generation == generation_q)
-                       && (state_q[cpl_index] == ST_WAITING);
-  assign cpl_stale = stale_q[cpl_index];
+  always_comb begin
+    cpl_waiting = 1'b0;
+    cpl_stale = 1'b0;
+    for (int i = 0; i < TOTAL; i++) begin
+      cpl_waiting = cpl_waiting | (cpl_onehot_q[i] && state_q[i] == ST_WAITING);
+      cpl_stale = cpl_stale | (cpl_onehot_q[i] && stale_q[i]);
+    end
+    cpl_waiting = cpl_waiting && cpl_current_q && !rst_q;
+  end
+
   assign cpl_keep = cpl_waiting && !cpl_stale;
-  assign cpl_process = cpl_held_q && !mark
-                       && (!cpl_keep || cpl_q.fault || (!fill_busy[cpl_bank] && !info_go));
+  assign cpl_process = cpl_held_q && !mark && !mark_apply
+                       && (!cpl_keep || cpl_q.fault || (((cpl_bank_onehot_q & fill_busy) == '0) && !info_go));
   assign cpl_ready = !rst && !rst_q && !cpl_held_q;
   assign cpl_good = cpl_process && cpl_keep && !cpl_q.fault;
   assign cpl_fault = cpl_process && cpl_keep && cpl_q.fault;
@@ -322,7 +351,16 @@ module rbt_miss
 
   always_ff @(posedge clk) begin
     if (cpl_valid && cpl_ready) begin
+      logic [BANK_W-1:0] bank;
+      bank = cpl.tag[ENTRY_W +: BANK_W];
       cpl_q <= cpl;
+      cpl_current_q <= (32'(bank) < BANKS) && (cpl.tag[ATS_TAG_W-1 -: GEN_W] == generation_q);
+      for (int b = 0; b < BANKS; b++) begin
+        cpl_bank_onehot_q[b] <= bank == BANK_W'(b);
+      end
+      for (int i = 0; i < TOTAL; i++) begin
+        cpl_onehot_q[i] <= (32'(bank) < BANKS) && (INDEX_W'(bank * ENTRIES + cpl.tag[ENTRY_W-1:0]) == INDEX_W'(i));
+      end
     end
   end
 
@@ -331,7 +369,7 @@ module rbt_miss
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      fill_load[b] = cpl_good && (cpl_bank == BANK_W'(b));
+      fill_load[b] = cpl_good && cpl_bank_onehot_q[b];
       fill_drop[b] = stale_q[b*ENTRIES + 32'(fill_busy_entry[b])];
     end
   end
@@ -502,11 +540,16 @@ module rbt_miss
     logic cmd_taken;
     logic key_clk;
     logic ppn_clk;
+    logic [COUNT_W-1:0] count_up;
+    logic [COUNT_W-1:0] count_down;
+
+    assign count_up = count_q[i] + 1'b1;
+    assign count_down = count_q[i] - 1'b1;
 
     assign allocate = alloc_entry[B] && free_entry[B] == ENTRY_W'(E);
-    assign joined = join_entry[B] && join_index[B] == ENTRY_W'(E);
+    assign joined = join_entry[B] && join_onehot[B][E];
     assign parked = park_done_valid && park_done_bank == BANK_W'(B) && park_done_entry == ENTRY_W'(E);
-    assign completed = cpl_process && cpl_index == INDEX_W'(i);
+    assign completed = cpl_process && cpl_onehot_q[i];
     assign again_taken = again_go && req_pick_q == INDEX_W'(i);
     assign cmd_taken = cmd_load && cmd_pick == INDEX_W'(i);
 
@@ -516,7 +559,7 @@ module rbt_miss
                       && count_q[i] == '0 && entry_idle[i]
                       && !replay_pend_q[i] && !cancel_pend_q[i] && !free_pend_q[i]
                       && !cmd_busy[i] && !cmd_recent[i] && !fill_inflight[i]
-                      && !joined && !mark && !q_reset_start;
+                      && !joined && !mark && !mark_apply && !q_reset_start;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -528,8 +571,12 @@ module rbt_miss
         free_pend_q[i] <= 1'b0;
         count_q[i] <= '0;
       end else begin
-        // pieces joined and not yet parked
-        count_q[i] <= count_q[i] + COUNT_W'(allocate || joined) - COUNT_W'(parked);
+        // pieces joined and not yet parked, the late admission only picks
+        if (allocate || joined) begin
+          count_q[i] <= parked ? count_q[i] : count_up;
+        end else begin
+          count_q[i] <= parked ? count_down : count_q[i];
+        end
 
         if (again_taken) begin
           req_pend_q[i] <= 1'b0;
@@ -568,7 +615,7 @@ module rbt_miss
         end
 
         // invalidation marking
-        if (mark_hit[i]) begin
+        if (mark_set[i]) begin
           stale_q[i] <= 1'b1;
           cancel_pend_q[i] <= 1'b1;
           replay_pend_q[i] <= 1'b0;
@@ -581,7 +628,7 @@ module rbt_miss
         if (q_reset_start) begin
           case (state_q[i])
             ST_WAITING: begin
-              if (stale_q[i] || mark_hit[i]) begin
+              if (stale_q[i] || mark_set[i]) begin
                 state_q[i] <= ST_DRAINING;
               end else begin
                 req_pend_q[i] <= 1'b1;

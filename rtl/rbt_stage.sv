@@ -208,15 +208,27 @@ module rbt_stage
   queued_t            push0;
   queued_t            push1;
   queued_t            head_next;
+  queued_t            head_kept;
+  queued_t            head_popped;
+  logic [QUEUE_W-1:0] queue_head_second;
+  logic [QUEUE_W:0]   queue_count_pushed;
+  logic [QUEUE_W:0]   queue_count_popped;
   logic [1:0]         push_count;
 
+  // The pop comes late from the pairing, so both next heads and both counts are formed
+  // from flops and the pop only picks. A pop always finds a result in the queue.
   assign push0 = result_valid[0] ? queued_of(result0) : queued_of(result1);
   assign push1 = queued_of(result1);
   assign push_count = 2'(result_valid[0]) + 2'(result_valid[1]);
-  assign queue_head_next = queue_step(queue_head, 2'(result_pop));
+  assign queue_head_second = queue_step(queue_head, 2'd1);
+  assign queue_head_next = result_pop ? queue_head_second : queue_head;
   assign queue_tail_second = queue_step(queue_tail, 2'd1);
-  assign queue_count_next = queue_count + (QUEUE_W+1)'(push_count) - (QUEUE_W+1)'(result_pop);
-  assign head_next = (queue_count - (QUEUE_W+1)'(result_pop) == '0) ? push0 : queue_mem[queue_head_next];
+  assign queue_count_pushed = queue_count + (QUEUE_W+1)'(push_count);
+  assign queue_count_popped = queue_count_pushed - 1'b1;
+  assign queue_count_next = result_pop ? queue_count_popped : queue_count_pushed;
+  assign head_kept = (queue_count == '0) ? push0 : queue_mem[queue_head];
+  assign head_popped = (queue_count == (QUEUE_W+1)'(1)) ? push0 : queue_mem[queue_head_second];
+  assign head_next = result_pop ? head_popped : head_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -230,8 +242,13 @@ module rbt_stage
       queue_head <= queue_head_next;
       queue_tail <= queue_step(queue_tail, push_count);
       queue_count <= queue_count_next;
-      result_ok <= (queue_count_next != '0);
-      result_room <= (queue_count_next <= (QUEUE_W+1)'(QUEUE - RESULT_ROOM));
+      if (result_pop) begin
+        result_ok <= (queue_count_popped != '0);
+        result_room <= (queue_count_popped <= (QUEUE_W+1)'(QUEUE - RESULT_ROOM));
+      end else begin
+        result_ok <= (queue_count_pushed != '0);
+        result_room <= (queue_count_pushed <= (QUEUE_W+1)'(QUEUE - RESULT_ROOM));
+      end
       if (result_pop) begin
         queue_valid[queue_head] <= 1'b0;
       end
@@ -256,7 +273,11 @@ module rbt_stage
   always_ff @(posedge clk) begin
     result <= head_next;
     for (int i = 0; i < TOTAL; i++) begin
-      result_entry[i] <= (head_next.index == INDEX_W'(i));
+      if (result_pop) begin
+        result_entry[i] <= (head_popped.index == INDEX_W'(i));
+      end else begin
+        result_entry[i] <= (head_kept.index == INDEX_W'(i));
+      end
     end
   end
 

@@ -141,7 +141,7 @@ module rbt_xlate
   logic [BANKS-1:0]              free_any;
   logic [BANKS-1:0][ENTRY_W-1:0] free_entry;
   logic [BANKS-1:0]              join_entry;
-  logic [BANKS-1:0][ENTRY_W-1:0] join_index;
+  logic [BANKS-1:0][ENTRIES-1:0] join_onehot;
   logic [BANKS-1:0]              alloc_entry;
   logic [BANKS-1:0][VPN_W-1:0]   alloc_vpn;
   logic [BANKS-1:0][PASID_W-1:0] alloc_pasid;
@@ -154,10 +154,11 @@ module rbt_xlate
   // WALK STATE
   typedef enum logic [2:0] {
     WALK_IDLE = 3'd0,
-    WALK_MARK = 3'd1,
-    WALK_RUN = 3'd2,
-    WALK_LAST = 3'd3,                            // compare of the last walk read
-    WALK_CANCEL = 3'd4                           // waiting for every cancel to be taken
+    WALK_MARK = 3'd1,                            // entries compared with the range
+    WALK_APPLY = 3'd2,                           // stale marks written
+    WALK_RUN = 3'd3,
+    WALK_LAST = 3'd4,                            // compare of the last walk read
+    WALK_CANCEL = 3'd5                           // waiting for every cancel to be taken
   } walk_state_t;
 
   walk_state_t        walk_state_q;
@@ -170,12 +171,11 @@ module rbt_xlate
   logic [BANK_W-1:0]  walk_bank_q;
   logic [SET_W-1:0]   walk_set_q;
   logic [BANKS-1:0]   walk_cover;
-  logic               marking;
+  logic               marking;                 // copies of the two marking states
+  logic               applying;
   logic               cancel_busy;
   logic               q_reset_seen_q;
   logic               inv_take;
-
-  assign marking = (walk_state_q == WALK_MARK);
 
   // ORDER OF THE WAITING PIECES
   // The banks of the pieces behind the head write, oldest first. Their data waits in the
@@ -227,18 +227,22 @@ module rbt_xlate
   // The entry match of the next write is computed while the head write waits and is
   // registered when the head moves on. An allocation of the head write in that cycle is
   // not yet in the entries, so it is added for a piece of the same page in the same bank.
+  // The head pieces are also kept one-hot by bank, and their entry matches by bank, so
+  // that admission decides per bank without selecting by the bank number.
   logic                          head_valid_q;
   logic                          head_two_q;
   logic [1:0][BANK_W-1:0]        head_bank_q;
-  logic [1:0][ENTRIES-1:0]       head_match_q;
+  logic [1:0][BANKS-1:0]         head_lane_q;    // zero for an unused second piece
+  logic [BANKS-1:0][ENTRIES-1:0] head_match_q;
   logic [1:0][NEED_W-1:0]        head_need_q;
   logic [NEED_W:0]               head_need_sum_q;
+  logic [BANKS-1:0]              bank_used;
 
   logic [BANK_W-1:0]             next_bank [2];
   logic                          next_two;
   logic                          next_ready;
   logic                          head_load;
-  logic [1:0][ENTRIES-1:0]       next_match;
+  logic [BANKS-1:0][ENTRIES-1:0] next_match;
   logic [1:0][NEED_W-1:0]        next_need;
   logic [ORDER_W-1:0]            order_second;
 
@@ -248,9 +252,11 @@ module rbt_xlate
   assign next_two = !order_last_q[order_head_q];
   assign next_ready = (order_count_q != '0) && (!next_two || order_count_q >= (ORDER_W+1)'(2));
 
+  assign bank_used = head_lane_q[0] | head_lane_q[1];
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      probe_next[b] = head_valid_q && (head_bank_q[0] == BANK_W'(b) || (head_two_q && head_bank_q[1] == BANK_W'(b)));
+      probe_next[b] = head_valid_q && bank_used[b];
       if (marking) begin
         cmp_vpn[b] = walk_vpn_q;
         cmp_pasid[b] = walk_pasid_q;
@@ -267,92 +273,90 @@ module rbt_xlate
   // ADMISSION
   // A hit whose page still has a live entry joins it, so that it cannot overtake the
   // parked pieces of that page.
-  logic [SLOT_W:0]         slot_count_q;
-  logic                    verdict_held_q;
-  logic                    verdict_fault_q;
-  logic                    verdict_present;
-  logic                    head_drop;
-  logic                    head_present;
-  logic [1:0]              use_piece;
-  logic [1:0]              piece_hit;
-  logic [1:0]              piece_match;
-  logic [1:0][ENTRY_W-1:0] piece_join;
-  logic [1:0]              piece_miss;
-  logic [1:0]              piece_alloc;
-  logic [1:0]              piece_room;
-  logic [1:0][ENTRY_W-1:0] piece_entry;
-  logic                    slots_ok;
-  logic [NEED_W:0]         slots_need;
-  logic                    admit;
-  logic                    admit_keep;
-  logic                    admit_take;
+  logic [SLOT_W:0]               slot_count_q;
+  logic                          verdict_held_q;
+  logic                          verdict_fault_q;
+  logic                          verdict_present;
+  logic                          head_drop;
+  logic                          head_present;
+  logic [BANKS-1:0]              bank_hit;
+  logic [BANKS-1:0]              bank_match;
+  logic [BANKS-1:0]              bank_miss;
+  logic [BANKS-1:0]              bank_alloc;
+  logic [BANKS-1:0]              bank_room;
+  logic [BANKS-1:0][ENTRY_W-1:0] bank_entry;
+  logic [1:0]                    piece_miss;
+  logic [1:0]                    piece_alloc;
+  logic [1:0][ENTRY_W-1:0]       piece_entry;
+  logic [1:0]                    piece_fits;
+  logic                          sum_fits;
+  logic                          slots_ok;
+  logic                          admit;
+  logic                          admit_keep;
+  logic                          admit_take;
 
-  assign use_piece = {head_two_q, 1'b1};
   assign verdict_present = verdict_held_q || verdict_valid;
   assign head_drop = verdict_held_q ? verdict_fault_q : verdict.fault;
-  assign head_present = head_valid_q && head_done[head_bank_q[0]] && (!head_two_q || head_done[head_bank_q[1]]);
+  assign head_present = head_valid_q && ((head_done | ~bank_used) == '1);
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      logic [ENTRIES-1:0] joinable;
-      joinable = head_match_q[k] & entry_live[head_bank_q[k]];
-      piece_hit[k] = head_hit[head_bank_q[k]];
-      piece_match[k] = |joinable;
-      piece_join[k] = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      logic [ENTRY_W-1:0] joined;
+      join_onehot[b] = head_match_q[b] & entry_live[b];
+      joined = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (joinable[e]) begin
-          piece_join[k] = piece_join[k] | ENTRY_W'(e);
+        if (join_onehot[b][e]) begin
+          joined = joined | ENTRY_W'(e);
         end
       end
-      piece_miss[k] = !piece_hit[k] || piece_match[k];
-      piece_alloc[k] = !piece_hit[k] && !piece_match[k];
-      piece_room[k] = !use_piece[k] || !piece_alloc[k] || free_any[head_bank_q[k]];
-      piece_entry[k] = piece_match[k] ? piece_join[k] : free_entry[head_bank_q[k]];
+      bank_hit[b] = head_hit[b];
+      bank_match[b] = |join_onehot[b];
+      bank_miss[b] = !bank_hit[b] || bank_match[b];
+      bank_alloc[b] = !bank_hit[b] && !bank_match[b];
+      bank_room[b] = !bank_used[b] || !bank_alloc[b] || free_any[b];
+      bank_entry[b] = bank_match[b] ? joined : free_entry[b];
     end
   end
 
   always_comb begin
-    case ({head_two_q && piece_miss[1], piece_miss[0]})
-      2'b01: begin
-        slots_ok = slot_count_q >= (SLOT_W+1)'(head_need_q[0]);
-        slots_need = (NEED_W+1)'(head_need_q[0]);
+    for (int k = 0; k < 2; k++) begin
+      piece_miss[k] = |(head_lane_q[k] & bank_miss);
+      piece_alloc[k] = |(head_lane_q[k] & bank_alloc);
+      piece_entry[k] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (head_lane_q[k][b]) begin
+          piece_entry[k] = piece_entry[k] | bank_entry[b];
+        end
       end
-      2'b10: begin
-        slots_ok = slot_count_q >= (SLOT_W+1)'(head_need_q[1]);
-        slots_need = (NEED_W+1)'(head_need_q[1]);
-      end
-      2'b11: begin
-        slots_ok = slot_count_q >= (SLOT_W+1)'(head_need_sum_q);
-        slots_need = head_need_sum_q;
-      end
-      default: begin
-        slots_ok = 1'b1;
-        slots_need = '0;
-      end
+    end
+  end
+
+  // The three slot compares start from flops, and the misses only pick one.
+  assign piece_fits[0] = slot_count_q >= (SLOT_W+1)'(head_need_q[0]);
+  assign piece_fits[1] = slot_count_q >= (SLOT_W+1)'(head_need_q[1]);
+  assign sum_fits = slot_count_q >= (SLOT_W+1)'(head_need_sum_q);
+
+  always_comb begin
+    case (piece_miss)
+      2'b01: slots_ok = piece_fits[0];
+      2'b10: slots_ok = piece_fits[1];
+      2'b11: slots_ok = sum_fits;
+      default: slots_ok = 1'b1;
     endcase
   end
 
-  assign admit_keep = result_room && (&piece_room) && slots_ok;
+  assign admit_keep = result_room && ((bank_room) == '1) && slots_ok;
   assign admit = !rst && head_present && verdict_present && (head_drop || admit_keep);
   assign admit_take = admit && !head_drop;
   assign verdict_ready = !rst && !verdict_held_q;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      queue_pop[b] = 1'b0;
-      join_entry[b] = 1'b0;
-      join_index[b] = '0;
-      alloc_entry[b] = 1'b0;
+      queue_pop[b] = admit && bank_used[b];
+      join_entry[b] = admit_take && bank_used[b] && bank_match[b];
+      alloc_entry[b] = admit_take && bank_used[b] && bank_alloc[b];
       alloc_vpn[b] = head_piece[b].vpn;
       alloc_pasid[b] = head_piece[b].pasid;
-      for (int k = 0; k < 2; k++) begin
-        if (use_piece[k] && head_bank_q[k] == BANK_W'(b)) begin
-          queue_pop[b] = admit;
-          join_entry[b] = admit_take && piece_match[k];
-          join_index[b] = piece_join[k];
-          alloc_entry[b] = admit_take && piece_alloc[k];
-        end
-      end
     end
   end
 
@@ -376,11 +380,13 @@ module rbt_xlate
   assign head_load = (!head_valid_q || admit) && next_ready && !marking;
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      next_match[k] = entry_match[next_bank[k]];
-      if (alloc_entry[next_bank[k]] && probe_next[next_bank[k]] && probe_same[next_bank[k]]) begin
-        next_match[k][free_entry[next_bank[k]]] = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      next_match[b] = entry_match[b];
+      if (alloc_entry[b] && probe_next[b] && probe_same[b]) begin
+        next_match[b][free_entry[b]] = 1'b1;
       end
+    end
+    for (int k = 0; k < 2; k++) begin
       next_need[k] = probe_need[next_bank[k]];
     end
   end
@@ -400,6 +406,10 @@ module rbt_xlate
       head_two_q <= next_two;
       head_bank_q[0] <= next_bank[0];
       head_bank_q[1] <= next_bank[1];
+      for (int b = 0; b < BANKS; b++) begin
+        head_lane_q[0][b] <= next_bank[0] == BANK_W'(b);
+        head_lane_q[1][b] <= next_two && next_bank[1] == BANK_W'(b);
+      end
       head_match_q <= next_match;
       head_need_q <= next_need;
       head_need_sum_q <= (NEED_W+1)'(next_need[0]) + (NEED_W+1)'(next_two ? next_need[1] : '0);
@@ -407,13 +417,16 @@ module rbt_xlate
   end
 
   // ORDER UPDATE
-  logic [1:0] order_pop;
+  // The count after the takes is formed first, and the late head load only picks.
+  logic [ORDER_W:0] order_taken;
+  logic [ORDER_W:0] order_left;
+  logic [ORDER_W:0] order_count_next;
 
-  assign order_pop = head_load ? (next_two ? 2'd2 : 2'd1) : 2'd0;
+  assign order_taken = order_count_q + (ORDER_W+1)'(take0) + (ORDER_W+1)'(take1);
+  assign order_left = order_taken - (next_two ? (ORDER_W+1)'(2) : (ORDER_W+1)'(1));
+  assign order_count_next = head_load ? order_left : order_taken;
 
   always_ff @(posedge clk) begin
-    logic [ORDER_W:0] count_next;
-    count_next = order_count_q + (ORDER_W+1)'(take0) + (ORDER_W+1)'(take1) - (ORDER_W+1)'(order_pop);
     if (rst) begin
       order_head_q <= '0;
       order_tail_q <= '0;
@@ -421,11 +434,18 @@ module rbt_xlate
       order_room_one_q <= 1'b0;
       order_room_two_q <= 1'b0;
     end else begin
-      order_head_q <= order_head_q + ORDER_W'(order_pop);
+      if (head_load) begin
+        order_head_q <= next_two ? ORDER_W'(order_head_q + 2'd2) : order_second;
+      end
       order_tail_q <= order_tail_q + ORDER_W'(take0) + ORDER_W'(take1);
-      order_count_q <= count_next;
-      order_room_one_q <= count_next <= (ORDER_W+1)'(ORDER - 1);
-      order_room_two_q <= count_next <= (ORDER_W+1)'(ORDER - 2);
+      order_count_q <= order_count_next;
+      if (head_load) begin
+        order_room_one_q <= order_left <= (ORDER_W+1)'(ORDER - 1);
+        order_room_two_q <= order_left <= (ORDER_W+1)'(ORDER - 2);
+      end else begin
+        order_room_one_q <= order_taken <= (ORDER_W+1)'(ORDER - 1);
+        order_room_two_q <= order_taken <= (ORDER_W+1)'(ORDER - 2);
+      end
     end
   end
 
@@ -441,13 +461,29 @@ module rbt_xlate
   end
 
   // SLOT RESERVATION
+  // Every outcome of the admission is formed from flops, and the admission picks one.
+  logic [SLOT_W:0] slot_base;
+  logic [SLOT_W:0] slot_after_first;
+  logic [SLOT_W:0] slot_after_second;
+  logic [SLOT_W:0] slot_after_both;
+
+  assign slot_base = slot_count_q + (SLOT_W+1)'(slot_release);
+  assign slot_after_first = slot_base - (SLOT_W+1)'(head_need_q[0]);
+  assign slot_after_second = slot_base - (SLOT_W+1)'(head_need_q[1]);
+  assign slot_after_both = slot_base - (SLOT_W+1)'(head_need_sum_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_count_q <= (SLOT_W+1)'(SLOTS);
     end else if (admit_take) begin
-      slot_count_q <= slot_count_q + (SLOT_W+1)'(slot_release) - (SLOT_W+1)'(slots_need);
+      case (piece_miss)
+        2'b01: slot_count_q <= slot_after_first;
+        2'b10: slot_count_q <= slot_after_second;
+        2'b11: slot_count_q <= slot_after_both;
+        default: slot_count_q <= slot_base;
+      endcase
     end else begin
-      slot_count_q <= slot_count_q + (SLOT_W+1)'(slot_release);
+      slot_count_q <= slot_base;
     end
   end
 
@@ -457,8 +493,15 @@ module rbt_xlate
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
+      logic [PPN_W-1:0] ppn;
+      ppn = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (head_lane_q[k][b]) begin
+          ppn = ppn | head_ppn[b];
+        end
+      end
       result_next[k].hit = !piece_miss[k];
-      result_next[k].ppn = piece_miss[k] ? '0 : head_ppn[head_bank_q[k]];
+      result_next[k].ppn = piece_miss[k] ? '0 : ppn;
       result_next[k].bank = head_bank_q[k];
       result_next[k].entry = piece_miss[k] ? piece_entry[k] : '0;
       result_next[k].epoch = head_epoch[head_bank_q[k]];
@@ -475,8 +518,8 @@ module rbt_xlate
     end else begin
       admit_valid <= admit;
       admit_drop <= admit && head_drop;
-      result_valid <= admit_take ? use_piece : 2'b00;
-      new_valid_q <= admit_take ? (use_piece & piece_alloc) : 2'b00;
+      result_valid <= admit_take ? {head_two_q, 1'b1} : 2'b00;
+      new_valid_q <= admit_take ? piece_alloc : 2'b00;
     end
   end
 
@@ -543,14 +586,21 @@ module rbt_xlate
 
   // Fills hold from the cycle an invalidation is taken until its walk is over, so a fill
   // write never meets a walk read of its set.
-  assign fill_hold = inv_take || (walk_state_q == WALK_MARK) || (walk_state_q == WALK_RUN);
+  assign fill_hold = inv_take || marking || applying || (walk_state_q == WALK_RUN);
 
+  // The entries are compared with the range in the marking cycle and marked stale in the
+  // next one. The two states also have flops of their own, because they select the
+  // compare inputs of every entry.
   always_ff @(posedge clk) begin
     if (rst || rst_q) begin
       walk_state_q <= WALK_IDLE;
       inv_done <= 1'b0;
+      marking <= 1'b0;
+      applying <= 1'b0;
     end else begin
       inv_done <= 1'b0;
+      marking <= inv_take;
+      applying <= marking;
       case (walk_state_q)
         WALK_IDLE: begin
           if (inv_take) begin
@@ -558,6 +608,9 @@ module rbt_xlate
           end
         end
         WALK_MARK: begin
+          walk_state_q <= WALK_APPLY;
+        end
+        WALK_APPLY: begin
           walk_state_q <= WALK_RUN;
         end
         WALK_RUN: begin
@@ -688,7 +741,7 @@ module rbt_xlate
     .free_any          (free_any),
     .free_entry        (free_entry),
     .join_entry        (join_entry),
-    .join_index        (join_index),
+    .join_onehot       (join_onehot),
     .alloc_entry       (alloc_entry),
     .alloc_vpn         (alloc_vpn),
     .alloc_pasid       (alloc_pasid),
@@ -722,6 +775,7 @@ module rbt_xlate
     .fill_busy_entry   (fill_busy_entry),
     .fill_drop         (fill_drop),
     .mark              (marking),
+    .mark_apply        (applying),
     .mark_keep_waiting (walk_keep_q),
     .cancel_busy       (cancel_busy),
     .ats_fault         (ev_ats_fault),

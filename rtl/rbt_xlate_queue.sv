@@ -46,10 +46,10 @@ module rbt_xlate_queue
   endfunction
 
   // STORAGE
-  piece_t             piece_q [DEPTH];
-  logic [NEED_W-1:0]  need_q [DEPTH];
+  piece_t [DEPTH-1:0] piece_q;    // packed, so no memory is inferred from the per-entry clocks
+  logic [DEPTH-1:0][NEED_W-1:0] need_q;
   logic [DEPTH-1:0]   hit_q;
-  logic [PPN_W-1:0]   ppn_q [DEPTH];
+  logic [DEPTH-1:0][PPN_W-1:0] ppn_q;
   logic [DEPTH-1:0]   epoch_q;
   logic [DEPTH-1:0]   valid_q;
   logic [DEPTH-1:0]   done_q;
@@ -63,6 +63,13 @@ module rbt_xlate_queue
   logic [PTR_W-1:0]   second;
 
   assign second = next_ptr(head_q);
+
+  // The pop comes late from the admission, so it only picks between two counts.
+  logic [COUNT_W-1:0] count_pushed;
+  logic [COUNT_W-1:0] count_popped;
+
+  assign count_pushed = count_q + COUNT_W'(push);
+  assign count_popped = count_pushed - 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,8 +88,13 @@ module rbt_xlate_queue
       if (result_valid) begin
         result_ptr_q <= next_ptr(result_ptr_q);
       end
-      count_q <= count_q + COUNT_W'(push) - COUNT_W'(pop);
-      full <= (count_q + COUNT_W'(push) - COUNT_W'(pop)) == COUNT_W'(DEPTH);
+      if (pop) begin
+        count_q <= count_popped;
+        full <= count_popped == COUNT_W'(DEPTH);
+      end else begin
+        count_q <= count_pushed;
+        full <= count_pushed == COUNT_W'(DEPTH);
+      end
     end
   end
 

@@ -1041,6 +1041,9 @@ module rbt_xlate_tb;
     if (p_hit[p]) begin
       fail("hit after the invalidation of a cached page");
     end
+    // Every page is dropped first, so that the 32 pages find free ways. Otherwise a set
+    // left full by earlier tests evicts one of them, depending on the victim pointer.
+    invalidate('0, '1, '0, 1, 0, 0);
     for (int i = 0; i < 32; i++) begin
       write(va_of(VPN_W'(45'h0a0_0000 + i), 0), 64, 20'h54 + 20'(i % 2), 0);
     end
