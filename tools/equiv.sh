@@ -14,7 +14,7 @@ EQUIV=${EQUIV:-eqcheck}
 start=$SECONDS
 
 # The checker refuses paths through a symbolic link, and build/ is one.
-out=$(readlink -f build)/verify/equiv
+out=$(readlink -f "${BUILD_DIR:-build/flow}")/verify/equiv
 [ "$fault" = 1 ] && out=${out}_fault
 rm -rf "$out"
 mkdir -p "$out/in"

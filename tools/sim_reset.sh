@@ -9,7 +9,7 @@ fault=${FAULT:-0}
 SIM=${SIM:-poppy}
 start=$SECONDS
 
-out=build/verify/$test
+out=${BUILD_DIR:-build/flow}/verify/$test
 [ "$fault" = 1 ] && out=${out}_fault
 rm -rf "$out"
 mkdir -p "$out"

@@ -11,7 +11,7 @@ PNR=${PNR:-laypnr}
 SIM=${SIM:-poppy}
 start=$SECONDS
 
-out=build/verify/scan
+out=${BUILD_DIR:-build/flow}/verify/scan
 [ "$fault" = 1 ] && out=${out}_fault
 rm -rf "$out"
 mkdir -p "$out"

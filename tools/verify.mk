@@ -1,6 +1,6 @@
 # VERIFICATION OUTSIDE SIGN-OFF
-# The last layout checkpoint of the flow, the placed one until routing exists.
-VERIFY_LAYOUT  ?= $(BUILD)/3_3_place.odb
+# The last layout checkpoint of the flow: the routed and filled database.
+VERIFY_LAYOUT  ?= $(FINAL)/$(DESIGN).odb
 VERIFY_CHAINS  ?= $(BUILD)/scan_chains.tsv
 VERIFY_THREADS ?= 3
 EQUIV_BUDGET_S ?= 1200
