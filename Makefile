@@ -94,23 +94,55 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/def_to_gds.py
 # CHECKS
 # The stages build and print their figures; the checks judge them against the
 # targets and fail on a miss.
-.PHONY: check-floorplan check-clocks
-check: check-floorplan check-clocks
+.PHONY: check-floorplan check-floorplan-routed check-route check-clocks
+check: check-floorplan check-floorplan-routed check-route check-clocks
+
+floorplan_check = STAGE=$(1) STAGE_INPUT=$< $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/$(1).log 2>&1 \
+	  || { grep -E '^(FAIL|Error)' $(LOGS)/$(1).log; exit 1; }
 
 check-floorplan: $(BUILD)/3_3_place.odb
 	@rm -f $(REPORT)/check_floorplan.txt
-	STAGE=check_floorplan STAGE_INPUT=$< $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
-	  || { grep -E '^(FAIL|Error)' $(LOGS)/check_floorplan.log; exit 1; }
+	$(call floorplan_check,check_floorplan)
 	@grep -c '^PASS' $(REPORT)/check_floorplan.txt | sed 's/^/floorplan rules passed: /'
+
+check-floorplan-routed: $(FINAL)/$(DESIGN).odb
+	@rm -f $(REPORT)/check_floorplan_routed.txt
+	$(call floorplan_check,check_floorplan_routed)
+	@cat $(REPORT)/check_floorplan_routed.txt
+
+# An ECO stage that changed nothing passes its input through, routing and all.
+check-route: $(BUILD)/5_4_eco_func.odb
+	@scripts/check_route.sh $(REPORT)/5_2_detail_route.drc.rpt $(REPORT)/5_2_detail_route.txt
+	@for stage in 5_3_eco_shift 5_4_eco_func; do \
+	  if grep -Eq '^eco_cells_changed +0$$' $(REPORT)/$$stage.txt; then echo "$$stage changed nothing"; \
+	  else scripts/check_route.sh $(REPORT)/$$stage.drc.rpt $(REPORT)/$$stage.txt || exit 1; fi; \
+	done
+
+# CLOCK REPORTS
+# The clock-tree trial is reported at SS on estimated wires, the routed
+# database at every corner on extracted wires, one corner a session.
+CLOCK_CORNERS := SS TT FF
+clock_libs_SS := $(CELL_LIBS)
+clock_libs_TT := $(TYP_CELL_LIBS)
+clock_libs_FF := $(FAST_CELL_LIBS)
 
 $(REPORT)/clock_report.txt: $(BUILD)/4_cts.odb scripts/clock_report.tcl
 	@rm -f $@ $(REPORT)/clock_report.rc
-	-STAGE=clock_report STAGE_INPUT=$< $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1; \
+	-STAGE=clock_report STAGE_INPUT=$< CLOCK_REPORT=$@ $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1; \
 	  echo $$? > $(REPORT)/clock_report.rc
 	@test -f $@ && cat $@ || { tail -5 $(LOGS)/clock_report.log; exit 1; }
 
-check-clocks: $(REPORT)/clock_report.txt
-	@test "$$(cat $(REPORT)/clock_report.rc)" = 0 || { grep FAIL $<; exit 1; }
+$(REPORT)/clock_report_%.txt: $(FINAL)/$(DESIGN).odb scripts/clock_report.tcl
+	@rm -f $@ $(REPORT)/clock_report_$*.rc
+	-STAGE=clock_report_$* STAGE_INPUT=$< CLOCK_REPORT=$@ CLOCK_CORNER=$* CELL_LIBS="$(clock_libs_$*)" \
+	  $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report_$*.log 2>&1; \
+	  echo $$? > $(REPORT)/clock_report_$*.rc
+	@test -f $@ && cat $@ || { tail -5 $(LOGS)/clock_report_$*.log; exit 1; }
+
+check-clocks: $(foreach corner,$(CLOCK_CORNERS),$(REPORT)/clock_report_$(corner).txt)
+	@for corner in $(CLOCK_CORNERS); do \
+	  test "$$(cat $(REPORT)/clock_report_$$corner.rc)" = 0 || { grep FAIL $(REPORT)/clock_report_$$corner.txt; exit 1; }; \
+	done
 
 image: runs/placed.png runs/layout.png
 runs/layout.png: $(FINAL)/$(DESIGN).def flow/save_image.tcl

@@ -1,36 +1,65 @@
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one failed, and the summary line counts
-# them. The flow goes as far as it is built (CI_STAGE).
-CI_LOG   := build/ci
-CI_STAGE ?= 4_cts
-CI_DEF   := build/flow/$(CI_STAGE).def
-CI_JOBS  ?= 4
+# Every step runs even when an earlier one failed, and the summary gives each
+# step's verdict and time. The flow runs to the routed and filled database.
+CI_LOG    := build/ci
+CI_JOBS   ?= 4
+CI_PLACED := $(BUILD)/3_3_place.def
+CI_FINAL  := $(FINAL)/$(DESIGN).def
 
 # Commands with commas are kept in variables, since call splits at commas.
-CI_FUNCTION := signoff run signoff/rbt.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci-function
-CI_LAYOUT   := signoff run signoff/rbt.toml --only placement,macros,grid -D def=$(CI_DEF) -j $(CI_JOBS) --out build/signoff/ci-layout
+# A verdict of sign-off honours signoff/pending (OPEN exits 0).
+CI_SIGNOFF  := signoff run signoff/rbt.toml -D flow=$(BUILD) -D def=$(CI_FINAL) -j $(CI_JOBS)
+CI_FUNCTION := $(CI_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+CI_LAYOUT   := $(CI_SIGNOFF) --only placement,macros,grid --out build/signoff/ci-layout
+CI_ROUTED   := $(CI_SIGNOFF) --only slack,routing,antenna,electrical --out build/signoff/ci-routed
 
 define ci_step
 	@mkdir -p $(CI_LOG)
 	@echo "== $(1)"
-	@if $(2) > $(CI_LOG)/$(1).log 2>&1; then echo "PASS $(1)" >> $(CI_LOG)/summary; tail -4 $(CI_LOG)/$(1).log; \
-	 else echo "FAIL $(1)" >> $(CI_LOG)/summary; tail -30 $(CI_LOG)/$(1).log; fi
+	@start=$$(date +%s); \
+	 if $(2) > $(CI_LOG)/$(1).log 2>&1; then verdict=PASS; tail -4 $(CI_LOG)/$(1).log; \
+	 else verdict=FAIL; tail -30 $(CI_LOG)/$(1).log; fi; \
+	 echo "$$verdict $(1) $$(($$(date +%s) - start)) s" >> $(CI_LOG)/summary
 endef
 
-.PHONY: ci model
+# STEPS
+# Sign-off only reads what the flow has built, so its steps run beside the
+# flow and beside the project's own checks. The own checks share the flow's
+# stamps and run one after another.
+CI_AFTER_FLOW := ci-early ci-layout ci-routed ci-checks
+
+.PHONY: ci model ci-function ci-flow $(CI_AFTER_FLOW)
 ci:
 	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG); : > $(CI_LOG)/summary
-	$(call ci_step,function,$(CI_FUNCTION))
-	$(call ci_step,flow,$(MAKE) $(CI_DEF:.def=.odb))
-	$(call ci_step,early,signoff run signoff/rbt.toml --early $(CI_DEF))
-	$(call ci_step,layout,$(CI_LAYOUT))
-	$(call ci_step,floorplan,$(MAKE) check-floorplan)
-	$(call ci_step,clocks,$(MAKE) check-clocks)
-	$(call ci_step,slack,python3 scripts/pending_slack.py build/flow/reports/$(CI_STAGE).txt signoff/pending)
-	$(call ci_step,equiv,$(MAKE) equiv)
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j 5 --output-sync=target ci-function $(CI_AFTER_FLOW); \
+	 echo "wall time $$(( ($$(date +%s) - start + 30) / 60 )) min"
 	@cat $(CI_LOG)/summary
 	@echo "ci: $$(grep -c '^PASS' $(CI_LOG)/summary) passed, $$(grep -c '^FAIL' $(CI_LOG)/summary) failed"
 	@! grep -q '^FAIL' $(CI_LOG)/summary
+
+ci-function:
+	$(call ci_step,function,$(CI_FUNCTION))
+
+ci-flow:
+	$(call ci_step,flow,$(MAKE) gds)
+
+$(CI_AFTER_FLOW): ci-flow
+
+ci-early:
+	$(call ci_step,early,signoff run signoff/rbt.toml --early $(CI_PLACED))
+
+ci-layout:
+	$(call ci_step,layout,$(CI_LAYOUT))
+
+ci-routed:
+	$(call ci_step,routed,$(CI_ROUTED))
+
+ci-checks:
+	$(call ci_step,route,$(MAKE) check-route)
+	$(call ci_step,floorplan,$(MAKE) check-floorplan check-floorplan-routed)
+	$(call ci_step,clocks,$(MAKE) check-clocks)
+	$(call ci_step,equiv,$(MAKE) equiv)
+	$(call ci_step,scan,$(MAKE) scan-sim)
 
 model:
 	$(MAKE) -C model model

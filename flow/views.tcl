@@ -15,8 +15,10 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# The timer sees the extraction only once it is read back as SPEF.
 extract_parasitics -ext_model_file $::env(RC_RULES)
 write_spef $view_dir/${design}_$corner.spef
+read_spef $view_dir/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 
 # Corner-free views, once. The constraints of both modes go into the views

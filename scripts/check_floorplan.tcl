@@ -1,17 +1,42 @@
-# The placed design and the flow's settings held to the floorplan and scan
-# targets. Every rule prints PASS or FAIL; the run exits 1 on any miss.
+# The placed or routed design and the flow's settings held to the floorplan
+# and scan targets. Every rule prints PASS or FAIL; the run exits 1 on any miss.
 source [file join [file dirname [file normalize [info script]]] .. flow load.tcl]
 source $flow_dir/report_stage.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 set failed 0
-set out [open $report_dir/check_floorplan.txt w]
+set out [open $report_dir/$stage.txt w]
+
+# OPEN ITEMS
+# A miss listed in signoff/pending as STAGE_RULE (check_floorplan_routed_utilization,
+# say) is reported as open and does not fail the run. A listed rule that
+# passes fails, so that the list is kept true.
+set pending {}
+set handle [open [file join $flow_dir .. signoff pending]]
+foreach row [split [read $handle] \n] {
+  if {[regexp {^([^#\s:]+)\s} $row -> key]} {
+    lappend pending $key
+  }
+}
+close $handle
+
 proc rule {name ok detail} {
-  global failed out
-  set text [format "%s %-26s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  global failed out pending stage
+  set listed [expr {"${stage}_$name" in $pending}]
+  if {$ok && $listed} {
+    set verdict FAIL
+    set detail "$detail (listed in signoff/pending, but passes)"
+  } elseif {$ok} {
+    set verdict PASS
+  } elseif {$listed} {
+    set verdict OPEN
+  } else {
+    set verdict FAIL
+  }
+  set text [format "%-4s %-26s %s" $verdict $name $detail]
   puts $text
   puts $out $text
-  if {!$ok} {
+  if {$verdict eq "FAIL"} {
     set failed 1
   }
 }
@@ -31,10 +56,24 @@ rule outline [expr {abs($ratio - 1.4) <= 0.01 && $aspect_ratio == 1.4}] \
   [format "%.3f x %.3f um, height over width %.3f, setting %s" $die_width $die_height $ratio $aspect_ratio]
 set figures [area_figures]
 set utilization [dict get $figures utilization_pct]
-rule utilization [expr {$core_utilization == 0.62 && $utilization >= 61.5 && $utilization <= 66.0}] \
-  "$utilization% placed (sized at 62%, placement repair may add up to 4 points), setting $core_utilization"
+# Placement may add 4 points to the 62% sizing. The tree, the repair behind it
+# and the hold buffers of the routed design may take it to the 70% that the
+# channels are sized for, and no further.
+set utilization_ceiling [expr {[string match *routed* $stage] ? 70.0 : 66.0}]
+rule utilization [expr {$core_utilization == 0.62 && $utilization >= 61.5 && $utilization <= $utilization_ceiling}] \
+  "$utilization% of the core (sized at 62%, at most $utilization_ceiling%), setting $core_utilization"
 set slvt [dict get $figures slvt_pct]
 rule slvt_share [expr {$slvt <= 35.0}] "$slvt% of [dict get $figures cells] cells, limit 35%"
+
+# The ceiling is the cell count of the locked limits, which fill cells do not
+# count against.
+set ceiling 0
+set limits [open [file join $flow_dir .. signoff rbt.limits.toml]]
+regexp -line {^cells\s*=\s*([0-9]+)} [read $limits] -> ceiling
+close $limits
+set instances [dict get $figures instances]
+rule instance_count [expr {$ceiling > 0 && $instances <= $ceiling}] \
+  "$instances instances ([dict get $figures cells] cells, [dict get $figures taps] taps, [dict get $figures macros] macros), limit $ceiling"
 
 # MACROS
 set macros [macro_insts]
@@ -136,6 +175,10 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  # fill cells take no part in the channel density
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set index 0
@@ -229,6 +272,38 @@ foreach net [$block getNets] {
   }
 }
 rule power_only_special [expr {$signal_on_power == 0}] "special wiring carries supplies only"
+
+# Every routed wire and via of a signal or clock net, M1 to M7 by the
+# specification. A placed design has no wires yet.
+set wire_layers {}
+set high_nets {}
+set routed_nets 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  set layers {}
+  $decoder begin $wire
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      dict set layers [[$decoder getLayer] getName] 1
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      dict set layers [[[$decoder getTechVia] getTopLayer] getName] 1
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      dict set layers [[[$decoder getVia] getTopLayer] getName] 1
+    }
+  }
+  if {[llength [lsearch -all -inline -not -regexp [dict keys $layers] {^M[1-7]$}]]} {
+    lappend high_nets [$net getName]
+  }
+  set wire_layers [dict merge $wire_layers $layers]
+}
+set wire_layers [lsort [dict keys $wire_layers]]
+rule signal_wire_layers [expr {![llength $high_nets]}] [expr {$routed_nets ? \
+  "$routed_nets routed nets on $wire_layers [lrange $high_nets 0 3]" : "not routed"}]
 
 # SCAN CHAINS
 set chain_file $build_dir/scan_chains.tsv

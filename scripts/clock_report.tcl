@@ -1,19 +1,49 @@
 # Insertion delay and skew of the clock trees against the specification's
-# limits, per domain and across the 2:1 and 4:1 crossings. Exits 1 on a miss.
+# limits, per domain and across the 2:1 and 4:1 crossings, at the corner whose
+# cell libraries the session reads. Exits 1 on a miss.
+set stage_after_tree 1
 source [file join [file dirname [file normalize [info script]]] .. flow load.tcl]
 
+# LIMITS
+# CLOCK_SKEW_LIMIT and CLOCK_INSERTION_LIMIT lower the limits, so that a miss
+# can be shown on a good layout.
 set insertion_limit {clk_core 380 clk_h 450 clk_q 450}
 set skew_limit 60
+if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
+  set skew_limit $::env(CLOCK_SKEW_LIMIT)
+}
+if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} {
+  dict for {domain limit} $insertion_limit {
+    dict set insertion_limit $domain [expr {min($limit, $::env(CLOCK_INSERTION_LIMIT))}]
+  }
+}
 set domains {clk_core clk_h clk_q}
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
 
+# PARASITICS
+# A routed database is extracted. Before routing the wires are estimated
+# from the placement, and the report says so.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+if {$routed} {
+  # Timing sees the extracted wires only once they are read back as SPEF.
+  set spef [file rootname $::env(CLOCK_REPORT)].spef
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+  write_spef $spef
+  read_spef $spef
+  set wires "extracted wires"
 } else {
   estimate_parasitics -placement
+  set wires "wires estimated from the placement"
 }
 
-set out [open $report_dir/clock_report.txt w]
+set out [open $::env(CLOCK_REPORT) w]
 set failed 0
 proc line {text} {
   global out
@@ -28,6 +58,7 @@ proc verdict {value limit} {
   }
   return PASS
 }
+line "corner $corner, [file tail $::env(STAGE_INPUT)], $wires"
 
 # LATENCY OF EVERY CLOCK PIN
 # A register belongs to the clock at its clock pin, the divided one where
@@ -128,6 +159,6 @@ foreach launch $domains {
   }
 }
 
-line [expr {$failed ? "FAIL clock targets" : "PASS clock targets"}]
+line [expr {$failed ? "FAIL clock targets at $corner" : "PASS clock targets at $corner"}]
 close $out
 exit $failed

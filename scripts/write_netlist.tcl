@@ -1,2 +1,4 @@
 read_db $::env(LAYOUT_DB)
-write_verilog $::env(LAYOUT_NETLIST)
+
+# Fill cells hold no logic, and the kit models them at one threshold only.
+write_verilog -remove_cells {FILLER*} $::env(LAYOUT_NETLIST)
