@@ -101,3 +101,42 @@ modes = ["func"]
 output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# PORT BITS THAT THE INTERFACE LEAVES UNUSED
+[[allow]]
+what = "constant_output"
+names = [
+  "ats_req_data[79]", "ats_req_data[80]",
+  "ats_req_data[81]", "ats_req_data[82]", "ats_req_data[83]", "ats_req_data[84]",
+  "ats_req_data[85]", "ats_req_data[86]", "ats_req_data[87]", "ats_req_data[88]",
+  "ats_req_data[89]", "ats_req_data[90]", "ats_req_data[91]", "ats_req_data[92]",
+  "ats_req_data[93]", "ats_req_data[94]", "ats_req_data[95]", "ats_req_data[96]",
+  "ats_req_data[97]", "ats_req_data[98]", "ats_req_data[99]", "ats_req_data[100]",
+  "ats_req_data[101]", "ats_req_data[102]", "ats_req_data[103]", "ats_req_data[104]",
+  "ats_req_data[105]", "ats_req_data[106]", "ats_req_data[107]", "ats_req_data[108]",
+  "ats_req_data[109]", "ats_req_data[110]", "ats_req_data[111]", "ats_req_data[112]",
+  "ats_req_data[113]", "ats_req_data[114]", "ats_req_data[115]", "ats_req_data[116]",
+  "ats_req_data[117]", "ats_req_data[118]", "ats_req_data[119]", "ats_req_data[120]",
+  "ats_req_data[121]", "ats_req_data[122]", "ats_req_data[123]", "ats_req_data[124]",
+  "ats_req_data[125]", "ats_req_data[126]", "ats_req_data[127]", "axil_bresp[0]",
+  "axil_bresp[1]", "axil_rresp[0]", "axil_rresp[1]"
+]
+reason = "bits above the VPN belong to no request field and are sent as 0, and every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ats_rsp_data[84]", "ats_rsp_data[85]", "ats_rsp_data[86]", "ats_rsp_data[87]",
+  "ats_rsp_data[88]", "ats_rsp_data[89]", "ats_rsp_data[90]", "ats_rsp_data[91]",
+  "ats_rsp_data[92]", "ats_rsp_data[93]", "ats_rsp_data[94]", "ats_rsp_data[95]",
+  "ats_rsp_data[96]", "ats_rsp_data[97]", "ats_rsp_data[98]", "ats_rsp_data[99]",
+  "ats_rsp_data[100]", "ats_rsp_data[101]", "ats_rsp_data[102]", "ats_rsp_data[103]",
+  "ats_rsp_data[104]", "ats_rsp_data[105]", "ats_rsp_data[106]", "ats_rsp_data[107]",
+  "ats_rsp_data[108]", "ats_rsp_data[109]", "ats_rsp_data[110]", "ats_rsp_data[111]",
+  "ats_rsp_data[112]", "ats_rsp_data[113]", "ats_rsp_data[114]", "ats_rsp_data[115]",
+  "ats_rsp_data[116]", "ats_rsp_data[117]", "ats_rsp_data[118]", "ats_rsp_data[119]",
+  "ats_rsp_data[120]", "ats_rsp_data[121]", "ats_rsp_data[122]", "ats_rsp_data[123]",
+  "ats_rsp_data[124]", "ats_rsp_data[125]", "ats_rsp_data[126]", "ats_rsp_data[127]",
+  "axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"
+]
+reason = "response bits above the invalidation size field belong to no field and are ignored, and registers are 32-bit words, so the two low AXI address bits are ignored"
