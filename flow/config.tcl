@@ -43,8 +43,10 @@ set south_pin_span 60.0
 set rail_width 0.018
 set strap_M5 {0.12 5.4 1.2}
 set strap_M6 {0.288 10.8 2.7}
-set strap_M8 {1.6 21.6 5.4}
-set strap_M9 {1.6 21.6 5.4}
+# The M5-to-M8 via stacks leave M6 pads as tall as the M8 strap is wide, and
+# M6 may be at most 0.64 um wide, so M8 is narrow and twice as dense.
+set strap_M8 {0.576 10.8 5.4}
+set strap_M9 {1.6 10.8 5.4}
 set cut_pitch_stack 0.078
 set cut_pitch_M8_M9 0.114
 
