@@ -1,8 +1,8 @@
 Protocol models
 ===============
 
-Two Murphi models check the translation protocol before the cache, miss and ATS RTL is
-written. ``model/ats_messages.m`` follows the messages between the block and the PCIe
+Two Murphi models check the translation protocol of the cache, miss and ATS units.
+``model/ats_messages.m`` follows the messages between the block and the PCIe
 controller, and ``model/xlate_pipeline.m`` follows the translation pipeline cycle by cycle
 with its tables. Both are built by rumur, compiled with ``-O2 -mcx16`` and run by
 ``make model`` (``make -C model``), which keeps everything it builds in ``build/model/``.
@@ -27,25 +27,27 @@ Results
    * - ``xlate_pipeline``
      - 2 banks, 1 entry per bank, 2 slots, result queue of 2, 2 writes, 1 invalidation,
        1 q reset
-     - 809,004
-     - 108 s on 2 threads
+     - 971,701
+     - 135 s on 2 threads
      - no error
    * - ``xlate_pipeline_stubborn``
      - the same, with a controller that answers nothing while an invalidation is open
-     - 536,548
-     - 70 s on 2 threads
+     - 687,170
+     - 92 s on 2 threads
      - no error
    * - fault runs
-     - 4 message faults and 9 pipeline faults
+     - 4 message faults and 14 pipeline faults
      - stop at the first error
-     - 90 s in all
+     - 111 s in all
      - every fault caught
 
-The two pipeline runs go side by side, so ``make model`` takes about six and a half minutes
-with compilation. Most of the time goes to the liveness proof, which rumur runs on one
-thread after the search.
+The two pipeline runs go side by side, so ``make model`` takes about eight minutes with
+compilation. Most of the time goes to the liveness proof, which rumur runs on one thread after
+the search.
 
-The models explore only the design as corrected by the findings below. Each fault run sets
+The models explore only the design as corrected by the findings below. The pipeline model
+follows the RTL in its stale mark compare and apply cycles, the registered walk clear and the
+registered formatter compare, and with them it finds no further error. Each fault run sets
 ``FAULT`` to a value that breaks one rule, and the run passes only if the verifier reports
 an error, so every check has been seen to fail.
 
@@ -89,23 +91,40 @@ The state holds the piece queue, the admission register, the cache valid bits wi
 version, the miss entries (state, stale flag, count of joined pieces not parked, pending
 commands, the registered ``park_done`` and ``entry_idle``), the slot reservation counter,
 the result queue, the staging lists with their mode, the hit input, the replay output, the
-formatter and the invalidation control with its epoch. Pages 0 and 2 share bank 0 and page
+formatter with its check flag, and the invalidation control with its epoch, its stale mark
+compare and a pending walk clear. Pages 0 and 2 share bank 0 and page
 1 is in bank 1. A write is one piece on any page or two pieces on pages 0 and 1, and every
 piece fills one slot.
 
+An invalidation takes the cycles of the walk control in the RTL. In the cycle after the take
+the entries are compared with the range as they stood at the start of that cycle, and the
+marks are written in the next cycle. Completions and frees wait in both cycles, and fills wait
+from the compare until the walk reads are over. The walk reads one page per cycle and its
+clear reaches the valid bit one cycle later. A lookup in that cycle takes the pending clear out
+of its read, and a fill in that cycle lands after the clear.
+
+The formatter compares its piece with the range from registers. A piece is therefore first
+checked in the cycle after it enters, and no piece is checked in the first cycle of an
+invalidation. A piece of the old epoch does not start on the host port until it has passed
+its check. It then stays clear until the invalidation ends, when it takes the new epoch.
+
 The model has only these stalls and bypasses: admission at write boundaries with entries and
 slots reserved, the join-to-park delay, an allocation seen by the next cycle's match, the
-invalidation check at the formatter, the epoch, and the generation tag.
+waits around the stale marks, the masked walk clear, the formatter check and its hold, the
+epoch, and the generation tag.
 
 Checks:
 
 - Ownership: a piece parks only into a free slot, the reservation counter plus the slots in
   use plus the misses in flight always equal the slot count, and an entry is never freed with
   pieces in its list, a joined piece in flight or a replay read on its way to the formatter.
+  A stale mark lands only on an entry that is still allocated and in the range.
 - Data: no piece starts on the host port with a translation that an acknowledged
-  invalidation has revoked, and no cached line holds one.
+  invalidation has revoked, and no cached line holds one. No lookup after the walk read of
+  its page finds a translation older than the page's mapping.
 - Cancellation: no piece is cancelled whose translation came from a completion taken after
-  the active invalidation's walk.
+  the active invalidation's walk, and no piece that the active invalidation matches (old
+  epoch, page in the range) starts on the host port.
 - Order: pieces of one page start on the host port in receive order.
 - Deadlock: from every state the model can reach a state with every piece sent or cancelled,
   every entry free and every invalidation acknowledged. The stubborn run repeats this with a
@@ -182,8 +201,9 @@ follow it or be checked again.
 - ``holds_epoch`` counts hit pieces from the tag read and replayed pieces from the replay
   read. Parked misses do not count, because their epoch is taken again at the replay read and
   counting them would make the acknowledge wait for a completion.
-- The tag write of a fill comes one cycle after its completion and is dropped when the entry
-  has gone stale. A walk of a page waits for a fill of that page in flight.
+- The tag write of a fill comes one cycle after its completion. A fill waits while an
+  invalidation is between its compare and the end of its walk reads, and it is dropped when
+  the entry has gone stale.
 - A walk of every page clears one set per cycle, and lookups wait in every walking bank.
 - The internal invalidation of a q reset does not mark waiting entries stale, since they send
   their requests again under the new generation.
@@ -197,6 +217,16 @@ What the models leave out
 - Sizes: one miss entry per bank, one-beat pieces, one PASID, one cache line per page (no
   ways, sets or eviction). Writes on pages 1 and 2 and a third write were cut, because they
   took the pipeline run past five minutes.
+- A fill is one step. Its read, merge and write cycles are not modelled, because lookups of
+  the bank wait in all three and find the set before or after the fill.
+- The RTL loads no new head write in the compare cycle. The model admits writes in every
+  cycle, which covers that stall.
+- The q reset follows F3 as stated above. The RTL also clears every valid bit at the reset,
+  marks replaying entries stale there, abandons the walk and widens the invalidation in
+  progress to every page. None of this is in the model.
+- A write held at admission reads its tags again (F4). The RTL instead demotes a held hit to
+  a miss when a walk ends or while a q reset is asserted, and the model does not contain that
+  form.
 - Fault completions, region faults, h and core resets are in the message model only or in
   neither. The pipeline model has no core or h reset.
 - In the pipeline model a completion crosses to the core in one cycle, so the race of a late
@@ -232,7 +262,7 @@ Fault runs
      - entry freed with a joined piece in flight
    * - pipeline 2
      - no invalidation check in the formatter
-     - pieces of one page out of order
+     - piece sent that the active invalidation matches
    * - pipeline 3
      - admission reserves no slots
      - park without a free slot
@@ -247,13 +277,34 @@ Fault runs
      - cached translation revoked
    * - pipeline 7
      - F2 as planned, check only at formatter entry
-     - piece sent with a revoked translation
+     - piece sent that the active invalidation matches
    * - pipeline 8
      - F3 as planned, a q reset drops the invalidation in progress
      - piece sent with a revoked translation
    * - pipeline 9
      - F4 as planned, a held write keeps its tag read (stubborn controller)
      - deadlock (liveness)
+   * - pipeline 10
+     - frees go ahead while the entries are compared and marked
+     - stale mark on an entry that was not compared
+   * - pipeline 11
+     - a lookup ignores a walk clear that has not reached the valid bit
+     - lookup after the walk of its page hits a revoked translation
+   * - pipeline 12
+     - a piece of the old epoch may start before its check
+     - piece sent that the active invalidation matches
+   * - pipeline 13
+     - the check runs in the first cycle of an invalidation, on a compare made before it
+     - piece sent that the active invalidation matches
+   * - pipeline 14
+     - the check runs in the cycle in which a piece enters, on the compare of the piece before
+     - piece sent that the active invalidation matches
+
+Completions taken in the compare and apply cycles were also tried, and that run ends with no
+error (1,163,370 states), so it is not among the fault runs. Such a completion moves its entry
+to replaying, the mark written in the apply cycle turns the replay into a cancel, and the fill
+waits for the walk and is then dropped. No property of the pipeline model depends on this
+wait, and the RTL and the model keep it.
 
 Directed testbench cases
 ------------------------

@@ -53,7 +53,7 @@ Units
      - 8 × fakeram_256x128, 2 × fakeram_256x64
    * - ``rbt_fmt``
      - core, h
-     - invalidation check at entry, packing into 128-byte beats, gearbox, credits, host port
+     - invalidation check of waiting pieces, packing into 128-byte beats, gearbox, credits, host port
      -
    * - ``rbt_ats``
      - q, core
@@ -118,7 +118,7 @@ lookup result from the result queue. A hit goes to the formatter, a miss is writ
 slots of its entry's list, and its entry is told when the piece has parked.
 
 The formatter takes whole pieces from hits and replays by round robin, checks each piece
-against the active invalidation as it enters, and packs pairs of 64-byte beats into 128-byte
+against the active invalidation from the cycle after it enters, and packs pairs of 64-byte beats into 128-byte
 host beats. A gearbox of two host beats hands them to the clk_h host port register at each
 clk_h edge when a credit is held.
 
@@ -134,10 +134,13 @@ stale.
   by ``rbt_stage`` takes one off.
 - A completion of a waiting entry sends ``CMD_REPLAY`` with the PPN to staging, starts a fill
   of the cache, and moves the entry to replaying. Staging sends the entry's list, including
-  pieces that join and park later, until the list is empty.
+  pieces that join and park later, until the list is empty. Completions wait while an
+  invalidation compares and marks the entries.
 - An entry is freed when its list is empty, its count is zero, and its completion has arrived,
   and ``CMD_FREE`` is sent. Staging reports each entry's list empty and idle only after it has
-  appended every park that it has reported.
+  appended every park that it has reported. No entry is freed while an invalidation compares
+  and marks the entries, because a mark written after the free would cancel the list of a free
+  or reused entry.
 - A stale entry accepts no joins. ``CMD_CANCEL`` makes staging free its list without sending,
   counting each piece. A waiting stale entry stays allocated until its completion arrives, which
   is then discarded, so that its tag is never reused while the request is outstanding.
@@ -145,25 +148,41 @@ stale.
 - A q reset marks every entry that has its completion stale, and every waiting entry sends its
   request again under the new generation.
 
-Fills are a read-modify-write of the set. A fill whose entry becomes stale before its tag write
-is dropped, and a walk of a set waits for a fill of that set in flight.
+A fill is a read-modify-write of the set in three cycles. It reads the set, registers the merged
+word and the victim way, and writes both macros. Lookups of the bank wait in all three cycles,
+so a lookup finds the set either before or after the fill. A lookup in the merge cycle would
+read the old word after the entry may already be freed, and request the page again. Fills wait
+from the cycle in which an invalidation is taken until its walk reads are over. A fill read
+that has already started writes two cycles later, before the first walk read. A fill whose
+entry is stale by its write cycle is dropped.
 
 Invalidations
 -------------
 
 ``rbt_ats`` takes one invalidation at a time from its queue.
 
-1. It sends the range to ``rbt_xlate``. Every live entry in the range is marked stale in the
-   first cycle, and ``CMD_CANCEL`` is sent for each.
-2. The walk clears the valid bits of matching ways, in one set of one bank for a one-page
-   invalidation, and in every set of every bank in parallel (64 cycles) for a larger one.
-   Lookups wait while a bank walks.
+1. It sends the range to ``rbt_xlate``. In the cycle after the take every live entry is compared
+   with the range, and in the next cycle the entries that matched are marked stale and a
+   ``CMD_CANCEL`` is queued for each. Completions and frees wait in both cycles, so no entry
+   changes state between its compare and its mark. An entry allocated in the compare cycle is
+   not marked. Its request leaves after the invalidation was taken, so the answer carries the
+   new mapping.
+2. The walk reads start in the cycle after the marks are written, three cycles after the take.
+   The walk clears the valid bits of matching ways, in one set of one bank for a one-page
+   invalidation, and in every set of every bank in parallel (64 cycles) for a larger one. Each
+   set is compared in the cycle after its read, and its valid bits are written one cycle
+   later. A lookup compare in that cycle takes the pending clear out of the valid bits that it
+   reads, so every lookup that reads a set after its walk read sees the clear. Lookups wait
+   while a bank walks.
 3. ``inv_done`` is returned when the walk is over and every ``CMD_CANCEL`` has been accepted.
    The epoch bit then flips.
 4. Every piece carries the epoch at which its valid bits were read, or at which its replay was
    read from staging. Each of ``rbt_xlate``, ``rbt_stage`` and ``rbt_fmt`` reports whether it
-   holds a piece of each epoch that has not yet entered the formatter. The formatter cancels an
-   entering piece whose epoch is the old one and whose page and PASID are in the active range.
+   holds a piece of each epoch that has not yet entered the formatter. The formatter cancels a
+   piece whose epoch is the old one and whose page and PASID are in the active range. Its range
+   compares are registered, so a piece is first checked in the cycle after it is captured, and
+   no piece is checked in the first cycle of an invalidation. Until a piece of the old epoch has
+   passed its check it does not start on the host port.
 5. When no unit holds a piece of the old epoch, the acknowledge is queued and the invalidation
    ends.
 
@@ -173,15 +192,19 @@ so it is never cancelled by an invalidation that it did not see.
 
 A q reset makes ``rbt_ats`` run an internal invalidation of every page in every PASID without an
 acknowledge, once the reset is released. An invalidation in progress at the reset widens to every
-page and drains without an acknowledge first. The ATS port stays in reset, with ``ats_up`` low,
+page and drains without an acknowledge first. The formatter sees the wider range one cycle late,
+so a piece that passes its check in that cycle either starts while ``ats_up`` is still low or is
+checked again by the internal invalidation. The ATS port stays in reset, with ``ats_up`` low,
 until the internal invalidation has drained, so the controller may treat an unacknowledged
 invalidation as done once ``ats_up`` is 1 again.
 
 A piece still waiting at admission when a walk ends, or while the q reset is asserted, is marked,
 and a marked hit is admitted as a miss. Pieces waiting at admission are therefore not counted in
 ``holds_epoch``, and an acknowledge never waits for a write that waits for a miss entry. The
-formatter checks every piece that has not started against the active invalidation in every cycle,
-not only at entry, so a piece waiting for host credits is still cancelled.
+formatter checks every piece that has not started against the active invalidation until it passes
+or is cancelled, not only once, so a piece waiting for host credits is still cancelled. When
+an invalidation ends, the pieces still waiting in the formatter take the new epoch and are checked
+by the next one.
 
 Unit connections
 ----------------
@@ -259,7 +282,7 @@ crosses the die. Records are those of ``rbt_pkg``.
      - ``events``
      - one pulse per event and core cycle, ORed at the top
 
-The formatter cancels a piece at entry when ``inv_active`` is 1, its VPN lies in the range,
+The formatter cancels a piece that has not started when ``inv_active`` is 1, its VPN lies in the range,
 its PASID matches or ``any_pasid`` is 1, and its epoch equals ``inv_check.epoch``. Before the
 epoch flips every piece has that epoch, and after it only the pieces translated before the walk
 ended do.
@@ -306,10 +329,10 @@ cycle behind.
      - east end, result paired
    * - 10
      -
-     - formatter entry and invalidation check
+     - formatter entry, range compare
    * - 11, 12
      -
-     - packing with beat 1, gearbox
+     - invalidation check from the registered compare (edge 11), packing with beat 1, gearbox
    * - 13 or 14
      -
      - host port register at the next clk_h edge

@@ -6,7 +6,7 @@ CC         := cc
 CFLAGS     := -O2 -mcx16
 
 MESSAGE_FAULTS  := 1 2 3 4
-PIPELINE_FAULTS := 1 2 3 4 5 6 7 8 9
+PIPELINE_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 
 .PHONY: model messages pipeline faults clean
 model: messages pipeline faults

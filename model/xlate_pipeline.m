@@ -61,7 +61,7 @@ type
     fresh: boolean;
   end;
 
-  inv_state_t: enum { I_IDLE, I_MARK, I_WALK, I_CANCEL, I_DRAIN };
+  inv_state_t: enum { I_IDLE, I_MARK, I_APPLY, I_WALK, I_CANCEL, I_DRAIN };
 
   inv_rec_t: record
     state: inv_state_t;
@@ -70,6 +70,7 @@ type
     ack: boolean;
     old: boolean;            -- epoch that the formatter cancels
     walk: page_t;
+    marked: array[entry_t] of boolean;   -- compare result, written in I_APPLY
   end;
 
   request_t: record
@@ -121,6 +122,8 @@ var
   slot_credit: 0..SLOTS;
   inv: inv_rec_t;
   internal: boolean;         -- invalidation of every page after a q reset
+  clearing: boolean;         -- walk clear of clear_page lands at the end of this cycle
+  clear_page: page_t;
 
   -- STAGE AND FORMATTER
   result: array[0..RESULTS-1] of piece_t;
@@ -130,6 +133,7 @@ var
   hit_in: piece_t;
   replay_out: piece_t;
   formatter: piece_t;
+  formatter_clear: boolean;  -- passed the check of the active invalidation
   round_robin: boolean;
 
 -- FUNCTIONS
@@ -144,6 +148,15 @@ begin
     return true;
   end;
   return inv.page = p;
+end;
+
+-- The walk has compared the page, so no lookup may find its old translation.
+function walked(p: page_t): boolean;
+begin
+  if inv.state = I_CANCEL | inv.state = I_DRAIN then
+    return in_range(p);
+  end;
+  return inv.state = I_WALK & inv.all & p < inv.walk;
 end;
 
 function misses_in_flight(): 0..RESULTS;
@@ -229,7 +242,32 @@ begin
   return holds(lookup[0], old) | holds(lookup[1], old)
        | (exists i: 0..RESULTS-1 do holds(result[i], old) end)
        | holds(hit_in, old) | (replay_out.valid & replay_out.epoch = old)
-       | (FAULT != 7 & formatter.valid & formatter.epoch = old);
+       | (formatter.valid & !formatter_clear & formatter.epoch = old);
+end;
+
+-- A lookup compare takes out a walk clear that is still on its way to the
+-- valid bits.
+procedure read_tags(var x: piece_t);
+var p: page_t;
+begin
+  p := x.page;
+  x.hit := line[p].valid & !(FAULT != 11 & clearing & clear_page = p);
+  if x.hit then
+    assert !walked(p) | line[p].version >= mapping[p]
+      "lookup after the walk of its page hits a revoked translation";
+    x.version := line[p].version;
+    x.fresh := line[p].fresh;
+  else
+    undefine x.version;
+    undefine x.fresh;
+  end;
+  x.epoch := epoch;
+end;
+
+procedure clear_formatter();
+begin
+  clear_piece(formatter);
+  formatter_clear := false;
 end;
 
 -- The invalidation ends, so no translation is newer than the next walk.
@@ -335,6 +373,8 @@ begin
   undefine inv;
   inv.state := I_IDLE;
   internal := false;
+  clearing := false;
+  undefine clear_page;
 
   for i := 0 to RESULTS - 1 do
     clear_piece(result[i]);
@@ -344,6 +384,7 @@ begin
   clear_piece(hit_in);
   clear_piece(replay_out);
   clear_piece(formatter);
+  formatter_clear := false;
   round_robin := false;
 end;
 
@@ -442,26 +483,55 @@ begin
     else
       undefine inv;
       inv.state := I_IDLE;
+      formatter_clear := false;
+    end;
+  end;
+
+  -- STALE MARK COMPARE
+  -- The entries are compared as they stand at the start of the cycle, so an
+  -- allocation of this cycle is not marked. The internal invalidation leaves
+  -- waiting entries alone, since they send their requests again.
+  if inv.state = I_MARK then
+    for f: entry_t do
+      inv.marked[f] := entry[f].state != FREE & !entry[f].stale & in_range(entry[f].page)
+                       & (inv.ack | entry[f].state != WAITING);
     end;
   end;
 
   -- HOST PORT
-  if formatter.valid & credit then
+  -- A piece of the old epoch waits until it has passed the check.
+  if formatter.valid & credit
+     & (FAULT = 2 | FAULT = 12 | inv.state = I_IDLE | formatter_clear
+        | formatter.epoch != inv.old)
+  then
     p := formatter.page;
+    assert inv.state = I_IDLE | !in_range(p) | formatter.epoch != inv.old
+      "piece sent that the active invalidation matches";
     assert sent_seq[p] = WRITES | formatter.seq > sent_seq[p] "pieces of one page out of order";
     assert formatter.version >= floor[p] "piece sent with a revoked translation";
     sent_seq[p] := formatter.seq;
-    clear_piece(formatter);
+    clear_formatter();
   end;
 
   -- FORMATTER
-  -- A piece that has not started on the host port is still checked, because
-  -- the acknowledge cannot wait for host credits.
-  if FAULT != 7 & formatter.valid & inv.state != I_IDLE & in_range(formatter.page)
-     & formatter.epoch = inv.old
+  -- The range compare is registered, so the check starts in the second cycle
+  -- of an invalidation and in the cycle after a piece enters. A piece that has
+  -- not started on the host port is still checked, because the acknowledge
+  -- cannot wait for host credits.
+  if FAULT != 2 & formatter.valid & !formatter_clear & inv.state != I_IDLE
+     & formatter.epoch = inv.old & (FAULT = 13 | inv.state != I_MARK)
   then
-    assert !formatter.fresh "piece cancelled although translated after the walk";
-    clear_piece(formatter);
+    if FAULT = 13 & inv.state = I_MARK then
+      formatter_clear := true;
+    elsif in_range(formatter.page) then
+      assert !formatter.fresh "piece cancelled although translated after the walk";
+      clear_formatter();
+    else
+      formatter_clear := true;
+    end;
+  end;
+  if FAULT = 7 & formatter.valid then
+    formatter_clear := true;
   end;
 
   -- FORMATTER ENTRY
@@ -475,11 +545,9 @@ begin
       clear_piece(replay_out);
       round_robin := false;
     end;
-    if FAULT != 2 & inv.state != I_IDLE & in_range(x.page) & x.epoch = inv.old then
-      assert !x.fresh "piece cancelled although translated after the walk";
-    else
-      formatter := x;
-    end;
+    formatter := x;
+    formatter_clear := FAULT = 14 & inv.state != I_IDLE & inv.state != I_MARK
+                       & x.epoch = inv.old;
   end;
 
   -- STAGING LISTS
@@ -627,11 +695,13 @@ begin
       issued := true;
     end;
   end;
+  -- No entry is freed between the stale mark compare and its write.
   for f: entry_t do
     if !issued & (entry[f].state = REPLAYING | entry[f].state = DRAINING)
        & (FAULT = 1 | (FAULT = 4 & count_start[f] = 0) | (FAULT != 4 & entry[f].count = 0))
        & entry[f].idle & !entry[f].fill
        & !entry[f].cancel_cmd & !entry[f].replay_cmd
+       & (FAULT = 10 | (inv.state != I_MARK & inv.state != I_APPLY))
     then
       assert list[f].count = 0 & !parked[f] "entry freed with pieces in its list";
       assert !(exists i: 0..RESULTS-1 do result[i].valid & !result[i].hit & result[i].entry = f end)
@@ -646,7 +716,8 @@ begin
   end;
 
   -- COMPLETION
-  if completion.valid then
+  -- It waits while the entries are marked, like the free.
+  if completion.valid & inv.state != I_MARK & inv.state != I_APPLY then
     e := completion.entry;
     if completion.gen = gen then
       assert entry[e].state = WAITING "completion for an entry that is not waiting";
@@ -683,16 +754,7 @@ begin
   then
     for i := 0 to 1 do
       if lookup[i].valid then
-        p := lookup[i].page;
-        lookup[i].hit := line[p].valid;
-        if line[p].valid then
-          lookup[i].version := line[p].version;
-          lookup[i].fresh := line[p].fresh;
-        else
-          undefine lookup[i].version;
-          undefine lookup[i].fresh;
-        end;
-        lookup[i].epoch := epoch;
+        read_tags(lookup[i]);
       end;
     end;
   end;
@@ -703,23 +765,26 @@ begin
     for i := 0 to 1 do
       x := piece_queue[i];
       if x.valid then
-        p := x.page;
-        x.hit := line[p].valid;
-        if line[p].valid then
-          x.version := line[p].version;
-          x.fresh := line[p].fresh;
-        end;
-        x.epoch := epoch;
+        read_tags(x);
       end;
       lookup[i] := x;
       clear_piece(piece_queue[i]);
     end;
   end;
 
+  -- WALK CLEAR
+  if clearing then
+    undefine line[clear_page];
+    line[clear_page].valid := false;
+    clearing := false;
+    undefine clear_page;
+  end;
+
   -- FILL
-  -- The tag write of a fill whose entry went stale is dropped.
+  -- Fills wait from the stale mark compare until the walk reads are over, and
+  -- the tag write of a fill whose entry went stale is dropped.
   for f: entry_t do
-    if entry[f].fill then
+    if entry[f].fill & inv.state != I_MARK & inv.state != I_APPLY & inv.state != I_WALK then
       if !entry[f].stale then
         line[entry[f].page].valid := true;
         line[entry[f].page].version := entry[f].version;
@@ -755,12 +820,12 @@ begin
       inv.walk := 0;
     end;
   case I_MARK:
-    -- The internal invalidation leaves waiting entries alone, since they
-    -- send their requests again.
+    inv.state := I_APPLY;
+  case I_APPLY:
     for f: entry_t do
-      if entry[f].state != FREE & in_range(entry[f].page)
-         & (inv.ack | entry[f].state != WAITING)
-      then
+      if inv.marked[f] then
+        assert entry[f].state != FREE & in_range(entry[f].page)
+          "stale mark on an entry that was not compared";
         entry[f].stale := true;
         if entry[f].state = REPLAYING then
           entry[f].state := DRAINING;
@@ -768,21 +833,21 @@ begin
         entry[f].cancel_cmd := true;
       end;
     end;
+    undefine inv.marked;
     inv.state := I_WALK;
   case I_WALK:
+    -- The clear lands in the next cycle.
     if inv.all then
       p := inv.walk;
     else
       p := inv.page;
     end;
-    if !(exists f: entry_t do entry[f].fill & entry[f].page = p end) then
-      undefine line[p];
-      line[p].valid := false;
-      if inv.all & p < PAGES - 1 then
-        inv.walk := p + 1;
-      else
-        inv.state := I_CANCEL;
-      end;
+    clearing := true;
+    clear_page := p;
+    if inv.all & p < PAGES - 1 then
+      inv.walk := p + 1;
+    else
+      inv.state := I_CANCEL;
     end;
   case I_CANCEL:
     if !(exists f: entry_t do entry[f].cancel_cmd end) then
@@ -796,6 +861,12 @@ begin
         retire_ctl_inv();
       elsif !ats_up & !internal then
         raise_ats_up();
+      end;
+      -- A piece still in the formatter has been checked, so it takes the
+      -- new epoch and is checked again by the next invalidation.
+      if FAULT != 7 & formatter.valid then
+        formatter.epoch := epoch;
+        formatter_clear := false;
       end;
       clear_fresh();
       undefine inv;
