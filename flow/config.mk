@@ -2,7 +2,9 @@
 DESIGN       := rbt
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS      ?= 8
+# The layout repeats exactly only at a fixed thread count; the recorded runs
+# used 6.
+THREADS      ?= 6
 
 # SOURCES
 # design.json lists the sources once it exists; otherwise the package goes first.
