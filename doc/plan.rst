@@ -74,7 +74,10 @@ Sizes
 - ``BANKS`` is 4 (accepted 4 to 8). The first synthesis at 8 banks gave 176,000 cells and
   49,000 registers, twice the planned size, and at 4 banks with the staging and formatter
   registers cut the block synthesizes to 94,000 cells and about 111,000 instances after the
-  clock-tree trial. The planned size is corrected to that figure, and the block has 22 macros
+  clock-tree trial. The pipeline registers added for timing closure bring it to 98,236 cells
+  (29,998 registers) and 143,805 instances in the routed layout (140,159 cells, 3,624 taps,
+  22 macros), most of the growth being hold buffers and repair. The planned size is corrected to
+  that figure, and the block has 22 macros
   (12 fakeram_256x128, 8 fakeram7_64x256, 2 fakeram_256x64). Every flop costs two cells on
   ASAP7, because the scan flop has only an inverted output. Bank = VPN mod ``BANKS``, set = VPN bits 8:3, so the two
   pieces of a write, whose VPNs differ by one, never share a bank.
@@ -418,6 +421,14 @@ The first synthesis and the trial placement set these figures, and runs/ records
 - Pins: ``rx_*`` west, ``host_*`` east, ``ats_*`` and ``axil_*`` north, clocks, resets and scan
   south with the clock pins at the centre. Signals use M1 to M7, and M8 and M9 carry power.
 - Power: M1 followpins, M5 and M6 straps, M8 and M9 mesh, with the block supply pins on M9.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1d5fb7b``, the last change that the routed runs called for. It
+passes the bench, covers 99% of lines and 98% of branches, and meets setup and hold at every
+corner in both modes on the routed database. A later RTL change needs a reason from a report, a
+review or a failing test, given in its commit message and in a run record.
 
 Verification
 ------------
