@@ -296,6 +296,7 @@ package rbt_ref_pkg;
     bit must_send;
     bit must_drop;
     longint visible_edge;
+    longint sop_edge;
     logic [39:0] ppn;
   } piece_t;
 
@@ -406,6 +407,7 @@ package rbt_ref_pkg;
       p.must_send = 0;
       p.must_drop = 0;
       p.visible_edge = -1;
+      p.sop_edge = -1;
       p.ppn = 0;
       if (edge_index <= q_cancel_until || edge_index <= h_cancel_until) p.may_cancel = 1;
       if (inv_active_covers(p.page)) p.may_cancel = 1;
@@ -622,6 +624,7 @@ package rbt_ref_pkg;
                      pieces[pid].write_id, pieces[pid].rx_edge, ppn, page_name(page), ppn_rx_limit[ppn]));
     pieces[pid].state = P_SENT;
     pieces[pid].visible_edge = visible_edge;
+    pieces[pid].sop_edge = sop_edge;
     pieces[pid].ppn = ppn;
     foreach (skip[s]) begin
       pieces[pending[skip[s]]].state = P_CANCELLED;

@@ -1092,6 +1092,186 @@ module rbt_tb;
   endtask
 
   // INVALIDATIONS
+  // LOOKUPS NEXT TO A WALK READ
+  // Set k of bank 0 holds Q in way 0 and P, invalidated before, in way 1. A write on P (variant
+  // 0) or Q (variant 1) is taken e cycles after the handshake of an invalidation of Q, so one
+  // of them reads the set while the walk clear is still on its way to the valid bits. P must
+  // never hit its revoked line. Q must miss and be sent with its new PPN from WALK_MISS_EDGE on.
+  // The value is measured at the ports on this RTL (Q is cancelled at 1 to 10 and misses from 11),
+  // so a later walk or an unmasked pending clear moves the edge and fails the run.
+  localparam int WALK_MISS_EDGE = 11;
+
+  task automatic inv_walk_neighbours();
+    logic [44:0] base;
+    logic [44:0] p;
+    logic [44:0] q;
+    logic [44:0] vpns [$];
+    longint t_i;
+    int n;
+    int m;
+    int id;
+    int pid;
+    int offset;
+    string outcomes;
+    string outcome;
+
+    n = ats_invalidate(45'h0, 45, 20'h0, 1, cyc);
+    wait_inv(n);
+    settle();
+    base = fresh_block(1024);
+    for (int variant = 0; variant < 2; variant++) begin
+      outcomes = "";
+      for (int e = 0; e < 14; e++) begin
+        p = base + 45'(8 * (variant * 14 + e));
+        q = p + 45'd512;
+        vpns.delete();
+        vpns.push_back(q);
+        prefill(vpns);
+        vpns.delete();
+        vpns.push_back(p);
+        prefill(vpns);
+        m = ats_invalidate(p, 0, PASID_A, 0, cyc);
+        wait_inv(m);
+        cycles(20);
+        t_i = next_q_edge(cyc + 12);
+        n = ats_invalidate(q, 0, PASID_A, 0, t_i - 4);
+        while (cyc < t_i + e - 2) step();
+        id = send_a(variant == 0 ? p : q, 12'h100, 64);
+        wait_received(id);
+        if (variant == 0) mark_write(id, 1, 0);
+        wait_inv(n);
+        settle();
+        pid = piece_id(id, 0);
+        offset = int'(writes[id].rx_edge - invs[n].accepted);
+        if (pieces[pid].state != P_SENT) outcome = "cancelled";
+        else if (pieces[pid].ppn == page_ppn(pieces[pid].page)) outcome = "new";
+        else outcome = "old";
+        outcomes = {outcomes, $sformatf(" %0d:%s", offset, outcome)};
+        if (variant == 1 && offset >= WALK_MISS_EDGE
+            && (outcome != "new" || !ats_requested_since(page_a(q), invs[n].accepted)))
+          fail($sformatf("write on Q taken %0d cycles after the handshake of its invalidation was %s, not missed",
+                         offset, outcome));
+      end
+      note($sformatf("walk neighbours, write on %s (offset:outcome):%s", variant == 0 ? "P" : "Q", outcomes));
+    end
+    wait_quiet();
+  endtask
+
+  function automatic int request_tag(page_t page);
+    for (int k = req_log_page.size() - 1; k >= 0; k--)
+      if (req_log_page[k] == page) return int'(req_log_tag[k]);
+    return -1;
+  endfunction
+
+  // FREES AROUND THE STALE MARKS
+  // A miss on M is answered at a clk_q edge and an invalidation of M follows 4 or 8 cycles
+  // later, while replays of 64 to 512 bytes empty M's list around the compare and apply cycles.
+  // A miss on N in the same bank is taken 5, 7 or 9 cycles after the handshake, so that its
+  // allocation falls near the stale marks and may take the entry that M frees. N's page is not
+  // in the range, so N is always sent and its completion never discarded.
+  task automatic inv_free_in_apply();
+    logic [44:0] mv;
+    logic [44:0] nv;
+    longint t0;
+    longint t_x;
+    longint t_i;
+    int a;
+    int b;
+    int n;
+    int stale_before;
+    int stale_after;
+    int reused;
+
+    reused = 0;
+    read_count(A_STALE, stale_before);
+    for (int k = 0; k < 48; k++) begin
+      mv = fresh_vpn(0);
+      nv = fresh_vpn(0);
+      ats_hold = 1;
+      t0 = cyc;
+      a = send_a(mv, 12'h000, 64 * (1 + k % 8));
+      wait_request(page_a(mv), t0);
+      ats_hold = 0;
+      t_x = next_q_edge(cyc + 12);
+      void'(ats_release_page(page_a(mv), t_x - 4));
+      t_i = t_x + 12;
+      n = ats_invalidate(mv, 0, PASID_A, 0, t_i - 4);
+      while (cyc < t_i + 5 + 2 * (k / 8) - 2) step();
+      b = send_a(nv, 12'h200, 64);
+      wait_received(b);
+      mark_write(b, 1, 0);
+      wait_inv(n);
+      settle();
+      if (!write_sent(b)) fail($sformatf("miss behind a freed entry (step %0d) was not sent", k));
+      if (request_tag(page_a(nv)) == request_tag(page_a(mv))) reused++;
+    end
+    note($sformatf("frees around the stale marks: N took the entry of M in %0d of 48 steps", reused));
+    if (reused == 0) fail("no miss behind the stale marks took the entry that M freed");
+    read_count(A_STALE, stale_after);
+    if (stale_after != stale_before)
+      fail($sformatf("%0d completions discarded while no request of an invalidated page was open",
+                     stale_after - stale_before));
+    wait_quiet();
+  endtask
+
+  // FORMATTER CHECK AT THE TAKE
+  // Hits on X and on Y are taken back to back e cycles around the handshake of an invalidation
+  // of X, with credits held, so X is captured just before or just after the check sees the
+  // invalidation. A piece of X that starts with its old PPN must start at most FMT_START_EDGE
+  // cycles after the handshake, and Y is never cancelled. The value is measured at the ports on
+  // this RTL (X taken at 0 starts at 12, X taken at 1 is cancelled), and a piece let through by
+  // a late check starts at 14 or later.
+  localparam int FMT_START_EDGE = 12;
+
+  task automatic inv_formatter_edge();
+    logic [44:0] x;
+    logic [44:0] y;
+    logic [44:0] vpns [$];
+    longint t_i;
+    int a;
+    int b;
+    int n;
+    int pid;
+    int start;
+    int latest;
+    string outcomes;
+
+    x = fresh_vpn(0);
+    y = fresh_vpn(1);
+    latest = -100;
+    outcomes = "";
+    for (int e = -16; e <= 4; e++) begin
+      vpns.delete();
+      vpns.push_back(x);
+      vpns.push_back(y);
+      prefill(vpns);
+      cycles(20);
+      t_i = next_q_edge(cyc + 24);
+      n = ats_invalidate(x, 0, PASID_A, 0, t_i - 4);
+      while (cyc < t_i + e - 2) step();
+      a = send_a(x, 12'h100, 64);
+      b = send_a(y, 12'h100, 64);
+      wait_received(b);
+      mark_write(b, 1, 0);
+      wait_inv(n);
+      settle();
+      pid = piece_id(a, 0);
+      if (pieces[pid].state == P_SENT && pieces[pid].ppn != page_ppn(pieces[pid].page)) begin
+        start = int'(pieces[pid].sop_edge - invs[n].accepted);
+        if (start > latest) latest = start;
+        outcomes = {outcomes, $sformatf(" %0d:%0d", int'(writes[a].rx_edge - invs[n].accepted), start)};
+        if (start > FMT_START_EDGE)
+          fail($sformatf("piece of X taken %0d cycles from the handshake started %0d cycles after it with the old PPN",
+                         int'(writes[a].rx_edge - invs[n].accepted), start));
+      end else begin
+        outcomes = {outcomes, $sformatf(" %0d:%s", int'(writes[a].rx_edge - invs[n].accepted),
+                                        pieces[pid].state == P_SENT ? "new" : "cancelled")};
+      end
+    end
+    note($sformatf("formatter at the take, X received:started or outcome:%s; latest start %0d", outcomes, latest));
+    wait_quiet();
+  endtask
+
   task automatic test_invalidate();
     logic [44:0] v;
     logic [44:0] other;
@@ -1322,6 +1502,11 @@ module rbt_tb;
       if (!write_sent(ids[0]) || write_sent(ids[1]) == (variant == 0))
         fail($sformatf("waiting pieces in the formatter: wrong pieces sent after invalidating page %0d", variant + 1));
     end
+
+    // PIPELINE TIMING OF THE WALK, THE STALE MARKS AND THE FORMATTER CHECK
+    inv_walk_neighbours();
+    inv_free_in_apply();
+    inv_formatter_edge();
 
     // MODEL CASES
     mc_region();
