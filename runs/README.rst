@@ -113,8 +113,44 @@ is the router's violation count. Times are in ps, TNS in ns, areas in um²
      - 31 edges, no track short
      - 0
      - 20,127 + 30,707, 66.0%, 131,761 instances
+   * - `first whole sign-off run <11_first_signoff.rst>`_
+     - BANKS 4, lean
+     - whole sign-off on run 10
+     - -92.7
+     - -27.4
+     - -4.5 (shift FF), -1.7 (func SS)
+     - as run 10
+     - 0 router, 340 deck markers
+     - as run 10
+   * - `correlation and routed ECO <12_correlation_and_eco.rst>`_
+     - BANKS 4, lean
+     - GDS
+     - -41.7
+     - -3.36
+     - +9.7 (FF, both modes)
+     - not recorded
+     - 0
+     - 65.9%, 128,832 cells
+   * - `power grid variants <13_power_grid_drc.rst>`_
+     - BANKS 4, lean
+     - GDS, DRC and IR only
+     - 
+     - 
+     - 
+     - 
+     - 0 router, 0 deck markers on the chosen grid
+     - 
+   * - `frozen RTL, routed <14_frozen_rtl_routed.rst>`_
+     - BANKS 4, frozen at 1d5fb7b
+     - GDS, whole sign-off
+     - +5.6
+     - 0
+     - +9.1 (FF, both modes)
+     - 9 edges over the adjusted capacity
+     - 0 router violations
+     - 21,561 + 30,707, 66.4%, 143,805 instances
 
-The pictures are of the second routed run (BANKS 4, die 237.2 by 330.5 um):
+The pictures are of the frozen RTL's routed run (BANKS 4, die 239.3 by 334.8 um):
 placed.png after placement and layout.png after routing, without the supply
 mesh and fill. The fourth staging macro of each group stands south of the
 east columns, because columns of four no longer fit the core height at 62%

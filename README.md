@@ -5,63 +5,79 @@ port. It takes RDMA write payload from the transport parser as 512-bit beats, ch
 against a 1,024-entry region table, cuts it at 4 KiB page boundaries, translates each piece
 through an ATS-backed translation cache, parks pieces that miss in a 32 KiB staging buffer until
 their ATS completion arrives, and sends the pieces to the host fabric as 1024-bit posted writes.
-It is one flat level, `rbt`, in SystemVerilog, taken towards GDS on ASAP7 at 1.5 GHz with on-block
-÷2 and ÷4 clocks.
+It is one flat level, `rbt`, in SystemVerilog, taken to GDS on ASAP7 at 1.5 GHz with on-block ÷2
+and ÷4 clocks.
 
-![placed design](runs/placed.png)
+![routed design](runs/layout.png)
 
-The picture is the placed design of the flow run of 11:11 on commit `7ea5056`'s RTL, drawn from
-the DEF (macros in green: region table, cache tags and data, staging, piece lists).
+The picture is the routed design built by `make` from commit `34c4bf3`, drawn
+from its DEF without the supply mesh and fill (macros in green: region table north-west, cache
+tags and data in the centre, staging east and south, piece lists south).
 
-**This design is not signed off.** The function, the early constraint check and the floorplan
-rules pass; the layout stops at the clock-tree trial, with setup and hold not yet met, and no
-routing, GDS or whole sign-off run exists yet.
+**This design is not signed off.** A whole `signoff run signoff/rbt.toml` of commit `1221e44` on this layout was still running when this README was written. Every check that it had finished passed: lock, size, structure, design, equiv, rtl, crossings, grid, lvs, bench, placement, coverage, gatesim, corners, parasitics, slack (36 of 36) and electrical (13 of 13). Its verdict is recorded in `runs/` once it ends.
 
 ## Targets and measured results
 
-Figures come from commit `683fb17` (bench, coverage, mutants) and from the CI trial of the flow on
-commit `683fb17` (a clean clone running `.ci/run`, all eight steps passing in 11 minutes). Slacks rest on estimated wires and on
-typical-only SRAM views derated by 10%, so they are estimates.
+Layout figures come from that build (6 threads; a second build from the same commit gave a byte-identical DEF) and from the
+whole sign-off run of commit `1221e44` on it, as far as it had run (see the verdict above). Timing, power and IR
+figures rest on the SRAMs' typical-only views (derated 10% for timing), so they are estimates.
 
 | target | requirement | measured | status |
 |---|---|---|---|
 | receive throughput, 4 KiB writes, all hits | ≥ 800 beats per 1,000 cycles | 970 (`+test=workload`) | met |
-| lookup rate, two hit pieces in different banks | 2,000 pieces per 1,000 cycles | 2,000 over a 13-cycle window | met, short window |
+| lookup rate, two hit pieces in different banks | ≥ 2,000 pieces per 1,000 cycles | 2,000 over the 11 cycles in which the plan's condition holds; 500 sustained, the host port's rate | met on a short window, see `tb/README.rst` |
 | hit latency, worst clk_h phase | ≤ 16 core cycles | 12 (`+test=latency`) | met |
-| size | about 85,000 instances, 30 macros, BANKS 4 to 8 | BANKS 4, 22 macros; 94,149 cells synthesized (28,251 registers); 110,912 instances after the clock-tree trial (106,681 cells, 4,209 taps, 22 macros) | planned size corrected, see doc/plan.rst |
-| clk_core insertion | ≤ 380 ps | 299 to 342 ps (SS, clock-tree trial) | met at SS, other corners not run |
-| clk_h, clk_q insertion | ≤ 450 ps | 305 to 326 ps, 299 to 317 ps | met at SS |
-| skew in a domain and on 2:1 and 4:1 paths | ≤ 60 ps | 44 ps core, 21 h, 18 q, 25 ps crossings | met at SS |
-| setup at SS, 666.7 ps | slack ≥ 0 | -383 ps after the clock-tree trial | open |
-| hold | slack ≥ 0 | -60 ps, not repaired yet | open |
-| SLVT share | ≤ 35% | 23.7% | met |
-| utilization, outline | 62%, 1.4:1, long edges west and east | sized at 62%, 63.7% after the tree; die 237.2 × 330.5 um | met |
-| coverage | 90% lines and branches | 99.3% lines, 98.4% branches | met |
-| mutants | 26 of 30, 14 of 20 control | 22 of 30, 16 of 20 | open |
-| IR drop, DRC, LVS, routing, power | see requirements | not run | open |
+| size | about 85,000 instances, 30 macros, BANKS 4 to 8 | BANKS 4, 22 macros; 98,236 cells synthesized (29,998 registers); 143,805 instances routed (140,159 cells, 3,624 taps, 22 macros) | planned size corrected, see `doc/plan.rst` |
+| setup, 666.7 ps, both modes, SS/TT/FF | slack ≥ 0 | func +5.6 ps at SS, +112.6 at TT, +162.1 at FF; shift +528 ps at SS (sign-off) | met |
+| hold, both modes, every corner | slack ≥ 0 | +25.6 ps at SS, +14.8 at TT, +9.1 at FF, both modes (sign-off) | met |
+| clk_core insertion | ≤ 380 ps | 295 to 345 ps SS, 228 to 270 TT, 189 to 231 FF (routed, extracted) | met |
+| clk_h, clk_q insertion | ≤ 450 ps | 303 to 324 ps and 313 to 334 ps at SS | met |
+| skew in a domain and on 2:1 and 4:1 paths | ≤ 60 ps | 49.9 ps clk_core, 21.2 clk_h, 20.7 clk_q, 34.9 crossings (SS, worst corner) | met |
+| SLVT share | ≤ 35% | 13.8% | met |
+| utilization, outline | 62%, 1.4:1, long edges west and east | sized at 62%, 66.4% routed; die 239.3 × 334.8 um | met |
+| channel density | ≤ 70% (floorplan rule) | 75.7% in the densest macro channel of the routed design | open |
+| static IR drop | ≤ 2% per rail | 1.72% on the worse rail (sign-off ir check of an earlier run on the same layout, cut short by a full disk after this check passed) | met |
+| signals on M1 to M7, M8 and M9 power | | 0 router violations, 0 antenna violations, signal wires on M2 to M7 | met |
+| DRC, LVS | no class beyond a stock block's | LVS passes (metal traced to the cells' pins; the kit has no LVS deck); DRC of this layout not finished yet, the grid variant it uses was clean on its own build (runs/13) | DRC open |
+| coverage | 90% lines and branches | 99.3% lines, 98.5% branches | met |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (sign-off mutants check on commit `d37ad3c`, run alone) | met |
 
 ## Closed
 
-- Specification: `doc/plan.rst` (inside), `doc/interface.rst` (ports and registers),
-  `doc/design_review.rst` (review findings and their tests), `doc/models.rst` (model findings).
-- RTL of every unit, unit benches in `tests/unit/`, top-level testbench in `tb/` with twelve
-  runs that all pass in the sign-off bench check.
-- Murphi models of the ATS messages and the translation pipeline (`make model`, about six
-  minutes, outside CI). Their four findings are fixed in the RTL and covered by bench cases.
-- Constraints by mode (`constraints/func.sdc`, `constraints/shift.sdc`); the early constraint
-  check passes on the placed design.
-- Flow through floorplan, scan swap and stitching (16 chains), power grid, placement and a
-  clock-tree trial; the floorplan and scan rules pass (`make check-floorplan`).
-- Equivalence of the placed netlist to the RTL (`make equiv`), scan shift through every chain
-  (`make scan-sim`) and forwarded clock alignment (`make clock-sim`).
+- Specification: `doc/plan.rst` (inside, floorplan and clocking), `doc/interface.rst` (ports
+  and registers), `doc/design_review.rst` (review findings and their tests), `doc/models.rst`
+  (model findings).
+- RTL of every unit, frozen at commit `1d5fb7b` (see `doc/plan.rst`); unit benches in
+  `tests/unit/`; the top-level testbench in `tb/` with twelve runs that pass in sign-off's bench
+  check and on the synthesized and routed netlists.
+- Murphi models of the ATS messages and the translation pipeline (`make model`, about eight
+  minutes, outside CI), brought up to the frozen RTL's timing.
+- Constraints by mode (`constraints/func.sdc`, `constraints/shift.sdc`).
+- The flow to GDS: synthesis, floorplan, macros, pins, scan swap and 16 stitched chains, power
+  grid, placement, clock tree, repair, shift-mode hold, global and detailed routing, two ECO
+  stages on the routed database, fill, final DEF and GDS (`make`), and the hand-off views
+  (`make views`: LEF, netlist, Liberty and SPEF per corner written one corner a session, and the
+  constraints of both modes).
+- Own checks on the routed database: floorplan and scan rules (`make check-floorplan-routed`),
+  clock report at SS, TT and FF (`make check-clocks`), router and antenna counts
+  (`make check-route`), equivalence to the RTL (`make equiv`), scan shift through every chain
+  (`make scan-sim`), the four-state reset simulation (`make reset-sim`) and forwarded-clock
+  alignment (`make clock-sim`).
 
 ## Open
 
-- Setup and hold closure, routing, GDS, hand-off views and a whole `signoff run` in both modes.
-- Mutants: 22 of 30 in the main draw; the survivors are listed in `signoff/pending`.
-- The four-state reset simulation (`make reset-sim`) fails: `host_sop` and `host_eop` have no
-  reset and stay unknown until the first host beat.
-- `signoff/pending` lists every open sign-off item with its figure.
+- `signoff/pending` lists every open item with its figure.
+- The densest macro channel is filled to 75.7% on the routed database, over the 70% that the
+  floorplan sized it for. It routes clean.
+- The lookup-rate figure is measured over the 11 cycles in which two hit pieces wait in
+  different banks; past that the host port holds the pieces back.
+- CI at full size takes more than its 30-minute aim: sign-off's routing check alone takes about
+  20 minutes. The CI steps through routing were tried on a clean clone with the pending list
+  then needed: nine of ten steps passed, and the routed sign-off step, stopped by a lack of
+  memory while other runs shared the machine, passed when run alone (33 minutes at two jobs).
+  No clean-clone trial of the present commit has run.
+- Mutants that survive: the translation queue's slot need, the splitter's piece write pointer,
+  the staging list head after a replay and two in the miss unit (see `tb/README.rst`).
 
 ## Running
 
@@ -69,12 +85,14 @@ The test command is
 
     make ci
 
-which runs the sign-off function checks (lock, design, bench, mutants), the flow through the
-clock-tree trial at full size, the early constraint check on the placed design, the placement,
-macro and grid checks, the floorplan and clock checks, a gate on negative slack that
-`signoff/pending` does not list, and the equivalence check. `.ci/run` installs what it needs and
-calls it. Other targets: `make synth floorplan place cts`, `make check`, `make image`,
-`make model`, `make equiv scan-sim reset-sim clock-sim`.
+which runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow to the
+routed and filled database at full size, and beside it sign-off's early check on the placed DEF,
+its placement, macro and grid checks and its slack, routing, antenna and electrical checks on the
+final DEF, then the router and antenna counts, the floorplan rules on the placed and routed
+designs, the clock report at three corners, equivalence and the scan shift simulation. `.ci/run`
+installs what it needs and calls it. `make` builds the GDS, and `make views`, `make check`,
+`make image`, `make model` and `make equiv scan-sim reset-sim clock-sim` the rest. The whole
+sign-off is `signoff run signoff/rbt.toml`.
 
 ## Tools
 
