@@ -54,5 +54,6 @@ The first whole sign-off run on this layout stopped after 56 minutes when the di
 folders were removed and the run was started again from a clean clone of 1221e44. Its checks
 that had finished at the time of writing all passed: lock, size, structure, design, equiv,
 rtl, crossings, grid, lvs, bench, placement, coverage, gatesim, corners, parasitics, slack (36
-of 36) and electrical (13 of 13). The interrupted run had also passed power and ir (1.72% on
+of 36), electrical (13 of 13), drc (164 windows clean) and mutants (the main draw with 26 of
+30 at the bar on the bench of 1221e44). The interrupted run had also passed power and ir (1.72% on
 the worse rail).

@@ -14,7 +14,7 @@ The picture is the routed design built by `make` from commit `34c4bf3`, drawn
 from its DEF without the supply mesh and fill (macros in green: region table north-west, cache
 tags and data in the centre, staging east and south, piece lists south).
 
-**This design is not signed off.** A whole `signoff run signoff/rbt.toml` of commit `1221e44` on this layout was still running when this README was written. Every check that it had finished passed: lock, size, structure, design, equiv, rtl, crossings, grid, lvs, bench, placement, coverage, gatesim, corners, parasitics, slack (36 of 36) and electrical (13 of 13). Its verdict is recorded in `runs/` once it ends.
+**This design is not signed off.** A whole `signoff run signoff/rbt.toml` of commit `1221e44` on this layout was still running when this README was written. Every check that it had finished passed: lock, size, structure, design, equiv, rtl, crossings, grid, lvs, bench, placement, coverage, gatesim, corners, parasitics, slack (36 of 36), electrical (13 of 13), drc and mutants. Its verdict is recorded in `runs/` once it ends.
 
 ## Targets and measured results
 
@@ -38,7 +38,7 @@ figures rest on the SRAMs' typical-only views (derated 10% for timing), so they 
 | channel density | ≤ 70% (floorplan rule) | 75.7% in the densest macro channel of the routed design | open |
 | static IR drop | ≤ 2% per rail | 1.72% on the worse rail (sign-off ir check of an earlier run on the same layout, cut short by a full disk after this check passed) | met |
 | signals on M1 to M7, M8 and M9 power | | 0 router violations, 0 antenna violations, signal wires on M2 to M7 | met |
-| DRC, LVS | no class beyond a stock block's | LVS passes (metal traced to the cells' pins; the kit has no LVS deck); DRC of this layout not finished yet, the grid variant it uses was clean on its own build (runs/13) | DRC open |
+| DRC, LVS | no class beyond a stock block's | DRC clean on the 164 windows that sign-off drew (86,582 markers in 13 rules that stock blocks also break are not judged); LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | met |
 | coverage | 90% lines and branches | 99.3% lines, 98.5% branches | met |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (sign-off mutants check on commit `d37ad3c`, run alone) | met |
 
