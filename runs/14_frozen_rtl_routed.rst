@@ -50,10 +50,18 @@ equivalence to the RTL (57 s), scan shift through the 16 chains (2,232 shifts), 
 four-state reset simulation and the forwarded-clock alignment on the RTL and the netlist.
 
 The first whole sign-off run on this layout stopped after 56 minutes when the disk filled up
-(``OSError: [Errno 28] No space left on device`` in the routing and DRC checks); old build
-folders were removed and the run was started again from a clean clone of 1221e44. Its checks
-that had finished at the time of writing all passed: lock, size, structure, design, equiv,
-rtl, crossings, grid, lvs, bench, placement, coverage, gatesim, corners, parasitics, slack (36
-of 36), electrical (13 of 13), drc (164 windows clean) and mutants (the main draw with 26 of
-30 at the bar on the bench of 1221e44). The interrupted run had also passed power and ir (1.72% on
-the worse rail).
+(``OSError: [Errno 28] No space left on device`` in the routing and DRC checks). Old build
+folders were removed and the run was started again from a clean clone of 1221e44, with
+``--record``. It took 2 hours 20 minutes at four jobs and ended:
+
+::
+
+   SIGNOFF PASS rbt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... synth_cells=98214 ... power_mw=205.46 period_ns=0.6667
+   setup_slack_ns=0.00562 hold_slack_ns=0.009149 timed_endpoints=1.5981e+05 exceptions=8
+
+Mutants 26 of 30 (2 more proved equivalent) and 18 of 20, coverage 99.3% of lines and 98.5%
+of branches, IR drop 1.44% on VDD and 1.72% on VSS, DRC clean on the 164 windows that
+sign-off drew (86,582 markers in 13 rules that stock blocks also break were not judged),
+clock skew 46.9 ps and port skew 25.9 ps. Setup has 5.6 ps to spare at SS, so a small change
+can lose it.

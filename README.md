@@ -14,13 +14,18 @@ The picture is the routed design built by `make` from commit `34c4bf3`, drawn
 from its DEF without the supply mesh and fill (macros in green: region table north-west, cache
 tags and data in the centre, staging east and south, piece lists south).
 
-**This design is not signed off.** A whole `signoff run signoff/rbt.toml` of commit `1221e44` on this layout was still running when this README was written. Every check that it had finished passed: lock, size, structure, design, equiv, rtl, crossings, grid, lvs, bench, placement, coverage, gatesim, corners, parasitics, slack (36 of 36), electrical (13 of 13), drc and mutants. Its verdict is recorded in `runs/` once it ends.
+**SIGNOFF PASS.** The whole `signoff run signoff/rbt.toml`, in both modes, of commit `1221e44`
+from a clean clone on this layout passed 28 checks, with frozen, antenna, rebuilt, levels and
+faults not applicable and its figures written to `runs/signoff.csv`. The own checks listed
+below pass, except the channel density of the routed design, which is open in
+`signoff/pending`. Timing, power and IR rest on the SRAMs' typical-only views, so those figures
+are estimates.
 
 ## Targets and measured results
 
 Layout figures come from that build (6 threads; a second build from the same commit gave a byte-identical DEF) and from the
-whole sign-off run of commit `1221e44` on it, as far as it had run (see the verdict above). Timing, power and IR
-figures rest on the SRAMs' typical-only views (derated 10% for timing), so they are estimates.
+whole sign-off run of commit `1221e44` on it (`runs/signoff.csv`). Timing, power and IR figures
+rest on the SRAMs' typical-only views (derated 10% for timing), so they are estimates.
 
 | target | requirement | measured | status |
 |---|---|---|---|
@@ -36,11 +41,11 @@ figures rest on the SRAMs' typical-only views (derated 10% for timing), so they 
 | SLVT share | ≤ 35% | 13.8% | met |
 | utilization, outline | 62%, 1.4:1, long edges west and east | sized at 62%, 66.4% routed; die 239.3 × 334.8 um | met |
 | channel density | ≤ 70% (floorplan rule) | 75.7% in the densest macro channel of the routed design | open |
-| static IR drop | ≤ 2% per rail | 1.72% on the worse rail (sign-off ir check of an earlier run on the same layout, cut short by a full disk after this check passed) | met |
+| static IR drop | ≤ 2% per rail | 1.44% VDD, 1.72% VSS (205.5 mW on the workload) | met |
 | signals on M1 to M7, M8 and M9 power | | 0 router violations, 0 antenna violations, signal wires on M2 to M7 | met |
 | DRC, LVS | no class beyond a stock block's | DRC clean on the 164 windows that sign-off drew (86,582 markers in 13 rules that stock blocks also break are not judged); LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | met |
 | coverage | 90% lines and branches | 99.3% lines, 98.5% branches | met |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (sign-off mutants check on commit `d37ad3c`, run alone) | met |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30 and 18 of 20 on the bench of `1221e44` (whole run); 27 of 30 on the bench of `d37ad3c` (mutants check alone) | met |
 
 ## Closed
 
