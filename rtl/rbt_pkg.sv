@@ -63,7 +63,6 @@ package rbt_pkg;
   // REALIGNED BEAT on the eastward bus
   typedef struct packed {
     logic [511:0] data;                          // byte i goes to host byte 64*chunk+i
-    logic [63:0] be;
     logic last;                                  // last beat of its piece
   } bus_beat_t;
 

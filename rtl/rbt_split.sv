@@ -30,7 +30,6 @@ module rbt_split
   // from the chunk of the first byte.
   typedef struct packed {
     logic [5:0] shift;                           // va mod 64
-    logic [5:0] end_byte;                        // last byte within the last beat
     logic [6:0] last_beat;                       // realigned beats minus one
     logic [6:0] first_last;                      // last beat of the first piece
     logic [6:0] last_raw;                        // receive beats minus one
@@ -164,7 +163,6 @@ module rbt_split
 
   always_comb begin
     new_write.shift = fresh_shift;
-    new_write.end_byte = end_pos[5:0];
     new_write.last_beat = end_pos[12:6];
     new_write.first_last = fresh_crosses ? {1'b0, ~fresh_chunk} : end_pos[12:6];
     new_write.last_raw = total_m1[12:6];
@@ -251,9 +249,6 @@ module rbt_split
   logic        emit;
   logic        last_out;
   logic        pop;
-  logic [63:0] start_mask;
-  logic [63:0] end_mask;
-  logic [63:0] token_be;
   logic        token_last;
 
   assign head = writes[0];
@@ -293,19 +288,12 @@ module rbt_split
     end
   end
 
-  for (genvar i = 0; i < 64; i++) begin : g_mask
-    assign start_mask[i] = 6'(i) >= head.shift;
-    assign end_mask[i] = 6'(i) <= head.end_byte;
-  end
-
-  assign token_be = ((out_beat == 7'd0) ? start_mask : '1) & (last_out ? end_mask : '1);
   assign token_last = last_out | (out_beat == head.first_last);
 
   // REALIGN STAGE 1, coarse rotate by eight-byte steps
   logic         stage_valid;
   logic         stage_pad;
   logic [5:0]   stage_shift;
-  logic [63:0]  stage_be;
   logic         stage_last;
   logic [511:0] stage_data;
   logic [511:0] coarse;
@@ -341,7 +329,6 @@ module rbt_split
     if (emit) begin
       stage_pad <= pad_token;
       stage_shift <= head.shift;
-      stage_be <= token_be;
       stage_last <= token_last;
     end
   end
@@ -388,7 +375,6 @@ module rbt_split
 
   always_ff @(posedge bus_clk) begin
     bus_beat.data <= merged;
-    bus_beat.be <= stage_be;
     bus_beat.last <= stage_last;
   end
 

@@ -310,7 +310,6 @@ module rbt_stage_tb;
             for (int k = 0; k < p.beats; k++) begin
               bus_beat_t b;
               b.data = p.data[k];
-              b.be = p.be[k];
               b.last = (k == p.beats - 1);
               bus_q.push_back(b);
             end
