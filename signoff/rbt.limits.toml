@@ -99,3 +99,11 @@ min = 2000
 [[goal]]
 figure = "bench_hit_latency_cycles"        # first receive beat to first host beat, worst clk_h phase
 max = 16
+
+# Outline at RTL freeze: 62% utilization of the frozen netlist's synthesized cells
+# and 22 macros gives a 1.4:1 core of 78,892 um2 and a die of 239.3 x 334.8 um,
+# 80,127 um2. The bounds allow about half a percent of utilization either way.
+[[goal]]
+figure = "die_area_um2"
+min = 79700
+max = 80500
