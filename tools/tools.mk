@@ -24,3 +24,6 @@ SIM          := poppy
 EQUIV        := eqcheck
 
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(VIEWER) -version
+
+# Every tool that the build, CI and sign-off call.
+MACHINE_TOOLS = signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(VIEWER) verilator yosys klayout
