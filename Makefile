@@ -185,6 +185,11 @@ $(FINAL)/$(DESIGN).odb: $(FINAL)/$(DESIGN).def
 versions:
 	@$(TOOL_VERSIONS)
 
+.PHONY: tools-present
+tools-present:
+	@for tool in $(MACHINE_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools present: $(MACHINE_TOOLS)"
+
 clean:
 	rm -rf $(BUILD)
 include tools/verify.mk
