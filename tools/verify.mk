@@ -20,5 +20,5 @@ scan-sim: $(VERIFY_LAYOUT)
 reset-sim: $(NETLIST)
 	@$(VERIFY_ENV) tools/sim_reset.sh reset_sim $(NETLIST)
 
-clock-sim: $(NETLIST)
-	@$(VERIFY_ENV) tools/sim_reset.sh clock_align $(NETLIST)
+clock-sim: $(VERIFY_LAYOUT)
+	@$(VERIFY_ENV) tools/sim_reset.sh clock_align $(VERIFY_LAYOUT)
