@@ -1,6 +1,3 @@
-# Insertion delay and skew of the clock trees against the specification's
-# limits, per domain and across the 2:1 and 4:1 crossings, at the corner whose
-# cell libraries the session reads. Exits 1 on a miss.
 set stage_after_tree 1
 source [file join [file dirname [file normalize [info script]]] .. flow load.tcl]
 
@@ -19,6 +16,31 @@ if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} {
 }
 set domains {clk_core clk_h clk_q}
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
+
+# Crossings that the design has. A group that the timer does not find fails
+# the report. Other groups are reported when they have paths.
+set required_crossings {{clk_core clk_h} {clk_h clk_core} {clk_core clk_q} {clk_q clk_core} {clk_q clk_h}}
+
+set out [open $::env(CLOCK_REPORT) w]
+set failed 0
+proc line {text} {
+  global out
+  puts $text
+  puts $out $text
+}
+proc verdict {value limit} {
+  global failed
+  if {$value > $limit} {
+    set failed 1
+    return FAIL
+  }
+  return PASS
+}
+proc miss {text} {
+  global failed
+  set failed 1
+  line "FAIL $text"
+}
 
 # PARASITICS
 # A routed database is extracted. Before routing the wires are estimated
@@ -43,22 +65,21 @@ if {$routed} {
   set wires "wires estimated from the placement"
 }
 
-set out [open $::env(CLOCK_REPORT) w]
-set failed 0
-proc line {text} {
-  global out
-  puts $text
-  puts $out $text
+line "Clock report at $corner, [file tail $::env(STAGE_INPUT)], $wires"
+line "Late rising arrivals from the clk_core pin in ps, with the constraints' 5% derate."
+line ""
+
+# CORNER AND CLOCKS
+set cell_libraries [lsearch -all -inline -glob [lmap library [get_libs *] {get_name $library}] asap7sc7p5t_*]
+set other_corner [lsearch -all -inline -not -glob $cell_libraries *_${corner}_*]
+if {![llength $cell_libraries] || [llength $other_corner]} {
+  miss "cell libraries are not all of corner $corner: [lrange $other_corner 0 2]"
 }
-proc verdict {value limit} {
-  global failed
-  if {$value > $limit} {
-    set failed 1
-    return FAIL
+foreach domain $domains {
+  if {![llength [get_clocks -quiet $domain]]} {
+    miss "no clock $domain in the constraints"
   }
-  return PASS
 }
-line "corner $corner, [file tail $::env(STAGE_INPUT)], $wires"
 
 # LATENCY OF EVERY CLOCK PIN
 # A register belongs to the clock at its clock pin, the divided one where
@@ -91,52 +112,76 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # INSERTION AND SKEW WITHIN EACH DOMAIN
+set row "%-9s %-9s %6s  %7s %7s %6s  %7s %6s  %s"
+line "Insertion and skew within each domain"
+line [format $row domain sinks count min max limit skew limit result]
 foreach domain $domains {
   set pins [lsort -real -index 0 [dict get $latency $domain]]
   if {![llength $pins]} {
-    line [format "%-9s no registers  FAIL" $domain]
-    set failed 1
+    miss "$domain has no registers"
     continue
   }
   lassign [lindex $pins 0] early early_pin
   lassign [lindex $pins end] late late_pin
   set limit [dict get $insertion_limit $domain]
-  line [format "%-9s %6d registers  insertion %6.1f to %6.1f ps  limit %d  %s" \
-    $domain [llength $pins] $early $late $limit [verdict $late $limit]]
-  line [format "%-9s skew %6.1f ps  limit %d  %s  (%s, %s)" \
-    $domain [expr {$late - $early}] $skew_limit [verdict [expr {$late - $early}] $skew_limit] $early_pin $late_pin]
+  set skew [expr {$late - $early}]
+  set result [expr {[verdict $late $limit] eq "PASS" && [verdict $skew $skew_limit] eq "PASS" ? "PASS" : "FAIL"}]
+  line [format $row $domain registers [llength $pins] [format %.1f $early] [format %.1f $late] $limit \
+    [format %.1f $skew] $skew_limit $result]
+  puts "  $domain earliest $early_pin, latest $late_pin"
+
+  # Macros are held to the domain's skew together with its registers.
   set macros [lsort -real -index 0 [dict get $macro_latency $domain]]
   if {[llength $macros]} {
-    set spread [expr {max($late, [lindex $macros end 0]) - min($early, [lindex $macros 0 0])}]
-    line [format "%-9s %6d macros     arrival   %6.1f to %6.1f ps  skew with registers %6.1f ps  limit %d  %s" \
-      $domain [llength $macros] [lindex $macros 0 0] [lindex $macros end 0] $spread $skew_limit \
-      [verdict $spread $skew_limit]]
+    set macro_early [lindex $macros 0 0]
+    set macro_late [lindex $macros end 0]
+    set spread [expr {max($late, $macro_late) - min($early, $macro_early)}]
+    set result [expr {[verdict $macro_late $limit] eq "PASS" && [verdict $spread $skew_limit] eq "PASS" ? "PASS" : "FAIL"}]
+    line [format $row $domain macros [llength $macros] [format %.1f $macro_early] [format %.1f $macro_late] $limit \
+      [format %.1f $spread] $skew_limit $result]
   }
 }
+line ""
 
 # CROSSINGS
 # Every endpoint of a path between two domains is held against every
-# register of the other domain in its fan-in.
+# register of the launching domain in its fan-in. The skew of a pair is the
+# capture arrival less the launch arrival, and its size is held to the limit.
+set row "%-9s %-9s %9s %7s  %7s %7s %7s %6s  %s"
+line "Skew on crossings, capture less launch arrival over every register pair"
+line [format $row launch capture endpoints pairs min max worst limit result]
 foreach launch $domains {
   foreach capture $domains {
     if {$launch eq $capture} {
       continue
     }
-    set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
-                 -group_path_count 1000000 -endpoint_path_count 1]
+    set required [expr {[list $launch $capture] in $required_crossings}]
+    set paths {}
+    if {[llength [get_clocks -quiet $launch]] && [llength [get_clocks -quiet $capture]]} {
+      set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+                   -group_path_count 1000000 -endpoint_path_count 1]
+    }
     if {![llength $paths]} {
+      if {$required} {
+        miss "no path from $launch to $capture"
+      } else {
+        line [format $row $launch $capture 0 - - - - - "no paths"]
+      }
       continue
     }
+    set pairs 0
+    set low ""
+    set high ""
     set worst 0.0
     set worst_pair ""
     foreach path $paths {
-      # An endpoint at a port or a macro pin has no register clock pin.
+      # An endpoint at a port has no clock pin.
       set capture_object [get_property $path endpoint_clock_pin]
       if {$capture_object eq ""} {
         continue
       }
       set capture_pin [get_full_name $capture_object]
-      if {![dict exists $pin_domain $capture_pin]} {
+      if {![dict exists $pin_domain $capture_pin] || [lindex [dict get $pin_domain $capture_pin] 0] ne $capture} {
         continue
       }
       set capture_arrival [lindex [dict get $pin_domain $capture_pin] 1]
@@ -146,18 +191,31 @@ foreach launch $domains {
           if {![dict exists $pin_domain $name] || [lindex [dict get $pin_domain $name] 0] ne $launch} {
             continue
           }
-          set skew [expr {abs($capture_arrival - [lindex [dict get $pin_domain $name] 1])}]
-          if {$skew > $worst} {
-            set worst $skew
+          set skew [expr {$capture_arrival - [lindex [dict get $pin_domain $name] 1]}]
+          incr pairs
+          if {$low eq "" || $skew < $low} {
+            set low $skew
+          }
+          if {$high eq "" || $skew > $high} {
+            set high $skew
+          }
+          if {abs($skew) > $worst} {
+            set worst [expr {abs($skew)}]
             set worst_pair "$name -> $capture_pin"
           }
         }
       }
     }
-    line [format "%-8s -> %-8s %6d endpoints  skew %6.1f ps  limit %d  %s  (%s)" \
-      $launch $capture [llength $paths] $worst $skew_limit [verdict $worst $skew_limit] $worst_pair]
+    if {!$pairs} {
+      miss "$launch to $capture: [llength $paths] endpoints and no register pair found"
+      continue
+    }
+    line [format $row $launch $capture [llength $paths] $pairs [format %.1f $low] [format %.1f $high] \
+      [format %.1f $worst] $skew_limit [verdict $worst $skew_limit]]
+    puts "  $launch -> $capture worst pair $worst_pair"
   }
 }
+line ""
 
 line [expr {$failed ? "FAIL clock targets at $corner" : "PASS clock targets at $corner"}]
 close $out
