@@ -125,6 +125,9 @@ CLOCK_CORNERS := SS TT FF
 clock_libs_SS := $(CELL_LIBS)
 clock_libs_TT := $(TYP_CELL_LIBS)
 clock_libs_FF := $(FAST_CELL_LIBS)
+# Any routed database can be reported by naming it, without the flow's stages.
+CLOCK_DB      ?= $(FINAL)/$(DESIGN).odb
+CLOCK_RECORDS := runs/clocks
 
 $(REPORT)/clock_report.txt: $(BUILD)/4_cts.odb scripts/clock_report.tcl
 	@rm -f $@ $(REPORT)/clock_report.rc
@@ -132,17 +135,66 @@ $(REPORT)/clock_report.txt: $(BUILD)/4_cts.odb scripts/clock_report.tcl
 	  echo $$? > $(REPORT)/clock_report.rc
 	@test -f $@ && cat $@ || { tail -5 $(LOGS)/clock_report.log; exit 1; }
 
-$(REPORT)/clock_report_%.txt: $(FINAL)/$(DESIGN).odb scripts/clock_report.tcl
+$(REPORT)/clock_report_%.txt: $(CLOCK_DB) scripts/clock_report.tcl
+	@mkdir -p $(REPORT) $(LOGS) $(CLOCK_RECORDS)
 	@rm -f $@ $(REPORT)/clock_report_$*.rc
 	-STAGE=clock_report_$* STAGE_INPUT=$< CLOCK_REPORT=$@ CLOCK_CORNER=$* CELL_LIBS="$(clock_libs_$*)" \
 	  $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report_$*.log 2>&1; \
 	  echo $$? > $(REPORT)/clock_report_$*.rc
 	@test -f $@ && cat $@ || { tail -5 $(LOGS)/clock_report_$*.log; exit 1; }
+	@cp $@ $(CLOCK_RECORDS)/clock_report_$*.txt
 
+# A corner passes only with exit status 0 and the verdict as the last line,
+# so that a session that stopped early fails.
 check-clocks: $(foreach corner,$(CLOCK_CORNERS),$(REPORT)/clock_report_$(corner).txt)
 	@for corner in $(CLOCK_CORNERS); do \
-	  test "$$(cat $(REPORT)/clock_report_$$corner.rc)" = 0 || { grep FAIL $(REPORT)/clock_report_$$corner.txt; exit 1; }; \
+	  test "$$(cat $(REPORT)/clock_report_$$corner.rc)" = 0 && tail -1 $(REPORT)/clock_report_$$corner.txt | grep -q '^PASS' \
+	    || { grep FAIL $(REPORT)/clock_report_$$corner.txt || tail -3 $(LOGS)/clock_report_$$corner.log; exit 1; }; \
 	done
+	@echo "clock targets met at $(CLOCK_CORNERS)"
+
+# Measured clock pin latencies for the chip top, one session for each mode and
+# corner, joined in corner order.
+HANDOFF       := $(BUILD)/handoff
+CLOCK_MODES   := func shift
+latency_sdc_func  := $(SDC)
+latency_sdc_shift := $(SHIFT_SDC)
+latency_parts := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(HANDOFF)/clock_latency_$(mode)_$(corner).txt))
+
+$(HANDOFF)/clock_latency_%.txt: $(CLOCK_DB) scripts/clock_latency.tcl $(SDC) $(SHIFT_SDC)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	@rm -f $@
+	STAGE=clock_latency_$* STAGE_INPUT=$< CLOCK_LATENCY_PART=$@ CLOCK_MODE=$(word 1,$(subst _, ,$*)) \
+	  CLOCK_CORNER=$(word 2,$(subst _, ,$*)) SDC=$(latency_sdc_$(word 1,$(subst _, ,$*))) \
+	  CELL_LIBS="$(clock_libs_$(word 2,$(subst _, ,$*)))" \
+	  $(PNR_RUN) scripts/clock_latency.tcl > $(LOGS)/clock_latency_$*.log 2>&1 \
+	  || { rm -f $@; grep -E '^(FAIL|Error)' $(LOGS)/clock_latency_$*.log || tail -5 $(LOGS)/clock_latency_$*.log; exit 1; }
+
+.PHONY: clock-latency
+clock-latency: $(HANDOFF)/clock_latency.txt
+$(HANDOFF)/clock_latency.txt: $(latency_parts)
+	awk 'FNR > 2 || NR == FNR' $^ > $@
+	@mkdir -p $(CLOCK_RECORDS)
+	cp $@ $(CLOCK_RECORDS)/clock_latency.txt
+	@cat $@
+
+# WORST PATHS
+# Setup at SS and hold at FF on the routed, extracted database, one mode and
+# corner a session: name, mode, corner, max or min, count.
+define worst_paths
+$(REPORT)/paths_$(1).txt: $(FINAL)/$(DESIGN).odb scripts/worst_paths.tcl
+	STAGE=paths_$(1) STAGE_INPUT=$$< SDC=constraints/$(2).sdc CELL_LIBS="$$(clock_libs_$(3))" PATH_MODE=$(2) \
+	  PATH_CORNER=$(3) PATH_DELAY=$(4) PATH_COUNT=$(5) PATH_REPORT=$$@ \
+	  $$(PNR_RUN) scripts/worst_paths.tcl > $(LOGS)/paths_$(1).log 2>&1 || { tail -20 $(LOGS)/paths_$(1).log; exit 1; }
+	@tail -1 $$@
+endef
+$(eval $(call worst_paths,func_setup_SS,func,SS,max,30))
+$(eval $(call worst_paths,func_hold_FF,func,FF,min,30))
+$(eval $(call worst_paths,shift_setup_SS,shift,SS,max,10))
+$(eval $(call worst_paths,shift_hold_FF,shift,FF,min,10))
+
+.PHONY: worst-paths
+worst-paths: $(foreach name,func_setup_SS func_hold_FF shift_setup_SS shift_hold_FF,$(REPORT)/paths_$(name).txt)
 
 image: runs/placed.png runs/layout.png
 runs/layout.png: $(FINAL)/$(DESIGN).def flow/save_image.tcl
@@ -162,6 +214,11 @@ runs/placed.png: $(BUILD)/3_3_place.odb flow/save_image.tcl
 	@ls -l $@
 
 # HAND-OFF VIEWS
+# The views and the hand-off read the final database, DEF and GDS in
+# ROUTED_DIR. Naming a folder other than the flow's own takes them as they
+# stand, without the flow's stages (ROUTED_DIR=build/base/final).
+ROUTED_DIR   ?= $(FINAL)
+ROUTED_DB    := $(ROUTED_DIR)/$(DESIGN).odb
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 view_libs_SS := $(CELL_LIBS)
@@ -175,12 +232,82 @@ $(VIEWS)/func_views.sdc: $(SDC)
 $(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb $(VIEWS)/func_views.sdc flow/views.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(ROUTED_DB) $(VIEWS)/func_views.sdc flow/views.tcl
+	@mkdir -p $(LOGS)
 	STAGE=views STAGE_INPUT=$< VIEW_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEWS)/func_views.sdc \
 	  $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 	@ls $(VIEWS)
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib ;
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN)_SS.lib ;
 
 $(FINAL)/$(DESIGN).odb: $(FINAL)/$(DESIGN).def
+
+# HAND-OFF
+# The hand-off folder holds what the chip top receives, with a manifest, and
+# the checks below read the copies in it.
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_RECORDS := runs/handoff
+HANDOFF_LAYOUT  := $(DESIGN).odb $(DESIGN).def $(DESIGN).gds
+HANDOFF_VIEWS   := $(DESIGN).lef $(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+                   $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+HANDOFF_FILES   := $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(DESIGN)_pins.txt clock_latency.txt integration.rst
+# The black box and the flat run may differ by this much at any port (ps).
+BOX_TOLERANCE   ?= 5
+
+.PHONY: pin-order handoff
+pin-order: $(HANDOFF)/$(DESIGN)_pins.txt
+$(HANDOFF)/$(DESIGN)_pins.txt: $(ROUTED_DB) scripts/pin_order.tcl flow/config.tcl
+	@mkdir -p $(HANDOFF) $(LOGS) $(HANDOFF_RECORDS)
+	STAGE_INPUT=$< PIN_ORDER=$@ PIN_SUMMARY=$(HANDOFF)/$(DESIGN)_pins_summary.txt \
+	  $(PNR_RUN) scripts/pin_order.tcl > $(LOGS)/pin_order.log 2>&1 \
+	  || { rm -f $@; grep -E '^(FAIL|Error)' $(LOGS)/pin_order.log || tail -5 $(LOGS)/pin_order.log; exit 1; }
+	cp $(HANDOFF)/$(DESIGN)_pins_summary.txt $(HANDOFF_RECORDS)/$(DESIGN)_pins_summary.txt
+	@tail -1 $(HANDOFF_RECORDS)/$(DESIGN)_pins_summary.txt
+
+$(addprefix $(HANDOFF)/,$(HANDOFF_LAYOUT)): $(HANDOFF)/%: $(ROUTED_DIR)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)): $(HANDOFF)/%: $(VIEWS)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/integration.rst: doc/integration.rst
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# LEF against DEF
+$(REPORT)/handoff_lef.txt: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def scripts/lef_check.py
+	@mkdir -p $(REPORT)
+	python3 scripts/lef_check.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def $(TECH_LEF) --report $@.new \
+	  || { mv $@.new $@.failed; exit 1; }
+	@mv $@.new $@
+
+# Black box against flat timing at SS
+$(REPORT)/handoff_flat_SS.txt: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN)_SS.spef $(VIEWS)/func_views.sdc scripts/blackbox_timing.tcl
+	@mkdir -p $(REPORT) $(LOGS)
+	BOX_VIEW=flat BOX_DB=$< BOX_SPEF=$(HANDOFF)/$(DESIGN)_SS.spef BOX_SDC=$(VIEWS)/func_views.sdc BOX_FLAT=$@.new \
+	  $(PNR_RUN) scripts/blackbox_timing.tcl > $(LOGS)/handoff_flat_SS.log 2>&1 || { tail -20 $(LOGS)/handoff_flat_SS.log; exit 1; }
+	@mv $@.new $@
+$(REPORT)/handoff_box_SS.txt: $(REPORT)/handoff_flat_SS.txt $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN).v scripts/blackbox_timing.tcl
+	BOX_VIEW=model BOX_LIB=$(HANDOFF)/$(DESIGN)_SS.lib BOX_NETLIST=$(HANDOFF)/$(DESIGN).v BOX_FLAT=$< BOX_REPORT=$@.new \
+	  BOX_TOLERANCE=$(BOX_TOLERANCE) $(PNR_RUN) scripts/blackbox_timing.tcl > $(LOGS)/handoff_box_SS.log 2>&1 \
+	  || { mv $@.new $@.failed; grep -E '^(FAIL|Error)' $@.failed $(LOGS)/handoff_box_SS.log | head -20; exit 1; }
+	@mv $@.new $@
+
+# The latency file comes from clock-latency, which is named here so that a
+# checkout without it stops at once. The manifest is written before the
+# checks, so that a failed check leaves a complete folder to look into.
+$(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/manifest.py
+	python3 scripts/manifest.py $(HANDOFF) --out $@ \
+	  --entry $(DESIGN).odb "make finish" --entry $(DESIGN).def "make finish" --entry $(DESIGN).gds "make gds" \
+	  $(foreach file,$(HANDOFF_VIEWS),--entry $(file) "make views") \
+	  --entry $(DESIGN)_pins.txt "make pin-order" --entry clock_latency.txt "make clock-latency" \
+	  --entry integration.rst doc/integration.rst
+
+handoff: clock-latency $(HANDOFF)/MANIFEST.txt $(REPORT)/handoff_lef.txt $(REPORT)/handoff_box_SS.txt
+	@test -s $(HANDOFF)/clock_latency.txt || { echo "handoff: clock-latency wrote no $(HANDOFF)/clock_latency.txt"; exit 1; }
+	@tail -1 $(REPORT)/handoff_lef.txt
+	@tail -1 $(REPORT)/handoff_box_SS.txt
+	@cat $(HANDOFF)/MANIFEST.txt
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -194,3 +321,4 @@ clean:
 	rm -rf $(BUILD)
 include tools/verify.mk
 include ci.mk
+include signoff.mk
