@@ -1,0 +1,272 @@
+Kilwinning-RBT integration notes
+================================
+
+Kilwinning-RBT is delivered as one flat hard block, ``rbt``, and the NIC places two copies, one
+per port. The block takes receive writes from the transport parser on its west edge, sends posted
+writes to the host fabric on its east edge, and talks to the PCIe controller and the AXI4-Lite
+master on its north edge. Clocks, resets and test pins are at the south centre. What is seen at the
+ports and registers is specified in the interface note (``doc/interface.rst``), and these notes give
+only what the chip top needs beyond it.
+
+The figures below come from run 14 (``runs/14_frozen_rtl_routed.rst``): the RTL of ``1d5fb7b``
+through the flow of ``34c4bf3`` (``make``), and the whole ``signoff run signoff/rbt.toml`` of
+``1221e44`` on that layout, which ended in SIGNOFF PASS. Later commits are not in them, and the
+figures will be replaced after the next whole run. Timing, power and IR rest on the SRAMs'
+typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14
+   * - die
+     - 239.3 × 334.8 um (80,127 um²), long edges west and east
+   * - instances
+     - 143,805 (140,159 cells, 3,624 taps, 22 macros)
+   * - macros
+     - 12 fakeram_256x128, 8 fakeram7_64x256, 2 fakeram_256x64
+   * - signal layers
+     - M1 to M7 (routed wires on M2 to M7)
+   * - supply layers
+     - M8 and M9, block supply pins on M9
+   * - setup slack, functional mode
+     - +5.6 ps at SS, +112.6 at TT, +162.1 at FF
+   * - setup slack, shift mode
+     - +528 ps at SS
+   * - hold slack, both modes
+     - +25.6 ps at SS, +14.8 at TT, +9.1 at FF
+   * - power on the workload
+     - 205.5 mW
+   * - static IR drop
+     - 1.44% on VDD, 1.72% on VSS
+
+Hand-off
+--------
+
+``make handoff`` gathers what the top receives: the routed database and its DEF, the GDS, the LEF,
+the netlist, Liberty and SPEF for each corner, the SDC of both modes, the pin order, the measured
+latency of each clock pin in each mode and corner, and a copy of these notes. Each file is built
+from the checkout, and a manifest names the make target that built it.
+
+Clocks
+------
+
+``clk_core`` (1.5 GHz from the chip PLL) and ``scan_clk`` (100 MHz from a test pin) enter at the
+south centre on M5, with ``clk_core`` on the middle track. A root mux selects ``scan_clk`` when
+``scan_mode`` is 1. The ÷2 and ÷4 clocks are made inside by clock gates on the ``clk_core`` tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - insertion, SS
+     - TT
+     - FF
+     - limit
+     - skew, SS
+   * - clk_core
+     - 295 to 345 ps
+     - 228 to 270 ps
+     - 189 to 231 ps
+     - 380 ps
+     - 49.9 ps
+   * - clk_h
+     - 303 to 324 ps
+     - not recorded
+     - not recorded
+     - 450 ps
+     - 21.2 ps
+   * - clk_q
+     - 313 to 334 ps
+     - not recorded
+     - not recorded
+     - 450 ps
+     - 20.7 ps
+
+The skew between launch and capture registers of the 2:1 and 4:1 crossings is at most 34.9 ps
+(``make check-clocks``, SS, TT and FF). The top balances the parser and the PCIe controller
+against the block by the clock pin latencies of the hand-off, not by the ranges above.
+
+``clk_h_out`` and ``clk_q_out`` leave at the south centre beside ``clk_core``. Their gates open on
+the same enables as the internal ``clk_h`` and ``clk_q``, so every rising edge of a forwarded clock
+is a rising edge of ``clk_core``, and each stays high for half a core period (333 ps). The duty
+cycle is therefore 25% for ``clk_h_out`` and 12.5% for ``clk_q_out``, and the port budgets count
+from rising edges only. Both are held low while the core reset is asserted. In shift mode they
+follow ``scan_clk``. Run 14 has no figure for their pin latency, which comes with the hand-off.
+
+The SDC carries setup uncertainty of 3% of each period (20, 40 and 80 ps) and 8 ps for hold.
+The block keeps no other margin for the jitter of ``clk_core``.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's port registers, and the outside part is
+given below. The top must clock the parser, the fabric, the AXI4-Lite master and the PCIe
+controller so that their edges stand at that arrival, which is the clock pin latency of the
+hand-off. Any offset between the two comes out of the outside part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - side
+     - clock
+     - outside part, in and out
+     - driver and load that the block assumes
+   * - ``rx_*``
+     - west
+     - clk_core
+     - 300 ps (the parser abuts)
+     - BUFx4 on inputs, 4 fF on ``rx_ready``
+   * - ``host_*``
+     - east
+     - clk_h
+     - 600 ps
+     - BUFx4, 8 fF
+   * - ``axil_*``
+     - north
+     - clk_h
+     - 650 ps
+     - BUFx4, 8 fF
+   * - ``ats_*``
+     - north
+     - clk_q
+     - 1,450 ps (the controller sits across the die)
+     - BUFx4, 10 fF
+   * - ``scan_in``, ``scan_en``, ``scan_out``, in shift mode
+     - south
+     - scan_clk
+     - 2,000 ps
+     - BUFx4, 10 fF
+   * - ``clk_core``, ``scan_clk``
+     - south centre
+     -
+     -
+     - BUFx8
+   * - ``clk_h_out``, ``clk_q_out``
+     - south centre
+     -
+     -
+     - 10 fF
+   * - ``rst_core_n``, ``rst_h_n``, ``rst_q_n``
+     - south
+     - asynchronous
+     - no budget (the block bounds its own path from each pin to the first synchronizer stage to
+       666.7 ps)
+     - BUFx4
+
+The minimum delays are 0 on every port. The block thus assumes that an input changes no earlier
+than the clock edge at its port registers, and that an output's receiver needs no hold time
+after that edge. In shift mode the functional ports are also driven and strobed by the tester on
+``scan_clk`` with the 2,000 ps budget. In functional mode ``scan_out`` carries register values
+and has 300 ps against ``clk_core``. A weaker driver or a larger load than the table gives must be
+timed again with the block's Liberty views.
+
+Resets
+------
+
+The three reset pins are asynchronous and active low, and each goes through a two-flop
+synchronizer on the root clock. ``clk_core`` must therefore run during every reset. The minimum
+low time of each pin (4, 8 and 16 core cycles for ``rst_core_n``, ``rst_h_n`` and ``rst_q_n``) and
+what each reset clears are in the interface note, section Resets.
+
+At power-up we expect this sequence:
+
+1. ``clk_core`` runs, with ``scan_mode``, ``scan_en`` and ``scan_in`` at 0.
+2. Each pin is held low for at least its minimum. Holding all three for 16 core cycles covers
+   every minimum. They may be released in any order.
+3. After ``rst_core_n`` rises, the block clears its region table, and ``rx_ready`` stays 0 for at
+   most 300 core cycles.
+4. Software writes the region table through the AXI4-Lite registers before traffic starts, since
+   every row is invalid after a core reset.
+
+Each reset may also be applied alone in mid-traffic. No port takes or offers a transfer while the
+logic behind it is in reset.
+
+Host and ATS handshakes
+-----------------------
+
+``host_up`` (on clk_h) tells the fabric that the host side of the block is out of reset.
+``ats_up`` (on clk_q) tells the PCIe controller the same of the ATS side. The top must connect
+both, because the fabric and the controller each have duties when the signal falls and when it
+rises:
+
+- The host credit rules, the credits that the block holds, what the fabric returns after
+  ``host_up`` rises and what happens to a write that an h reset cuts off are in the interface
+  note, section Host port, with the reset cases in section Resets. The block sends a beat only
+  when it holds a credit, and it has no ready input.
+- What the controller must forget when ``ats_up`` falls, when ``ats_up`` rises after each kind of
+  reset, and how an invalidation lost in a reset is treated, are in the interface note, sections
+  ATS port and Resets.
+
+Power
+-----
+
+The block has two supply nets, ``VDD`` and ``VSS``. Its pins are the M9 straps of its mesh, each
+1.6 um wide and running north to south over the whole die height, one strap of each net every
+10.8 um with the two nets alternating 5.4 um apart (21 VDD and 22 VSS pins on the 239.3 um die,
+counted in the DEF of the power grid stage). Below them the M8 straps are 0.576 um at 10.8 um, then M6 and M5
+straps and the M1 and M2 followpins (``flow/pdn.tcl``). The macros take their supply from the M5
+straps that run over them.
+
+Sign-off fed the grid at every M9 strap, so the drop of run 14 (1.44% on VDD and 1.72% on VSS, on
+the workload's activity) is the block's own. The specification's 2% per rail holds for the block
+and the top together, so the top's drop to these pins may take at most 0.56% on VDD and 0.28% on
+VSS unless the share is set otherwise. The drop analysis takes each SRAM macro as 3 mW, as the
+specification states, and the top should take the same figure for the macros inside the block.
+
+SRAM views
+----------
+
+The 22 macros have a typical view only. The SDC of both modes derates their cell delays by 10%
+early and late, against 5% for standard cells and nets, and sign-off checks that derate. Setup,
+hold, power and IR figures, and the block's Liberty views where a path passes a macro, rest on
+these views and are estimates. A slow or fast view of the macros, once there is one, replaces the
+derate and can move the 5.6 ps of setup slack at SS.
+
+Unused port bits
+----------------
+
+These port bits belong to no field of the interface. The outputs are driven with constant 0 and
+the inputs are not read (``[[allow]]`` in ``signoff/rbt.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - direction
+     - reason
+   * - ``ats_req_data[127:79]``
+     - out, 0
+     - above the VPN of a translation request
+   * - ``axil_bresp[1:0]``, ``axil_rresp[1:0]``
+     - out, 0
+     - every response is OKAY
+   * - ``ats_rsp_data[127:84]``
+     - in, unread
+     - above the size field of an invalidation request
+   * - ``axil_awaddr[1:0]``, ``axil_araddr[1:0]``
+     - in, unread
+     - registers are 32-bit words
+
+Open items
+----------
+
+- The densest macro channel is 75.7% full in the routed database, against the 70% that the
+  channels were sized for. It routes with no router violation. This is the one row of
+  ``signoff/pending``.
+- Setup has 5.6 ps to spare at SS on typical-only SRAM views, so a small change can lose it.
+- DRC was judged on the 164 windows that sign-off drew, which were clean. 86,582 markers in 13
+  rules that stock ASAP7 blocks also break were not judged, and the top's DRC of the merged GDS
+  can show them. LVS traced metal to the cells' pins, because the kit has no LVS deck.
+- The forwarded clocks' pin latency is not in run 14 and comes first with the hand-off.
+- The lookup rate of 2,000 pieces per 1,000 cycles holds over the 11 cycles in which two hit
+  pieces wait in different banks. Sustained, the host port limits it to 500.
+- Some mutants survive the testbench (run 14 caught 26 of 30 and 18 of 20), among them the
+  translation queue's slot need, the splitter's piece write pointer, the staging list head after a
+  replay and two in the miss unit.
+- CI at full size takes longer than its 30-minute aim, and no clean-clone trial of the present
+  commit has run.
+- When ``ats_up`` rises after each kind of reset, and what the block does when the fabric returns
+  more credits than it can hold, are being settled in the interface note (sections ATS port, Host
+  port and Resets). The top should read those sections as they stand at hand-off.
