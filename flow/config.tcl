@@ -5,6 +5,15 @@ set row_height 0.270
 set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
 set layout_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
+# The DC clock gates ask 20 to 30 ps more enable setup than the plain ones of
+# the same drive, and the enables of the miss entries' gates are among the
+# longest paths; the tree buffers behind a gate give the drive instead.
+lappend layout_dont_use ICGx*DC_ASAP7*
+# The delay cells, barred with the other weak cells, give two to three times
+# the hold delay of a buffer for the same area. Hold repair alone uses them,
+# since the scan chains' hold buffers were the largest share of the macro
+# channels.
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # FLOORPLAN
 set core_utilization 0.62
@@ -89,10 +98,11 @@ set hold_margin 10
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO ON THE ROUTED DATABASE
-# Extracted wires read within a few ps of sign-off, so the last repair aims
-# only a little past zero. The flow's extraction read hold up to 4 ps better
-# than sign-off's, which the hold margin covers (ps).
-set eco_setup_margin 2
+# Extracted wires read within a few ps of sign-off. The last repair aims
+# 10 ps past zero so that a rebuild keeps a margin at sign-off. The flow's
+# extraction read hold up to 4 ps better than sign-off's, which the hold
+# margin covers (ps).
+set eco_setup_margin 10
 set eco_hold_margin 5
 
 # ROUTING

@@ -18,7 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # EXTRACTED TIMING
 extract_for_timing
 set before [dict merge [timing_figures] [limit_figures]]
-set setup_misses [expr {[dict get $before setup_wns_ps] ne "none" && [dict get $before setup_wns_ps] < 0}]
+set setup_misses [expr {[dict get $before setup_wns_ps] ne "none" && [dict get $before setup_wns_ps] < $eco_setup_margin}]
 set hold_misses [expr {[dict get $before hold_wns_ps] ne "none" && [dict get $before hold_wns_ps] < 0}]
 set limit_misses [expr {[dict get $before slew_violations] + [dict get $before capacitance_violations] \
                         + [dict get $before fanout_violations]}]
@@ -63,10 +63,39 @@ set_opt_config -keep_sizing_vt 0
 global_route -start_incremental
 set old_states [cell_states]
 repair_design
+
+# HOLD BUFFERS ON LATE PATHS
+# Hold repair before routing pads on estimated wires, and on the receive
+# port's paths the extracted hold slack was then 40 to 50 ps over the margin
+# while setup missed. The hold buffers on paths short of the setup margin
+# come out, and the hold repair below puts back what the extracted wires need.
+set late_hold_buffers {}
+if {$setup_misses} {
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $eco_setup_margin \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [get_property $pin instance]]
+      if {[string match hold* $name]} {
+        lappend late_hold_buffers $name
+      }
+    }
+  }
+}
+set late_hold_buffers [lsort -unique $late_hold_buffers]
+puts "ECO: [llength $late_hold_buffers] hold buffers on paths short of the setup margin"
+# An empty list would strip every buffer of the design.
+if {[llength $late_hold_buffers]} {
+  remove_buffers {*}$late_hold_buffers
+}
+
 if {$setup_misses} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 cap_slvt $slvt_share_limit
 
 # LEGALIZE THE NEW CELLS

@@ -22,7 +22,7 @@ set before [timing_figures]
 set_opt_config -keep_sizing_vt 0
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 cap_slvt $slvt_share_limit

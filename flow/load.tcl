@@ -48,6 +48,12 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use
 
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}
+
 proc save_stage {} {
   global build_dir stage
   write_db $build_dir/$stage.odb

@@ -12,7 +12,7 @@ estimate_parasitics -placement
 set before [dict merge [timing_figures] [limit_figures]]
 
 repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

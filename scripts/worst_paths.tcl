@@ -43,7 +43,7 @@ proc is_macro_pin {pin} {
 proc path_class {start end launch capture points} {
   set start_name [get_full_name $start]
   set end_name [get_full_name $end]
-  if {[regexp {rst|reset} $start_name] || [regexp {/(RESETN|SETN|RN|SN)$} $end_name]} {
+  if {[regexp {(^|[._])rst|reset} $start_name] || [regexp {/(RESETN|SETN|RN|SN)$} $end_name]} {
     return reset
   }
   if {[get_property $start is_port] || [get_property $end is_port]} {
@@ -73,7 +73,13 @@ puts $out [format "%-4s %8s %-14s %-8s %-8s %5s %7s %7s %-17s %-17s %s" \
   rank slack_ps class launch capture depth wire_um span_um start_xy end_xy "start -> end"]
 set rank 0
 set classes {}
-foreach path [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+# The worst of every path group, then the worst of them all.
+set ranked {}
+foreach path [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1] {
+  lappend ranked [list [get_property $path slack] $path]
+}
+set paths [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $entry 1}]
+foreach path $paths {
   incr rank
   set slack [expr {[get_property $path slack] * 1.0}]
   set points [get_property $path points]
