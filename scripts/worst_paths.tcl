@@ -49,6 +49,12 @@ proc path_class {start end launch capture points} {
   if {[get_property $start is_port] || [get_property $end is_port]} {
     return port_budget
   }
+  if {[regexp {/SI$} $end_name]} {
+    return scan_chain
+  }
+  if {[regexp {/ENA$} $end_name]} {
+    return clock_gate_enable
+  }
   foreach point $points {
     if {[is_macro_pin [get_property $point pin]]} {
       return macro_access
