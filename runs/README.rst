@@ -149,6 +149,15 @@ is the router's violation count. Times are in ps, TNS in ns, areas in um²
      - 9 edges over the adjusted capacity
      - 0 router violations
      - 21,561 + 30,707, 66.4%, 143,805 instances
+   * - `worst paths and channels <15_worst_paths_and_channels.rst>`_
+     - BANKS 4, 1d5fb7b without the unread byte enables
+     - GDS, sign-off slack and electrical
+     - +13.6
+     - 0
+     - +9.2 (FF)
+     - not recorded
+     - 0 router violations
+     - 20,806 + 30,707, 65.4%, 139,775 instances
 
 The pictures are of the frozen RTL's routed run (BANKS 4, die 239.3 by 334.8 um):
 placed.png after placement and layout.png after routing, without the supply
