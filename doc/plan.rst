@@ -401,14 +401,15 @@ Floorplan
 
 The first synthesis and the trial placement set these figures, and runs/ records them.
 
-- Macros: 12 × 1,404 um² (fakeram_256x128), 16 × 1,556 um² (fakeram7_64x256) and 2 × 702 um²
-  (fakeram_256x64), 43,160 um² in all. With the standard cells the core is sized at 62%
+- Macros at 4 banks: 12 × 1,404 um² (fakeram_256x128: 4 region, 8 staging), 8 × 1,556 um²
+  (fakeram7_64x256: a tag and a data macro per bank) and 2 × 702 um² (fakeram_256x64, the piece
+  lists), 30,707 um² in all (LEF sizes). With the standard cells the core is sized at 62%
   utilization, 1.4:1 with the long edges west and east.
 - West strip: receive registers against the edge, region check and splitter. The region macros
   stand in the north-west corner in two facing columns of two.
-- Centre north: the cache, 4 macro columns by 4 rows. Each bank's tag and data macros face each
-  other across a channel that holds the valid bits, tag compare, way select and the macro hold
-  buffers.
+- Centre north: the cache, two macro columns by 4 rows, one row a bank. Each bank's tag and
+  data macros face each other across a channel that holds the valid bits, tag compare, way
+  select and the macro hold buffers.
 - Centre south: the eastward bus and its stages, the miss entries, the piece-list macros, replay
   control and the clock root.
 - East: staging in two facing columns, with the formatter in the channel between them. Host
