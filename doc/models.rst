@@ -22,34 +22,37 @@ Results
    * - ``ats_messages``
      - 2 pages in one bank, 2 entries, 2 invalidations, 2 q resets, 1 core reset
      - 7,083,507
-     - 106 s on 4 threads
+     - 120 s on 3 threads
      - no error
    * - ``xlate_pipeline``
      - 2 banks, 1 entry per bank, 2 slots, result queue of 2, 2 writes, 1 invalidation,
        1 q reset
-     - 971,701
-     - 135 s on 2 threads
+     - 1,460,784
+     - 256 s on 2 threads, 313 s on 1 thread
      - no error
    * - ``xlate_pipeline_stubborn``
      - the same, with a controller that answers nothing while an invalidation is open
-     - 687,170
-     - 92 s on 2 threads
+     - 1,158,077
+     - 246 s on 1 thread
      - no error
    * - fault runs
-     - 4 message faults and 14 pipeline faults
+     - 4 message faults and 19 pipeline faults
      - stop at the first error
-     - 111 s in all
+     - 110 s in all on 3 threads
      - every fault caught
 
-The two pipeline runs go side by side, so ``make model`` takes about eight minutes with
-compilation. Most of the time goes to the liveness proof, which rumur runs on one thread after
-the search.
+The two pipeline runs go side by side on ``PIPELINE_THREADS`` threads each (2 unless set on
+the command line). ``make model THREADS=3 PIPELINE_THREADS=1`` took 11 min 54 s with
+compilation, and the pipeline figures on 2 threads come from the verifier built with
+``--threads 2`` and run alone. Most of the time goes to the liveness proof, which rumur runs
+on one thread after the search.
 
 The models explore only the design as corrected by the findings below. The pipeline model
-follows the RTL in its stale mark compare and apply cycles, the registered walk clear and the
-registered formatter compare, and with them it finds no further error. Each fault run sets
-``FAULT`` to a value that breaks one rule, and the run passes only if the verifier reports
-an error, so every check has been seen to fail.
+follows the RTL in its stale mark compare and apply cycles, the registered walk clear, the
+registered formatter compare, the three cycles of a fill, the q reset path and the demotion of
+held hits, and with them it finds no further error. Each fault run sets ``FAULT`` to a value
+that breaks one rule, and the run passes only if the verifier reports an error, so every
+check has been seen to fail.
 
 Message model
 -------------
@@ -88,30 +91,54 @@ host port back to the receive port, and every report between units that the plan
 registered is seen in the next cycle.
 
 The state holds the piece queue, the admission register, the cache valid bits with their
-version, the miss entries (state, stale flag, count of joined pieces not parked, pending
-commands, the registered ``park_done`` and ``entry_idle``), the slot reservation counter,
-the result queue, the staging lists with their mode, the hit input, the replay output, the
-formatter with its check flag, and the invalidation control with its epoch, its stale mark
-compare and a pending walk clear. Pages 0 and 2 share bank 0 and page
-1 is in bank 1. A write is one piece on any page or two pieces on pages 0 and 1, and every
+version, the fill of each bank, the miss entries (state, stale flag, count of joined pieces
+not parked, pending commands, the registered ``park_done`` and ``entry_idle``), the slot
+reservation counter, the result queue, the staging lists with their mode, the hit input, the
+replay output, the formatter with its check flag, and the invalidation control with its
+epoch, its stale mark compare, its widening and a pending walk clear. Pages 0 and 2 share
+bank 0 and page 1 is in bank 1. A write is one piece on any page or two pieces on pages 0 and 1, and every
 piece fills one slot.
 
 An invalidation takes the cycles of the walk control in the RTL. In the cycle after the take
 the entries are compared with the range as they stood at the start of that cycle, and the
-marks are written in the next cycle. Completions and frees wait in both cycles, and fills wait
-from the compare until the walk reads are over. The walk reads one page per cycle and its
-clear reaches the valid bit one cycle later. A lookup in that cycle takes the pending clear out
-of its read, and a fill in that cycle lands after the clear.
+marks are written in the next cycle. Completions and frees wait in both cycles, and no fill
+read is started from the take until the walk reads are over. The walk reads one page per
+cycle and its clear reaches the valid bit one cycle later. A lookup in that cycle takes the
+pending clear out of its read, and a fill in that cycle lands after the clear.
+
+A completion that fills waits while its bank is busy with a fill. The fill is loaded in the
+cycle of the completion, and its read is started in a later cycle unless an invalidation is
+taken, compared, marked or walked in that cycle. The read, merge and write cycles follow, the
+bank takes no lookup in any of the three, and the valid bit is set at the end of the write.
+A fill whose entry has gone stale is dropped instead of its read or at its write. A walk read
+of a bank in the cycle of its fill write is lost, and the walk goes on to the next page. The
+entry is not freed while the fill of its bank is busy.
 
 The formatter compares its piece with the range from registers. A piece is therefore first
 checked in the cycle after it enters, and no piece is checked in the first cycle of an
 invalidation. A piece of the old epoch does not start on the host port until it has passed
 its check. It then stays clear until the invalidation ends, when it takes the new epoch.
 
+A lookup result takes the epoch of the cycle after its read. A hit that waits at admission
+when a walk ends is demoted, which means that it is admitted as a miss and joins or allocates
+an entry. The drain does not count the pieces that wait at admission.
+
+A q reset is one cycle of the model. In that cycle the generation moves, the requests are
+dropped, ``ats_up`` falls, every hit that waits at admission is demoted, and no entry is
+freed. At its end every valid bit is cleared (after a fill write of the same cycle), a
+waiting entry that is stale becomes draining, and a replaying entry becomes stale and
+draining and gets a cancel in place of its replay. A walk in progress is abandoned. Its
+epoch flips at once, its marks are written only if the reset falls in the apply cycle, and
+its pieces drain without an acknowledge. The range of that invalidation is widened to every
+page, and the formatter compares use the wider range from the second cycle after the reset.
+The internal invalidation of every page is taken in the first cycle in which no invalidation
+is in progress.
+
 The model has only these stalls and bypasses: admission at write boundaries with entries and
 slots reserved, the join-to-park delay, an allocation seen by the next cycle's match, the
-waits around the stale marks, the masked walk clear, the formatter check and its hold, the
-epoch, and the generation tag.
+waits around the stale marks, the masked walk clear, the fill hold and the lookup stall of a
+fill, the formatter check and its hold, the epoch, the demotion of held hits, and the
+generation tag.
 
 Checks:
 
@@ -121,7 +148,8 @@ Checks:
   A stale mark lands only on an entry that is still allocated and in the range.
 - Data: no piece starts on the host port with a translation that an acknowledged
   invalidation has revoked, and no cached line holds one. No lookup after the walk read of
-  its page finds a translation older than the page's mapping.
+  its page, or after a q reset that abandoned the walk, finds a translation older than the
+  page's mapping.
 - Cancellation: no piece is cancelled whose translation came from a completion taken after
   the active invalidation's walk, and no piece that the active invalidation matches (old
   epoch, page in the range) starts on the host port.
@@ -165,19 +193,19 @@ invalidation cancels only pieces of the current epoch. In the trace a write to p
 in the cycle in which an invalidation of every page marks its entries, the walk ends and the
 epoch flips while that hit waits at the east end, the q reset comes, the internal
 invalidation ends without touching it, and the hit starts with the revoked PPN after
-``ats_up`` rises. The fix lets the invalidation in progress run to its end without an
-acknowledge and starts the internal one after it. The internal invalidation also marks the
-entries stale in its first cycle, not at the reset, because a stale marking before the
-formatter check is active lets a later hit of the page overtake a parked piece.
+``ats_up`` rises. The fix drains the epoch of the invalidation in progress without an
+acknowledge and starts the internal one after it. The RTL abandons the walk at the reset and
+flips the epoch at once. It also marks the replaying entries stale at the reset and clears
+every valid bit in the same cycle, and fault 15 shows that the clear is needed.
 
 **F4: the drain can wait for a completion.** A write held at admission keeps the hit result
 of its tag read. When one of its pieces hits and the other waits for a miss entry of a full
 bank, the hit holds the old epoch until the entry is freed, which needs a completion. A
 controller that answers nothing while an invalidation is open then deadlocks with the block.
 In the trace a q reset makes it worse, because the waiting entries send their requests again
-only when ``ats_up`` rises. The fix makes a write held at admission read its tags again in
-every cycle in which its banks do not walk, so its pieces take the current epoch, and after
-the walk the invalidated piece misses.
+only when ``ats_up`` rises. The fix leaves the pieces that wait at admission out of the
+drain and demotes a hit among them when a walk ends or in a q reset, so it is admitted as a
+miss and the invalidated piece never starts with the old translation.
 
 Decisions
 ---------
@@ -201,9 +229,9 @@ follow it or be checked again.
 - ``holds_epoch`` counts hit pieces from the tag read and replayed pieces from the replay
   read. Parked misses do not count, because their epoch is taken again at the replay read and
   counting them would make the acknowledge wait for a completion.
-- The tag write of a fill comes one cycle after its completion. A fill waits while an
-  invalidation is between its compare and the end of its walk reads, and it is dropped when
-  the entry has gone stale.
+- A fill reads, merges and writes in three cycles after its load. Its read is not started
+  from the take of an invalidation to the end of its walk reads, and it is dropped when the
+  entry has gone stale, before its read or at its write.
 - A walk of every page clears one set per cycle, and lookups wait in every walking bank.
 - The internal invalidation of a q reset does not mark waiting entries stale, since they send
   their requests again under the new generation.
@@ -217,16 +245,15 @@ What the models leave out
 - Sizes: one miss entry per bank, one-beat pieces, one PASID, one cache line per page (no
   ways, sets or eviction). Writes on pages 1 and 2 and a third write were cut, because they
   took the pipeline run past five minutes.
-- A fill is one step. Its read, merge and write cycles are not modelled, because lookups of
-  the bank wait in all three and find the set before or after the fill.
 - The RTL loads no new head write in the compare cycle. The model admits writes in every
   cycle, which covers that stall.
-- The q reset follows F3 as stated above. The RTL also clears every valid bit at the reset,
-  marks replaying entries stale there, abandons the walk and widens the invalidation in
-  progress to every page. None of this is in the model.
-- A write held at admission reads its tags again (F4). The RTL instead demotes a held hit to
-  a miss when a walk ends or while a q reset is asserted, and the model does not contain that
-  form.
+- A q reset lasts one cycle, and the internal invalidation can be taken in the next. In the
+  RTL ``rst_q`` lasts two core cycles or more and the internal invalidation waits for its
+  load and offer cycles, so the states in which it starts later are not explored. A reset of
+  any length took the pipeline run past five minutes.
+- A lookup reaches admission one cycle sooner than in the RTL. The reset cycle therefore
+  also demotes a hit read in that cycle, which the RTL does in the second cycle of the reset.
+- A completion does not wait for the shared read port of the entry records.
 - Fault completions, region faults, h and core resets are in the message model only or in
   neither. The pipeline model has no core or h reset.
 - In the pipeline model a completion crosses to the core in one cycle, so the race of a late
@@ -274,7 +301,7 @@ Fault runs
      - piece sent with a revoked translation
    * - pipeline 6
      - F1 as planned, ``ats_up`` rises at the end of the q reset
-     - cached translation revoked
+     - piece sent with a revoked translation
    * - pipeline 7
      - F2 as planned, check only at formatter entry
      - piece sent that the active invalidation matches
@@ -282,8 +309,8 @@ Fault runs
      - F3 as planned, a q reset drops the invalidation in progress
      - piece sent with a revoked translation
    * - pipeline 9
-     - F4 as planned, a held write keeps its tag read (stubborn controller)
-     - deadlock (liveness)
+     - F4 as planned, a held write keeps its tag read and is not demoted
+     - piece sent with a revoked translation
    * - pipeline 10
      - frees go ahead while the entries are compared and marked
      - stale mark on an entry that was not compared
@@ -299,12 +326,39 @@ Fault runs
    * - pipeline 14
      - the check runs in the cycle in which a piece enters, on the compare of the piece before
      - piece sent that the active invalidation matches
+   * - pipeline 15
+     - a q reset leaves the valid bits set
+     - lookup after the walk of its page hits a revoked translation
+   * - pipeline 16
+     - a q reset leaves the replaying entries as they are
+     - lookup after the walk of its page hits a revoked translation
+   * - pipeline 17
+     - a fill write goes ahead when its entry has gone stale after the read
+     - lookup after the walk of its page hits a revoked translation
+   * - pipeline 18
+     - a fill read may start while the entries are compared and marked
+     - cached translation revoked
+   * - pipeline 19
+     - a q reset demotes no held hit
+     - piece sent with a revoked translation
 
 Completions taken in the compare and apply cycles were also tried, and that run ends with no
 error (1,163,370 states), so it is not among the fault runs. Such a completion moves its entry
 to replaying, the mark written in the apply cycle turns the replay into a cancel, and the fill
 waits for the walk and is then dropped. No property of the pipeline model depends on this
 wait, and the RTL and the model keep it.
+
+Two rules of the RTL were taken out in the same way, and neither run finds an error:
+
+- A q reset that does not widen the range of the invalidation in progress (1,448,908 states,
+  313 s on 1 thread). A piece of the old epoch outside the range passes its check, takes the
+  new epoch when the drain ends and is cancelled by the internal invalidation, unless it
+  starts before ``ats_up`` rises, which the controller allows.
+- A free that does not wait for the fill of its bank (453 s on 1 thread, run on the model
+  with a q reset of any length). The fill writes within three cycles of its read, and a walk
+  taken meanwhile starts after that write.
+
+The RTL keeps both rules.
 
 Directed testbench cases
 ------------------------

@@ -1,12 +1,13 @@
 BUILD      := ../build/model
 THREADS    := 4
+PIPELINE_THREADS := 2
 RUMUR      := rumur
 RUMURFLAGS := --deadlock-detection off
 CC         := cc
 CFLAGS     := -O2 -mcx16
 
 MESSAGE_FAULTS  := 1 2 3 4
-PIPELINE_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14
+PIPELINE_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19
 
 .PHONY: model messages pipeline faults clean
 model: messages pipeline faults
@@ -22,19 +23,19 @@ endef
 
 # The pipeline model runs twice, with a controller that answers at any time
 # and with one that answers nothing while an invalidation is open. The two
-# halves run side by side on two threads each.
+# halves run side by side on PIPELINE_THREADS threads each.
 $(BUILD)/xlate_pipeline_stubborn.m: xlate_pipeline.m
 	@mkdir -p $(BUILD)
 	sed 's/^  STUBBORN: false;/  STUBBORN: true;/' $< > $@
 
 $(eval $(call verifier,ats_messages,ats_messages.m,$(THREADS)))
-$(eval $(call verifier,xlate_pipeline,xlate_pipeline.m,2))
-$(eval $(call verifier,xlate_pipeline_stubborn,$(BUILD)/xlate_pipeline_stubborn.m,2))
+$(eval $(call verifier,xlate_pipeline,xlate_pipeline.m,$(PIPELINE_THREADS)))
+$(eval $(call verifier,xlate_pipeline_stubborn,$(BUILD)/xlate_pipeline_stubborn.m,$(PIPELINE_THREADS)))
 
 # RUNS
 # A run passes only when the verifier ends with no error.
 PASS = ( start=$$(date +%s); $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1; rc=$$?; \
-	states=$$(grep -E '^[[:space:]]+[0-9]+ states' $(BUILD)/$(1).log | sed 's/^[[:space:]]*//'); \
+	states=$$(grep -E '^[[:space:]]+[0-9]+ states, ' $(BUILD)/$(1).log | sed 's/^[[:space:]]*//'); \
 	if [ $$rc -eq 0 ] && grep -q 'No error found' $(BUILD)/$(1).log; then \
 	  echo "$(1): PASS, $$states, $$(( $$(date +%s) - start )) s wall"; \
 	else \
@@ -51,8 +52,7 @@ pipeline: $(BUILD)/xlate_pipeline $(BUILD)/xlate_pipeline_stubborn
 
 # FAULTS
 # Each fault breaks one rule of the design, and its run must end in an error.
-# Pipeline fault 9 needs the controller that holds its completions.
-fault_source = sed 's/^  FAULT: 0;/  FAULT: $(2);/$(if $(filter pipeline_9,$(1)_$(2)),; s/^  STUBBORN: false;/  STUBBORN: true;/)' $(3)
+fault_source = sed 's/^  FAULT: 0;/  FAULT: $(2);/' $(3)
 
 define fault
 $(BUILD)/faults/$(1)_$(2).m: $(3)

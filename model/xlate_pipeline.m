@@ -30,6 +30,7 @@ type
   end;
 
   entry_state_t: enum { FREE, WAITING, REPLAYING, DRAINING };
+  fill_stage_t: enum { F_IDLE, F_BUSY, F_READ, F_MERGE, F_WRITE };
 
   entry_rec_t: record
     state: entry_state_t;
@@ -38,11 +39,19 @@ type
     count: 0..RESULTS;       -- joined pieces not yet parked
     version: version_t;
     fresh: boolean;
-    fill: boolean;           -- set read done, tag write in the next cycle
     replay_cmd: boolean;
     cancel_cmd: boolean;
     park_done: boolean;      -- registered report from staging
     idle: boolean;           -- registered report from staging
+  end;
+
+  -- The fill of a bank, dropped at its read or write when the entry of its
+  -- bank is stale.
+  fill_rec_t: record
+    stage: fill_stage_t;
+    page: page_t;
+    version: version_t;
+    fresh: boolean;
   end;
 
   mode_t: enum { S_IDLE, S_REPLAY, S_CANCEL };
@@ -71,6 +80,7 @@ type
     old: boolean;            -- epoch that the formatter cancels
     walk: page_t;
     marked: array[entry_t] of boolean;   -- compare result, written in I_APPLY
+    wide: 0..2;              -- range widened by a q reset, 2 once the compares use it
   end;
 
   request_t: record
@@ -119,6 +129,7 @@ var
   lookup: array[0..1] of piece_t;
   entry: array[entry_t] of entry_rec_t;
   line: array[page_t] of line_t;
+  fill: array[entry_t] of fill_rec_t;
   slot_credit: 0..SLOTS;
   inv: inv_rec_t;
   internal: boolean;         -- invalidation of every page after a q reset
@@ -148,6 +159,13 @@ begin
     return true;
   end;
   return inv.page = p;
+end;
+
+-- The compares of the formatter use the widened range from the second cycle
+-- after the q reset.
+function in_check(p: page_t): boolean;
+begin
+  return in_range(p) | inv.wide = 2;
 end;
 
 -- The walk has compared the page, so no lookup may find its old translation.
@@ -181,11 +199,49 @@ begin
   entry[e].state := FREE;
   entry[e].count := 0;
   entry[e].stale := false;
-  entry[e].fill := false;
   entry[e].replay_cmd := false;
   entry[e].cancel_cmd := false;
   entry[e].park_done := false;
   entry[e].idle := true;
+end;
+
+procedure apply_marks();
+begin
+  for f: entry_t do
+    if inv.marked[f] then
+      assert entry[f].state != FREE & in_range(entry[f].page)
+        "stale mark on an entry that was not compared";
+      entry[f].stale := true;
+      if entry[f].state = REPLAYING then
+        entry[f].state := DRAINING;
+      end;
+      entry[f].cancel_cmd := true;
+    end;
+  end;
+  undefine inv.marked;
+end;
+
+-- Waiting entries ask again under the new generation, the others lose their
+-- translation.
+procedure reset_entries();
+begin
+  for f: entry_t do
+    switch entry[f].state
+    case WAITING:
+      if entry[f].stale then
+        entry[f].state := DRAINING;
+      end;
+    case REPLAYING:
+      if FAULT != 16 then
+        entry[f].stale := true;
+        entry[f].state := DRAINING;
+        entry[f].cancel_cmd := true;
+        entry[f].replay_cmd := false;
+      end;
+    case DRAINING:
+      entry[f].stale := true;
+    end;
+  end;
 end;
 
 function result_count(): 0..RESULTS;
@@ -231,7 +287,9 @@ begin
 end;
 
 -- A piece of the old epoch that is still to enter the formatter. Misses get
--- their epoch again when their replay is read, so they do not count.
+-- their epoch again when their replay is read, so they do not count. Pieces
+-- held at admission do not count either, because they are demoted at the end
+-- of the walk.
 function holds(x: piece_t; old: boolean): boolean;
 begin
   return x.valid & x.hit & x.epoch = old;
@@ -239,8 +297,7 @@ end;
 
 function holds_old(old: boolean): boolean;
 begin
-  return holds(lookup[0], old) | holds(lookup[1], old)
-       | (exists i: 0..RESULTS-1 do holds(result[i], old) end)
+  return (exists i: 0..RESULTS-1 do holds(result[i], old) end)
        | holds(hit_in, old) | (replay_out.valid & replay_out.epoch = old)
        | (formatter.valid & !formatter_clear & formatter.epoch = old);
 end;
@@ -257,11 +314,20 @@ begin
       "lookup after the walk of its page hits a revoked translation";
     x.version := line[p].version;
     x.fresh := line[p].fresh;
+    x.epoch := epoch;
   else
     undefine x.version;
     undefine x.fresh;
+    undefine x.epoch;
   end;
-  x.epoch := epoch;
+end;
+
+procedure demote(var x: piece_t);
+begin
+  x.hit := false;
+  undefine x.version;
+  undefine x.fresh;
+  undefine x.epoch;
 end;
 
 procedure clear_formatter();
@@ -281,6 +347,7 @@ begin
       entry[e].fresh := false;
     end;
     if list[e].mode = S_REPLAY then list[e].fresh := false; end;
+    if fill[e].stage != F_IDLE then fill[e].fresh := false; end;
   end;
   for i := 0 to 1 do
     if lookup[i].valid then lookup[i].fresh := false; end;
@@ -351,6 +418,8 @@ begin
     undefine request[e];
     request[e].valid := false;
     clear_entry(e);
+    undefine fill[e];
+    fill[e].stage := F_IDLE;
     undefine list[e];
     list[e].mode := S_IDLE;
     list[e].count := 0;
@@ -414,12 +483,24 @@ var
   issued: boolean;
   walking: array[entry_t] of boolean;
   pieces: 0..2;
-  admitted: boolean;
+  q_reset: boolean;
+  read_now: array[0..1] of boolean;
+  blocked: array[entry_t] of boolean;
+  loaded: array[entry_t] of boolean;
+  writing: array[entry_t] of boolean;
+  taking: boolean;
+  hold: boolean;
+  walk_end: boolean;
 begin
   for f: entry_t do
     parked[f] := false;
     walking[f] := false;
+    loaded[f] := false;
   end;
+  read_now[0] := false;
+  read_now[1] := false;
+  q_reset := action >= 7;
+  walk_end := false;
 
   -- CONTROLLER
   if action = 1 | action = 2 then
@@ -451,18 +532,14 @@ begin
   end;
 
   -- Q RESET
-  -- The completion already in the core domain survives, with its old generation.
-  if action >= 7 then
+  -- The completion already in the core domain survives, with its old
+  -- generation, and is discarded when it is taken.
+  if q_reset then
     q_resets_left := q_resets_left - 1;
     gen := gen + 1;
     for f: entry_t do
       undefine request[f];
       request[f].valid := false;
-      if FAULT = 8 & entry[f].state = REPLAYING then
-        entry[f].stale := true;
-        entry[f].state := DRAINING;
-        entry[f].cancel_cmd := true;
-      end;
     end;
     if ctl_inv_open() then
       if action = 7 then
@@ -472,19 +549,7 @@ begin
       end;
     end;
     ats_up := false;
-    if FAULT = 6 then
-      raise_ats_up();
-    end;
-    -- The invalidation in progress runs to its end without an acknowledge,
-    -- because the internal one can only cancel pieces of the current epoch.
     internal := true;
-    if FAULT != 8 & inv.state != I_IDLE then
-      inv.ack := false;
-    else
-      undefine inv;
-      inv.state := I_IDLE;
-      formatter_clear := false;
-    end;
   end;
 
   -- STALE MARK COMPARE
@@ -523,7 +588,7 @@ begin
   then
     if FAULT = 13 & inv.state = I_MARK then
       formatter_clear := true;
-    elsif in_range(formatter.page) then
+    elsif in_check(formatter.page) then
       assert !formatter.fresh "piece cancelled although translated after the walk";
       clear_formatter();
     else
@@ -605,7 +670,6 @@ begin
   for f: entry_t do
     count_start[f] := entry[f].count;
   end;
-  admitted := true;
   -- Entries are read as they were at the start of the cycle, so an
   -- allocation is seen by the next cycle's match.
   if lookup[0].valid then
@@ -671,7 +735,6 @@ begin
       clear_piece(lookup[1]);
     end;
   end;
-  admitted := !lookup[0].valid;
 
   -- COMMANDS
   -- One command per cycle. CMD_FREE frees the entry as it is sent.
@@ -681,6 +744,8 @@ begin
       list[f].mode := S_CANCEL;
       undefine list[f].version;
       undefine list[f].fresh;
+      undefine entry[f].version;
+      undefine entry[f].fresh;
       entry[f].cancel_cmd := false;
       entry[f].replay_cmd := false;
       issued := true;
@@ -691,6 +756,8 @@ begin
       list[f].mode := S_REPLAY;
       list[f].version := entry[f].version;
       list[f].fresh := entry[f].fresh;
+      undefine entry[f].version;
+      undefine entry[f].fresh;
       entry[f].replay_cmd := false;
       issued := true;
     end;
@@ -699,9 +766,9 @@ begin
   for f: entry_t do
     if !issued & (entry[f].state = REPLAYING | entry[f].state = DRAINING)
        & (FAULT = 1 | (FAULT = 4 & count_start[f] = 0) | (FAULT != 4 & entry[f].count = 0))
-       & entry[f].idle & !entry[f].fill
+       & entry[f].idle & fill[f].stage = F_IDLE
        & !entry[f].cancel_cmd & !entry[f].replay_cmd
-       & (FAULT = 10 | (inv.state != I_MARK & inv.state != I_APPLY))
+       & (FAULT = 10 | (inv.state != I_MARK & inv.state != I_APPLY)) & !q_reset
     then
       assert list[f].count = 0 & !parked[f] "entry freed with pieces in its list";
       assert !(exists i: 0..RESULTS-1 do result[i].valid & !result[i].hit & result[i].entry = f end)
@@ -716,56 +783,52 @@ begin
   end;
 
   -- COMPLETION
-  -- It waits while the entries are marked, like the free.
-  if completion.valid & inv.state != I_MARK & inv.state != I_APPLY then
+  -- It waits while the entries are marked, like the free, and one that will
+  -- fill waits for the fill of its bank.
+  if completion.valid then
     e := completion.entry;
-    if completion.gen = gen then
-      assert entry[e].state = WAITING "completion for an entry that is not waiting";
-      if entry[e].stale then
-        entry[e].state := DRAINING;
-      else
-        entry[e].state := REPLAYING;
-        entry[e].version := completion.version;
-        entry[e].fresh := inv.state = I_CANCEL | inv.state = I_DRAIN;
-        entry[e].replay_cmd := true;
-        entry[e].fill := true;
+    if inv.state != I_MARK & inv.state != I_APPLY
+       & (completion.gen != gen | entry[e].stale | fill[e].stage = F_IDLE)
+    then
+      if completion.gen = gen then
+        assert entry[e].state = WAITING "completion for an entry that is not waiting";
+        if entry[e].stale then
+          entry[e].state := DRAINING;
+        else
+          entry[e].state := REPLAYING;
+          entry[e].version := completion.version;
+          entry[e].fresh := inv.state = I_CANCEL | inv.state = I_DRAIN;
+          entry[e].replay_cmd := true;
+          fill[e].stage := F_BUSY;
+          fill[e].page := entry[e].page;
+          fill[e].version := completion.version;
+          fill[e].fresh := entry[e].fresh;
+          loaded[e] := true;
+        end;
       end;
+      undefine completion;
+      completion.valid := false;
     end;
-    undefine completion;
-    completion.valid := false;
   end;
 
   -- LOOKUP
-  -- A bank that walks takes no lookup.
-  if inv.state = I_WALK then
-    for f: entry_t do
-      if inv.all then
-        walking[f] := true;
-      else
-        walking[f] := bank(inv.page) = f;
-      end;
+  -- A bank takes no lookup while it walks or in the three cycles of its fill.
+  for f: entry_t do
+    if inv.state = I_WALK then
+      walking[f] := inv.all | bank(inv.page) = f;
     end;
-  end;
-  -- A write held at admission reads its tags again in every cycle, so that
-  -- an old hit does not hold the drain of an invalidation.
-  if FAULT != 9 & !admitted
-     & !walking[bank(lookup[0].page)]
-     & !(lookup[1].valid & walking[bank(lookup[1].page)])
-  then
-    for i := 0 to 1 do
-      if lookup[i].valid then
-        read_tags(lookup[i]);
-      end;
-    end;
+    blocked[f] := walking[f] | fill[f].stage = F_READ | fill[f].stage = F_MERGE
+                  | fill[f].stage = F_WRITE;
   end;
   if !lookup[0].valid & piece_queue[0].valid
-     & !walking[bank(piece_queue[0].page)]
-     & !(piece_queue[1].valid & walking[bank(piece_queue[1].page)])
+     & !blocked[bank(piece_queue[0].page)]
+     & !(piece_queue[1].valid & blocked[bank(piece_queue[1].page)])
   then
     for i := 0 to 1 do
       x := piece_queue[i];
       if x.valid then
         read_tags(x);
+        read_now[i] := true;
       end;
       lookup[i] := x;
       clear_piece(piece_queue[i]);
@@ -781,96 +844,174 @@ begin
   end;
 
   -- FILL
-  -- Fills wait from the stale mark compare until the walk reads are over, and
-  -- the tag write of a fill whose entry went stale is dropped.
+  -- The read of a fill is not started from the take of an invalidation to the
+  -- end of its walk reads, so the write lands before the first walk read. A
+  -- fill whose entry has gone stale is dropped before its read or at its write.
+  taking := inv.state = I_IDLE
+            & ((internal & !q_reset) | (!internal & ats_up & ctl_inv.state = QUEUED));
+  if FAULT = 18 then
+    hold := taking | inv.state = I_WALK;
+  else
+    hold := taking | inv.state = I_MARK | inv.state = I_APPLY | inv.state = I_WALK;
+  end;
   for f: entry_t do
-    if entry[f].fill & inv.state != I_MARK & inv.state != I_APPLY & inv.state != I_WALK then
-      if !entry[f].stale then
-        line[entry[f].page].valid := true;
-        line[entry[f].page].version := entry[f].version;
-        line[entry[f].page].fresh := entry[f].fresh;
+    writing[f] := fill[f].stage = F_WRITE;
+    if !loaded[f] then
+      switch fill[f].stage
+      case F_BUSY:
+        if entry[f].stale then
+          undefine fill[f];
+          fill[f].stage := F_IDLE;
+        elsif !hold then
+          fill[f].stage := F_READ;
+        end;
+      case F_READ:
+        fill[f].stage := F_MERGE;
+      case F_MERGE:
+        fill[f].stage := F_WRITE;
+      case F_WRITE:
+        if FAULT = 17 | !entry[f].stale then
+          line[fill[f].page].valid := true;
+          line[fill[f].page].version := fill[f].version;
+          line[fill[f].page].fresh := fill[f].fresh;
+        end;
+        undefine fill[f];
+        fill[f].stage := F_IDLE;
       end;
-      entry[f].fill := false;
     end;
   end;
 
   -- INVALIDATION CONTROL
-  switch inv.state
-  case I_IDLE:
-    if internal then
-      internal := false;
-      clear_fresh();
-      inv.state := I_MARK;
-      inv.all := true;
-      undefine inv.page;
-      inv.ack := false;
-      inv.old := epoch;
-      inv.walk := 0;
-    elsif ats_up & ctl_inv.state = QUEUED then
-      ctl_inv.state := TAKEN;
-      inv.state := I_MARK;
-      inv.all := ctl_inv.all;
-      if ctl_inv.all then
-        undefine inv.page;
-      else
-        inv.page := ctl_inv.page;
-      end;
-      inv.ack := true;
-      inv.old := epoch;
-      inv.walk := 0;
-    end;
-  case I_MARK:
-    inv.state := I_APPLY;
-  case I_APPLY:
-    for f: entry_t do
-      if inv.marked[f] then
-        assert entry[f].state != FREE & in_range(entry[f].page)
-          "stale mark on an entry that was not compared";
-        entry[f].stale := true;
-        if entry[f].state = REPLAYING then
-          entry[f].state := DRAINING;
-        end;
-        entry[f].cancel_cmd := true;
-      end;
+  -- A q reset abandons the walk. The epoch flips at once and the pieces of the
+  -- old epoch drain without an acknowledge, against a range widened to every
+  -- page. A q reset in the compare cycle drops its marks.
+  if inv.state != I_IDLE & inv.wide = 1 then
+    inv.wide := 2;
+  end;
+  if q_reset & inv.state != I_IDLE & FAULT = 8 then
+    undefine inv;
+    inv.state := I_IDLE;
+    formatter_clear := false;
+  elsif q_reset & inv.state != I_IDLE & inv.state != I_DRAIN then
+    if inv.state = I_APPLY then
+      apply_marks();
     end;
     undefine inv.marked;
-    inv.state := I_WALK;
-  case I_WALK:
-    -- The clear lands in the next cycle.
-    if inv.all then
-      p := inv.walk;
-    else
-      p := inv.page;
+    undefine inv.walk;
+    epoch := !epoch;
+    inv.state := I_DRAIN;
+    inv.ack := false;
+    inv.wide := 1;
+  else
+    if q_reset & inv.state = I_DRAIN then
+      inv.ack := false;
+      inv.wide := 1;
     end;
-    clearing := true;
-    clear_page := p;
-    if inv.all & p < PAGES - 1 then
-      inv.walk := p + 1;
-    else
-      inv.state := I_CANCEL;
-    end;
-  case I_CANCEL:
-    if !(exists f: entry_t do entry[f].cancel_cmd end) then
-      epoch := !epoch;
-      inv.state := I_DRAIN;
-    end;
-  case I_DRAIN:
-    if FAULT = 5 | !holds_old(inv.old) then
-      if inv.ack then
-        assert ctl_inv.state = TAKEN "acknowledge of an invalidation not taken";
-        retire_ctl_inv();
-      elsif !ats_up & !internal then
-        raise_ats_up();
+    switch inv.state
+    case I_IDLE:
+      if taking & internal then
+        internal := false;
+        clear_fresh();
+        inv.state := I_MARK;
+        inv.all := true;
+        undefine inv.page;
+        inv.ack := false;
+        inv.old := epoch;
+        inv.walk := 0;
+        inv.wide := 0;
+      elsif taking then
+        ctl_inv.state := TAKEN;
+        inv.state := I_MARK;
+        inv.all := ctl_inv.all;
+        if ctl_inv.all then
+          undefine inv.page;
+        else
+          inv.page := ctl_inv.page;
+        end;
+        inv.ack := true;
+        inv.old := epoch;
+        inv.walk := 0;
+        inv.wide := 0;
       end;
-      -- A piece still in the formatter has been checked, so it takes the
-      -- new epoch and is checked again by the next invalidation.
-      if FAULT != 7 & formatter.valid then
-        formatter.epoch := epoch;
-        formatter_clear := false;
+    case I_MARK:
+      inv.state := I_APPLY;
+    case I_APPLY:
+      apply_marks();
+      inv.state := I_WALK;
+    case I_WALK:
+      -- The clear lands in the next cycle. A fill write takes the macros from
+      -- a walk read of its bank, and the walk goes on without that read.
+      if inv.all then
+        p := inv.walk;
+      else
+        p := inv.page;
       end;
-      clear_fresh();
-      undefine inv;
-      inv.state := I_IDLE;
+      if !writing[bank(p)] then
+        clearing := true;
+        clear_page := p;
+      end;
+      if inv.all & p < PAGES - 1 then
+        inv.walk := p + 1;
+      else
+        inv.state := I_CANCEL;
+      end;
+    case I_CANCEL:
+      if !(exists f: entry_t do entry[f].cancel_cmd end) then
+        epoch := !epoch;
+        inv.state := I_DRAIN;
+        walk_end := true;
+      end;
+    case I_DRAIN:
+      if FAULT = 5 | !holds_old(inv.old) then
+        if inv.ack then
+          assert ctl_inv.state = TAKEN "acknowledge of an invalidation not taken";
+          retire_ctl_inv();
+        elsif !ats_up & !internal then
+          raise_ats_up();
+        end;
+        -- A piece still in the formatter has been checked, so it takes the
+        -- new epoch and is checked again by the next invalidation.
+        if FAULT != 7 & formatter.valid then
+          formatter.epoch := epoch;
+          formatter_clear := false;
+        end;
+        clear_fresh();
+        undefine inv;
+        inv.state := I_IDLE;
+      end;
+    end;
+  end;
+
+  -- Q RESET OF THE ENTRIES AND THE CACHE
+  -- The clear of every valid bit comes after a fill write of the same cycle.
+  if q_reset then
+    reset_entries();
+    if FAULT != 15 then
+      for q: page_t do
+        undefine line[q];
+        line[q].valid := false;
+      end;
+      clearing := false;
+      undefine clear_page;
+    end;
+    if FAULT = 6 then
+      raise_ats_up();
+    end;
+  end;
+
+  -- DEMOTION
+  -- A lookup result takes the epoch of the cycle after its read. A hit held
+  -- at admission across the end of a walk or in a q reset is admitted as a
+  -- miss. The read of the model is one cycle shorter than that of the RTL, and
+  -- rst_q lasts two cycles or more, so a q reset also demotes a hit read in
+  -- its cycle.
+  for i := 0 to 1 do
+    if lookup[i].valid & lookup[i].hit then
+      if FAULT != 9 & ((walk_end & !read_now[i]) | (FAULT != 19 & q_reset)) then
+        demote(lookup[i]);
+      elsif read_now[i] then
+        lookup[i].epoch := epoch;
+      end;
     end;
   end;
 
@@ -899,6 +1040,7 @@ begin
     if parked[f] then entry[f].park_done := true; end;
     entry[f].idle := list[f].count = 0 & !(replay_out.valid & replay_out.entry = f);
   end;
+
   if slot_credit + slot_return <= SLOTS then
     slot_credit := slot_credit + slot_return;
   else
