@@ -78,9 +78,15 @@ module rbt_host_agent
       end
 
       // CREDIT RETURNED AT THIS EDGE
+      // The block keeps at most 64 and drops a credit beyond them. The block counts a beat two
+      // edges before this model does, so the drop is modelled only with no beat under way.
       if (credit && s_up) begin
         block_credits++;
-        if (block_credits > 64) fail($sformatf("fabric gave %0d credits, above the 64 that the block holds", block_credits));
+        if (block_credits > 64) begin
+          block_credits = 64;
+          fab_credits_dropped++;
+          if (!fab_over_return) fail("fabric gave a credit beyond the 64 that the block holds");
+        end
       end
 
       // BEAT AT THIS EDGE

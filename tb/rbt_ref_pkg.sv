@@ -656,6 +656,8 @@ package rbt_ref_pkg;
   int fab_credit_cap;                            // return only while the block holds fewer
   bit fab_manual;                                // return only the credits granted
   int fab_grants;
+  bit fab_over_return;                           // credits may go beyond the 64 that the block holds
+  int fab_credits_dropped;                       // credits returned while the block held 64
   int block_credits;
   int fab_owed;
   int fab_occupancy;
@@ -864,6 +866,35 @@ package rbt_ref_pkg;
   logic ats_up_now;
   longint ats_up_rose;                           // last edge at which ats_up rose
 
+  // ATS_UP AFTER A RESET
+  // Edges are core edge numbers. A release is the first edge that samples the pin high, or -1
+  // for a reset that was not applied, and grid is any clk_q edge after the last core reset.
+  localparam int ATS_UP_WALK = 76;               // q logic out of reset to ats_up, nothing to drain
+  localparam int ATS_UP_DRAIN = 2;               // last beat of a started piece with a hit behind it
+
+  function automatic longint q_edge_from(longint at_least, longint grid);
+    longint edge_index;
+    edge_index = grid;
+    if (edge_index > at_least) edge_index -= ((edge_index - at_least) / 4) * 4;
+    while (edge_index < at_least) edge_index += 4;
+    return edge_index;
+  endfunction
+
+  // The q logic leaves reset at the second clk_q edge that samples every source released.
+  function automatic longint q_leave_edge(longint core_release, longint q_release, longint grid);
+    longint start;
+    start = core_release >= 0 ? core_release + 3 : 0;
+    if (q_release >= 0 && q_release + 2 > start) start = q_release + 2;
+    return q_edge_from(start, grid) + 4;
+  endfunction
+
+  function automatic longint ats_up_edge(longint core_release, longint q_release, longint last_beat, longint grid);
+    longint start;
+    start = q_leave_edge(core_release, q_release, grid) + ATS_UP_WALK;
+    if (last_beat >= 0 && last_beat + ATS_UP_DRAIN > start) start = last_beat + ATS_UP_DRAIN;
+    return q_edge_from(start, grid);
+  endfunction
+
   function automatic void init();
     cyc = 0;
     failed = 0;
@@ -911,6 +942,8 @@ package rbt_ref_pkg;
     fab_credit_cap = 64;
     fab_manual = 0;
     fab_grants = 0;
+    fab_over_return = 0;
+    fab_credits_dropped = 0;
     block_credits = 0;
     fab_owed = 0;
     fab_occupancy = 0;

@@ -1083,12 +1083,224 @@ module rbt_tb;
     ats_lat_max = 40;
     wait_quiet();
 
+    miss_behind_full_bank();
+    miss_piece_queue_full();
+    miss_park_behind_last_read();
+    miss_entry_reuse();
+
     // MODEL CASES
     mc_region();
     if (mc_wanted(5)) mc5_miss();
     if (mc_wanted(7)) mc7_miss();
     if (mc_wanted(6)) mc6_miss();
     setup_regions();
+  endtask
+
+  // MISSES BEHIND A FULL BANK
+  // Eight held misses take every entry of one bank, so a new page of that bank waits at
+  // admission while more writes on it line up behind it. Once entries free, each of those
+  // writes is admitted with the next one already waiting in the bank. The three-beat writes at
+  // offset 0x20 need four staging slots each, and a slot count that goes wrong here shows in
+  // MC-7 later in the run. A round puts 14 pieces into the bank, so three rounds place the
+  // writes at every position of the bank's queue.
+  task automatic miss_behind_full_bank();
+    logic [44:0] v;
+    longint t0;
+    int ids [$];
+    for (int bank = 0; bank < NBANKS; bank++) begin
+      for (int round = 0; round < 3; round++) begin
+        ids.delete();
+        ats_hold = 1;
+        t0 = cyc;
+        for (int k = 0; k < 8; k++) ids.push_back(send_a(fresh_vpn(bank), 12'h080, 64));
+        wait_open_requests(8);
+        v = fresh_vpn(bank);
+        ids.push_back(send_a(v, 12'h000, 64));
+        for (int k = 1; k < 6; k++) ids.push_back(send_a(v, 12'h020 + 12'(256 * k), 192));
+        cycles(40);
+        if (ats_requested_since(page_a(v), t0)) fail("bench: a new page was admitted while its bank had no free entry");
+        ats_hold = 0;
+        ats_release_all(cyc);
+        wait_all_settled(ids);
+        foreach (ids[k])
+          if (!write_sent(ids[k])) fail($sformatf("write %0d behind the full bank %0d was not delivered", ids[k], bank));
+        wait_quiet();
+      end
+    end
+  endtask
+
+  // PIECE QUEUE NEARLY FULL
+  // Bank 0 is full as above and holds Q at admission with two more writes on Q behind it, which
+  // fills the bank's queue. The next write on Q stops the splitter's piece queue, and one-beat
+  // writes across the end of Q fill it until the fourth of them is taken with six pieces
+  // waiting. Their second pieces differ in length, so a piece written into the wrong place
+  // shows. A round takes 19 pieces, so in eight rounds that fourth write meets every position
+  // of the piece queue.
+  task automatic miss_piece_queue_full();
+    logic [44:0] q;
+    longint t0;
+    int ids [$];
+    int last;
+    for (int round = 0; round < 8; round++) begin
+      ids.delete();
+      ats_hold = 1;
+      t0 = cyc;
+      for (int k = 0; k < 8; k++) ids.push_back(send_a(fresh_vpn(0), 12'h080, 64));
+      wait_open_requests(8);
+      q = fresh_vpn(0);
+      for (int k = 0; k < 3; k++) ids.push_back(send_a(q, 12'h100 + 12'(64 * k), 64));
+      for (int k = 0; k < 4; k++) ids.push_back(send_a(q, 12'hFC8 + 12'(8 * k), 64));
+      last = ids[ids.size() - 1];
+      wait_received(last, 300);
+      cycles(20);
+      if (ats_requested_since(page_a(q), t0)) fail("bench: Q was admitted while bank 0 had no free entry");
+      ats_hold = 0;
+      ats_release_all(cyc);
+      wait_all_settled(ids);
+      foreach (ids[k])
+        if (!write_sent(ids[k])) fail($sformatf("write %0d of the full piece queue, round %0d, was not delivered", ids[k], round));
+      wait_quiet();
+    end
+  endtask
+
+  // A PIECE PARKED WHILE THE LAST SLOT OF ITS ENTRY IS READ
+  // With no host credits the replay of A stops once the formatter is full, with the read of one
+  // slot held. A of 5 to 7 slots puts the last slot of its entry there, and B on the same page
+  // then parks as a new list while that read is held. B's odd bytes make a wrong start of its
+  // list visible. More entries are held in each round, so that A meets every entry of every
+  // bank. The fabric grants exactly the credits that A and B need.
+  task automatic miss_park_behind_last_read();
+    logic [44:0] filler;
+    logic [44:0] p;
+    logic [44:0] v;
+    longint t0;
+    int held [$];
+    int a;
+    int b;
+    int count;
+    filler = fresh_vpn();
+    prefill('{filler});
+    wait_quiet();
+    fabric_starve(filler, 0);
+    for (int bank = 0; bank < NBANKS; bank++) begin
+      held.delete();
+      for (int entry = 0; entry < 8; entry++) begin
+        for (int slots = 5; slots <= 7; slots++) begin
+          p = fresh_vpn(bank);
+          t0 = cyc;
+          a = send_a(p, 12'h000, 64 * slots);
+          count = 0;
+          while (ats_completed_at(page_a(p), t0) < 0 && count < 400) begin
+            step();
+            count++;
+          end
+          if ((request_tag(page_a(p)) & 7) != entry) fail($sformatf("bench: A took entry %0d of bank %0d, not %0d",
+                                                                    request_tag(page_a(p)) & 7, bank, entry));
+          cycles(80);
+          b = send_a(p, 12'(64 * slots + 17), 35);
+          cycles(60);
+          fab_grants += (slots + 1) / 2 + 1;
+          wait_settled(a);
+          wait_settled(b);
+          if (!write_sent(a) || !write_sent(b))
+            fail($sformatf("A of %0d slots in entry %0d of bank %0d, or B behind its last read, was not delivered", slots, entry, bank));
+          cycles(40);
+        end
+        if (entry < 7) begin
+          v = fresh_vpn(bank);
+          ats_hold = 1;
+          t0 = cyc;
+          held.push_back(send_a(v, 12'h080, 64));
+          wait_request(page_a(v), t0);
+          ats_hold = 0;
+        end
+      end
+      ats_release_all(cyc);
+      fab_grants += held.size();
+      wait_all_settled(held);
+    end
+    fabric_normal();
+    wait_quiet();
+  endtask
+
+  // ENTRY TAKEN AGAIN AFTER ITS FREE
+  // Entries 0 and 1 of a bank are held, so a miss on M takes entry 2. M is answered at a clk_q
+  // edge, and a one-beat miss on N in the same bank is taken e cycles after that handshake. N
+  // takes entry 3 while M's entry is still in use and entry 2 once it is free again. The first
+  // e at which N takes entry 2 is found by bisection in every bank. It must be the same in all
+  // of them, because nothing on the way from a completion to the free depends on the bank.
+  task automatic reuse_step(int bank, int e, output int entry, output int offset);
+    logic [44:0] mv;
+    logic [44:0] nv;
+    longint t0;
+    longint t_c;
+    int a;
+    int b;
+    mv = fresh_vpn(bank);
+    nv = fresh_vpn(bank);
+    ats_hold = 1;
+    t0 = cyc;
+    a = send_a(mv, 12'h000, 64);
+    wait_request(page_a(mv), t0);
+    ats_hold = 0;
+    if ((request_tag(page_a(mv)) & 7) != 2) fail($sformatf("bench: M took entry %0d of bank %0d, not 2", request_tag(page_a(mv)) & 7, bank));
+    t_c = next_q_edge(cyc + 12);
+    void'(ats_release_page(page_a(mv), t_c - 4));
+    while (cyc < t_c + e - 2) step();
+    b = send_a(nv, 12'h200, 64);
+    wait_settled(a);
+    wait_settled(b);
+    if (!write_sent(a) || !write_sent(b)) fail($sformatf("M or N of the entry reuse step %0d in bank %0d was not delivered", e, bank));
+    entry = request_tag(page_a(nv)) & 7;
+    offset = int'(writes[b].rx_edge - ats_completed_at(page_a(mv), t0));
+    cycles(60);
+  endtask
+
+  task automatic miss_entry_reuse();
+    int ids [$];
+    int low;
+    int high;
+    int middle;
+    int entry;
+    int offset;
+    int edge_offset;
+    int first_edge;
+    string found;
+    found = "";
+    first_edge = -1;
+    for (int bank = 0; bank < NBANKS; bank++) begin
+      wait_quiet();
+      ids.delete();
+      ats_hold = 1;
+      for (int k = 0; k < 2; k++) ids.push_back(send_a(fresh_vpn(bank), 12'h080, 64));
+      wait_open_requests(2);
+      low = 0;
+      high = 64;
+      reuse_step(bank, low, entry, offset);
+      if (entry == 2) fail($sformatf("N took the entry of M %0d cycles after M's completion in bank %0d", offset, bank));
+      reuse_step(bank, high, entry, edge_offset);
+      if (entry != 2) fail($sformatf("N did not take the entry of M %0d cycles after M's completion in bank %0d", edge_offset, bank));
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        reuse_step(bank, middle, entry, offset);
+        if (entry == 2) begin
+          high = middle;
+          edge_offset = offset;
+        end else begin
+          low = middle;
+        end
+      end
+      found = {found, $sformatf(" %0d", edge_offset)};
+      if (first_edge < 0) first_edge = edge_offset;
+      else if (edge_offset != first_edge)
+        fail($sformatf("a freed entry is taken again from %0d cycles after the completion in bank %0d, from %0d in bank 0",
+                       edge_offset, bank, first_edge));
+      ats_release_all(cyc);
+      ats_hold = 0;
+      wait_all_settled(ids);
+    end
+    note($sformatf("entry reuse: N takes M's entry from this many cycles after M's completion, by bank:%s", found));
+    wait_quiet();
   endtask
 
   // INVALIDATIONS
@@ -1819,6 +2031,35 @@ module rbt_tb;
     fab_drain_pct = 100;
     wait_quiet();
     if (block_credits != 64) fail($sformatf("block holds %0d credits after the traffic, expected 64", block_credits));
+
+    // too many credits, returned while the host port is idle
+    fabric_starve(h + 9, 60);
+    credits_before = fab_credits_dropped;
+    fab_over_return = 1;
+    fab_credit_cap = 1000;
+    fab_grants = 20;
+    cycles(100);
+    fab_over_return = 0;
+    fab_credit_cap = 64;
+    if (block_credits != 64 || fab_credits_dropped - credits_before != 16)
+      fail($sformatf("after 20 credits on 60: model holds %0d, dropped %0d", block_credits, fab_credits_dropped - credits_before));
+
+    // afterwards exactly 64 beats leave, then one per granted credit
+    ids.delete();
+    b0 = fab_beats;
+    for (int k = 0; k < 3; k++) ids.push_back(send_a(h + 45'(k), 12'h000, 4096));
+    cycles(800);
+    if (fab_beats - b0 != 64) fail($sformatf("block sent %0d beats on 64 credits after too many were returned", fab_beats - b0));
+    for (int grant = 1; grant <= 3; grant++) begin
+      b0 = fab_beats;
+      fab_grants = grant;
+      cycles(120);
+      if (fab_beats - b0 != grant) fail($sformatf("block sent %0d beats on %0d credits granted after the overflow", fab_beats - b0, grant));
+    end
+    fabric_normal();
+    wait_all_settled(ids);
+    wait_quiet();
+    if (block_credits != 64) fail($sformatf("block holds %0d credits after the overflow case, expected 64", block_credits));
   endtask
 
   // CONTROL REGISTERS
@@ -2066,6 +2307,8 @@ module rbt_tb;
       random_traffic(h, 12);
       wait_quiet();
     end
+    ats_up_case(0, -1);
+    ats_up_case(3, -1);
     if (mc_wanted(1)) mc1_core_reset();
     scan_clocks();
   endtask
@@ -2181,6 +2424,7 @@ module rbt_tb;
         settle();
       end
     end
+    ats_up_case(1, -1);
     csr_expect(A_ID, 32'h5242_5401);
   endtask
 
@@ -2352,6 +2596,14 @@ module rbt_tb;
     wait_all_settled(ids);
     settle();
 
+    ats_up_case(2, -1);
+    ats_up_case(2, 200);
+    ats_up_case(2, 10, 512, 1);
+    for (int len = 384; len <= 768; len += 128) begin
+      ats_up_case(2, 200, len, 1);
+      ats_up_case(2, 202, len, 1);
+    end
+
     q_reset_old_translations();
   endtask
 
@@ -2441,6 +2693,104 @@ module rbt_tb;
       end
       fresh = fresh_block(64 * 8);
     end
+  endtask
+
+  // ATS_UP AFTER EACH RESET
+  // Kind 0 is a core reset, 1 an h reset, 2 a q reset and 3 all three together, each at its
+  // minimum length. With grant at 0 or more, a hit of len bytes has started on the host port
+  // and waits for credits, which the fabric grants that many cycles after the release. With
+  // behind set, a one-beat hit of another page waits in staging behind the started one.
+  task automatic ats_up_case(int kind, int grant, int len = 512, bit behind = 0);
+    logic [44:0] v;
+    logic [44:0] vpns [$];
+    int id;
+    int back;
+    int count;
+    bit core;
+    bit q;
+    bit granted;
+    longint released;
+    longint rose_before;
+    longint last_beat;
+    longint due;
+    core = kind == 0 || kind == 3;
+    q = kind == 2 || kind == 3;
+    wait_quiet();
+    id = -1;
+    if (grant >= 0) begin
+      v = fresh_block(2);
+      vpns.push_back(v);
+      vpns.push_back(v + 1);
+      prefill(vpns);
+      wait_quiet();
+      fabric_starve(v + 1, 1);
+      id = send_a(v, 12'h000, len);
+      count = 0;
+      while (!(fab_open && block_credits == 0) && count < 500) begin
+        step();
+        count++;
+      end
+      if (!fab_open) fail("ats_up case: the hit did not start on the host port");
+      if (behind) begin
+        back = send_a(v + 1, 12'h100, 64);
+        wait_received(back);
+        cycles(20);
+      end
+    end
+
+    rose_before = ats_up_rose;
+    if (core) rst_core_n = 0;
+    if (kind == 1 || kind == 3) rst_h_n = 0;
+    if (q) rst_q_n = 0;
+    cycles(1);
+    if (id >= 0) mark_write(id, 1, 0);
+    cycles(kind == 1 ? 7 : 15);
+    rst_core_n = 1;
+    rst_h_n = 1;
+    rst_q_n = 1;
+    released = cyc + 1;
+
+    // an h reset alone leaves the ATS side up
+    if (kind == 1) begin
+      for (int k = 0; k < 200; k++) begin
+        if (ats_up_now !== 1'b1) fail("ats_up fell during or after an h reset alone");
+        step();
+      end
+      wait_ready();
+      return;
+    end
+
+    count = 0;
+    granted = 0;
+    while (ats_up_rose == rose_before) begin
+      if (id >= 0 && cyc == released + grant) begin
+        fab_grants = len / 128 - 1;
+        granted = 1;
+      end
+      step();
+      count++;
+      if (count > 1000) begin
+        fail($sformatf("ats_up case %0d: ats_up not back 1000 cycles after the release", kind));
+        return;
+      end
+    end
+    last_beat = -1;
+    if (id >= 0) begin
+      if (!granted) fab_grants = len / 128 - 1;
+      wait_settled(id);
+      if (!write_sent(id)) fail("ats_up case: the started piece was not sent whole");
+      last_beat = fab_last_beat;
+    end
+    due = ats_up_edge(core ? released : -1, q ? released : -1, behind ? last_beat : -1, last_q_edge_seen);
+    note($sformatf("ats_up case %0d: released at edge %0d, q logic out of reset at %0d, started piece of %0d bytes ends at %0d%s, ats_up rose at %0d, rule %0d, last beat to rise %0d",
+                   kind, released, q_leave_edge(core ? released : -1, q ? released : -1, last_q_edge_seen), len, last_beat,
+                   behind ? " with a hit behind it" : "", ats_up_rose, due, ats_up_rose - last_beat));
+    if (ats_up_rose != due)
+      fail($sformatf("ats_up rose at edge %0d after reset kind %0d, the rule gives %0d", ats_up_rose, kind, due));
+    if (id >= 0) fabric_normal();
+    wait_ready();
+    if (core) setup_regions();
+    settle();
   endtask
 
   // MINIMUM RESETS

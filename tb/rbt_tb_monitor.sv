@@ -225,7 +225,7 @@ module rbt_tb_monitor
         fail("rx_ready still 0 more than 300 core cycles after the core reset");
       if (!core_low && !h_low && !host_up_since_release && cyc == h_up_due)
         fail("host_up still 0 40 core cycles after the resets were released");
-      // The internal invalidation of a q reset waits for started pieces and for hits whose data is still coming,
+      // The internal invalidation of a q reset waits for hits behind a started piece and for hits whose data is still coming,
       // so the limit runs only while the fabric returns credits and no write is partly received.
       if (!ats_up_since_release && (fab_hold || fab_manual || rx_partial) && q_up_due < cyc + 120) q_up_due = cyc + 120;
       if (!core_low && !q_low && !ats_up_since_release && cyc == q_up_due)

@@ -70,7 +70,7 @@ module rbt_split_tb;
   int          p_take = 100;
   int          p_admit = 100;
   int          p_beat = 100;
-  int          credit_delay = 3;
+  int          credit_delay = 2;                 // staging returns a bus credit two cycles after the beat
   int          credit_jitter = 0;
   logic        timed = 1'b0;
   logic        desc_taken = 1'b0;

@@ -145,6 +145,7 @@ module rbt_xlate_tb;
   int last_sent [logic [VPN_W+PASID_W-1:0]];
 
   // KNOBS
+  int writes_per_cycle = 1;
   int verdict_delay = 2;
   int bus_delay_min = 4;
   int bus_delay_max = 12;
@@ -333,7 +334,7 @@ module rbt_xlate_tb;
       if (verdict_ready && verdict_valid) begin
         void'(verdict_queue.pop_front());
       end
-      if (write_pending.size() != 0) begin
+      for (int n = 0; n < writes_per_cycle && write_pending.size() != 0; n++) begin
         int w;
         w = write_pending.pop_front();
         for (int p = w_first[w]; p < w_first[w] + w_count[w]; p++) begin
@@ -661,6 +662,31 @@ module rbt_xlate_tb;
   // CYCLE COUNTER
   always @(posedge clk) begin
     now <= now + 1;
+  end
+
+  // LOOKUP RATE
+  // Hit lookups are counted where the lanes complete them, at the bank compare.
+  bit rate_on = 0;
+  int rate_cycles;
+  int rate_lookups;
+  int rate_results;
+  int rate_offered;
+  int rate_spread [3];
+  int rate_first_short;
+
+  always @(posedge clk) begin
+    if (rate_on) begin
+      int lookups;
+      lookups = $countones(u_dut.bank_result_valid & u_dut.bank_result_hit);
+      if (lookups < 2 && rate_first_short < 0) begin
+        rate_first_short = rate_cycles;
+      end
+      rate_cycles++;
+      rate_lookups += lookups;
+      rate_results += $countones(result_valid);
+      rate_offered += int'(piece_valid == 2'b11);
+      rate_spread[lookups > 2 ? 2 : lookups]++;
+    end
   end
 
   // TEST STEPS
@@ -1380,6 +1406,99 @@ module rbt_xlate_tb;
     end
   endtask
 
+  // Two pieces are offered in every cycle for 1,000 cycles, with the result queue always
+  // open. Shape 0 is page-crossing writes whose pieces alternate between banks 0 and 1 and
+  // banks 2 and 3. Shape 1 is page-crossing writes at random cached pages and splits.
+  // Shape 2 is one-piece writes at random cached pages, two writes entering per cycle, and
+  // shape 3 the same with the two pieces offered together always in different banks.
+  localparam int RATE_WINDOW = 1000;
+
+  task automatic rate_run(int shape, logic [VPN_W-1:0] base, output int lookups, output int results);
+    int p;
+    int misses;
+    int start;
+    logic [VPN_W-1:0] v;
+    p = n_pieces;
+    writes_per_cycle = shape >= 2 ? 2 : 1;
+    for (int k = 0; k < 1400; k++) begin
+      if (shape == 0) begin
+        write(va_of(base + VPN_W'(2 * (k % 32)), 4096 - 32), 64, 20'ha1, 0);
+      end else if (shape == 1) begin
+        v = base + VPN_W'($urandom_range(62, 0));
+        write(va_of(v, 4096 - $urandom_range(63, 1)), 64, 20'ha1, 0);
+      end else if (shape == 2) begin
+        v = base + VPN_W'($urandom_range(63, 0));
+        write(va_of(v, 64 * $urandom_range(63, 0)), 64, 20'ha1, 0);
+      end else begin
+        write(va_of(base + VPN_W'(k % 64), 64 * (k % 63)), 64, 20'ha1, 0);
+      end
+    end
+    start = now;
+    while (!(|(u_dut.bank_result_valid & u_dut.bank_result_hit))) begin
+      @(posedge clk);
+      if (now - start > 100) begin
+        fail("rate: no lookup completed");
+        break;
+      end
+    end
+    cycles(8);
+    rate_cycles = 0;
+    rate_lookups = 0;
+    rate_results = 0;
+    rate_offered = 0;
+    rate_spread = '{0, 0, 0};
+    rate_first_short = -1;
+    rate_on = 1;
+    cycles(RATE_WINDOW);
+    rate_on = 0;
+    writes_per_cycle = 1;
+    drain("rate", 12000);
+    misses = 0;
+    for (int i = p; i < n_pieces; i++) begin
+      if (p_state[i] != P_SENT || !p_hit[i]) begin
+        misses++;
+      end
+    end
+    if (misses != 0) begin
+      fail($sformatf("rate shape %0d: %0d pieces not sent as hits", shape, misses));
+    end
+    if (rate_offered != RATE_WINDOW) begin
+      fail($sformatf("rate shape %0d: two pieces offered in only %0d of %0d cycles", shape, rate_offered, RATE_WINDOW));
+    end
+    lookups = rate_lookups;
+    results = rate_results;
+    $display("  shape %0d: %0d hit lookups and %0d results in %0d cycles (%0d.%03d per cycle), cycles with 2, 1, 0 lookups: %0d %0d %0d",
+             shape, rate_lookups, rate_results, rate_cycles, rate_lookups / rate_cycles,
+             (rate_lookups % rate_cycles) * 1000 / rate_cycles, rate_spread[2], rate_spread[1], rate_spread[0]);
+  endtask
+
+  task automatic test_rate();
+    logic [VPN_W-1:0] base;
+    int lookups;
+    int results;
+    $display("test: lookup rate with the result queue open");
+    room_pct = 100;
+    cmd_ready_pct = 100;
+    req_ready_pct = 100;
+    verdict_delay = 2;
+    invalidate('0, '1, '0, 1, 0, 0);
+    // 64 pages, 16 in each bank and two in each of eight sets
+    base = page(0, 400, 13);
+    for (int i = 0; i < 64; i++) begin
+      write(va_of(base + VPN_W'(i), 0), 64, 20'ha1, 0);
+    end
+    drain("rate fill", 3000);
+
+    rate_run(0, base, lookups, results);
+    if (lookups != 2 * RATE_WINDOW || results != 2 * RATE_WINDOW) begin
+      fail($sformatf("two pieces per cycle in different banks: %0d lookups and %0d results in %0d cycles, first short cycle %0d",
+                     lookups, results, RATE_WINDOW, rate_first_short));
+    end
+    rate_run(1, base, lookups, results);
+    rate_run(2, base, lookups, results);
+    rate_run(3, base, lookups, results);
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -1418,6 +1537,7 @@ module rbt_xlate_tb;
     test_stale();
     test_q_reset();
     test_random();
+    test_rate();
 
     $display("pieces %0d sent %0d cancelled %0d, requests %0d, replays %0d, cancels %0d, frees %0d, cycles %0d",
              n_pieces, n_sent, n_cancelled, n_requests, n_cmd_replay, n_cmd_cancel, n_cmd_free, now);

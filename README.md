@@ -81,8 +81,8 @@ rest on the SRAMs' typical-only views (derated 10% for timing), so they are esti
   then needed: nine of ten steps passed, and the routed sign-off step, stopped by a lack of
   memory while other runs shared the machine, passed when run alone (33 minutes at two jobs).
   No clean-clone trial of the present commit has run.
-- Mutants that survive: the translation queue's slot need, the splitter's piece write pointer,
-  the staging list head after a replay and two in the miss unit (see `tb/README.rst`).
+- Mutants that survive: one in the miss unit, which moves the free of one entry by a cycle and
+  shows only in the entry that a later miss takes (see `tb/README.rst`).
 
 ## Running
 
