@@ -277,8 +277,14 @@ A posted write is the beats from ``host_sop`` to ``host_eop`` and carries exactl
 Credits:
 
 - The block sends a beat only when it holds a credit, and each beat uses one.
-- The block gains one credit in each ``clk_h`` cycle in which ``host_credit`` is 1. It can hold
-  up to 64.
+- The block gains one credit in each ``clk_h`` cycle in which ``host_credit`` is 1. It holds at
+  most 64. A credit sampled at a ``clk_h`` edge is added at the next edge, less the beat that
+  starts there (``host_valid`` after that edge), and the count is then limited to 64. A credit
+  returned while the block holds 64 and starts no beat is therefore lost.
+- The fabric must not return more credits than its buffer has room for. If it does, the
+  credits beyond 64 are lost as above and the block keeps counting from 64. It still sends a
+  beat only against a credit that it holds, so it sends at most 64 beats until the fabric
+  returns another credit, and its count stays at or below the fabric's free room.
 - ``host_up`` is 0 while the core reset or the h reset is asserted. When it falls, every credit
   is lost. The fabric must return credits only while ``host_up`` is 1, and after it rises it
   returns the credits for its whole buffer.
@@ -425,6 +431,44 @@ Each must be held low for at least its minimum length.
   has arrived are cancelled, translated pieces not yet started are cancelled, and requests
   still waiting are sent again under the new generation once ``ats_up`` rises.
 
+When ats_up rises
+~~~~~~~~~~~~~~~~~
+
+``ats_up`` is 0 while the q logic is in reset, and then while the block invalidates every
+page on its own. Edges below are core edges, counted from the release, which is the first
+core edge that samples the reset pin high.
+
+- The q logic leaves reset at the second ``clk_q`` edge at or after release + 2 for a q reset
+  alone, and at or after release + 3 when the core reset is among the resets. The ``clk_q``
+  edges after a core reset fall on release + 2 + 4k, so the q logic then leaves reset at
+  release + 10.
+- The invalidation of every page walks the 64 sets of every bank. With nothing to drain,
+  ``ats_up`` rises at the ``clk_q`` edge 76 core cycles after the q logic leaves reset.
+- A piece that has started on the host port does not hold ``ats_up`` back. It is sent whole,
+  with the credits that the fabric returns, before or after ``ats_up`` rises.
+- A hit piece translated before the q reset that waits in staging behind a started piece must
+  reach the formatter to be cancelled, and it gets there only as the started piece's beats
+  leave. ``ats_up`` then rises no earlier than the first ``clk_q`` edge after the edge that
+  takes the started piece's last beat, so it waits for the host credits that this beat needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``ats_up``
+   * - ``rst_h_n`` alone
+     - stays 1
+   * - ``rst_core_n``, alone or with the others released at the same edge
+     - 0 within 8 core cycles of the pin falling, 1 from release + 86
+   * - ``rst_q_n`` alone
+     - 0 within 8 core cycles of the pin falling, 1 from the first ``clk_q`` edge that is at
+       least 76 core cycles after the q logic leaves reset and after the last beat of every
+       started piece with a hit piece behind it
+
+A write that is partly received, or parked pieces whose entries must be cancelled, can delay
+the walk further. While the fabric returns credits and no write is partly received,
+``ats_up`` is back within 120 core cycles of the release.
+
 Where requests meet
 -------------------
 
@@ -455,3 +499,97 @@ Where requests meet
      - seen by writes received after the command finishes, free for writes inside
    * - two staging slots
      - never shared between pieces
+
+Pin order
+---------
+
+The block is 239.328 um wide and 334.8 um tall, with its long edges west and east. Each
+interface has the edge that faces its partner on the chip, so that no bus crosses the block.
+
+- The transport parser abuts the west edge, so the receive port is placed there, below the
+  region macros in the north-west corner. Its 512 data bits take the southern half of that
+  span.
+- The host fabric lies to the east. The 1024-bit host bus crosses the outer staging column
+  to the east edge and uses nearly its whole height.
+- The PCIe controller sits across the die to the north. The ATS port and the AXI4-Lite
+  control port, which both come from that side, share the north edge.
+- The clock pins stand at the centre of the south edge, next to the clock root, with the
+  resets and the scan pins beside them in a window of 60 um. ``clk_core`` takes the centre
+  track, so the tree and the forwarded clocks start from the middle of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - pins
+     - edge
+     - from (um)
+     - to (um)
+     - layers
+   * - receive
+     - ``rx_*``
+     - 645
+     - west
+     - 5.904
+     - 154.768
+     - M4, M6
+   * - host write
+     - ``host_*``
+     - 1202
+     - east
+     - 5.100
+     - 328.332
+     - M4, M6
+   * - ATS
+     - ``ats_*``
+     - 261
+     - north
+     - 5.292
+     - 234.156
+     - M5, M7
+   * - control
+     - ``axil_*``
+     - 107
+     - north
+     - 5.100
+     - 144.012
+     - M5, M7
+   * - clocks
+     - ``clk_core``, ``scan_clk``, ``clk_h_out``, ``clk_q_out``
+     - 4
+     - south
+     - 117.756
+     - 123.516
+     - M5
+   * - resets
+     - ``rst_*``
+     - 3
+     - south
+     - 114.156
+     - 121.164
+     - M5, M7
+   * - test
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 34
+     - south
+     - 89.676
+     - 149.648
+     - M5, M7
+   * - supplies
+     - ``VDD``, ``VSS``
+     - 2
+     - over the core
+     -
+     -
+     - M9 straps
+
+Positions run from south to north on the west and east edges and from west to east on the
+north and south edges. The south clock pins are ``scan_clk`` at 117.756 um, ``clk_core`` at
+119.676 um, ``clk_h_out`` at 121.596 um and ``clk_q_out`` at 123.516 um.
+
+The pin placer orders the bits of a bus by wire length, not by index, so every wide bus is
+interleaved along its edge. The chip top must connect each bit from the pin file
+(``rbt_pins.txt`` in the hand-off), which gives every pin with its direction, edge, layer,
+position, order along the edge and place within its bus. ``make pin-order`` writes that file
+from the routed database and fails when a pin is unplaced or off the edge of its interface.
