@@ -60,6 +60,7 @@
   "bench": {
     "top": "rbt_tb",
     "files": [
+      "tests/cases/rbt_cases_pkg.sv",
       "tb/rbt_ref_pkg.sv",
       "tb/rbt_rx_agent.sv",
       "tb/rbt_host_agent.sv",

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 module rbt_tb;
   import rbt_ref_pkg::*;
+  import rbt_cases_pkg::*;
 
   // REGISTERS
   localparam logic [11:0] A_ID = 12'h000;
@@ -23,25 +24,6 @@ module rbt_tb;
   localparam logic [11:0] A_CANCELLED = 12'h064;
   localparam logic [11:0] A_HOST_DROPS = 12'h068;
   localparam logic [11:0] A_HOST_WRITES = 12'h06C;
-
-  // REGIONS used by every run
-  localparam int ROW_A = 1;
-  localparam int ROW_B = 'h2C5;
-  localparam logic [15:0] TAG_A = 16'h1A2B;
-  localparam logic [15:0] TAG_B = 16'hC0DE;
-  localparam logic [19:0] PASID_A = 20'h00A11;
-  localparam logic [19:0] PASID_B = 20'h55B22;
-  localparam logic [56:0] BASE_A = 57'h0_0012_3400_0000;
-  localparam logic [31:0] LENGTH_A = 32'h4000_0000;
-  localparam logic [31:0] KEY_A = {6'b0, TAG_A, 10'(ROW_A)};
-  localparam logic [31:0] KEY_B = {6'b0, TAG_B, 10'(ROW_B)};
-
-  // REGION OF THE MODEL CASES, on row 1 in place of ROW_A
-  localparam logic [15:0] TAG_MC = 16'h0001;
-  localparam logic [19:0] PASID_MC = 20'h00011;
-  localparam logic [56:0] BASE_MC = 57'h1000_0000;
-  localparam logic [31:0] LENGTH_MC = 32'h0100_0000;
-  localparam logic [31:0] KEY_MC = 32'h0000_0401;
 
   // CLOCKS
   real period_ns;
@@ -756,19 +738,19 @@ module rbt_tb;
     int pieces;
     counters_t counts_before;
     counters_t counts_after;
-    base = fresh_block(64);
-    for (int k = 0; k < 40; k++) vpns.push_back(base + 45'(k));
+    base = fresh_block(WORKLOAD_BLOCK);
+    for (int k = 0; k < WORKLOAD_CACHED; k++) vpns.push_back(base + 45'(k));
     prefill(vpns);
     wait_quiet();
     read_counters(counts_before);
 
     // sustained 4 KiB writes at random alignment
-    for (int k = 0; k < 48; k++) ids.push_back(send_a(base + 45'(range(0, 38)), range(0, 4095), 4096));
+    for (int k = 0; k < WORKLOAD_WRITES; k++) ids.push_back(send_a(base + 45'(range(0, WORKLOAD_TARGETS - 1)), range(0, 4095), 4096));
     start_beats = rx_beats;
-    wait_rx_beats(start_beats + 4 * 64, 2000);
+    wait_rx_beats(start_beats + WORKLOAD_WINDOW_FROM * 64, 2000);
     c0 = cyc;
     b0 = rx_beats;
-    wait_rx_beats(start_beats + 44 * 64, 6000);
+    wait_rx_beats(start_beats + WORKLOAD_WINDOW_TO * 64, 6000);
     c1 = cyc;
     b1 = rx_beats;
     rx_rate = int'((b1 - b0) * 1000 / (c1 - c0));
@@ -781,7 +763,7 @@ module rbt_tb;
     rx_first_stall = -1;
     rx_armed_beats = 0;
     rx_stall_armed = 1;
-    for (int k = 0; k < 128; k++) ids.push_back(send_a(base + 45'(k % 39), 4096 - 32, 64));
+    for (int k = 0; k < LOOKUP_WRITES; k++) ids.push_back(send_a(base + 45'(k % WORKLOAD_TARGETS), LOOKUP_OFFSET, LOOKUP_LEN));
     wait_all_settled(ids);
     rx_stall_armed = 0;
     hit_rate = piece_rate(ids, window);
@@ -794,7 +776,8 @@ module rbt_tb;
     rx_first_stall = -1;
     rx_armed_beats = 0;
     rx_stall_armed = 1;
-    for (int k = 0; k < 128; k++) ids.push_back(send_a(base + 45'(range(0, 38)), 4096 - range(1, 63), 64));
+    for (int k = 0; k < LOOKUP_WRITES; k++)
+      ids.push_back(send_a(base + 45'(range(0, WORKLOAD_TARGETS - 1)), 4096 - range(RANDOM_TAIL_MIN, RANDOM_TAIL_MAX), LOOKUP_LEN));
     wait_all_settled(ids);
     rx_stall_armed = 0;
     random_rate = piece_rate(ids, window);
@@ -805,9 +788,10 @@ module rbt_tb;
     // this is the rate of the port and not of the lookup stage.
     wait_quiet();
     ids.delete();
-    for (int k = 0; k < 512; k++) ids.push_back(send_a(base + 45'(k % 39), 4096 - 32, 64));
+    for (int k = 0; k < SUSTAINED_WRITES; k++) ids.push_back(send_a(base + 45'(k % WORKLOAD_TARGETS), LOOKUP_OFFSET, LOOKUP_LEN));
     wait_all_settled(ids);
-    sustained_rate = int'(longint'(2 * (448 - 64)) * 1000 / (writes[ids[448]].rx_edge - writes[ids[64]].rx_edge));
+    sustained_rate = int'(longint'(2 * (SUSTAINED_TO - SUSTAINED_FROM)) * 1000
+                          / (writes[ids[SUSTAINED_TO]].rx_edge - writes[ids[SUSTAINED_FROM]].rx_edge));
     foreach (ids[k]) all.push_back(ids[k]);
 
     wait_quiet();
@@ -841,8 +825,8 @@ module rbt_tb;
     int count;
     bit phase_seen [2];
     int phase;
-    base = fresh_block(16);
-    for (int k = 0; k < 10; k++) vpns.push_back(base + 45'(k));
+    base = fresh_block(LATENCY_BLOCK);
+    for (int k = 0; k < LATENCY_PAGES; k++) vpns.push_back(base + 45'(k));
     prefill(vpns);
     wait_quiet();
     worst = 0;
@@ -850,13 +834,13 @@ module rbt_tb;
     phase_seen[1] = 0;
     count = 0;
     for (int want = 0; want < 2; want++) begin
-      for (int m = 0; m < 4; m++) begin
-        for (int shape = 0; shape < 4; shape++) begin
-          len = shape == 0 ? 64 : shape == 1 ? 128 : 256;
-          offset = shape == 3 ? 12'hF80 + 32 * m : 12'h200 + 32 * m;
+      for (int m = 0; m < LATENCY_STEPS; m++) begin
+        for (int shape = 0; shape < $size(LATENCY_SHAPES); shape++) begin
+          len = LATENCY_SHAPES[shape].len;
+          offset = LATENCY_SHAPES[shape].offset + LATENCY_STRIDE * m;
           cycles(2);
           while (is_h_edge(cyc + 2) != (want == 0)) step();
-          id = send_a(base + 45'(count % 8), offset, len);
+          id = send_a(base + 45'(count % LATENCY_ROTATE), offset, len);
           count++;
           wait_settled(id, 2000);
           if (!write_sent(id)) begin
@@ -867,7 +851,7 @@ module rbt_tb;
           phase = is_h_edge(writes[id].rx_edge) ? 0 : 1;
           phase_seen[phase] = 1;
           note($sformatf("hit latency %0d cycles: first beat on %s edge, va mod 128 = %0d, %0d bytes%s", latency,
-                         phase == 0 ? "an h" : "a core-only", offset % 128, len, shape == 3 ? ", page crossing" : ""));
+                         phase == 0 ? "an h" : "a core-only", offset % 128, len, LATENCY_SHAPES[shape].crossing ? ", page crossing" : ""));
           if (latency > worst) worst = latency;
           cycles(40);
         end
@@ -926,7 +910,7 @@ module rbt_tb;
     ats_lat_min = 4;
     ats_lat_max = 400;
     ids.delete();
-    for (int k = 0; k < 24; k++) begin
+    for (int k = 0; k < RANDOM_MISS_PAGES; k++) begin
       v = fresh_vpn();
       void'(fresh_vpn());
       ids.push_back(send_a(v, range(0, 4095), range(1, 4096)));
@@ -936,8 +920,8 @@ module rbt_tb;
     wait_quiet();
 
     // DR-1: a full bank behind a piece that hits
-    ats_lat_min = 8;
-    ats_lat_max = 40;
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
     c = fresh_vpn();
     void'(fresh_vpn());
     h = fresh_vpn();
@@ -1000,8 +984,8 @@ module rbt_tb;
     if (writes[ids[ids.size() - 1]].rx_edge > t0 + 1400)
       fail("staging did not take 495 slots of misses: slots were not all freed");
     wait_all_settled(ids, 6000);
-    ats_lat_min = 8;
-    ats_lat_max = 40;
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
     wait_quiet();
     ids.delete();
     for (int k = 0; k < 12; k++) ids.push_back(send_a(h, range(0, 4095), 4096));
@@ -1016,12 +1000,12 @@ module rbt_tb;
     wait_quiet();
 
     // DR-2: completion from -2 to +70 cycles around a joining write
-    ats_lat_min = 8;
-    ats_lat_max = 40;
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
     offset_low = 1000;
     offset_high = -1000;
-    for (int size = 0; size < 2; size++) begin
-      for (int d = -2; d <= 70; d++) begin
+    for (int size = 0; size < $size(DR2_JOINS); size++) begin
+      for (int d = DR2_FIRST; d <= DR2_LAST; d++) begin
         p = fresh_vpn();
         ats_hold = 1;
         t0 = cyc;
@@ -1032,7 +1016,7 @@ module rbt_tb;
         t_b = t_c - d;
         void'(ats_release_page(page_a(p), t_c - 4));
         while (cyc < t_b - 2) step();
-        b = size == 0 ? send_a(p, 12'h400, 256) : send_a(p, 12'h000, 4096);
+        b = send_a(p, DR2_JOINS[size].offset, DR2_JOINS[size].len);
         id = send_a(p, 12'h800, 64);
         wait_settled(a);
         wait_settled(b);
@@ -1072,15 +1056,15 @@ module rbt_tb;
     ats_lat_min = 4;
     ats_lat_max = 16;
     ids.delete();
-    for (int k = 0; k < 64; k++) begin
+    for (int k = 0; k < CHURN_WRITES; k++) begin
       v = fresh_vpn(1);
       ids.push_back(send_a(v, 12'h040, 64));
       if (k % 3 == 0) ids.push_back(send_a(v, 12'h800, 128));
     end
     wait_all_settled(ids);
     foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("write %0d of the entry churn was not delivered", ids[k]));
-    ats_lat_min = 8;
-    ats_lat_max = 40;
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
     wait_quiet();
 
     miss_behind_full_bank();
@@ -1333,8 +1317,8 @@ module rbt_tb;
     base = fresh_block(1024);
     for (int variant = 0; variant < 2; variant++) begin
       outcomes = "";
-      for (int e = 0; e < 14; e++) begin
-        p = base + 45'(8 * (variant * 14 + e));
+      for (int e = 0; e < WALK_OFFSETS; e++) begin
+        p = base + 45'(8 * (variant * WALK_OFFSETS + e));
         q = p + 45'd512;
         vpns.delete();
         vpns.push_back(q);
@@ -1396,7 +1380,7 @@ module rbt_tb;
 
     reused = 0;
     read_count(A_STALE, stale_before);
-    for (int k = 0; k < 48; k++) begin
+    for (int k = 0; k < FREE_STEPS; k++) begin
       mv = fresh_vpn(0);
       nv = fresh_vpn(0);
       ats_hold = 1;
@@ -1408,7 +1392,7 @@ module rbt_tb;
       void'(ats_release_page(page_a(mv), t_x - 4));
       t_i = t_x + 12;
       n = ats_invalidate(mv, 0, PASID_A, 0, t_i - 4);
-      while (cyc < t_i + 5 + 2 * (k / 8) - 2) step();
+      while (cyc < t_i + FREE_OFFSET + FREE_OFFSET_STEP * (k / 8) - 2) step();
       b = send_a(nv, 12'h200, 64);
       wait_received(b);
       mark_write(b, 1, 0);
@@ -1417,7 +1401,7 @@ module rbt_tb;
       if (!write_sent(b)) fail($sformatf("miss behind a freed entry (step %0d) was not sent", k));
       if (request_tag(page_a(nv)) == request_tag(page_a(mv))) reused++;
     end
-    note($sformatf("frees around the stale marks: N took the entry of M in %0d of 48 steps", reused));
+    note($sformatf("frees around the stale marks: N took the entry of M in %0d of %0d steps", reused, FREE_STEPS));
     if (reused == 0) fail("no miss behind the stale marks took the entry that M freed");
     read_count(A_STALE, stale_after);
     if (stale_after != stale_before)
@@ -1452,7 +1436,7 @@ module rbt_tb;
     y = fresh_vpn(1);
     latest = -100;
     outcomes = "";
-    for (int e = -16; e <= 4; e++) begin
+    for (int e = FMT_FIRST; e <= FMT_LAST; e++) begin
       vpns.delete();
       vpns.push_back(x);
       vpns.push_back(y);
@@ -1569,11 +1553,11 @@ module rbt_tb;
     wait_quiet();
 
     // DR-6: invalidation from -4 to +20 cycles around a hit, a replay start and a join
-    ats_lat_min = 8;
-    ats_lat_max = 40;
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
     for (int kind = 0; kind < 3; kind++) begin
-      step_size = kind == 1 ? 4 : 1;
-      for (int d = -4; d <= 20; d += step_size) begin
+      step_size = kind == 1 ? DR6_REPLAY_STEP : 1;
+      for (int d = DR6_FIRST; d <= DR6_LAST; d += step_size) begin
         p = fresh_vpn();
         if (kind == 0) begin
           vpns.delete();
@@ -1749,16 +1733,6 @@ module rbt_tb;
   endtask
 
   task automatic test_faults();
-    localparam int ROW_C = 'h155;
-    localparam int ROW_WIDE = 'h0AA;
-    localparam int ROW_TOP = 'h3FF;
-    localparam int ROW_OFF = 'h200;
-    localparam int ROW_RO = 'h201;
-    localparam logic [15:0] TAG_C = 16'h8C01;
-    localparam logic [19:0] PASID_C = 20'h30303;
-    localparam logic [19:0] PASID_WIDE = 20'h40404;
-    localparam logic [19:0] PASID_TOP = 20'hFFFFF;
-    localparam logic [56:0] BASE_TOP = 57'h1FF_FFFF_0000_0001;
     logic [56:0] base_c;
     logic [44:0] base;
     logic [31:0] key_c;
@@ -2144,7 +2118,7 @@ module rbt_tb;
     for (int r = 0; r < 4; r++) csr_read(A_DATA0 + 12'(4 * r), snapshot[r]);
     csr_read(A_INDEX, snapshot[4]);
     csr_read(A_IRQ_ENABLE, snapshot[5]);
-    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h038, 12'h03C, 12'h070, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    foreach (CSR_UNMAPPED[k]) unmapped.push_back(CSR_UNMAPPED[k]);
     foreach (unmapped[k]) begin
       csr_expect(unmapped[k], 32'h0);
       csr_write(unmapped[k], 32'hFFFF_FFFF);
@@ -2546,8 +2520,8 @@ module rbt_tb;
     wt = send_a(v + 3, 12'h300, 256);
     wait_request(page_a(v + 3), t0);
     ats_hold = 0;
-    ats_lat_min = 8;
-    ats_lat_max = 40;
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
     cycles(20);
     rst_q_n = 0;
     cycles(1);
@@ -2574,19 +2548,17 @@ module rbt_tb;
     ats_lat_max = 20;
     mc_region();
     if (mc_wanted(2)) mc2_completion_reset();
-    if (mc_wanted(4)) mc_inv_q_reset(45'h10001, 4, 13, "MC-4");
+    if (mc_wanted(4)) mc_inv_q_reset(MC_VPN1, MC4_DELAY, MC4_COUNT, "MC-4");
     if (mc_wanted(11)) begin
-      mc11_reset_q(100);
-      mc11_reset_q(20);
-      mc11_reset_q(60);
+      foreach (MC11_OFFSETS[k]) mc11_reset_q(MC11_OFFSETS[k]);
       check_resources(45'h10400, "after MC-11");
     end
     if (mc_wanted(13)) mc13_reset_q();
-    if (mc_wanted(9)) mc_inv_q_reset(45'h10000, 1, 1, "MC-9");
+    if (mc_wanted(9)) mc_inv_q_reset(MC_VPN0, MC9_DELAY, MC9_COUNT, "MC-9");
     setup_regions();
     ats_replay_forgotten = 1;
-    ats_lat_min = 8;
-    ats_lat_max = 40;
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
 
     // every entry waiting: each request goes again and each piece is sent
     fill_every_entry(ids, v);
@@ -2597,12 +2569,10 @@ module rbt_tb;
     settle();
 
     ats_up_case(2, -1);
-    ats_up_case(2, 200);
-    ats_up_case(2, 10, 512, 1);
-    for (int len = 384; len <= 768; len += 128) begin
-      ats_up_case(2, 200, len, 1);
-      ats_up_case(2, 202, len, 1);
-    end
+    ats_up_case(2, ATS_UP_GRANTS[0]);
+    ats_up_case(2, ATS_UP_SHORT_GRANT, ATS_UP_SHORT_LEN, 1);
+    for (int len = ATS_UP_LEN_FIRST; len <= ATS_UP_LEN_LAST; len += ATS_UP_LEN_STEP)
+      foreach (ATS_UP_GRANTS[k]) ats_up_case(2, ATS_UP_GRANTS[k], len, 1);
 
     q_reset_old_translations();
   endtask
@@ -2866,8 +2836,8 @@ module rbt_tb;
     longint anchor;
     int id;
     int count;
-    ats_lat_min = 8;
-    ats_lat_max = 40;
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
 
     // each reset alone and together, at each core cycle within a clk_q period
     for (int kind = 0; kind < 4; kind++) begin
@@ -2921,39 +2891,39 @@ module rbt_tb;
     int len;
     int kind;
     int n;
-    base = fresh_block(64);
-    for (int k = 0; k < 48; k++) pool.push_back(base + 45'(k));
-    for (int k = 0; k < 48; k += 2) vpns.push_back(pool[k]);
+    base = fresh_block(RANDOM_BLOCK);
+    for (int k = 0; k < RANDOM_POOL; k++) pool.push_back(base + 45'(k));
+    for (int k = 0; k < RANDOM_POOL; k += 2) vpns.push_back(pool[k]);
     prefill(vpns, 1);
-    set_fault(page_a(pool[45]), 1);
-    set_fault(page_b(pool[46]), 1);
+    set_fault(page_a(pool[RANDOM_POOL - 3]), 1);
+    set_fault(page_b(pool[RANDOM_POOL - 2]), 1);
     wait_quiet();
-    rx_gap_pct = 10;
-    ats_lat_min = 4;
-    ats_lat_max = 300;
-    ats_ready_pct = 70;
-    ax_stall = 3;
-    for (int step_index = 0; step_index < 220; step_index++) begin
+    rx_gap_pct = RANDOM_RX_GAP_PCT;
+    ats_lat_min = RANDOM_ATS_LATENCY_MIN;
+    ats_lat_max = RANDOM_ATS_LATENCY_MAX;
+    ats_ready_pct = RANDOM_ATS_READY_PCT;
+    ax_stall = RANDOM_AXI_STALL;
+    for (int step_index = 0; step_index < RANDOM_STEPS; step_index++) begin
       kind = range(0, 99);
-      if (kind < 82) begin
-        v = pool[range(0, 47)];
+      if (kind < RANDOM_MIX_WRITE) begin
+        v = pool[range(0, RANDOM_POOL - 1)];
         len = chance(40) ? range(1, 256) : chance(50) ? range(257, 2048) : range(2049, 4096);
-        if (kind < 4) void'(send(KEY_A ^ 32'(1 << range(10, 31)), va_of(v, range(0, 4095)), len, PASID_A));
+        if (kind < RANDOM_MIX_BAD_KEY) void'(send(KEY_A ^ 32'(1 << range(10, 31)), va_of(v, range(0, 4095)), len, PASID_A));
         else if (chance(60)) void'(send_a(v, range(0, 4095), len));
         else void'(send_b(v, range(0, 4095), len));
-      end else if (kind < 89) begin
-        v = pool[range(0, 47)];
+      end else if (kind < RANDOM_MIX_INVALIDATE) begin
+        v = pool[range(0, RANDOM_POOL - 1)];
         n = ats_invalidate(v, range(0, 3), chance(50) ? PASID_A : PASID_B, chance(20), cyc);
-      end else if (kind < 92) begin
+      end else if (kind < RANDOM_MIX_BAD_MESSAGE) begin
         data = {rand32(), rand32(), rand32(), rand32()};
         data[3:0] = 4'(range(3, 15));
         ats_push(data, M_BAD, -1, cyc);
-      end else if (kind < 95) begin
+      end else if (kind < RANDOM_MIX_STATUS_READ) begin
         void'(axi_read(A_STATUS));
       end else begin
         fab_drain_pct = range(30, 100);
       end
-      if (step_index % 60 == 59) begin
+      if (step_index % RANDOM_FABRIC_HOLD_EVERY == RANDOM_FABRIC_HOLD_EVERY - 1) begin
         fab_hold = 1;
         cycles(range(50, 300));
         fab_hold = 0;
@@ -2974,11 +2944,11 @@ module rbt_tb;
   endfunction
 
   function automatic logic [39:0] ppn_old(logic [44:0] vpn);
-    return 40'h0A_0000 + 40'(vpn - 45'h10000);
+    return MC_OLD_PPN + 40'(vpn - MC_VPN0);
   endfunction
 
   function automatic logic [39:0] ppn_new(logic [44:0] vpn);
-    return 40'h0B_0000 + 40'(vpn - 45'h10000);
+    return MC_NEW_PPN + 40'(vpn - MC_VPN0);
   endfunction
 
   function automatic int piece_id(int id, int k);
@@ -3107,7 +3077,7 @@ module rbt_tb;
     int a;
     int b;
     int old_writes;
-    va = 45'h10001;
+    va = MC_VPN1;
     vb = 45'h10009;
     mc_region();
     mc_prepare('{va, vb});
@@ -3167,7 +3137,7 @@ module rbt_tb;
     bit retry;
     bit sent;
     string outcome;
-    v = 45'h10001;
+    v = MC_VPN1;
     ats_lat_min = 20;
     ats_lat_max = 20;
     outcome = "";
@@ -3280,8 +3250,8 @@ module rbt_tb;
     int a;
     int b;
     int n;
-    v0 = 45'h10000;
-    v1 = 45'h10001;
+    v0 = MC_VPN0;
+    v1 = MC_VPN1;
     mc_prepare('{v0, v1});
     q_reset_remap = 0;
     lost_inv_done_at_up = 1;
@@ -3327,14 +3297,14 @@ module rbt_tb;
     int cancelled1;
     int skipped0;
     int sent_both;
-    v0 = 45'h10000;
-    v1 = 45'h10001;
+    v0 = MC_VPN0;
+    v1 = MC_VPN1;
     ats_lat_min = 20;
     ats_lat_max = 20;
     sent_both = 0;
     settle();
-    for (int d = 0; d <= 12; d++) begin
-      for (int e = 0; e <= 12; e++) begin
+    for (int d = 0; d <= MC13_LAST; d++) begin
+      for (int e = 0; e <= MC13_LAST; e++) begin
         mc_prepare('{v0, v1});
         read_count(A_CANCELLED, cancelled0);
         skipped0 = e_skipped;
@@ -3385,7 +3355,7 @@ module rbt_tb;
     int count;
     int requests0;
     int requests1;
-    v = 45'h10001;
+    v = MC_VPN1;
     mc_prepare('{v});
     a = send_mc(v, 12'h000, 64);
     wait_settled(a);
@@ -3427,7 +3397,7 @@ module rbt_tb;
     ats_lat_min = 20;
     ats_lat_max = 20;
     outcome = "";
-    for (int d = 4; d <= 20; d += 4) begin
+    for (int d = MC8_FIRST; d <= MC8_LAST; d += MC8_STEP) begin
       mc_prepare('{v});
       read_count(A_CANCELLED, cancelled0);
       ats_hold = 1;
@@ -3475,7 +3445,7 @@ module rbt_tb;
     int count;
     int cancelled0;
     int cancelled1;
-    v = 45'h10001;
+    v = MC_VPN1;
     other = 45'h10100;
     filler = 45'h10104;
     mc_prepare('{v, other, filler});
@@ -3540,7 +3510,7 @@ module rbt_tb;
     vc = 45'h10048;
     vpns.push_back(va);
     vpns.push_back(vc);
-    for (int k = 1; k <= 8; k++) vpns.push_back(45'h10000 + 45'(8 * k));
+    for (int k = 1; k <= 8; k++) vpns.push_back(MC_VPN0 + 45'(8 * k));
     mc_prepare(vpns);
     ats_lat_min = 20;
     ats_lat_max = 20;
@@ -3551,8 +3521,8 @@ module rbt_tb;
     ats_hold = 1;
     t0 = cyc;
     for (int k = 1; k <= 8; k++) begin
-      ids.push_back(send_mc(45'h10000 + 45'(8 * k), 12'h000, 64));
-      wait_request(page_mc(45'h10000 + 45'(8 * k)), t0);
+      ids.push_back(send_mc(MC_VPN0 + 45'(8 * k), 12'h000, 64));
+      wait_request(page_mc(MC_VPN0 + 45'(8 * k)), t0);
     end
     c = send_mc(vc, 12'hFC0, 128);
     ids.push_back(c);
@@ -3583,7 +3553,7 @@ module rbt_tb;
     logic [44:0] v;
     int a;
     int b;
-    v = 45'h10001;
+    v = MC_VPN1;
     mc_prepare('{v});
     ats_lat_min = 10;
     ats_lat_max = 10;
@@ -3606,7 +3576,7 @@ module rbt_tb;
     int ids [$];
     int c;
     int count;
-    for (int k = 0; k < 10; k++) vpns.push_back(45'h10000 + 45'(k));
+    for (int k = 0; k < 10; k++) vpns.push_back(MC_VPN0 + 45'(k));
     mc_prepare(vpns);
     ats_hold = 1;
     t0 = cyc;
@@ -3644,14 +3614,14 @@ module rbt_tb;
     int high;
     int requests0;
     int requests1;
-    v0 = 45'h10000;
-    v1 = 45'h10001;
+    v0 = MC_VPN0;
+    v1 = MC_VPN1;
     ats_lat_min = 20;
     ats_lat_max = 20;
     delta = 0;
     low = 1000;
     high = -1000;
-    for (int d = -5; d <= 16; d++) begin
+    for (int d = MC6_FIRST; d <= MC6_LAST; d++) begin
       mc_prepare('{v0, v1});
       read_count(A_REQUESTS, requests0);
       while (((cyc + 1 - last_q_edge_seen) % 4) != 0 || !is_h_edge(cyc + 1)) step();
@@ -3693,13 +3663,13 @@ module rbt_tb;
     init();
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
-    seed = 1;
+    seed = DEFAULT_SEED;
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
     if ($test$plusargs("verbose")) verbose = 1;
     mc_only = 0;
     void'($value$plusargs("mc=%d", mc_only));
-    next_vpn = BASE_A[56:12] + 45'h100;
+    next_vpn = BASE_A[56:12] + FIRST_VPN_OFFSET;
     $display("rbt_tb: test %s seed %0d period %0.4f ns BANKS %0d", test_name, seed, period_ns, NBANKS);
 
     power_on();
