@@ -1,8 +1,8 @@
 # WHOLE SIGN-OFF
 # Builds what sign-off reads, runs the project's own checks on the routed
 # database, then the whole sign-off of this commit's build with --record.
-# A whole run at -j 4 took about 15 GB and 2 h 20 min at full size, so it
-# runs alone; it also needs the free disk given below for its reports.
+# A whole run at -j 4 took 2 h 13 min, up to 29 GB of memory in use and
+# 12 GB of build folder at full size, so it runs alone and checks free disk.
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_OUT     := build/signoff/rbt
 SIGNOFF_LOG     := build/signoff/make-signoff

@@ -130,7 +130,7 @@ reset pins bounded to the first stage of their synchronizers (``u_sync_core``, `
      - As above.
      - As for ``shift.sdc`` 75.
 
-Sign-off's ``exceptions`` figure (8 in run 14, ``runs/signoff.csv``) counts these four commands
+Sign-off's ``exceptions`` figure (8 in the release run, ``runs/signoff.csv``) counts these four commands
 and the four case-analysis commands below. Its ``excepted_endpoints`` figure (12) counts the three
 endpoints of each of the four commands above. An early run on the placed design
 (``signoff run signoff/rbt.toml --early``) gave the same 8 and 12 and listed them by file and
@@ -139,7 +139,8 @@ line.
 The design has no multicycle path, no ``set_min_delay`` and no clock groups. No multicycle path is
 needed, because every crossing between the three functional clocks meets one core period, the
 interval that the timer gives wherever a divided edge and a core edge coincide. The sign-off
-setup slack of run 14 (+5.6 ps at SS) covers these paths with all others.
+setup slack of the release run (+13.6 ps at SS) covers these paths with all others, and no
+crossing path is among the thirty worst setup paths of ``make worst-paths`` (runs/15).
 
 A multicycle path added later must name the enable behind it (``h_tick``, ``q_tick`` or a flop of
 its own), give its written reason in a comment above the command, and get a row in the table

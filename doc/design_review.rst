@@ -212,3 +212,100 @@ the layout departs from it where the table below says.
        them. Their pins still face the formatter channel and the eastward bus. The longer
        reach to the south pair is timed like every other path.
      - routed runs in runs/, ``make check-floorplan``
+
+Closure review of the landed design
+-----------------------------------
+
+The frozen design was read again after its first whole sign-off. Each row is a finding with its
+case, what was done and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - CR-1
+     - The outline was not held by a limit, so a rebuild could drift from the 62% outline of the
+       frozen netlist.
+     - minor
+     - The limits hold die_area_um2 between 79,700 and 80,500 um². The floorplan still computes
+       the outline from the synthesized netlist (80,127 um²).
+     - sign-off's goals check
+   * - CR-2
+     - No make target ran the whole sign-off on the commit's own build, and a run beside other
+       runs once ran out of memory and once filled the disk.
+     - moderate
+     - ``make signoff`` builds what sign-off reads, runs the own checks, checks free disk and
+       runs the whole sign-off with ``--record``. The README gives its memory and disk.
+     - the release run (runs/)
+   * - CR-3
+     - Setup had 5.6 ps at SS, and a netlist that changed only by dropped unread flops routed to
+       -8.6 ps. The worst paths were clock-gate enables on DC gates and receive-port inputs
+       carrying hold buffers that the routed extraction did not need.
+     - serious
+     - DC clock gates barred in layout, delay cells for hold repair, late hold buffers taken out
+       in the functional ECO with a 10 ps setup margin. Sign-off setup +13.6 ps at SS.
+     - ``make worst-paths``, runs/15
+   * - CR-4
+     - The densest macro channel was 75.7% full against the 70% the channels were sized for,
+       13.7 to 17.9% of it hold buffers in the cache channels.
+     - moderate
+     - With delay cells for hold the densest channel is 66.3% (staging), and the row left the
+       pending list.
+     - ``make check-floorplan-routed``, runs/15
+   * - CR-5
+     - Five mutants survived the testbench: the translation queue's slot need, the splitter's
+       piece write pointer, the staging list head, ``cmd_busy`` and ``cmd_recent``.
+     - moderate
+     - Four steps in ``+test=miss`` catch the first four (30 of 30 and 19 of 20). The
+       ``cmd_recent`` mutant moves one entry's free by a cycle and shows only in a later miss's
+       entry choice; it is not equivalent and stays a survivor (tb/README.rst).
+     - sign-off's mutants check
+   * - CR-6
+     - ``hit_pieces_per_kcycle`` counted pieces received over 11 cycles, which a one-lane design
+       would also reach. Counting translated pieces in the top bench would read inside the
+       design, which sign-off's bench rules bar, and would not build on the netlists.
+     - serious
+     - The top figure stays on the ports. The unit bench of ``rbt_xlate`` measures the lanes over
+       1,000 cycles: 2.000 a cycle for page-crossing pairs, but 1.001 for successive one-piece
+       writes in different banks, because admission takes one write a cycle. That misses the
+       plan's "from the same write or from successive writes". Open: admitting two writes a
+       cycle needs a second head with its own entry probe, two region verdicts a cycle and two
+       admissions to the splitter and staging.
+     - ``tests/unit/rbt_xlate_split.sh``
+   * - CR-7
+     - When ``ats_up`` rises after each reset, and what the block does with credits beyond its
+       64, were not specified.
+     - moderate
+     - Settled in the interface note from the RTL and modelled in the bench: core reset release
+       + 86, q reset 76 cycles after the q logic leaves reset and after started pieces with a
+       hit behind them, h reset none; surplus credits are lost at 64.
+     - ``+test=reset_core``, ``reset_h``, ``reset_q``, ``credits``
+   * - CR-8
+     - The splitter kept a 64-bit byte-enable mask that nothing read.
+     - minor
+     - Removed from the RTL (synthesis had already dropped the flops).
+     - bench, equivalence, routed runs
+   * - CR-9
+     - The pipeline model left out the q reset path, the fill's three cycles and held-write
+       demotion.
+     - moderate
+     - All three added, with five new seeded faults (23 of 23 caught). What is still left out
+       is in the models note.
+     - ``make model``
+   * - CR-10
+     - The plan's floorplan section gave the 8-bank macro counts.
+     - minor
+     - Brought to 4 banks (22 macros, 30,707 um²), and the figures of the documents to the
+       release run.
+     - doc/plan.rst
+   * - CR-11
+     - No clean-clone trial of the landing commit had run CI.
+     - minor
+     - The release commit was tried with ``.ci/run`` from a clean clone; time and memory are in
+       the release run's record.
+     - runs/

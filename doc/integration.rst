@@ -8,21 +8,19 @@ master on its north edge. Clocks, resets and test pins are at the south centre. 
 ports and registers is specified in the interface note (``doc/interface.rst``), and these notes give
 only what the chip top needs beyond it.
 
-The figures below come from run 14 (``runs/14_frozen_rtl_routed.rst``): the RTL of ``1d5fb7b``
-through the flow of ``34c4bf3`` (``make``), and the whole ``signoff run signoff/rbt.toml`` of
-``1221e44`` on that layout, which ended in SIGNOFF PASS. Later commits are not in them, and the
-figures will be replaced after the next whole run. Timing, power and IR rest on the SRAMs'
-typical-only views, so they are estimates.
+The figures below come from the release run (``runs/16_release.rst``): a clean clone of the
+release commit built with ``make`` and signed off with ``make signoff``, which ended in SIGNOFF
+PASS. Timing, power and IR rest on the SRAMs' typical-only views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run 14
+     - release run
    * - die
      - 239.3 × 334.8 um (80,127 um²), long edges west and east
    * - instances
-     - 143,805 (140,159 cells, 3,624 taps, 22 macros)
+     - 139,775 (136,129 cells, 3,624 taps, 22 macros)
    * - macros
      - 12 fakeram_256x128, 8 fakeram7_64x256, 2 fakeram_256x64
    * - signal layers
@@ -30,15 +28,15 @@ typical-only views, so they are estimates.
    * - supply layers
      - M8 and M9, block supply pins on M9
    * - setup slack, functional mode
-     - +5.6 ps at SS, +112.6 at TT, +162.1 at FF
+     - +13.6 ps at SS, +116.2 at TT, +161.6 at FF
    * - setup slack, shift mode
-     - +528 ps at SS
+     - +503.6 ps at SS
    * - hold slack, both modes
-     - +25.6 ps at SS, +14.8 at TT, +9.1 at FF
+     - +27.5 ps at SS, +16.4 at TT, +9.2 at FF
    * - power on the workload
-     - 205.5 mW
+     - 203.5 mW (TT, the workload run)
    * - static IR drop
-     - 1.44% on VDD, 1.72% on VSS
+     - 1.49% on VDD, 1.64% on VSS
 
 Hand-off
 --------
@@ -65,25 +63,27 @@ south centre on M5, with ``clk_core`` on the middle track. A root mux selects ``
      - limit
      - skew, SS
    * - clk_core
-     - 295 to 345 ps
-     - 228 to 270 ps
-     - 189 to 231 ps
+     - 278 to 321 ps
+     - 215 to 253 ps
+     - 177 to 218 ps
      - 380 ps
-     - 49.9 ps
+     - 43.0 ps
    * - clk_h
-     - 303 to 324 ps
-     - not recorded
-     - not recorded
+     - 289 to 307 ps
+     - 227 to 244 ps
+     - 194 to 211 ps
      - 450 ps
-     - 21.2 ps
+     - 17.3 ps
    * - clk_q
-     - 313 to 334 ps
-     - not recorded
-     - not recorded
+     - 282 to 308 ps
+     - 220 to 242 ps
+     - 187 to 206 ps
      - 450 ps
-     - 20.7 ps
+     - 26.1 ps
 
-The skew between launch and capture registers of the 2:1 and 4:1 crossings is at most 34.9 ps
+The figures are late arrivals with the constraints' 5% derate, from the release run's
+``make check-clocks``. The skew between launch and capture registers of the 2:1 and 4:1
+crossings is at most 24.8 ps in either direction at any corner
 (``make check-clocks``, SS, TT and FF). The top balances the parser and the PCIe controller
 against the block by the clock pin latencies of the hand-off, not by the ranges above.
 
@@ -92,7 +92,8 @@ the same enables as the internal ``clk_h`` and ``clk_q``, so every rising edge o
 is a rising edge of ``clk_core``, and each stays high for half a core period (333 ps). The duty
 cycle is therefore 25% for ``clk_h_out`` and 12.5% for ``clk_q_out``, and the port budgets count
 from rising edges only. Both are held low while the core reset is asserted. In shift mode they
-follow ``scan_clk``. Run 14 has no figure for their pin latency, which comes with the hand-off.
+follow ``scan_clk``. Their latency from the ``clk_core`` pin is in the hand-off's clock latency file
+(339.2 ps for ``clk_h_out`` and 338.9 ps for ``clk_q_out`` at SS, without derates).
 
 The SDC carries setup uncertainty of 3% of each period (20, 40 and 80 ps) and 8 ps for hold.
 The block keeps no other margin for the jitter of ``clk_core``.
@@ -209,10 +210,10 @@ counted in the DEF of the power grid stage). Below them the M8 straps are 0.576 
 straps and the M1 and M2 followpins (``flow/pdn.tcl``). The macros take their supply from the M5
 straps that run over them.
 
-Sign-off fed the grid at every M9 strap, so the drop of run 14 (1.44% on VDD and 1.72% on VSS, on
-the workload's activity) is the block's own. The specification's 2% per rail holds for the block
-and the top together, so the top's drop to these pins may take at most 0.56% on VDD and 0.28% on
-VSS unless the share is set otherwise. The drop analysis takes each SRAM macro as 3 mW, as the
+Sign-off fed the grid at every M9 strap, so the drop of the release run (1.49% on VDD and 1.64%
+on VSS, on the workload's activity) is the block's own. The specification's 2% per rail holds for
+the block and the top together, so the top's drop to these pins may take at most 0.51% on VDD
+and 0.36% on VSS unless the share is set otherwise. The drop analysis takes each SRAM macro as 3 mW, as the
 specification states, and the top should take the same figure for the macros inside the block.
 
 SRAM views
@@ -222,7 +223,7 @@ The 22 macros have a typical view only. The SDC of both modes derates their cell
 early and late, against 5% for standard cells and nets, and sign-off checks that derate. Setup,
 hold, power and IR figures, and the block's Liberty views where a path passes a macro, rest on
 these views and are estimates. A slow or fast view of the macros, once there is one, replaces the
-derate and can move the 5.6 ps of setup slack at SS.
+derate and can move the 13.6 ps of setup slack at SS.
 
 Unused port bits
 ----------------
@@ -252,21 +253,17 @@ the inputs are not read (``[[allow]]`` in ``signoff/rbt.toml``).
 Open items
 ----------
 
-- The densest macro channel is 75.7% full in the routed database, against the 70% that the
-  channels were sized for. It routes with no router violation. This is the one row of
-  ``signoff/pending``.
-- Setup has 5.6 ps to spare at SS on typical-only SRAM views, so a small change can lose it.
-- DRC was judged on the 164 windows that sign-off drew, which were clean. 86,582 markers in 13
-  rules that stock ASAP7 blocks also break were not judged, and the top's DRC of the merged GDS
-  can show them. LVS traced metal to the cells' pins, because the kit has no LVS deck.
-- The forwarded clocks' pin latency is not in run 14 and comes first with the hand-off.
-- The lookup rate of 2,000 pieces per 1,000 cycles holds over the 11 cycles in which two hit
-  pieces wait in different banks. Sustained, the host port limits it to 500.
-- Some mutants survive the testbench (run 14 caught 26 of 30 and 18 of 20), among them the
-  translation queue's slot need, the splitter's piece write pointer, the staging list head after a
-  replay and two in the miss unit.
-- CI at full size takes longer than its 30-minute aim, and no clean-clone trial of the present
-  commit has run.
-- When ``ats_up`` rises after each kind of reset, and what the block does when the fabric returns
-  more credits than it can hold, are being settled in the interface note (sections ATS port, Host
-  port and Resets). The top should read those sections as they stand at hand-off.
+- ``signoff/pending`` is empty: every sign-off check and every own check passed in the release
+  run.
+- Setup has 13.6 ps to spare at SS on typical-only SRAM views.
+- DRC was judged on the windows that sign-off drew, which were clean (164 of the 816 windows). 81,585 markers in 13 rules that stock ASAP7 blocks
+  also break were not judged, and the top's DRC of the merged GDS can show them. LVS traced metal to
+  the cells' pins, because the kit has no LVS deck.
+- The lookup rate of 2,000 pieces per 1,000 cycles is measured at the ports over the 11 cycles in
+  which two hit pieces wait in different banks; sustained, the host port limits it to 500. The
+  lanes translate two pieces a cycle when they come from one page-crossing write, but one a cycle
+  from successive one-piece writes, because admission takes one write a cycle.
+- One mutant survives the testbench (``cmd_recent`` of one miss entry, see ``tb/README.rst``).
+- CI at full size takes longer than its 30-minute aim.
+- The clock-gating root mux switches between ``clk_core`` and ``scan_clk`` without a glitch
+  guard, so ``scan_mode`` must change only while both clocks are low.

@@ -74,9 +74,10 @@ Sizes
 - ``BANKS`` is 4 (accepted 4 to 8). The first synthesis at 8 banks gave 176,000 cells and
   49,000 registers, twice the planned size, and at 4 banks with the staging and formatter
   registers cut the block synthesizes to 94,000 cells and about 111,000 instances after the
-  clock-tree trial. The pipeline registers added for timing closure bring it to 98,236 cells
-  (29,998 registers) and 143,805 instances in the routed layout (140,159 cells, 3,624 taps,
-  22 macros), most of the growth being hold buffers and repair. The planned size is corrected to
+  clock-tree trial. The pipeline registers added for timing closure bring it to 98,619 cells
+  (29,998 registers, sign-off's count) and 139,775 instances in the routed layout of release 1.0
+  (136,129 cells, 3,624 taps, 22 macros; runs/16, commit ``39d5a45``), most of the growth being
+  hold buffers and repair. The planned size is corrected to
   that figure, and the block has 22 macros
   (12 fakeram_256x128, 8 fakeram7_64x256, 2 fakeram_256x64). Every flop costs two cells on
   ASAP7, because the scan flop has only an inverted output. Bank = VPN mod ``BANKS``, set = VPN bits 8:3, so the two
@@ -429,7 +430,8 @@ RTL freeze
 The RTL is frozen at commit ``1d5fb7b``, the last change that the routed runs called for. It
 passes the bench, covers 99% of lines and 98% of branches, and meets setup and hold at every
 corner in both modes on the routed database. A later RTL change needs a reason from a report, a
-review or a failing test, given in its commit message and in a run record.
+review or a failing test, given in its commit message and in a run record. One followed: the
+splitter's unread byte-enable mask was removed (``c55334b``, a design-review finding, runs/15).
 
 Verification
 ------------

@@ -158,9 +158,17 @@ is the router's violation count. Times are in ps, TNS in ns, areas in um²
      - not recorded
      - 0 router violations
      - 20,806 + 30,707, 65.4%, 139,775 instances
+   * - `release 1.0 <16_release.rst>`_
+     - BANKS 4, release commit 39d5a45
+     - GDS, whole sign-off, hand-off
+     - +13.6
+     - 0
+     - +9.2 (FF, both modes)
+     - not recorded
+     - 0 router violations
+     - 20,806 + 30,707, 65.4%, 139,775 instances
 
-The pictures are of the frozen RTL's routed run (BANKS 4, die 239.3 by 334.8 um):
-placed.png after placement and layout.png after routing, without the supply
-mesh and fill. The fourth staging macro of each group stands south of the
-east columns, because columns of four no longer fit the core height at 62%
-utilization.
+The pictures are of the release run's layout (commit 39d5a45, BANKS 4, die 239.3 by 334.8 um):
+placed.png after placement and layout.png after routing, without the supply mesh and fill. The
+fourth staging macro of each group stands south of the east columns, because columns of four no
+longer fit the core height at 62% utilization.

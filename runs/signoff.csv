@@ -4,16 +4,16 @@ rbt,bench_hit_pieces_per_kcycle,2000
 rbt,bench_random_page_pieces_per_kcycle,2000
 rbt,bench_rx_beats_per_kcycle,970
 rbt,bench_sustained_hit_pieces_per_kcycle,500
-rbt,cell_area_um2,21561.3
+rbt,cell_area_um2,20805.5
 rbt,core_area_um2,78891.6
 rbt,die_area_um2,80127
 rbt,excepted_endpoints,12
 rbt,exceptions,8
-rbt,hold_slack_ns,0.009149
+rbt,hold_slack_ns,0.009231
 rbt,max_delays_ns,0.6667
 rbt,period_ns,0.6667
-rbt,power_mw,205.463
-rbt,setup_slack_ns,0.00562
-rbt,synth_cells,98214
+rbt,power_mw,203.49
+rbt,setup_slack_ns,0.013568
+rbt,synth_cells,98619
 rbt,timed_endpoints,159809
-rbt,wire_length_um,1.30409e+06
+rbt,wire_length_um,1.30032e+06

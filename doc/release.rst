@@ -1,0 +1,85 @@
+Release 1.0
+===========
+
+Release 1.0 of Kilwinning-RBT is commit ``39d5a45``. It is the routed, signed-off block at
+4 cache banks with 22 SRAM macros, at 1.5 GHz on ``clk_core`` with the on-block ÷2 and ÷4 clocks,
+and the hand-off views for the chip top. A clean clone of that commit was built with ``make``,
+signed off with ``make signoff`` and gathered with ``make handoff`` (runs/16). Every figure below
+comes from that run. Timing, power and IR rest on the SRAMs' typical-only views, derated 10% for
+timing, so they are estimates.
+
+What it contains
+----------------
+
+- The RTL, its testbench with its case data, unit benches and two Murphi models.
+- Constraints for the functional and the scan shift mode, with every exception and its reason
+  in ``doc/constraints.rst``.
+- The flow from synthesis to GDS with two ECO stages on the routed database, and the own checks
+  on the routed database.
+- The hand-off folder that ``make handoff`` writes under ``build/flow/handoff``: routed database,
+  DEF, GDS, LEF, routed netlist, Liberty and SPEF at SS, TT and FF, the SDC of both modes, the pin
+  order, the clock pin latencies and ``doc/integration.rst``, listed in ``MANIFEST.txt`` with size,
+  sha256 and the make target that built each file.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.0
+   * - sign-off
+     - SIGNOFF PASS, both modes
+     - SIGNOFF PASS, 28 checks passed
+   * - setup, func, SS / TT / FF
+     - ≥ 0
+     - +13.6 / +116.2 / +161.6 ps
+   * - hold, both modes, worst
+     - ≥ 0
+     - +9.2 ps (FF)
+   * - clk_core insertion, every corner
+     - ≤ 380 ps
+     - 320.5 ps at most (SS)
+   * - clk_h, clk_q insertion
+     - ≤ 450 ps
+     - 308.1 ps at most (SS)
+   * - skew in a domain, on 2:1 and 4:1 paths
+     - ≤ 60 ps
+     - 43.0 ps (clk_core, SS), 24.8 ps on crossings
+   * - receive throughput, 4 KiB writes
+     - ≥ 800 beats per 1,000 cycles
+     - 970
+   * - hit latency
+     - ≤ 16 core cycles
+     - 12
+   * - lookup rate
+     - ≥ 2,000 pieces per 1,000 cycles
+     - 2,000 at the ports (11-cycle window)
+   * - static IR drop
+     - ≤ 2% per rail
+     - 1.49% VDD, 1.64% VSS
+   * - SLVT share
+     - ≤ 35%
+     - 16.1%
+   * - die
+     - 79,700 to 80,500 um², 1.4:1
+     - 239.3 × 334.8 um, 80,127 um²
+   * - instances
+     - about 85,000 planned, corrected to the built size
+     - 139,775 (98,619 synthesized cells)
+
+Open
+----
+
+- The lanes translate two pieces a cycle only when the two come from one page-crossing write.
+  Successive one-piece writes in different banks are translated at one a cycle, because admission
+  takes one write a cycle; the plan allows the two pieces to come from successive writes. No RTL
+  change was made for it in this release.
+- One mutant survives the testbench (``cmd_recent`` of one miss entry, ``tb/README.rst``).
+- DRC was judged on the 164 windows that sign-off drew; 81,585 markers in 13 rules that stock
+  ASAP7 blocks also break were not judged. The kit has no LVS deck, so LVS traced metal only.
+- CI at full size takes longer than its 30-minute aim.
+- The SRAMs have typical views only; slow and fast views, once there are some, replace the
+  derate.
