@@ -264,6 +264,7 @@ Open items
   lanes translate two pieces a cycle when they come from one page-crossing write, but one a cycle
   from successive one-piece writes, because admission takes one write a cycle.
 - One mutant survives the testbench (``cmd_recent`` of one miss entry, see ``tb/README.rst``).
-- CI at full size takes longer than its 30-minute aim.
+- CI at full size takes longer than its 30-minute aim (40 minutes in a clean-clone trial of the
+  release commit).
 - The clock-gating root mux switches between ``clk_core`` and ``scan_clk`` without a glitch
   guard, so ``scan_mode`` must change only while both clocks are low.

@@ -80,6 +80,7 @@ Open
 - One mutant survives the testbench (``cmd_recent`` of one miss entry, ``tb/README.rst``).
 - DRC was judged on the 164 windows that sign-off drew; 81,585 markers in 13 rules that stock
   ASAP7 blocks also break were not judged. The kit has no LVS deck, so LVS traced metal only.
-- CI at full size takes longer than its 30-minute aim.
+- CI at full size takes longer than its 30-minute aim (40 minutes in a clean-clone trial of the
+  release commit, all ten steps passing).
 - The SRAMs have typical views only; slow and fast views, once there are some, replace the
   derate.

@@ -38,6 +38,29 @@ Resources: the whole ``make signoff`` peaked at 28.9 GB of memory in use on the 
 every 30 s; the largest single process held 14.5 GB), and the build folder with every report came
 to 12 GB.
 
+CI trial
+--------
+
+A second clean clone of ``39d5a45``, with an empty HOME, ran ``.ci/run`` alone on the machine:
+ci: 10 passed, 0 failed, in 40 minutes (2,392 s), with up to 21 GB of memory in use on the machine
+(10.7 GB in its largest process).
+
+::
+
+   PASS flow 317 s
+   PASS route 3 s
+   PASS floorplan 12 s
+   PASS clocks 58 s
+   PASS equiv 74 s
+   PASS scan 9 s
+   PASS layout 190 s
+   PASS function 609 s
+   PASS early 367 s
+   PASS routed 2070 s
+
+The routed step (sign-off's slack, routing, antenna and electrical checks on the final DEF) takes
+most of it, so CI stays over its 30-minute aim.
+
 Figures
 -------
 

@@ -78,7 +78,8 @@ row names another run.
   writes; the RTL was not changed for it.
 - One mutant survives: the `cmd_recent` guard of one miss entry, which moves that entry's free
   by a cycle and shows only in the entry that a later miss takes (`tb/README.rst`).
-- CI at full size takes longer than its 30-minute aim.
+- CI at full size takes longer than its 30-minute aim: a clean-clone trial of `39d5a45` passed
+  all ten steps in 40 minutes, 35 of them in sign-off's routed checks (`runs/16_release.rst`).
 - DRC is judged on the windows that sign-off draws, and the kit has no LVS deck.
 
 ## Running
