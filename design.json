@@ -23,7 +23,6 @@
     "rtl/rbt_sram_64x256.sv",
     "rtl/rbt_stage.sv",
     "rtl/rbt_stage_free.sv",
-    "rtl/rbt_sync.sv",
     "rtl/rbt_xlate.sv",
     "rtl/rbt_xlate_queue.sv"
   ],

@@ -64,8 +64,8 @@ Units
      - AXI4-Lite slave, registers, row access, counters, interrupt
      -
 
-SRAMs, clock gates, the clock mux and synchronizers sit behind the wrappers ``rbt_sram_*``,
-``rbt_clock_gate``, ``rbt_clock_mux``, ``rbt_sync`` and ``rbt_reset_sync``. The records that
+SRAMs, clock gates, the clock mux and the reset synchronizers sit behind the wrappers ``rbt_sram_*``,
+``rbt_clock_gate``, ``rbt_clock_mux`` and ``rbt_reset_sync``. The records that
 pass between units are in ``rbt_pkg``, and ``rbt.sv`` wires the units.
 
 Sizes

@@ -41,7 +41,7 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 # twin of the same polarity, so DFFHQx4 (Q only), the asynchronous flop and the
 # latches stay out. Scan flops come in by the swap after the floorplan.
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
-SYNC_MODULES := rbt_sync* rbt_reset_sync*
+SYNC_MODULES := rbt_reset_sync*
 
 # GDS
 # The fake memories ship no layout, so they stay empty cells in the GDS.
