@@ -240,8 +240,11 @@ Any other type is an unexpected message. It is taken and dropped, and ``BAD_MESS
 it.
 
 - The request tag is ``{generation[3:0], bank[2:0], entry[2:0]}``. The controller must return
-  it unchanged in the completion. A completion whose tag names no waiting request of the
-  current generation is discarded and counted in ``STALE_COMPLETIONS``.
+  it unchanged in the completion. The entry field is the block's own choice.
+  The requirements and the plan fix no rule for which free entry of its bank a new miss takes,
+  so a controller must not rely on one. The RTL takes the lowest free entry of the bank, picked a
+  cycle ahead. A completion whose tag names no waiting request of the current generation is
+  discarded and counted in ``STALE_COMPLETIONS``.
 - The controller answers every request that it has taken once, unless ``ats_up`` falls first.
   When ``ats_up`` falls, the controller must forget every request taken before, send no
   completion for them, and send nothing until ``ats_up`` rises again. After a q or core reset

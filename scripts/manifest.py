@@ -26,9 +26,15 @@ def main():
     args = parser.parse_args()
 
     # Built files carry the commit of the checkout that gathered them; a
-    # committed file carries the last commit that changed it.
+    # committed file carries the last commit that changed it. The records in
+    # runs/ are written by the same make run before the manifest, so they are
+    # outputs and do not count as local changes.
     head = git("rev-parse", "--short", "HEAD")
-    dirty = git("status", "--porcelain", "--untracked-files=no") != ""
+    changed = git("status", "--porcelain", "--untracked-files=no", "--", ".", ":(exclude)runs")
+    dirty = changed != ""
+    if dirty:
+        print("manifest: local changes in the inputs, built files are marked +changes:", file=sys.stderr)
+        print(changed, file=sys.stderr)
     rows = []
     missing = []
     for name, command in args.entry:
