@@ -127,6 +127,13 @@ module rbt_host_agent
         end
       end
 
+      // PORT WATCH
+      if (port_watch) begin
+        port_h_edges++;
+        if (s_valid) port_beats++;
+        else if (port_first_idle < 0) port_first_idle = cyc;
+      end
+
       // DRAIN AND RETURN
       credit = 0;
       if (fab_up) begin

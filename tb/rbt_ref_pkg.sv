@@ -667,6 +667,12 @@ package rbt_ref_pkg;
   longint fab_last_sop_visible;
   longint fab_last_beat;
 
+  // HOST PORT WATCH
+  bit port_watch;                                // count clk_h edges and host beats
+  longint port_h_edges;
+  longint port_beats;
+  longint port_first_idle;                       // core edge of the first clk_h edge without host_valid
+
   // ATS CONTROLLER CONTROL
   typedef struct {
     logic [9:0] tag;
@@ -952,6 +958,10 @@ package rbt_ref_pkg;
     fab_open = 0;
     fab_last_sop_visible = -1;
     fab_last_beat = -1;
+    port_watch = 0;
+    port_h_edges = 0;
+    port_beats = 0;
+    port_first_idle = -1;
     areqs.delete();
     aout.delete();
     forgotten.delete();

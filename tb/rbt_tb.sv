@@ -860,6 +860,101 @@ module rbt_tb;
     if (!phase_seen[0] || !phase_seen[1]) fail("latency sweep did not cover both clk_h phases");
     $display("FIGURE hit_latency_cycles %0d", worst);
     if (worst > 16) fail($sformatf("hit latency %0d cycles is above 16", worst));
+    if (!failed) test_lanes();
+  endtask
+
+  // HOST PORT UNDER ONE-PIECE WRITES
+  // A write takes at least one core cycle and a piece at least one clk_h cycle, so once the receive
+  // port has refused a beat the block holds more than the host port can send, and host_valid must
+  // stay high at every clk_h edge while writes are still offered.
+  task automatic test_lanes();
+    logic [44:0] base;
+    logic [44:0] vpns [$];
+    int ids [$];
+    int bank;
+    int len;
+    int count;
+    int piece_count;
+    int window_pieces;
+    longint start;
+    longint stop;
+    int beat_rate;
+    int piece_rate;
+    counters_t counts_before;
+    counters_t counts_after;
+    base = fresh_block(LANE_PAGES);
+    for (int k = 0; k < LANE_PAGES; k++) vpns.push_back(base + 45'(k));
+    prefill(vpns);
+    wait_quiet();
+    read_counters(counts_before);
+
+    // one-piece writes at random banks, lengths and offsets
+    rx_first_stall = -1;
+    rx_armed_beats = 0;
+    rx_stall_armed = 1;
+    for (int k = 0; k < LANE_WRITES; k++) begin
+      bank = range(0, NBANKS - 1);
+      len = chance(LANE_ONE_BEAT_PCT) ? range(1, 64) : range(65, LANE_LEN_MAX);
+      ids.push_back(send_a(base + 45'(NBANKS * range(0, LANE_PAGES / NBANKS - 1) + bank), range(0, 4096 - len), len));
+    end
+
+    // queue full at the first refusal
+    count = 0;
+    while (rx_first_stall < 0) begin
+      step();
+      count++;
+      if (count > LANE_FILL_LIMIT) begin
+        fail($sformatf("receive port refused no beat in %0d cycles of back-to-back writes", LANE_FILL_LIMIT));
+        return;
+      end
+    end
+    rx_stall_armed = 0;
+
+    // host_valid at every clk_h edge of the window
+    port_h_edges = 0;
+    port_beats = 0;
+    port_first_idle = -1;
+    port_watch = 1;
+    start = cyc;
+    count = 0;
+    while (port_h_edges < LANE_WINDOW) begin
+      step();
+      count++;
+      if (port_first_idle >= 0) begin
+        port_watch = 0;
+        fail($sformatf("host_valid low at the clk_h edge of core edge %0d, clk_h cycle %0d of the window that opened at core edge %0d",
+                       port_first_idle, port_h_edges, start));
+        return;
+      end
+      if (count > 4 * LANE_WINDOW) begin
+        port_watch = 0;
+        fail($sformatf("%0d clk_h edges in %0d core cycles", port_h_edges, count));
+        return;
+      end
+    end
+    port_watch = 0;
+    stop = cyc;
+    if (rx_q.size() == 0) fail("bench: the writes ran out before the window closed");
+    note($sformatf("port window: first receive refusal at core edge %0d, window from core edge %0d to %0d, %0d host beats at %0d clk_h edges, %0d writes still queued",
+                   rx_first_stall, start, stop, port_beats, port_h_edges, rx_q.size()));
+
+    wait_all_settled(ids);
+    wait_quiet();
+    read_counters(counts_after);
+    piece_count = 0;
+    window_pieces = 0;
+    foreach (ids[k]) begin
+      if (!write_sent(ids[k])) fail($sformatf("one-piece write %0d not delivered", ids[k]));
+      if (writes[ids[k]].npieces != 1) fail($sformatf("bench: write %0d made %0d pieces", ids[k], writes[ids[k]].npieces));
+      piece_count += writes[ids[k]].npieces;
+      if (pieces[writes[ids[k]].piece0].sop_edge > start && pieces[writes[ids[k]].piece0].sop_edge <= stop) window_pieces++;
+    end
+    expect_count("HIT_PIECES during the one-piece writes", counts_after.hit - counts_before.hit, piece_count, piece_count);
+    expect_count("MISS_PIECES during the one-piece writes", counts_after.miss - counts_before.miss, 0, 0);
+    beat_rate = int'(port_beats * 1000 / (2 * port_h_edges));
+    piece_rate = int'(longint'(window_pieces) * 1000 / (stop - start));
+    note($sformatf("port window: %0d pieces started, %0d pieces per 1000 core cycles", window_pieces, piece_rate));
+    $display("FIGURE lane_host_beats_per_kcycle %0d", beat_rate);
   endtask
 
   // MISSES
@@ -3677,6 +3772,7 @@ module rbt_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
+      "lanes": test_lanes();
       "miss": test_miss();
       "invalidate": test_invalidate();
       "faults": test_faults();

@@ -49,6 +49,14 @@ package rbt_cases_pkg;
   localparam int SUSTAINED_FROM = 64;
   localparam int SUSTAINED_TO = 448;
 
+  // HOST PORT UNDER ONE-PIECE WRITES
+  localparam int LANE_PAGES = 32;                // cached pages, LANE_PAGES / BANKS in each bank
+  localparam int LANE_WRITES = 1000;
+  localparam int LANE_ONE_BEAT_PCT = 60;         // the rest are 65 to LANE_LEN_MAX bytes
+  localparam int LANE_LEN_MAX = 256;
+  localparam int LANE_WINDOW = 1000;             // clk_h cycles with host_valid high
+  localparam int LANE_FILL_LIMIT = 400;          // core cycles allowed for the first receive refusal
+
   // LATENCY
   typedef struct packed {
     int len;
