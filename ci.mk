@@ -2,16 +2,23 @@
 # Every step runs even when an earlier one failed, and the summary gives each
 # step's verdict and time. The flow runs to the routed and filled database.
 CI_LOG    := build/ci
-CI_JOBS   ?= 4
 CI_PLACED := $(BUILD)/3_3_place.def
 CI_FINAL  := $(FINAL)/$(DESIGN).def
 
+# SIGN-OFF RUNS
 # Commands with commas are kept in variables, since call splits at commas.
 # A verdict of sign-off honours signoff/pending (OPEN exits 0).
-CI_SIGNOFF  := signoff run signoff/rbt.toml -D flow=$(BUILD) -D def=$(CI_FINAL) -j $(CI_JOBS)
-CI_FUNCTION := $(CI_SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
-CI_LAYOUT   := $(CI_SIGNOFF) --only placement,macros,grid --out build/signoff/ci-layout
-CI_ROUTED   := $(CI_SIGNOFF) --only slack,routing,antenna,electrical --out build/signoff/ci-routed
+CI_SIGNOFF  := signoff run signoff/rbt.toml -D flow=$(BUILD) -D def=$(CI_FINAL)
+CI_FUNCTION := $(CI_SIGNOFF) -j 8 --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+CI_EARLY    := signoff run signoff/rbt.toml -j 3 --early $(CI_PLACED)
+
+# The routed checks run as two sign-off runs side by side. One run admits only
+# two timing sessions at a time on this database, by its own memory estimate,
+# and it also held the router's DRC tiles back behind all six sessions.
+# Slack and electrical share the six sessions, so they stay together; the
+# tiles take four threads each and run one after another.
+CI_TIMING   := $(CI_SIGNOFF) -j 2 --only slack,electrical --out build/signoff/ci-timing
+CI_LAYOUT   := $(CI_SIGNOFF) -j 4 --only placement,macros,grid,routing,antenna --out build/signoff/ci-layout
 
 define ci_step
 	@mkdir -p $(CI_LOG)
@@ -23,10 +30,11 @@ define ci_step
 endef
 
 # STEPS
-# Sign-off only reads what the flow has built, so its steps run beside the
-# flow and beside the project's own checks. The own checks share the flow's
-# stamps and run one after another.
-CI_AFTER_FLOW := ci-early ci-layout ci-routed ci-checks
+# Sign-off only reads what the flow has built, so its runs start as soon as
+# the final DEF is written, beside the flow's GDS and the project's own
+# checks. The GDS and the own checks share the flow's stamps and run one
+# after another.
+CI_AFTER_FLOW := ci-early ci-layout ci-timing ci-checks
 
 .PHONY: ci model ci-function ci-flow $(CI_AFTER_FLOW)
 ci:
@@ -41,20 +49,21 @@ ci-function:
 	$(call ci_step,function,$(CI_FUNCTION))
 
 ci-flow:
-	$(call ci_step,flow,$(MAKE) gds)
+	$(call ci_step,flow,$(MAKE) finish)
 
 $(CI_AFTER_FLOW): ci-flow
 
 ci-early:
-	$(call ci_step,early,signoff run signoff/rbt.toml --early $(CI_PLACED))
+	$(call ci_step,early,$(CI_EARLY))
 
 ci-layout:
 	$(call ci_step,layout,$(CI_LAYOUT))
 
-ci-routed:
-	$(call ci_step,routed,$(CI_ROUTED))
+ci-timing:
+	$(call ci_step,timing,$(CI_TIMING))
 
 ci-checks:
+	$(call ci_step,gds,$(MAKE) gds)
 	$(call ci_step,route,$(MAKE) check-route)
 	$(call ci_step,floorplan,$(MAKE) check-floorplan check-floorplan-routed)
 	$(call ci_step,clocks,$(MAKE) check-clocks)

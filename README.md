@@ -78,8 +78,12 @@ row names another run.
   writes; the RTL was not changed for it.
 - One mutant survives: the `cmd_recent` guard of one miss entry, which moves that entry's free
   by a cycle and shows only in the entry that a later miss takes (`tb/README.rst`).
-- CI at full size takes longer than its 30-minute aim: a clean-clone trial of `39d5a45` passed
-  all ten steps in 40 minutes, 35 of them in sign-off's routed checks (`runs/16_release.rst`).
+- CI at full size has not been timed whole since its routed checks were split. A clean-clone
+  trial of `39d5a45` passed all ten steps in 40 minutes, 35 of them in one sign-off run of the
+  routed checks (`runs/16_release.rst`). As the two `signoff run --only` runs of `ci.mk`, side
+  by side on the final DEF of `build/flow`, the slack and electrical checks took 1,398 s and the
+  placement, macro, grid, routing and antenna checks 870 s, which with the flow's 317 s would
+  bring CI to about 29 minutes.
 - DRC is judged on the windows that sign-off draws, and the kit has no LVS deck.
 
 ## Running
@@ -89,10 +93,11 @@ The test command is
     make ci
 
 which runs sign-off's function checks (lock, design, bench, mutants, coverage), the flow to the
-routed and filled database at full size, and beside it sign-off's early check on the placed DEF,
-its placement, macro and grid checks and its slack, routing, antenna and electrical checks on the
-final DEF, then the router and antenna counts, the floorplan rules on the placed and routed
-designs, the clock report at three corners, equivalence and the scan shift simulation. `.ci/run`
+routed and filled database at full size, and then side by side sign-off's early check on the
+placed DEF, its placement, macro, grid, routing and antenna checks and its slack and electrical
+checks on the final DEF, and the GDS followed by the router and antenna counts, the floorplan
+rules on the placed and routed designs, the clock report at three corners, equivalence and the
+scan shift simulation. `.ci/run`
 installs what it needs and calls it.
 
 A new user builds and signs off with
