@@ -154,7 +154,8 @@ check-clocks: $(foreach corner,$(CLOCK_CORNERS),$(REPORT)/clock_report_$(corner)
 	@echo "clock targets met at $(CLOCK_CORNERS)"
 
 # Measured clock pin latencies for the chip top, one session for each mode and
-# corner, joined in corner order.
+# corner, joined in corner order. The hand-off folder is named here, the first
+# rule that writes into it.
 HANDOFF       := $(BUILD)/handoff
 CLOCK_MODES   := func shift
 latency_sdc_func  := $(SDC)
@@ -225,19 +226,37 @@ view_libs_SS := $(CELL_LIBS)
 view_libs_TT := $(TYP_CELL_LIBS)
 view_libs_FF := $(FAST_CELL_LIBS)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_shift_$(corner).lib) \
+       $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 $(VIEWS)/func_views.sdc: $(SDC)
+$(VIEWS)/shift_views.sdc: $(SHIFT_SDC)
+$(VIEWS)/func_views.sdc $(VIEWS)/shift_views.sdc:
 	@mkdir -p $(VIEWS)
 	grep -v set_driving_cell $< > $@
 $(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
-$(VIEWS)/$(DESIGN)_%.lib: $(ROUTED_DB) $(VIEWS)/func_views.sdc flow/views.tcl
+# One extraction of the final DEF, by OpenROAD's extractor as sign-off
+# extracts it (flow/extract.tcl gives the reason), serves the views of every
+# mode and corner and goes to the chip top under each corner's name: the kit
+# has one set of RC rules, so the corners' parasitics are the same.
+$(VIEWS)/$(DESIGN).spef: $(ROUTED_DIR)/$(DESIGN).def flow/extract.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT_RUN) flow/extract.tcl > $(LOGS)/extract.log 2>&1 \
+	  || { tail -20 $(LOGS)/extract.log; exit 1; }
+	@grep -E '^via |RCX-0045' $(LOGS)/extract.log
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef): $(VIEWS)/$(DESIGN).spef
+	ln -f $< $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(ROUTED_DB) $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/func_views.sdc flow/views.tcl
 	@mkdir -p $(LOGS)
-	STAGE=views STAGE_INPUT=$< VIEW_DIR=$(VIEWS) VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEWS)/func_views.sdc \
-	  $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	STAGE=views STAGE_INPUT=$< VIEW_DIR=$(VIEWS) VIEW_MODE=func VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEWS)/func_views.sdc \
+	  VIEW_SPEF=$(VIEWS)/$(DESIGN)_$*.spef $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 	@ls $(VIEWS)
-$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib ;
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(ROUTED_DB) $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/shift_views.sdc flow/views.tcl
+	@mkdir -p $(LOGS)
+	STAGE=views STAGE_INPUT=$< VIEW_DIR=$(VIEWS) VIEW_MODE=shift VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEWS)/shift_views.sdc \
+	  VIEW_SPEF=$(VIEWS)/$(DESIGN)_$*.spef $(PNR_RUN) flow/views.tcl > $(LOGS)/views_shift_$*.log 2>&1 || { tail -20 $(LOGS)/views_shift_$*.log; exit 1; }
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN)_SS.lib ;
 
 $(FINAL)/$(DESIGN).odb: $(FINAL)/$(DESIGN).def
@@ -245,14 +264,22 @@ $(FINAL)/$(DESIGN).odb: $(FINAL)/$(DESIGN).def
 # HAND-OFF
 # The hand-off folder holds what the chip top receives, with a manifest, and
 # the checks below read the copies in it.
-HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_RECORDS := runs/handoff
 HANDOFF_LAYOUT  := $(DESIGN).odb $(DESIGN).def $(DESIGN).gds
-HANDOFF_VIEWS   := $(DESIGN).lef $(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
-                   $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
-HANDOFF_FILES   := $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(DESIGN)_pins.txt clock_latency.txt integration.rst
-# The black box and the flat run may differ by this much at any port (ps).
-BOX_TOLERANCE   ?= 5
+HANDOFF_VIEWS   := $(DESIGN).lef $(DESIGN).v \
+                   $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_shift_$(corner).lib $(DESIGN)_$(corner).spef)
+HANDOFF_MODES   := func shift
+HANDOFF_SDCS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_FILES   := $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(DESIGN)_pins.txt clock_latency.txt integration.rst
+# The black box and the flat run may differ by this much at any port (ps),
+# in either mode. FF is the hold corner, where some ports keep less than
+# 10 ps of hold slack, so the box may err there by less.
+box_tolerance_SS ?= 5
+box_tolerance_TT ?= 5
+box_tolerance_FF ?= 2
+BOX_MODES        := func shift
+box_reports      := $(foreach mode,$(BOX_MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORT)/handoff_box_$(mode)_$(corner).txt))
+.SECONDARY: $(subst handoff_box_,handoff_flat_,$(box_reports))
 
 .PHONY: pin-order handoff
 pin-order: $(HANDOFF)/$(DESIGN)_pins.txt
@@ -277,20 +304,103 @@ $(HANDOFF)/integration.rst: doc/integration.rst
 # LEF against DEF
 $(REPORT)/handoff_lef.txt: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def scripts/lef_check.py
 	@mkdir -p $(REPORT)
-	python3 scripts/lef_check.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def $(TECH_LEF) --report $@.new \
+	python3 scripts/lef_check.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).def $(TECH_LEF) --lefs $(CELL_LEFS) $(MACRO_LEFS) --report $@.new \
 	  || { mv $@.new $@.failed; exit 1; }
 	@mv $@.new $@
 
-# Black box against flat timing at SS
-$(REPORT)/handoff_flat_SS.txt: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN)_SS.spef $(VIEWS)/func_views.sdc scripts/blackbox_timing.tcl
+# Black box against flat timing, for each mode at each corner. box_rules
+# gives a mode's two pattern rules, whose stem is the corner: mode, view name
+# before the corner, constraints without driving cells.
+define box_rules
+$(REPORT)/handoff_flat_$(1)_%.txt: $(HANDOFF)/$(DESIGN).odb $(HANDOFF)/$(DESIGN)_%.spef $(3) scripts/blackbox_timing.tcl
 	@mkdir -p $(REPORT) $(LOGS)
-	BOX_VIEW=flat BOX_DB=$< BOX_SPEF=$(HANDOFF)/$(DESIGN)_SS.spef BOX_SDC=$(VIEWS)/func_views.sdc BOX_FLAT=$@.new \
-	  $(PNR_RUN) scripts/blackbox_timing.tcl > $(LOGS)/handoff_flat_SS.log 2>&1 || { tail -20 $(LOGS)/handoff_flat_SS.log; exit 1; }
+	BOX_VIEW=flat BOX_MODE=$(1) BOX_CORNER=$$* BOX_DB=$$< BOX_SPEF=$(HANDOFF)/$(DESIGN)_$$*.spef BOX_SDC=$(3) BOX_FLAT=$$@.new \
+	  CELL_LIBS="$$(view_libs_$$*)" $$(PNR_RUN) scripts/blackbox_timing.tcl > $(LOGS)/handoff_flat_$(1)_$$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/handoff_flat_$(1)_$$*.log; exit 1; }
+	@mv $$@.new $$@
+$(REPORT)/handoff_box_$(1)_%.txt: $(REPORT)/handoff_flat_$(1)_%.txt $(HANDOFF)/$(2)%.lib $(HANDOFF)/$(DESIGN).v scripts/blackbox_timing.tcl
+	BOX_VIEW=model BOX_MODE=$(1) BOX_CORNER=$$* BOX_LIB=$(HANDOFF)/$(2)$$*.lib BOX_NETLIST=$(HANDOFF)/$(DESIGN).v BOX_FLAT=$$< \
+	  BOX_REPORT=$$@.new BOX_TOLERANCE=$$(box_tolerance_$$*) $$(PNR_RUN) scripts/blackbox_timing.tcl > $(LOGS)/handoff_box_$(1)_$$*.log 2>&1 \
+	  || { mv $$@.new $$@.failed; grep -E '^(FAIL|Error)' $$@.failed $(LOGS)/handoff_box_$(1)_$$*.log | head -20; exit 1; }
+	@mv $$@.new $$@
+endef
+$(eval $(call box_rules,func,$(DESIGN)_,$(VIEWS)/func_views.sdc))
+$(eval $(call box_rules,shift,$(DESIGN)_shift_,$(VIEWS)/shift_views.sdc))
+
+# Hand-off constraints, one for each mode and corner, each written in a
+# session of its own with only that corner loaded, on the hand-off's own
+# netlist and parasitics. The comparison reads sign-off's outputs of the
+# same commit, in the folder that make signoff writes, so it runs first.
+SIGNOFF_OUT       := build/signoff/$(DESIGN)
+HANDOFF_LIB_DIR   := $(HANDOFF)/liberty
+handoff_sdc_func  := $(SDC)
+handoff_sdc_shift := $(SHIFT_SDC)
+# Hand-off timing and sign-off may differ by this much at any port (ps).
+HANDOFF_TOLERANCE ?= 1
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(REPORT)/handoff_ports_$(mode).txt $(REPORT)/handoff_project_$(mode).txt) \
+            $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_LIB_DIR)/$(corner).list)
+
+# Liberty for the chip top's timer, one folder a corner. Sign-off times with
+# copies of the sequential libraries in which the ICG's clock arcs have no
+# condition, and the hand-off carries the same copies, byte for byte (the
+# power arcs keep theirs), so that the top's timer passes clock edges through
+# the clock gates as sign-off does.
+$(HANDOFF_LIB_DIR)/%.list: $(CELL_LIBS) $(TYP_CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS)
+	@rm -rf $(HANDOFF_LIB_DIR)/$* $@
+	@mkdir -p $(HANDOFF_LIB_DIR)/$*
+	@for lib in $(view_libs_$*) $(MACRO_LIBS); do \
+	  copy=$(HANDOFF_LIB_DIR)/$*/$$(basename $$lib); \
+	  case $$lib in \
+	    *_SEQ_*) sed '/timing_type : combinational/{n;s/when : "(ENA) + (!ENA \* SE)";//}' $$lib > $$copy; \
+	             ! cmp -s $$lib $$copy || { echo "$$lib: no ICG condition to remove"; exit 1; } ;; \
+	    *) cp $$lib $$copy ;; \
+	  esac; \
+	  echo $$copy >> $@.new; \
+	done
 	@mv $@.new $@
-$(REPORT)/handoff_box_SS.txt: $(REPORT)/handoff_flat_SS.txt $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN).v scripts/blackbox_timing.tcl
-	BOX_VIEW=model BOX_LIB=$(HANDOFF)/$(DESIGN)_SS.lib BOX_NETLIST=$(HANDOFF)/$(DESIGN).v BOX_FLAT=$< BOX_REPORT=$@.new \
-	  BOX_TOLERANCE=$(BOX_TOLERANCE) $(PNR_RUN) scripts/blackbox_timing.tcl > $(LOGS)/handoff_box_SS.log 2>&1 \
-	  || { mv $@.new $@.failed; grep -E '^(FAIL|Error)' $@.failed $(LOGS)/handoff_box_SS.log | head -20; exit 1; }
+
+.PHONY: handoff-sdc
+handoff-sdc: $(addprefix $(HANDOFF)/,$(HANDOFF_SDCS))
+$(addprefix $(HANDOFF)/,$(HANDOFF_SDCS)): $(HANDOFF)/$(DESIGN)_%.sdc: scripts/handoff_sdc.tcl $(SDC) $(SHIFT_SDC) $(HANDOFF)/$(DESIGN).v \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_LIB_DIR)/$(corner).list $(HANDOFF)/$(DESIGN)_$(corner).spef)
+	@mkdir -p $(LOGS)
+	@rm -f $@
+	DESIGN=$(DESIGN) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	  HANDOFF_SDC_IN=$(handoff_sdc_$(word 1,$(subst _, ,$*))) HANDOFF_SDC_OUT=$@ HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN).v \
+	  HANDOFF_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" HANDOFF_LIBS="$$(cat $(HANDOFF_LIB_DIR)/$(word 2,$(subst _, ,$*)).list)" \
+	  HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef \
+	  $(TIMER_RUN) scripts/handoff_sdc.tcl > $(LOGS)/handoff_sdc_$*.log 2>&1 \
+	  || { rm -f $@; grep -E '^(FAIL|Error)' $(LOGS)/handoff_sdc_$*.log || tail -5 $(LOGS)/handoff_sdc_$*.log; exit 1; }
+	@grep '^reference' $(LOGS)/handoff_sdc_$*.log
+
+# Hand-off constraints in a plain timer at SS, which may open no file outside
+# the hand-off folder but its own runtime and this script. The same ports are
+# timed under the project's constraints, helper included, for the inputs, of
+# which sign-off gives no figure for each port.
+$(REPORT)/handoff_ports_%.txt: $(HANDOFF)/$(DESIGN)_%_SS.sdc $(HANDOFF_LIB_DIR)/SS.list $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_SS.spef \
+    scripts/handoff_timer.tcl scripts/handoff_timer.py
+	@mkdir -p $(REPORT) $(LOGS)
+	@rm -f $@
+	DESIGN=$(DESIGN) TIMER_LIBS="$$(cat $(HANDOFF_LIB_DIR)/SS.list)" TIMER_NETLIST=$(HANDOFF)/$(DESIGN).v \
+	  TIMER_SPEF=$(HANDOFF)/$(DESIGN)_SS.spef TIMER_SDC=$< TIMER_REPORT=$@ \
+	  python3 scripts/handoff_timer.py run --folder $(HANDOFF) --trace $(LOGS)/handoff_ports_$*.trace --write $@ \
+	  --script scripts/handoff_timer.tcl -- $(PLAIN_TIMER_RUN) scripts/handoff_timer.tcl > $(LOGS)/handoff_ports_$*.log 2>&1 \
+	  || { rm -f $@; grep -E '^(FAIL|Error)' $(LOGS)/handoff_ports_$*.log || tail -5 $(LOGS)/handoff_ports_$*.log; exit 1; }
+	@tail -1 $(LOGS)/handoff_ports_$*.log
+$(REPORT)/handoff_project_%.txt: $(HANDOFF_LIB_DIR)/SS.list $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_SS.spef $(SDC) $(SHIFT_SDC) \
+    scripts/handoff_timer.tcl
+	@mkdir -p $(REPORT) $(LOGS)
+	@rm -f $@
+	DESIGN=$(DESIGN) TIMER_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" TIMER_LIBS="$$(cat $(HANDOFF_LIB_DIR)/SS.list)" \
+	  TIMER_NETLIST=$(HANDOFF)/$(DESIGN).v TIMER_SPEF=$(HANDOFF)/$(DESIGN)_SS.spef TIMER_SDC=$(handoff_sdc_$*) TIMER_REPORT=$@ \
+	  $(TIMER_RUN) scripts/handoff_timer.tcl > $(LOGS)/handoff_project_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(LOGS)/handoff_project_$*.log; exit 1; }
+$(REPORT)/handoff_timing_%.txt: $(REPORT)/handoff_ports_%.txt $(REPORT)/handoff_project_%.txt scripts/handoff_timer.py \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_%_$(corner).sdc $(SIGNOFF_OUT)/timing/%/$(corner)/effective.sdc)
+	python3 scripts/handoff_timer.py compare --mode $* --handoff $< --reference $(REPORT)/handoff_project_$*.txt \
+	  --signoff-tsv $(SIGNOFF_OUT)/timing/$*/SS/sta.tsv --tolerance $(HANDOFF_TOLERANCE) --out $@.new \
+	  $(foreach corner,$(VIEW_CORNERS),--pins $(corner) $(HANDOFF)/$(DESIGN)_$*_$(corner).sdc $(SIGNOFF_OUT)/timing/$*/$(corner)/effective.sdc) \
+	  || { mv $@.new $@.failed; exit 1; }
 	@mv $@.new $@
 
 # The latency file comes from clock-latency, which is named here so that a
@@ -300,13 +410,16 @@ $(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/manif
 	python3 scripts/manifest.py $(HANDOFF) --out $@ \
 	  --entry $(DESIGN).odb "make finish" --entry $(DESIGN).def "make finish" --entry $(DESIGN).gds "make gds" \
 	  $(foreach file,$(HANDOFF_VIEWS),--entry $(file) "make views") \
+	  $(foreach file,$(HANDOFF_SDCS),--entry $(file) "make handoff-sdc") \
 	  --entry $(DESIGN)_pins.txt "make pin-order" --entry clock_latency.txt "make clock-latency" \
 	  --entry integration.rst doc/integration.rst
 
-handoff: clock-latency $(HANDOFF)/MANIFEST.txt $(REPORT)/handoff_lef.txt $(REPORT)/handoff_box_SS.txt
+handoff: clock-latency $(HANDOFF)/MANIFEST.txt $(REPORT)/handoff_lef.txt $(box_reports) \
+         $(foreach mode,$(HANDOFF_MODES),$(REPORT)/handoff_timing_$(mode).txt)
 	@test -s $(HANDOFF)/clock_latency.txt || { echo "handoff: clock-latency wrote no $(HANDOFF)/clock_latency.txt"; exit 1; }
 	@tail -1 $(REPORT)/handoff_lef.txt
-	@tail -1 $(REPORT)/handoff_box_SS.txt
+	@for mode in $(HANDOFF_MODES); do tail -1 $(REPORT)/handoff_timing_$$mode.txt; done
+	@for report in $(box_reports); do echo "$$(basename $$report .txt): $$(tail -1 $$report)"; done
 	@cat $(HANDOFF)/MANIFEST.txt
 
 versions:

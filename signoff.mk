@@ -4,7 +4,7 @@
 # A whole run at -j 4 took 2 h 13 min, up to 29 GB of memory in use and
 # 12 GB of build folder at full size, so it runs alone and checks free disk.
 SIGNOFF_JOBS    ?= 4
-SIGNOFF_OUT     := build/signoff/rbt
+SIGNOFF_OUT     ?= build/signoff/rbt
 SIGNOFF_LOG     := build/signoff/make-signoff
 SIGNOFF_DISK_GB ?= 40
 SIGNOFF_READS   := $(NETLIST) $(SYNTH_DIR)/$(DESIGN).v $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).odb \

@@ -42,9 +42,47 @@ Hand-off
 --------
 
 ``make handoff`` gathers what the top receives: the routed database and its DEF, the GDS, the LEF,
-the netlist, Liberty and SPEF for each corner, the SDC of both modes, the pin order, the measured
-latency of each clock pin in each mode and corner, and a copy of these notes. Each file is built
-from the checkout, and a manifest names the make target that built it.
+the netlist, Liberty for each mode and corner (``rbt_SS.lib`` for functional mode,
+``rbt_shift_SS.lib`` for shift mode, and likewise at TT and FF), SPEF for each corner, an SDC for
+each mode and corner, the pin order, the measured latency of each clock pin in each mode and corner, and a
+copy of these notes. Each file is built from the checkout, and a manifest names the make target
+that built it.
+
+Before it passes, each Liberty view is timed as a black box and compared port by port with the
+flat routed design under the same port delays, in both modes at SS, TT and FF. Setup and hold are
+compared at every corner. TT is included because its views are handed off too. The tolerance is
+5 ps at SS and TT and 2 ps at FF, where some ports keep less than 10 ps of hold slack. Both lie
+well above the model's own error, which stays within 1 ps, and well below what a view of another
+corner gives (230 ps or more at the worst port). A functional view in place of a shift view times
+no port against ``scan_clk`` and fails as well. These figures come from ``make handoff`` on the
+release's routed database, with every view written again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports timed (setup and hold)
+     - worst difference, SS
+     - TT
+     - FF
+   * - functional
+     - 2,130
+     - 0.7 ps
+     - 0.6 ps
+     - 0.4 ps
+   * - shift
+     - 2,147
+     - 0.9 ps
+     - 1.0 ps
+     - 0.5 ps
+
+The LEF is checked against the routed DEF layer by layer, with the cells and macros drawn from
+their own LEFs. Every shape of the DEF lies under an obstruction or a pin of the LEF. The abstract
+does not block whole layers, though. It covers the metal and closes the narrow gaps, and leaves
+wide channels open to the top's router: 6 to 15% of the die on M1 to M4, 44% on M5, 27% on M6 and
+60% on M7. M8 and M9 are blocked only where the straps are. A top wire in such a channel couples to
+the block's nets, which the block's SPEF and Liberty views do not include. The top should keep its
+signals off the block or time them with that coupling.
 
 Clocks
 ------
@@ -162,6 +200,65 @@ after that edge. In shift mode the functional ports are also driven and strobed 
 ``scan_clk`` with the 2,000 ps budget. In functional mode ``scan_out`` carries register values
 and has 300 ps against ``clk_core``. A weaker driver or a larger load than the table gives must be
 timed again with the block's Liberty views.
+
+Hand-off constraints
+--------------------
+
+The project's SDCs compute each port budget with sign-off's helper, which the top's timer does not
+have. The hand-off therefore carries one SDC for each mode and corner (``rbt_func_SS.sdc`` to
+``rbt_shift_FF.sdc``), written by ``make handoff-sdc`` from the routed netlist. Each holds the
+clocks, uncertainty, derates, case analysis, driving cells and loads, and the reset bound of the
+project's SDC, with every budget resolved to a number and a ``-reference_pin``. It has no
+``source``, no procedures and no variables. Pin names are the flat netlist's, and buses are given
+as ``name[*]``.
+
+One file per corner is needed because the reference pin is the register nearest the mean clock
+arrival, and that register changes from corner to corner. Each file is written in a session with
+only its corner loaded, on the hand-off's own netlist and SPEF; in a session with several corners
+other registers are picked.
+
+The SPEF of the hand-off is the final DEF extracted by OpenROAD's extractor with the kit's rules
+and via resistances, as sign-off extracts it, and apart from its header it is the same file as
+sign-off's. The kit has one set of RC rules, so ``rbt_SS.spef``, ``rbt_TT.spef`` and
+``rbt_FF.spef`` are the same extraction under each corner's name. The Liberty views are timed on
+it too.
+
+``make handoff`` then times each mode at SS in a plain timer (OpenSTA alone) that may read only
+the hand-off folder: the netlist, ``rbt_SS.spef``, the Liberty copies in ``liberty/`` and the new
+SDC. The session runs under strace and fails on any other file that it opens, apart from the
+timer's own runtime. For each port it takes the worst setup and hold path that starts or ends
+there and compares the slack with sign-off's figure for the same path: an output's own slack,
+and for an input the slack of the register that the port's worst path ends at, where sign-off's
+worst path to that register starts at the port. Where sign-off's worst path to the register
+starts elsewhere, its slack there must be no larger than the port's. Every port is also compared
+with the same timer reading the project's SDC and helper. The tolerance is 1 ps, which leaves
+room for the rounding of budgets to 0.1 fs in the written SDC and of slacks in the reports.
+
+On the release's routed database (``make handoff``), every budget of the six files equals
+sign-off's ``effective.sdc``, numbers and reference pins alike, and the port slacks agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - port checks against sign-off's same path
+     - input checks bounded by sign-off's register slack
+     - largest difference to sign-off
+     - largest difference to the project's SDC
+   * - functional
+     - 4,065
+     - 198
+     - 0.01 ps
+     - 0.00 ps
+   * - shift
+     - 4,117
+     - 180
+     - 0.01 ps
+     - 0.00 ps
+
+Before the hand-off carried this extraction, its SPEF came from the layout tool's own extractor,
+and the port slacks on it differed from sign-off's by -11.8 to +11.3 ps in functional mode and
+-14.6 to +17.6 ps in shift mode, so the comparison failed.
 
 Resets
 ------

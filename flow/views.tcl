@@ -1,7 +1,10 @@
-# One session for each corner, so that no view mixes the delays of two.
+# One session for each mode and corner, so that no view mixes the delays of
+# two corners or the constraints of two modes.
 set view_dir $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set design $::env(DESIGN)
+set view_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 file mkdir $view_dir
 
 foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS)] {
@@ -15,16 +18,15 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# The timer sees the extraction only once it is read back as SPEF.
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $view_dir/${design}_$corner.spef
-read_spef $view_dir/${design}_$corner.spef
-write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+# The parasitics are the final DEF's extraction (flow/extract.tcl), the same
+# for every mode and corner.
+read_spef $::env(VIEW_SPEF)
+write_timing_model -library_name $view_name $view_dir/$view_name.lib
 
 # Corner-free views, once. The constraints of both modes go into the views
 # folder as they stand (Makefile), not rewritten here, so that no mode reads
 # the other's settings.
-if {$corner eq "SS"} {
+if {$mode eq "func" && $corner eq "SS"} {
   write_abstract_lef $view_dir/$design.lef
   write_verilog -remove_cells {TAPCELL* FILLER*} $view_dir/$design.v
 }

@@ -1,20 +1,32 @@
 set view $::env(BOX_VIEW)
+set mode $::env(BOX_MODE)
+set corner $::env(BOX_CORNER)
 set design $::env(DESIGN)
 set flat_figures $::env(BOX_FLAT)
 
 # PORTS BY INTERFACE
-# name, port clock, its period in core cycles, setup uncertainty (ps), input
-# and output budgets (ps), port patterns; the budgets are those of the
-# functional constraints
-set core_period 666.7
-set core_uncertainty 20
-set interfaces {
-  receive  clk_core 1 20 300  300  {rx_*}
-  host     clk_h    2 40 600  600  {host_*}
-  control  clk_h    2 40 650  650  {axil_*}
-  ats      clk_q    4 80 1450 1450 {ats_*}
-  test     clk_core 1 20 -    300  {scan_out*}
-}
+# name, port clock, its period in cycles of the box clock, setup uncertainty
+# (ps), input and output budgets (ps), port patterns; the budgets are those of
+# the mode's constraints
+set box_clock [dict get {func clk_core shift scan_clk} $mode]
+set box_period [dict get {func 666.7 shift 10000} $mode]
+set box_uncertainty [dict get {func 20 shift 300} $mode]
+set interfaces [dict get {
+  func {
+    receive  clk_core 1 20 300  300  {rx_*}
+    host     clk_h    2 40 600  600  {host_*}
+    control  clk_h    2 40 650  650  {axil_*}
+    ats      clk_q    4 80 1450 1450 {ats_*}
+    test     clk_core 1 20 -    300  {scan_out*}
+  }
+  shift {
+    scan     scan_clk 1 300 2000 2000 {scan_en scan_in* scan_out*}
+    receive  scan_clk 1 300 2000 2000 {rx_*}
+    host     scan_clk 1 300 2000 2000 {host_*}
+    control  scan_clk 1 300 2000 2000 {axil_*}
+    ats      scan_clk 1 300 2000 2000 {ats_*}
+  }
+} $mode]
 
 proc ports_of {patterns} {
   set ports {}
@@ -37,13 +49,13 @@ proc port_slack {port type} {
 
 # Port delays from the clock edge at the block pin, the same in both runs:
 # the budget plus the mean arrival of the port clock at its registers. The
-# black box has clk_core alone, so its delays also carry the port clock's
-# setup uncertainty beyond clk_core's.
+# black box has its root clock alone, so its delays also carry the port
+# clock's setup uncertainty beyond the root clock's.
 proc port_delays {clocks arrival extra_uncertainty} {
-  global interfaces core_uncertainty
+  global interfaces box_uncertainty
   foreach {interface port_clock cycles uncertainty input output patterns} $interfaces {
     set latency [dict get $arrival $port_clock]
-    set extra [expr {$extra_uncertainty ? $uncertainty - $core_uncertainty : 0}]
+    set extra [expr {$extra_uncertainty ? $uncertainty - $box_uncertainty : 0}]
     set launch [dict get $clocks $port_clock]
     foreach port [ports_of $patterns] {
       if {[get_property $port direction] eq "input"} {
@@ -72,7 +84,7 @@ if {$view eq "flat"} {
 
   set arrival {}
   set signed_off {}
-  foreach clock {clk_core clk_h clk_q} {
+  foreach {interface clock cycles uncertainty input output patterns} $interfaces {
     dict set arrival $clock [format %.3f [mean_clock_arrival $clock]]
   }
   foreach {interface clock cycles uncertainty input output patterns} $interfaces {
@@ -92,13 +104,18 @@ if {$view eq "flat"} {
   }
   # A delay from a generated clock would count from its arrival at the
   # clock gate, so the divided ports launch from ideal clocks of their own.
-  create_clock -name port_clk_h -period [expr {2 * $core_period}] -waveform [list 0 [expr {$core_period / 2}]]
-  create_clock -name port_clk_q -period [expr {4 * $core_period}] -waveform [list 0 [expr {$core_period / 2}]]
-  foreach {clock uncertainty} {port_clk_h 40 port_clk_q 80} {
-    set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
-    set_clock_uncertainty -hold 8 [get_clocks $clock]
+  set launch [dict create $box_clock $box_clock]
+  if {$mode eq "func"} {
+    create_clock -name port_clk_h -period [expr {2 * $box_period}] -waveform [list 0 [expr {$box_period / 2}]]
+    create_clock -name port_clk_q -period [expr {4 * $box_period}] -waveform [list 0 [expr {$box_period / 2}]]
+    foreach {clock uncertainty} {port_clk_h 40 port_clk_q 80} {
+      set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
+      set_clock_uncertainty -hold 8 [get_clocks $clock]
+    }
+    dict set launch clk_h port_clk_h
+    dict set launch clk_q port_clk_q
   }
-  port_delays {clk_core clk_core clk_h port_clk_h clk_q port_clk_q} $arrival 0
+  port_delays $launch $arrival 0
   if {[info exists ::env(BOX_PATHS)]} {
     foreach port $::env(BOX_PATHS) {
       report_checks -through [get_ports $port] -path_delay max -format full_clock_expanded
@@ -122,7 +139,7 @@ if {$view eq "flat"} {
 # BLACK BOX FROM THE LIBERTY VIEW
 # A wrapper of the same ports holds the block as one cell.
 read_liberty $::env(BOX_LIB)
-set wrapper [file dirname $::env(BOX_REPORT)]/${design}_box.v
+set wrapper [file dirname $::env(BOX_REPORT)]/${design}_box_${mode}_$corner.v
 set ports {}
 set declarations {}
 set handle [open $::env(BOX_NETLIST)]
@@ -157,20 +174,20 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 # CONSTRAINTS
-# Every arc of the model starts or ends at the clk_core pin, so a port of a
+# Every arc of the model starts or ends at the root clock pin, so a port of a
 # divided clock gets a multicycle of its period in core cycles, as the
 # divided clock gives it inside the block.
-create_clock -name clk_core -period $core_period [get_ports clk_core]
-set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
-set_clock_uncertainty -hold 8 [get_clocks clk_core]
-set_propagated_clock [get_clocks clk_core]
+create_clock -name $box_clock -period $box_period [get_ports $box_clock]
+set_clock_uncertainty -setup $box_uncertainty [get_clocks $box_clock]
+set_clock_uncertainty -hold 8 [get_clocks $box_clock]
+set_propagated_clock [get_clocks $box_clock]
 # The delay arcs of the model carry no derate and its checks do, so the
-# model gets the derates of the functional constraints, as it will at the top.
+# model gets the derates of the constraints, as it will at the top.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-port_delays {clk_core clk_core clk_h clk_core clk_q clk_core} $arrival 1
+port_delays [dict map {clock launch} $arrival {set launch $box_clock}] $arrival 1
 if {[info exists ::env(BOX_PATHS)]} {
   foreach port $::env(BOX_PATHS) {
     report_checks -through [get_ports $port] -path_delay max -format full_clock_expanded
@@ -233,7 +250,7 @@ foreach {interface clock cycles uncertainty input output patterns} $interfaces {
   }
 }
 lappend lines ""
-lappend lines "Slack in ps at SS. Ports that neither run times (tied or unread bits) are left out."
+lappend lines "Slack in ps, $mode mode at $corner. Ports that neither run times (tied or unread bits) are left out."
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }

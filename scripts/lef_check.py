@@ -3,14 +3,16 @@ import argparse
 import re
 import sys
 
+import klayout.db as db
+
 WIRE = re.compile(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)")
 
 
 def read_lef(path):
-    """Size, pins and obstruction layers of the one macro in an abstract LEF."""
+    """Size, pins and obstruction rectangles by layer of the one macro in an abstract LEF."""
     size = None
     pins = {}
-    obstructions = set()
+    obstructions = {}
     pin = None
     layer = None
     in_obs = False
@@ -38,10 +40,14 @@ def read_lef(path):
             elif key == "LAYER":
                 layer = words[1]
                 if in_obs:
-                    obstructions.add(layer)
+                    obstructions.setdefault(layer, [])
             elif key == "RECT" and pin is not None:
                 box = tuple(round(float(value) * 1000) for value in words[1:5])
                 pin["shapes"].add((layer,) + box)
+            elif key == "RECT" and in_obs:
+                obstructions[layer].append(tuple(round(float(value) * 1000) for value in words[1:5]))
+            elif in_obs and key not in ("END",):
+                raise SystemExit(f"{path}: obstruction line not read: {line.strip()}")
     if size is None:
         raise SystemExit(f"{path}: no SIZE")
     return size, pins, obstructions
@@ -120,9 +126,46 @@ def routing_layers(path):
             words = line.replace(";", " ").split()
             if len(words) >= 2 and words[0] == "LAYER":
                 name = words[1]
-            elif len(words) >= 2 and words[0] == "TYPE" and words[1] == "ROUTING" and name:
+            elif len(words) >= 2 and words[0] == "TYPE" and words[1] == "ROUTING" and name and name not in layers:
                 layers.append(name)
     return layers
+
+
+def def_metal(def_path, lefs, metals):
+    """Merged DEF metal by routing layer, with the cells and macros drawn from their LEFs."""
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lefs
+    config.read_lef_with_def = False
+    # Take every master from its LEF, so that macros get their pins and
+    # obstructions rather than an empty cell waiting for a GDS.
+    config.macro_resolution_mode = 1
+    options.lefdef_config = config
+    layout = db.Layout()
+    layout.read(def_path, options)
+    if abs(layout.dbu - 0.001) > 1e-9:
+        raise SystemExit(f"{def_path}: database unit {layout.dbu} um, expected 0.001")
+    top = layout.top_cell()
+    regions = {metal: db.Region() for metal in metals}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        base, _, purpose = info.name.partition(".")
+        if base in regions and purpose in ("", "PIN", "OBS"):
+            regions[base].insert(db.Region(top.begin_shapes_rec(index)))
+    empty = [cell.name for cell in layout.each_cell() if cell.name != top.name and cell.bbox().empty()]
+    if empty:
+        raise SystemExit(f"{def_path}: masters without a LEF: {' '.join(sorted(empty)[:5])}")
+    return {metal: region.merged() for metal, region in regions.items()}
+
+
+def um2(area):
+    return area / 1e6
+
+
+def box_text(box):
+    if box.empty():
+        return "-"
+    return f"({box.left / 1000:.3f} {box.bottom / 1000:.3f}) to ({box.right / 1000:.3f} {box.top / 1000:.3f})"
 
 
 def main():
@@ -130,6 +173,7 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("def_file")
     parser.add_argument("tech_lef")
+    parser.add_argument("--lefs", nargs="+", required=True, help="cell and macro LEFs of the DEF's masters")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -187,16 +231,40 @@ def main():
         failures.append(f"obstruction: {layer} is blocked in the LEF and carries no wire in the DEF")
     lines.append("metal wired in the DEF: " + " ".join(sorted(wired_metals, key=metals.index)))
     lines.append("metal blocked in the LEF: " + " ".join(sorted(obstructed_metals, key=metals.index)))
-    others = sorted(obstructions - set(metals))
+    others = sorted(set(obstructions) - set(metals))
     if others:
         lines.append("other LEF obstruction layers, not compared: " + " ".join(others))
+
+    # OBSTRUCTION EXTENTS
+    # The top's router may use whatever a layer's obstructions and pins leave
+    # open, so every DEF shape (routing, special nets, vias, and the cells'
+    # and macros' own LEF shapes) must lie under one of them.
+    metal = def_metal(args.def_file, [args.tech_lef] + args.lefs, metals)
+    die_area = um2((die[2] - die[0]) * (die[3] - die[1]))
+    lines.append("")
+    lines.append(f"{'layer':<6} {'DEF metal':>10} {'LEF blocked':>11} {'open':>6} {'blocked, no metal':>17} {'metal, not blocked':>18}  extent of the DEF metal, extent of the blockage")
+    for layer in metals:
+        blocked = db.Region([db.Box(*box) for box in obstructions.get(layer, [])])
+        blocked.insert(db.Region([db.Box(*shape[1:]) for pin in lef_pins.values() for shape in pin["shapes"] if shape[0] == layer]))
+        blocked.merge()
+        exposed = metal[layer] - blocked
+        spare = blocked - metal[layer]
+        if metal[layer].is_empty() and blocked.is_empty():
+            continue
+        lines.append(f"{layer:<6} {um2(metal[layer].area()):>8.0f} um2 {um2(blocked.area()):>7.0f} um2 {100 * (1 - um2(blocked.area()) / die_area):>5.1f}% "
+                     f"{um2(spare.area()):>13.1f} um2 {um2(exposed.area()):>14.3f} um2  {box_text(metal[layer].bbox())}, {box_text(blocked.bbox())}")
+        if not exposed.is_empty():
+            first = sorted((shape.bbox().left, shape.bbox().bottom) for shape in exposed.each())[0]
+            failures.append(f"obstruction: {layer} has {exposed.count()} DEF shapes ({um2(exposed.area()):.3f} um2) that the LEF leaves open, "
+                            f"the first at ({first[0] / 1000:.3f} {first[1] / 1000:.3f}) um")
+    lines.append(f"Areas in um2 over a die of {die_area:.0f} um2. Open is the share of the die that neither an obstruction nor a pin covers.")
 
     for failure in failures:
         lines.append(f"FAIL {failure}")
     lines.append(f"{'FAIL' if failures else 'PASS'} LEF against DEF: {len(failures)} differences")
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:8] + lines[-min(len(lines), 12):] if len(lines) > 20 else lines))
+    print("\n".join(lines if len(lines) <= 40 else lines[:30] + ["..."] + lines[-5:]))
     return 1 if failures else 0
 
 
