@@ -195,6 +195,10 @@ piece's (VPN, PASID).
 - Pieces of one page (same VPN and PASID) leave the host port in the order in which their
   writes were received. Pieces of different pages may leave in any order. The two pieces of
   one write are always on different pages.
+- The block looks up both pieces of a page-crossing write in one core cycle and takes one write
+  a cycle. With every piece a hit, one-piece writes arrive faster than the host port sends them,
+  one piece per clk_h cycle at most, so the host port sets their rate and ``host_valid`` stays
+  high at every clk_h edge while such writes are waiting and credits are returned.
 - Every piece that passed the region check is sent exactly once, whole, with the right data
   and bytes, unless it is cancelled by an invalidation, dropped by a fault completion, or
   dropped by a reset as stated below. Each cancelled or dropped piece is counted.

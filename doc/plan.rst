@@ -102,9 +102,11 @@ Region check and translation start together from the receive input register. The
 each write goes to ``rbt_region`` and ``rbt_split``. The payload waits in the receive data FIFO
 (16 beats) until its write is admitted.
 
-``rbt_split`` turns each descriptor into one or two pieces in its piece queue. The two lanes of
-``rbt_xlate`` take the next two pieces each cycle, from one write or from successive writes, and
-steer each to its bank. Two pieces for one bank go in order, one per cycle. A bank reads its
+``rbt_split`` turns each descriptor into one or two pieces in its piece queue. The head of
+``rbt_xlate`` holds one write, and its two lanes take that write's pieces, the first in lane 0
+and the second of a page-crossing write in lane 1, each steered to its bank; the two pieces of a
+write never share a bank. One write is admitted per cycle, so the lanes look up two pieces in a
+cycle for a page-crossing write and one for a one-piece write (Throughput). A bank reads its
 tag and data macros in one cycle, and the tag compare and way select finish in that cycle into
 a register.
 
@@ -354,8 +356,20 @@ Throughput
   cycle, which is 64 bytes per core cycle. The host port is therefore the limit, at about 33 host
   beats (66 core cycles) for 65 receive beats, so about 980 beats per 1,000 cycles can be reached
   against the 800 required.
-- The lookup stage handles two pieces per cycle when they are in different banks.
-  ``hit_pieces_per_kcycle`` counts pieces translated per 1,000 cycles in which at least two hit
+- The lookup stage handles two hit pieces per cycle when they are in different banks. The two
+  pieces of a page-crossing write are always in different banks, and the lanes look both up in
+  one cycle: the unit bench of ``rbt_xlate`` (``tests/unit/rbt_xlate_split.sh``) gives 2.000 a
+  cycle over 1,000 cycles of page-crossing writes. Admission takes one write per cycle, so
+  successive one-piece writes are looked up at one a cycle (1.001 in the same bench).
+- A second admission per cycle would raise no rate at the ports. A write has at least one beat,
+  so writes arrive at most one per core cycle, and a piece takes at least one host beat, so the
+  host port carries at most one piece per clk_h cycle, 0.5 per core cycle
+  (``sustained_hit_pieces_per_kcycle`` 500). One-piece writes are therefore limited by the host
+  port and not by the lanes. ``+test=lanes`` shows this at the ports: under one-piece hit writes
+  offered back to back with host credits returned at once, ``host_valid`` stays high at every
+  clk_h edge for 1,000 clk_h cycles once the receive port refuses a beat
+  (``lane_host_beats_per_kcycle`` 500, one host beat per clk_h cycle).
+- ``hit_pieces_per_kcycle`` counts pieces translated per 1,000 cycles in which at least two hit
   pieces wait at the lanes in different banks and the result queue has room. The goal is 2,000.
 
 Clocks
