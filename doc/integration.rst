@@ -8,7 +8,7 @@ master on its north edge. Clocks, resets and test pins are at the south centre. 
 ports and registers is specified in the interface note (``doc/interface.rst``), and these notes give
 only what the chip top needs beyond it.
 
-The figures below come from the release run (``runs/16_release.rst``): a clean clone of the
+The figures below come from the release run of 1.0.1 (``runs/17_release.rst``): a clean clone of the
 release commit built with ``make`` and signed off with ``make signoff``, which ended in SIGNOFF
 PASS. Timing, power and IR rest on the SRAMs' typical-only views, so they are estimates.
 
@@ -358,10 +358,13 @@ Open items
   the cells' pins, because the kit has no LVS deck.
 - The lookup rate of 2,000 pieces per 1,000 cycles is measured at the ports over the 11 cycles in
   which two hit pieces wait in different banks; sustained, the host port limits it to 500. The
-  lanes translate two pieces a cycle when they come from one page-crossing write, but one a cycle
-  from successive one-piece writes, because admission takes one write a cycle.
+  lanes take the two pieces of one page-crossing write in a cycle and one write is admitted a
+  cycle, so one-piece writes are set by the host port, which then sends a beat at every clk_h
+  edge (interface note, section Pieces and translation).
 - One mutant survives the testbench (``cmd_recent`` of one miss entry, see ``tb/README.rst``).
-- CI at full size takes longer than its 30-minute aim (40 minutes in a clean-clone trial of the
-  release commit).
+  It only changes which free miss entry a later miss takes, which the interface leaves to the
+  block.
+- A top wire in the channels that the LEF leaves open couples to block nets, which the block's
+  SPEF and Liberty views do not include (section Hand-off).
 - The clock-gating root mux switches between ``clk_core`` and ``scan_clk`` without a glitch
   guard, so ``scan_mode`` must change only while both clocks are low.
