@@ -309,3 +309,105 @@ case, what was done and the run that shows it.
      - The release commit was tried with ``.ci/run`` from a clean clone; time and memory are in
        the release run's record.
      - runs/
+
+Hand-off review of release 1.0
+------------------------------
+
+Release 1.0 was read again as the chip top's owner reads a hand-off. Each row is a finding with
+its case, what was done and the run that shows it. Release 1.0.1 carries the fixes
+(``doc/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - HR-1
+     - The hand-off SDCs were the project's own. They source sign-off's helper from an absolute
+       path of this machine and compute each port budget with its procedures on the routed tree,
+       and the top's timer has neither.
+     - serious
+     - ``scripts/handoff_sdc.tcl`` writes one SDC for each mode and corner from the routed
+       netlist, in an OpenROAD session with only that corner loaded: no ``source``, no
+       procedures, every budget a number with its ``-reference_pin``, and the clocks,
+       uncertainty, derates, case analysis, drivers, loads and reset bound of the project's SDC.
+       The hand-off SPEF is now OpenROAD's extraction of the final DEF, the same as sign-off's;
+       on the layout tool's own extraction the port slacks differed from sign-off's by up to
+       17.6 ps. A plain timer (OpenSTA) that may read only the hand-off folder times every port
+       at SS and agrees with sign-off's figure for the same path within 0.01 ps in both modes,
+       against a stated tolerance of 1 ps. The file trace was seen to fail on a session that
+       sources the helper and on one that reads a Liberty file from the kit, and the comparison
+       on a budget moved by 1 ps and on a slack moved by 1.5 ps.
+     - ``make handoff`` (``handoff_timing_func``, ``handoff_timing_shift``), release run
+       ``runs/17_release.rst``
+   * - HR-2
+     - The black box was compared with the flat design at SS in functional mode only, and the
+       LEF's obstructions only by the layers they name.
+     - moderate
+     - Shift-mode Liberty views were added, and each view is compared with the flat design in
+       both modes at SS, TT and FF, within 5, 5 and 2 ps. The largest difference is 1.0 ps. A
+       view of another corner differs by 230 ps or more and a functional view in shift mode
+       times no port against ``scan_clk``; both fail. The LEF's obstructions and pins cover
+       every DEF shape on every layer, and a LEF without its largest M5 obstruction fails with
+       438 shapes. What differs: the abstract leaves channels open (6 to 15% of the die on M1 to
+       M4, 44% on M5, 27% on M6, 60% on M7), where a top wire couples to block nets that the
+       block's SPEF and Liberty views do not hold, and the Liberty views leave out path
+       exceptions with ``-through`` or ``-to``. The reset pins, ``scan_mode`` and the forwarded
+       clocks are not among the compared ports.
+     - ``make handoff`` (``handoff_box_*``, ``handoff_lef``), ``doc/integration.rst``
+   * - HR-3
+     - The release manifest named ``39d5a45+changes``, because the run rewrites its records in
+       ``runs/`` before the manifest is written.
+     - minor
+     - The manifest takes the records in ``runs/`` as outputs of the run, not as inputs, and
+       lists any other changed input file. It was seen to name ``+changes`` after a change to
+       ``README.md`` and not after a change under ``runs/``.
+     - release run's ``MANIFEST.txt`` (``runs/handoff/``)
+   * - HR-4
+     - Finding CR-6: the plan said that the lanes also take two pieces of successive writes in
+       one cycle, which the RTL does not do, and which the requirement on the lookup rate does
+       not need.
+     - moderate
+     - The plan and the interface note now say what the RTL does: the lanes take the two
+       pieces of a page-crossing write in one cycle (2.000 a cycle in the unit bench) and one
+       write is admitted a cycle. A write has at least one beat and a piece at least one host
+       beat, so one-piece writes are limited by the host port, not the lanes. The top bench's
+       ``+test=lanes`` case (also the last step of ``+test=latency``) offers one-piece hit writes
+       back to back and checks ``host_valid`` at every clk_h edge for 1,000 clk_h cycles once
+       the receive port refuses a beat; ``lane_host_beats_per_kcycle`` is 500, one beat per
+       clk_h cycle. No miss, so no RTL change. The check was seen to fail with credits withheld.
+     - ``+test=latency``, ``+test=lanes``, sign-off's bench in the release run
+   * - HR-5
+     - ``rtl/rbt_sync.sv`` was instantiated nowhere, yet the design file list and the synthesis
+       settings named it.
+     - minor
+     - Removed. The synthesized netlist and the final DEF came out byte for byte the same as
+       before (final DEF md5 ``decac793``), and equivalence of the routed netlist to the RTL
+       passed.
+     - clean-clone ``make gds`` and ``make equiv`` of the removal commit
+   * - HR-6
+     - Mutant 101 (``cmd_recent`` of miss entry 20) survives; it only moves which free entry a
+       later miss takes.
+     - minor
+     - The requirements and the plan fix no rule for the entry that a new miss takes, so the
+       interface note now says that the entry field of a request tag is the block's choice. The
+       mutant stays a listed survivor with that reason.
+     - sign-off's mutants in the release run
+   * - HR-7
+     - A clean-clone CI trial took 40 minutes against the 30-minute aim, 35 of them in one
+       sign-off run of the routed checks.
+     - moderate
+     - The routed checks run as two sign-off runs side by side (slack and electrical at two
+       jobs, placement to antenna at four), the flow step stops at the final DEF, and the GDS
+       runs beside sign-off. The whole CI was timed again as given in the release record.
+     - ``make ci``, ``runs/17_release.rst``
+   * - HR-8
+     - Release 1.0.1 carries HR-1 to HR-7.
+     - minor
+     - Built from a clean clone of its commit with ``make``, ``make signoff`` and ``make
+       handoff``.
+     - ``runs/17_release.rst``, ``doc/release.rst``
