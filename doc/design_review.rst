@@ -403,7 +403,8 @@ its case, what was done and the run that shows it. Release 1.0.1 carries the fix
      - moderate
      - The routed checks run as two sign-off runs side by side (slack and electrical at two
        jobs, placement to antenna at four), the flow step stops at the final DEF, and the GDS
-       runs beside sign-off. The whole CI was timed again as given in the release record.
+       runs beside sign-off. A clean-clone trial ran ``.ci/run`` in 29 min 58 s, all eleven steps
+       passing, with up to 24.2 GB in use.
      - ``make ci``, ``runs/17_release.rst``
    * - HR-8
      - Release 1.0.1 carries HR-1 to HR-7.

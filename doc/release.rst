@@ -1,5 +1,116 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 of Kilwinning-RBT is commit ``48bf154``. It corrects the hand-off of release 1.0
+as the chip top's owner reads it (review findings HR-1 to HR-8 in ``doc/design_review.rst``).
+The constraints and the layout flow are those of 1.0, the RTL is 1.0's less a module that
+nothing instantiated, and the synthesized netlist and the final DEF are byte for byte the same
+(final DEF md5 ``decac793``). A clean clone of the commit was built with ``make``,
+signed off with ``make signoff`` and gathered with ``make handoff`` (``runs/17_release.rst``);
+every figure below comes from that run. Timing, power and IR rest on the SRAMs' typical-only
+views, derated 10% for timing, so they are estimates.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Hand-off constraints: one SDC for each mode and corner, with every port budget resolved to a
+  number and a reference pin, no ``source`` and no procedures. A plain timer that may read only
+  the hand-off folder times the ports at SS in both modes and agrees with sign-off's figures for
+  the same paths within 0.01 ps (tolerance 1 ps). Sign-off's Liberty copies, with the
+  clock-gate condition removed, go into the folder for it.
+- Parasitics: the views and the hand-off SPEF are OpenROAD's extraction of the final DEF, the
+  same as sign-off's, in place of the layout tool's own, on which port slacks differed from
+  sign-off's by up to 17.6 ps.
+- Black box: Liberty views for shift mode as well, and the black-box comparison in both modes at
+  SS, TT and FF (worst 1.0 ps, tolerances 5, 5 and 2 ps). The LEF check compares obstruction and
+  pin extents per layer with every DEF shape.
+- Manifest: the records in ``runs/`` no longer count as changed inputs, and the manifest names
+  the clean commit.
+- Lookup lanes: the plan and the interface note say what the RTL does; the top bench's
+  ``+test=lanes`` case (also run at the end of ``+test=latency``) shows the host port sending a
+  beat at every clk_h edge under one-piece hit writes (``lane_host_beats_per_kcycle`` 500).
+- ``rtl/rbt_sync.sv``, which nothing instantiated, was removed.
+- The interface note says that the miss entry in a request tag is the block's choice, so mutant
+  101 stays a survivor for that reason.
+- CI runs the routed checks as two sign-off runs side by side (29 min 58 s in a clean-clone trial, against 40 minutes for 1.0, ``runs/17_release.rst``).
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.0.1
+   * - sign-off
+     - SIGNOFF PASS, both modes
+     - SIGNOFF PASS, 28 checks passed
+   * - setup, func, SS / TT / FF
+     - ≥ 0
+     - +13.6 / +116.2 / +161.6 ps
+   * - hold, both modes, worst
+     - ≥ 0
+     - +9.2 ps (FF)
+   * - clk_core insertion, every corner
+     - ≤ 380 ps
+     - 320.5 ps at most (SS)
+   * - clk_h, clk_q insertion
+     - ≤ 450 ps
+     - 308.1 ps at most (SS)
+   * - skew in a domain, on 2:1 and 4:1 paths
+     - ≤ 60 ps
+     - 43.0 ps (clk_core, SS), 24.8 ps on crossings
+   * - receive throughput, 4 KiB writes
+     - ≥ 800 beats per 1,000 cycles
+     - 970
+   * - hit latency
+     - ≤ 16 core cycles
+     - 12
+   * - lookup rate
+     - ≥ 2,000 pieces per 1,000 cycles
+     - 2,000 at the ports (11-cycle window); both pieces of a page-crossing write in one cycle
+       (unit bench, 2.000 a cycle)
+   * - host port under one-piece hit writes
+     - one beat per clk_h cycle (500 per 1,000 core cycles)
+     - 500, ``host_valid`` at every clk_h edge of 1,000
+   * - static IR drop
+     - ≤ 2% per rail
+     - 1.49% VDD, 1.64% VSS
+   * - SLVT share
+     - ≤ 35%
+     - 16.1%
+   * - die
+     - 79,700 to 80,500 um², 1.4:1
+     - 239.3 × 334.8 um, 80,127 um²
+   * - instances
+     - about 85,000 planned, corrected to the built size
+     - 139,775 (98,619 synthesized cells)
+   * - black box against flat, both modes, SS / TT / FF
+     - within 5 / 5 / 2 ps
+     - 1.0 ps at most
+   * - hand-off constraints in a plain timer, SS, both modes
+     - within 1 ps of sign-off
+     - 0.01 ps at most
+
+Open
+~~~~
+
+- One mutant survives the testbench (``cmd_recent`` of one miss entry); the specification leaves
+  the entry that a miss takes to the block (``tb/README.rst``).
+- DRC was judged on the 164 windows that sign-off drew; 81,585 markers in 13 rules that stock
+  ASAP7 blocks also break were not judged. The kit has no LVS deck, so LVS traced metal only.
+- The block's SPEF and Liberty views do not hold the coupling of top wires in the channels that
+  the LEF leaves open.
+- CI meets its 30-minute aim by two seconds (29 min 58 s in a clean-clone trial).
+- The SRAMs have typical views only; slow and fast views, once there are some, replace the
+  derate.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Kilwinning-RBT is commit ``39d5a45``. It is the routed, signed-off block at
 4 cache banks with 22 SRAM macros, at 1.5 GHz on ``clk_core`` with the on-block ÷2 and ÷4 clocks,
@@ -9,7 +120,7 @@ comes from that run. Timing, power and IR rest on the SRAMs' typical-only views,
 timing, so they are estimates.
 
 What it contains
-----------------
+~~~~~~~~~~~~~~~~
 
 - The RTL, its testbench with its case data, unit benches and two Murphi models.
 - Constraints for the functional and the scan shift mode, with every exception and its reason
@@ -22,7 +133,7 @@ What it contains
   sha256 and the make target that built each file.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +182,7 @@ Figures
      - 139,775 (98,619 synthesized cells)
 
 Open
-----
+~~~~
 
 - The lanes translate two pieces a cycle only when the two come from one page-crossing write.
   Successive one-piece writes in different banks are translated at one a cycle, because admission

@@ -167,6 +167,15 @@ is the router's violation count. Times are in ps, TNS in ns, areas in um²
      - not recorded
      - 0 router violations
      - 20,806 + 30,707, 65.4%, 139,775 instances
+   * - `release 1.0.1 <17_release.rst>`_
+     - BANKS 4, release commit 48bf154
+     - GDS, whole sign-off, hand-off with its new checks
+     - +13.6
+     - 0
+     - +9.2 (FF, both modes)
+     - not recorded
+     - 0 router violations
+     - 20,806 + 30,707, 65.4%, 139,775 instances (final DEF as in 1.0)
 
 The pictures are of the release run's layout (commit 39d5a45, BANKS 4, die 239.3 by 334.8 um):
 placed.png after placement and layout.png after routing, without the supply mesh and fill. The

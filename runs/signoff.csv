@@ -1,6 +1,7 @@
 name,figure,value
 rbt,bench_hit_latency_cycles,12
 rbt,bench_hit_pieces_per_kcycle,2000
+rbt,bench_lane_host_beats_per_kcycle,500
 rbt,bench_random_page_pieces_per_kcycle,2000
 rbt,bench_rx_beats_per_kcycle,970
 rbt,bench_sustained_hit_pieces_per_kcycle,500

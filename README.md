@@ -10,26 +10,31 @@ and ÷4 clocks.
 
 ![routed design](runs/layout.png)
 
-The picture is the routed design of release 1.0 (commit `39d5a45`), drawn from its DEF without the
-supply mesh and fill (macros in green: region table north-west, cache tags and data in the
-centre, staging east and south, piece lists south).
+The picture is the routed design of release 1.0 (commit `39d5a45`), whose final DEF release 1.0.1
+rebuilds byte for byte, drawn from its DEF without the supply mesh and fill (macros in green:
+region table north-west, cache tags and data in the centre, staging east and south, piece lists
+south).
 
-**Release 1.0, SIGNOFF PASS.** From a clean clone of commit `39d5a45`, `make` and then
+**Release 1.0.1, SIGNOFF PASS.** From a clean clone of commit `48bf154`, `make` and then
 `make signoff` ran the project's own checks on the routed database (all passed) and the whole
-`signoff run signoff/rbt.toml --record` in both modes, which ended SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults not applicable). `make handoff`
-then gathered the hand-off views and passed its LEF and black-box checks. The figures below come
-from that run (`runs/16_release.rst`, `runs/signoff.csv`). Timing, power and IR rest on the SRAMs'
-typical-only views, so those figures are estimates. The release note is `doc/release.rst`.
+`signoff run signoff/rbt.toml --record` in both modes, which ended SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults not
+applicable).
+`make handoff` then gathered the hand-off folder and passed its checks: LEF against DEF, the
+black box against the flat design in both modes at SS, TT and FF, and the hand-off constraints
+timed in a plain timer that reads only the hand-off folder, against sign-off's port figures. The
+figures below come from that run (`runs/17_release.rst`, `runs/signoff.csv`). Timing, power and
+IR rest on the SRAMs' typical-only views, so those figures are estimates. The release note is
+`doc/release.rst`; release 1.0 stays buildable from commit `39d5a45`.
 
 ## Targets and measured results
 
-Every figure comes from the release run of commit `39d5a45` (`runs/16_release.rst`) unless the
+Every figure comes from the release run of commit `48bf154` (`runs/17_release.rst`) unless the
 row names another run.
 
 | target | requirement | measured | status |
 |---|---|---|---|
 | receive throughput, 4 KiB writes, all hits | ≥ 800 beats per 1,000 cycles | 970 (`+test=workload`) | met |
-| lookup rate, two hit pieces in different banks | ≥ 2,000 pieces per 1,000 cycles | 2,000 at the ports over the 11 cycles in which the condition holds; the unit bench's lanes give 2.000 a cycle for page-crossing pairs over 1,000 cycles, but 1.001 for successive one-piece writes | met at the ports; lanes open for successive writes |
+| lookup rate, two hit pieces in different banks | ≥ 2,000 pieces per 1,000 cycles | 2,000 at the ports over the 11 cycles in which the condition holds; the lanes take both pieces of a page-crossing write in a cycle (unit bench, 2.000 a cycle over 1,000 cycles); under one-piece hit writes the host port sends a beat at every clk_h edge (`lane_host_beats_per_kcycle` 500), so the host port and not the lanes sets their rate | met |
 | hit latency, worst clk_h phase | ≤ 16 core cycles | 12 (`+test=latency`) | met |
 | size | about 85,000 instances, 30 macros, BANKS 4 to 8 | BANKS 4, 22 macros; 98,619 cells synthesized (29,998 registers); 139,775 instances routed (136,129 cells, 3,624 taps, 22 macros) | planned size corrected, see `doc/plan.rst` |
 | setup, 666.7 ps, both modes, SS/TT/FF | slack ≥ 0 | func +13.6 ps at SS, +116.2 at TT, +161.6 at FF; shift +503.6 ps at SS | met |
@@ -66,24 +71,29 @@ row names another run.
   (`make check-route`), equivalence to the RTL (`make equiv`), scan shift through every chain
   (`make scan-sim`), the four-state reset simulation (`make reset-sim`) and the clock test on the
   RTL and the routed netlist (`make clock-sim`). Worst paths by cause: `make worst-paths`.
-- Hand-off (`make handoff`): routed database, DEF, GDS, LEF, netlist, Liberty and SPEF per corner,
-  SDC of both modes, pin order, clock pin latencies and the integration note, with a manifest.
+- Hand-off (`make handoff`): routed database, DEF, GDS, LEF, netlist, Liberty for each mode and
+  corner, SPEF (sign-off's extraction), an SDC for each mode and corner that reads without the
+  sign-off helper, the Liberty copies that the top's timer needs, pin order, clock pin latencies
+  and the integration note, with a manifest that names the clean commit that built each file.
+  Its checks: LEF obstructions and pins against every DEF shape per layer, the black box against
+  the flat design in both modes at SS, TT and FF (worst 1.0 ps, tolerances 5, 5 and 2 ps), and a
+  plain timer that may read only the hand-off folder, whose port slacks agree with sign-off's
+  for the same paths within 0.01 ps (tolerance 1 ps).
+- Lookup lanes: the plan and the interface note say what the RTL does, and `+test=lanes` (also
+  the last step of `+test=latency`) shows that the host port, not the lanes, sets the rate of
+  one-piece writes (`doc/plan.rst`, Throughput; review finding HR-4).
 
 ## Open
 
 - `signoff/pending` is empty.
-- The translation lanes take two pieces a cycle from one page-crossing write, but only one a
-  cycle from successive one-piece writes, because admission takes one write a cycle
-  (`tb/README.rst`, review finding CR-6). The plan lets the two pieces come from successive
-  writes; the RTL was not changed for it.
 - One mutant survives: the `cmd_recent` guard of one miss entry, which moves that entry's free
-  by a cycle and shows only in the entry that a later miss takes (`tb/README.rst`).
-- CI at full size has not been timed whole since its routed checks were split. A clean-clone
-  trial of `39d5a45` passed all ten steps in 40 minutes, 35 of them in one sign-off run of the
-  routed checks (`runs/16_release.rst`). As the two `signoff run --only` runs of `ci.mk`, side
-  by side on the final DEF of `build/flow`, the slack and electrical checks took 1,398 s and the
-  placement, macro, grid, routing and antenna checks 870 s, which with the flow's 317 s would
-  bring CI to about 29 minutes.
+  by a cycle and shows only in the entry that a later miss takes. The specification leaves that
+  choice to the block, so no test can require one entry (`tb/README.rst`, review finding HR-6).
+- CI meets its 30-minute aim by only two seconds: a clean-clone trial ran `.ci/run` in
+  29 min 58 s, all eleven steps passing, most of it the flow and then sign-off's slack and
+  electrical checks (1,491 s) beside the other steps (`runs/17_release.rst`).
+- The block's SPEF and Liberty views do not hold the coupling of top wires routed in the
+  channels that the LEF leaves open (`doc/integration.rst`, section Hand-off).
 - DRC is judged on the windows that sign-off draws, and the kit has no LVS deck.
 
 ## Running
@@ -104,16 +114,19 @@ A new user builds and signs off with
 
     make                 # GDS and the final DEF under build/flow
     make signoff         # own checks, then the whole sign-off with --record
-    make handoff         # hand-off folder build/flow/handoff with its MANIFEST.txt
+    make handoff         # hand-off folder build/flow/handoff with its MANIFEST.txt and checks
 
 and `make views`, `make check`, `make worst-paths`, `make image` and `make model` give the rest.
-`make signoff` needs the machine to itself: the release run took 2 h 13 min at four jobs, up to 29 GB of memory
+`make signoff` needs the machine to itself: the 1.0.1 release run took 2 h 16 min at four jobs; the 1.0 run saw up to 29 GB of memory
 in use on the machine, and 12 GB of disk for the build folder with its reports. It stops plainly when a file that sign-off
-reads is missing after the build or when less than 40 GB are free under `build/`.
+reads is missing after the build or when less than 40 GB are free under `build/`. `make handoff`
+compares the hand-off with sign-off's outputs in `build/signoff/rbt`, so it runs after
+`make signoff`; in the release run it took 33 minutes at two jobs.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and the synthesis,
 layout, simulation and equivalence tools named in `tools/` (see `tools/README.rst` for versions
-and which tool runs each step), with OpenROAD, Verilator, Yosys, KLayout and rumur. The ASAP7
+and which tool runs each step), with OpenROAD, OpenSTA, strace, Verilator, Yosys, KLayout (with
+its Python module, for the LEF check of the hand-off) and rumur. The ASAP7
 platform is read from `$FLOW_HOME/platforms/asap7`; no kit file is in the repository.
