@@ -19,7 +19,7 @@ their output ports with the same edges, because their gates open on the same ena
 core reset. Setup uncertainty is 3% of each period (20, 40 and 80 ps) and hold uncertainty is
 8 ps. Clocks are ideal until the tree is built and propagated after it.
 
-We hold the test inputs at 0 by case analysis, so the root mux selects ``clk_core``, the gates'
+The test inputs are held at 0 by case analysis, so the root mux selects ``clk_core``, the gates'
 test enables are off and every scan flop takes its functional input.
 
 Port budgets count from the mean clock arrival at the port registers (``at_mean_arrival`` of the

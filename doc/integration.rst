@@ -268,7 +268,7 @@ synchronizer on the root clock. ``clk_core`` must therefore run during every res
 low time of each pin (4, 8 and 16 core cycles for ``rst_core_n``, ``rst_h_n`` and ``rst_q_n``) and
 what each reset clears are in the interface note, section Resets.
 
-At power-up we expect this sequence:
+At power-up the block expects this sequence:
 
 1. ``clk_core`` runs, with ``scan_mode``, ``scan_en`` and ``scan_in`` at 0.
 2. Each pin is held low for at least its minimum. Holding all three for 16 core cycles covers

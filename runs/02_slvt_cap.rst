@@ -8,7 +8,7 @@ repair spent SLVT wherever paths missed, and the floorplan check failed:
 
    FAIL slvt_share                 45.40% of 204660 cells, limit 35%
 
-Before the RTL was complete we tried two other ways on a development netlist
+Before the RTL was complete, two other ways were tried on a development netlist
 with the top's ports and macros. Barring SLVT from layout repair made repair
 move the SLVT cells of synthesis to LVT and RVT too (the share fell to 7%),
 and keeping each cell's threshold during repair (``-keep_sizing_vt``) left

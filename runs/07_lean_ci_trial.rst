@@ -2,7 +2,7 @@ Lean staging and formatter, CI trial
 ====================================
 
 The staging buffer and the formatter held 20,400 of the 38,600 registers, and every flop is two
-cells on ASAP7. We removed the two bus stages, cut the east buffer to the 4 beats of the credit
+cells on ASAP7. This run removed the two bus stages, cut the east buffer to the 4 beats of the credit
 round trip, cut the result queue to 10 entries and packed the formatter into one register. The
 run below is a clean clone of commit ``683fb17`` running ``.ci/run``: all eight steps passed in 11
 minutes.
@@ -44,5 +44,5 @@ Clock report after the tree::
     clk_core -> clk_h      1401 endpoints  skew   24.8 ps  limit 60  PASS
 
 Setup got worse while the size fell. The new short paths from the east buffer into the
-formatter and the demotion logic at admission were not timed before this run, and we have not yet
-read the failing paths of this run. Hold is not repaired. Routing was not started.
+formatter and the demotion logic at admission were not timed before this run, and the failing
+paths of this run have not been read yet. Hold is not repaired. Routing was not started.

@@ -9,8 +9,8 @@ pieces, most of them short pieces in the macro channels.
 The sign-off rule is that every cell lies within 30 um of a tap along both
 of its wells. A well is shared by the two rows that meet at its edge, so a
 tap serves both wells of its own row and one well of each neighbour row, as
-far as the rows on either side of that edge run on unbroken. We now cut the
-rows around the macros and place the taps ourselves (``flow/taps.tcl``).
+far as the rows on either side of that edge run on unbroken. The flow now cuts the
+rows around the macros and places the taps by its own script (``flow/taps.tcl``).
 Rows are taken from the bottom up. Each row piece gets the fewest taps that
 bring every point of its lower well within 29 um of a tap, counting the taps
 of the row below. The row above then covers the edge between them. A last

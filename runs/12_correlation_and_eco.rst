@@ -2,8 +2,8 @@ Timing correlation, scan enable slew and the routed ECO
 =======================================================
 
 Same RTL as the second routed run (BANKS 4, lean). The flow's own extracted setup figure read
--6.0 ps on the routed database, where sign-off read -92.7 ps on the same DEF. We took one failing
-path through both and then changed what the repair stages time against.
+-6.0 ps on the routed database, where sign-off read -92.7 ps on the same DEF. One failing
+path was traced through both, and what the repair stages time against was then changed.
 
 Correlation
 -----------

@@ -11,8 +11,8 @@ not break:
 
 Both come from the via stacks that join the vertical M5 straps to the horizontal M8 mesh. The
 stack leaves an M6 pad as tall as the M8 strap (1.6 um), where M6 may be at most 0.64 um wide,
-and M7 pads too small to enclose the V7 array. We built three grids on the same RTL and flow
-and ran sign-off's DRC and IR checks on each (``--only drc,ir``; the deck ran on 164 of the 816
+and M7 pads too small to enclose the V7 array. Three grids were built on the same RTL and flow,
+and sign-off ran its DRC and IR checks on each (``--only drc,ir``; the deck ran on 164 of the 816
 windows, as sign-off draws them).
 
 .. list-table::

@@ -3,10 +3,10 @@ Worst paths and channel density
 
 The splitter lost its unread byte-enable mask (c55334b). Synthesis had already dropped those
 flops, yet the netlist changed (98,641 cells against 98,236), and the routed layout of the
-unchanged flow then missed setup at SS by 8.6 ps on the flow's own extraction. We read the
-worst paths of the routed, extracted database by cause (``make worst-paths``:
+unchanged flow then missed setup at SS by 8.6 ps on the flow's own extraction. The
+worst paths of the routed, extracted database were read by cause (``make worst-paths``:
 ``scripts/worst_paths.tcl``, 30 worst setup paths at SS and hold paths at FF in func, 10 of
-each in shift) and fixed what the classes showed.
+each in shift), and what the classes showed was fixed.
 
 Causes
 ------
