@@ -337,7 +337,8 @@ handoff_sdc_func  := $(SDC)
 handoff_sdc_shift := $(SHIFT_SDC)
 # Hand-off timing and sign-off may differ by this much at any port (ps).
 HANDOFF_TOLERANCE ?= 1
-.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(REPORT)/handoff_ports_$(mode).txt $(REPORT)/handoff_project_$(mode).txt) \
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),\
+              $(REPORT)/handoff_ports_$(mode)_$(corner).txt $(REPORT)/handoff_project_$(mode)_$(corner).txt)) \
             $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_LIB_DIR)/$(corner).list)
 
 # Liberty for the chip top's timer, one folder a corner. Sign-off times with
@@ -359,6 +360,11 @@ $(HANDOFF_LIB_DIR)/%.list: $(CELL_LIBS) $(TYP_CELL_LIBS) $(FAST_CELL_LIBS) $(MAC
 	done
 	@mv $@.new $@
 
+# The copies, named in the manifest by their place in the hand-off folder.
+HANDOFF_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(addprefix liberty/$(corner)/,$(notdir $(view_libs_$(corner)) $(MACRO_LIBS))))
+.PHONY: handoff-liberty
+handoff-liberty: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_LIB_DIR)/$(corner).list)
+
 .PHONY: handoff-sdc
 handoff-sdc: $(addprefix $(HANDOFF)/,$(HANDOFF_SDCS))
 $(addprefix $(HANDOFF)/,$(HANDOFF_SDCS)): $(HANDOFF)/$(DESIGN)_%.sdc: scripts/handoff_sdc.tcl $(SDC) $(SHIFT_SDC) $(HANDOFF)/$(DESIGN).v \
@@ -373,52 +379,59 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_SDCS)): $(HANDOFF)/$(DESIGN)_%.sdc: scripts/ha
 	  || { rm -f $@; grep -E '^(FAIL|Error)' $(LOGS)/handoff_sdc_$*.log || tail -5 $(LOGS)/handoff_sdc_$*.log; exit 1; }
 	@grep '^reference' $(LOGS)/handoff_sdc_$*.log
 
-# Hand-off constraints in a plain timer at SS, which may open no file outside
-# the hand-off folder but its own runtime and this script. The same ports are
-# timed under the project's constraints, helper included, for the inputs, of
-# which sign-off gives no figure for each port.
-$(REPORT)/handoff_ports_%.txt: $(HANDOFF)/$(DESIGN)_%_SS.sdc $(HANDOFF_LIB_DIR)/SS.list $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_SS.spef \
+# Hand-off constraints in a plain timer at each corner, which may open no
+# file outside the hand-off folder but its own runtime and this script. The
+# same ports are timed under the project's constraints, helper included, for
+# the inputs, of which sign-off gives no figure for each port. timer_rules
+# gives a mode's three pattern rules, whose stem is the corner.
+define timer_rules
+$(REPORT)/handoff_ports_$(1)_%.txt: $(HANDOFF)/$(DESIGN)_$(1)_%.sdc $(HANDOFF_LIB_DIR)/%.list $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_%.spef \
     scripts/handoff_timer.tcl scripts/handoff_timer.py
 	@mkdir -p $(REPORT) $(LOGS)
-	@rm -f $@
-	DESIGN=$(DESIGN) TIMER_LIBS="$$(cat $(HANDOFF_LIB_DIR)/SS.list)" TIMER_NETLIST=$(HANDOFF)/$(DESIGN).v \
-	  TIMER_SPEF=$(HANDOFF)/$(DESIGN)_SS.spef TIMER_SDC=$< TIMER_REPORT=$@ \
-	  python3 scripts/handoff_timer.py run --folder $(HANDOFF) --trace $(LOGS)/handoff_ports_$*.trace --write $@ \
-	  --script scripts/handoff_timer.tcl -- $(PLAIN_TIMER_RUN) scripts/handoff_timer.tcl > $(LOGS)/handoff_ports_$*.log 2>&1 \
-	  || { rm -f $@; grep -E '^(FAIL|Error)' $(LOGS)/handoff_ports_$*.log || tail -5 $(LOGS)/handoff_ports_$*.log; exit 1; }
-	@tail -1 $(LOGS)/handoff_ports_$*.log
-$(REPORT)/handoff_project_%.txt: $(HANDOFF_LIB_DIR)/SS.list $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_SS.spef $(SDC) $(SHIFT_SDC) \
+	@rm -f $$@
+	DESIGN=$(DESIGN) TIMER_LIBS="$$$$(cat $(HANDOFF_LIB_DIR)/$$*.list)" TIMER_NETLIST=$(HANDOFF)/$(DESIGN).v \
+	  TIMER_SPEF=$(HANDOFF)/$(DESIGN)_$$*.spef TIMER_SDC=$$< TIMER_REPORT=$$@ \
+	  python3 scripts/handoff_timer.py run --folder $(HANDOFF) --trace $(LOGS)/handoff_ports_$(1)_$$*.trace --write $$@ \
+	  --script scripts/handoff_timer.tcl -- $$(PLAIN_TIMER_RUN) scripts/handoff_timer.tcl > $(LOGS)/handoff_ports_$(1)_$$*.log 2>&1 \
+	  || { rm -f $$@; grep -E '^(FAIL|Error)' $(LOGS)/handoff_ports_$(1)_$$*.log || tail -5 $(LOGS)/handoff_ports_$(1)_$$*.log; exit 1; }
+	@tail -1 $(LOGS)/handoff_ports_$(1)_$$*.log
+$(REPORT)/handoff_project_$(1)_%.txt: $(HANDOFF_LIB_DIR)/%.list $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_%.spef $(handoff_sdc_$(1)) \
     scripts/handoff_timer.tcl
 	@mkdir -p $(REPORT) $(LOGS)
-	@rm -f $@
-	DESIGN=$(DESIGN) TIMER_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" TIMER_LIBS="$$(cat $(HANDOFF_LIB_DIR)/SS.list)" \
-	  TIMER_NETLIST=$(HANDOFF)/$(DESIGN).v TIMER_SPEF=$(HANDOFF)/$(DESIGN)_SS.spef TIMER_SDC=$(handoff_sdc_$*) TIMER_REPORT=$@ \
-	  $(TIMER_RUN) scripts/handoff_timer.tcl > $(LOGS)/handoff_project_$*.log 2>&1 \
-	  || { rm -f $@; tail -5 $(LOGS)/handoff_project_$*.log; exit 1; }
-$(REPORT)/handoff_timing_%.txt: $(REPORT)/handoff_ports_%.txt $(REPORT)/handoff_project_%.txt scripts/handoff_timer.py \
-    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_%_$(corner).sdc $(SIGNOFF_OUT)/timing/%/$(corner)/effective.sdc)
-	python3 scripts/handoff_timer.py compare --mode $* --handoff $< --reference $(REPORT)/handoff_project_$*.txt \
-	  --signoff-tsv $(SIGNOFF_OUT)/timing/$*/SS/sta.tsv --tolerance $(HANDOFF_TOLERANCE) --out $@.new \
-	  $(foreach corner,$(VIEW_CORNERS),--pins $(corner) $(HANDOFF)/$(DESIGN)_$*_$(corner).sdc $(SIGNOFF_OUT)/timing/$*/$(corner)/effective.sdc) \
-	  || { mv $@.new $@.failed; exit 1; }
-	@mv $@.new $@
+	@rm -f $$@
+	DESIGN=$(DESIGN) TIMER_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" TIMER_LIBS="$$$$(cat $(HANDOFF_LIB_DIR)/$$*.list)" \
+	  TIMER_NETLIST=$(HANDOFF)/$(DESIGN).v TIMER_SPEF=$(HANDOFF)/$(DESIGN)_$$*.spef TIMER_SDC=$(handoff_sdc_$(1)) TIMER_REPORT=$$@ \
+	  $$(TIMER_RUN) scripts/handoff_timer.tcl > $(LOGS)/handoff_project_$(1)_$$*.log 2>&1 \
+	  || { rm -f $$@; tail -5 $(LOGS)/handoff_project_$(1)_$$*.log; exit 1; }
+$(REPORT)/handoff_timing_$(1)_%.txt: $(REPORT)/handoff_ports_$(1)_%.txt $(REPORT)/handoff_project_$(1)_%.txt scripts/handoff_timer.py \
+    $(HANDOFF)/$(DESIGN)_$(1)_%.sdc $(SIGNOFF_OUT)/timing/$(1)/%/effective.sdc $(SIGNOFF_OUT)/timing/$(1)/%/sta.tsv
+	python3 scripts/handoff_timer.py compare --mode $(1) --corner $$* --handoff $$< --reference $(REPORT)/handoff_project_$(1)_$$*.txt \
+	  --signoff-tsv $(SIGNOFF_OUT)/timing/$(1)/$$*/sta.tsv --tolerance $(HANDOFF_TOLERANCE) --out $$@.new \
+	  --pins $$* $(HANDOFF)/$(DESIGN)_$(1)_$$*.sdc $(SIGNOFF_OUT)/timing/$(1)/$$*/effective.sdc \
+	  || { mv $$@.new $$@.failed; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call timer_rules,$(mode))))
+timer_reports := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORT)/handoff_timing_$(mode)_$(corner).txt))
 
 # The latency file comes from clock-latency, which is named here so that a
 # checkout without it stops at once. The manifest is written before the
 # checks, so that a failed check leaves a complete folder to look into.
-$(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/manifest.py
+$(HANDOFF)/MANIFEST.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_LIB_DIR)/$(corner).list) \
+    scripts/manifest.py
 	python3 scripts/manifest.py $(HANDOFF) --out $@ \
 	  --entry $(DESIGN).odb "make finish" --entry $(DESIGN).def "make finish" --entry $(DESIGN).gds "make gds" \
 	  $(foreach file,$(HANDOFF_VIEWS),--entry $(file) "make views") \
 	  $(foreach file,$(HANDOFF_SDCS),--entry $(file) "make handoff-sdc") \
 	  --entry $(DESIGN)_pins.txt "make pin-order" --entry clock_latency.txt "make clock-latency" \
-	  --entry integration.rst doc/integration.rst
+	  --entry integration.rst doc/integration.rst \
+	  $(foreach file,$(HANDOFF_LIBERTY),--entry $(file) "make handoff-liberty")
 
 handoff: clock-latency $(HANDOFF)/MANIFEST.txt $(REPORT)/handoff_lef.txt $(box_reports) \
-         $(foreach mode,$(HANDOFF_MODES),$(REPORT)/handoff_timing_$(mode).txt)
+         $(timer_reports)
 	@test -s $(HANDOFF)/clock_latency.txt || { echo "handoff: clock-latency wrote no $(HANDOFF)/clock_latency.txt"; exit 1; }
 	@tail -1 $(REPORT)/handoff_lef.txt
-	@for mode in $(HANDOFF_MODES); do tail -1 $(REPORT)/handoff_timing_$$mode.txt; done
+	@for report in $(timer_reports); do tail -1 $$report; done
 	@for report in $(box_reports); do echo "$$(basename $$report .txt): $$(tail -1 $$report)"; done
 	@cat $(HANDOFF)/MANIFEST.txt
 

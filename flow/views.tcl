@@ -12,8 +12,10 @@ foreach lib [concat $::env(VIEW_LIBS) $::env(MACRO_LIBS)] {
 }
 read_db $::env(STAGE_INPUT)
 
-# Written without set_driving_cell, whose cell would count into every arc
-# of the clock port.
+# Written from constraints without set_driving_cell (Makefile), since a
+# model writer may count the clock port's driving cell into every arc. Here a
+# functional view at SS written with the driving cells came out byte for byte
+# the same (runs/18_handoff.rst), so this guards against other writers only.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]

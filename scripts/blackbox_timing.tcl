@@ -7,7 +7,9 @@ set flat_figures $::env(BOX_FLAT)
 # PORTS BY INTERFACE
 # name, port clock, its period in cycles of the box clock, setup uncertainty
 # (ps), input and output budgets (ps), port patterns; the budgets are those of
-# the mode's constraints
+# the mode's constraints, but for the reset pins, which have none (see FLAT).
+# The test inputs of functional mode are held by case analysis, and the
+# comparison shows that neither run times them.
 set box_clock [dict get {func clk_core shift scan_clk} $mode]
 set box_period [dict get {func 666.7 shift 10000} $mode]
 set box_uncertainty [dict get {func 20 shift 300} $mode]
@@ -17,7 +19,8 @@ set interfaces [dict get {
     host     clk_h    2 40 600  600  {host_*}
     control  clk_h    2 40 650  650  {axil_*}
     ats      clk_q    4 80 1450 1450 {ats_*}
-    test     clk_core 1 20 -    300  {scan_out*}
+    test     clk_core 1 20 300  300  {scan_mode scan_en scan_in* scan_out*}
+    reset    clk_core 1 20 300  -    {rst_*}
   }
   shift {
     scan     scan_clk 1 300 2000 2000 {scan_en scan_in* scan_out*}
@@ -25,8 +28,13 @@ set interfaces [dict get {
     host     scan_clk 1 300 2000 2000 {host_*}
     control  scan_clk 1 300 2000 2000 {axil_*}
     ats      scan_clk 1 300 2000 2000 {ats_*}
+    test     scan_clk 1 300 2000 -    {scan_mode}
+    reset    scan_clk 1 300 2000 -    {rst_*}
   }
 } $mode]
+# Forwarded clocks, whose late and early rising arrival at the pin is
+# compared; the black box gives it by the model's arcs from the root clock.
+set forwarded {clk_h_out clk_q_out}
 
 proc ports_of {patterns} {
   set ports {}
@@ -45,6 +53,22 @@ proc port_slack {port type} {
     return "-"
   }
   return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+# Late and early rising arrival (ps) of a forwarded clock at its pin, as
+# the timer propagates the root clock there; a dash where none arrives.
+proc forwarded_arrival {name} {
+  set port [get_ports -quiet $name]
+  set values {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set value [expr {[llength $port] ? [get_property $port $property] : ""}]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      lappend values -
+    } else {
+      lappend values [format %.1f $value]
+    }
+  }
+  return $values
 }
 
 # Port delays from the clock edge at the block pin, the same in both runs:
@@ -102,6 +126,18 @@ if {$view eq "flat"} {
       }
     }
   }
+  # The reset pins are bounded by a maximum delay to the synchronizers' first
+  # stage that ignores clock latency, with no hold check. A Liberty arc can
+  # hold no such bound, so both runs time these pins against the root clock
+  # with the budget above instead, which checks the model's setup and hold
+  # arcs at them.
+  set reset_pins [get_ports {rst_core_n rst_h_n rst_q_n}]
+  set reset_first [get_pins {*u_clock_gen?u_sync_core?first*/D *u_clock_gen?u_sync_h?first*/D *u_clock_gen?u_sync_q?first*/D}]
+  if {[llength $reset_pins] != 3 || [llength $reset_first] != 3} {
+    error "reset pins or their first synchronizer stages not found"
+  }
+  unset_path_exceptions -from $reset_pins -to $reset_first
+
   # A delay from a generated clock would count from its arrival at the
   # clock gate, so the divided ports launch from ideal clocks of their own.
   set launch [dict create $box_clock $box_clock]
@@ -125,6 +161,9 @@ if {$view eq "flat"} {
   set handle [open $flat_figures w]
   dict for {clock time} $arrival {
     puts $handle "arrival $clock $time"
+  }
+  foreach port $forwarded {
+    puts $handle "forwarded $port [forwarded_arrival $port]"
   }
   foreach {interface clock cycles uncertainty input output patterns} $interfaces {
     foreach port [ports_of $patterns] {
@@ -164,10 +203,12 @@ link_design ${design}_box
 # FIGURES OF THE FLAT RUN
 set arrival {}
 set flat {}
+set flat_forwarded {}
 set handle [open $flat_figures]
 foreach line [split [read $handle] \n] {
   switch -- [lindex $line 0] {
     arrival { dict set arrival [lindex $line 1] [lindex $line 2] }
+    forwarded { dict set flat_forwarded [lindex $line 1] [lrange $line 2 end] }
     port { dict set flat [lindex $line 1] [lrange $line 2 end] }
   }
 }
@@ -204,7 +245,7 @@ foreach {interface clock cycles uncertainty input output patterns} $interfaces {
 }
 set_load 4 [get_ports rx_ready]
 set_load 8 [get_ports -filter "direction == output" {host_* axil_*}]
-set_load 10 [get_ports -filter "direction == output" {ats_* scan_out*}]
+set_load 10 [get_ports -filter "direction == output" {ats_* scan_out* clk_h_out clk_q_out}]
 
 # COMPARE
 # Each port's worst path in both runs. The table gives, for the worst port
@@ -212,6 +253,7 @@ set_load 10 [get_ports -filter "direction == output" {ats_* scan_out*}]
 set tolerance $::env(BOX_TOLERANCE)
 set lines {}
 set failures {}
+set untimed_checks {}
 lappend lines [format "%-8s %-5s %5s  %-18s %10s %8s %8s  %s" interface check ports "worst port" "signed-off" flat box "box - flat, all ports"]
 foreach {interface clock cycles uncertainty input output patterns} $interfaces {
   foreach type {max min} {
@@ -228,6 +270,7 @@ foreach {interface clock cycles uncertainty input output patterns} $interfaces {
       set flat_slack [lindex [dict get $flat $name] $column]
       set box_slack [port_slack $port $type]
       if {$flat_slack eq "-" && $box_slack eq "-"} {
+        dict lappend untimed_checks $name $check
         continue
       }
       if {$flat_slack eq "-" || $box_slack eq "-"} {
@@ -249,8 +292,52 @@ foreach {interface clock cycles uncertainty input output patterns} $interfaces {
       [lindex $worst 0] [lindex $worst 1] [lindex $worst 2] [lindex $worst 3] [lindex $differences 0] [lindex $differences end]]
   }
 }
+# Ports with neither check timed in either run, by bus: all its bits, or
+# how many of them.
+set bits {}
+set untimed_bits {}
+foreach {interface clock cycles uncertainty input output patterns} $interfaces {
+  foreach port [ports_of $patterns] {
+    set name [get_full_name $port]
+    set bus [regsub {\[[0-9]+\]$} $name {}]
+    dict incr bits $bus
+    if {[dict exists $untimed_checks $name] && [llength [dict get $untimed_checks $name]] == 2} {
+      dict incr untimed_bits $bus
+    }
+  }
+}
+set untimed {}
+dict for {bus count} $untimed_bits {
+  set total [dict get $bits $bus]
+  lappend untimed [expr {$total == 1 ? $bus : ($count == $total ? "$bus (all $total bits)" : "$bus ($count of $total bits)")}]
+}
+
+# Forwarded clocks: late and early rising arrival at the pin.
 lappend lines ""
-lappend lines "Slack in ps, $mode mode at $corner. Ports that neither run times (tied or unread bits) are left out."
+lappend lines [format "%-10s %-6s %8s %8s %8s" "forwarded" arrival flat box "box - flat"]
+foreach port $forwarded {
+  if {![dict exists $flat_forwarded $port]} {
+    lappend failures "$port has no arrival from the flat run"
+    continue
+  }
+  foreach side {late early} flat_value [dict get $flat_forwarded $port] box_value [forwarded_arrival $port] {
+    if {$flat_value eq "-" || $box_value eq "-"} {
+      lappend failures "$port $side arrival: flat $flat_value, box $box_value"
+      continue
+    }
+    set difference [expr {$box_value - $flat_value}]
+    lappend lines [format "%-10s %-6s %8.1f %8.1f %+8.1f" $port $side $flat_value $box_value $difference]
+    if {abs($difference) > $tolerance} {
+      lappend failures [format "%s %s arrival: flat %.1f ps, box %.1f ps" $port $side $flat_value $box_value]
+    }
+  }
+}
+
+lappend lines ""
+lappend lines "Slack in ps, $mode mode at $corner; arrivals with the constraints' derates."
+lappend lines "Ports that neither run times: [expr {[llength $untimed] ? [join $untimed {, }] : {none}}]."
+lappend lines "The reset pins are timed against the root clock with a budget of the comparison's own: the"
+lappend lines "constraints bound them by a maximum delay that no Liberty arc holds, and have no hold check there."
 foreach failure $failures {
   lappend lines "FAIL $failure"
 }

@@ -200,8 +200,8 @@ def compare(args):
     reference = read_ports(args.reference)
     outputs, endpoints = read_signoff(args.signoff_tsv)
 
-    # Budgets and reference pins of every corner against sign-off's own SDC.
-    lines.append(f"Budgets of the hand-off SDCs against sign-off's effective SDC, {args.mode}")
+    # Budgets and reference pins of the corner against sign-off's own SDC.
+    lines.append(f"Budgets of the hand-off SDC against sign-off's effective SDC, {args.mode} at {args.corner}")
     for corner, generated, effective in args.pins:
         ours = read_budgets(generated, 1.0, handoff)
         theirs = read_budgets(effective, 1000.0, handoff)
@@ -271,7 +271,7 @@ def compare(args):
     failures.extend(f"{port}: no figure from the project constraints" for port in extra)
 
     lines.append("")
-    lines.append(f"Port slack in ps at SS, {args.mode}, hand-off session; differences to the project constraints and to sign-off")
+    lines.append(f"Port slack in ps at {args.corner}, {args.mode}, hand-off session; differences to the project constraints and to sign-off")
     lines.append(f"{'interface':9s} {'dir':6s} {'check':5s} {'ports':>5s} {'worst':>8s}  {'worst port':24s} {'project':>15s} {'sign-off':>15s}")
     for (interface, direction, check), rows in sorted(table.items()):
         worst = min(rows)
@@ -289,7 +289,7 @@ def compare(args):
     for failure in failures[:40]:
         lines.append(f"FAIL {failure}")
     verdict = "FAIL" if failures else "PASS"
-    lines.append(f"{verdict} hand-off timing {args.mode}: {len(failures)} differences over {tolerance} ps or missing figures")
+    lines.append(f"{verdict} hand-off timing {args.mode} {args.corner}: {len(failures)} differences over {tolerance} ps or missing figures")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines[-12:]))
@@ -308,6 +308,7 @@ def main():
     traced.add_argument("command", nargs=argparse.REMAINDER)
     compared = commands.add_parser("compare", help="compare the port slacks with sign-off")
     compared.add_argument("--mode", required=True)
+    compared.add_argument("--corner", required=True)
     compared.add_argument("--handoff", required=True)
     compared.add_argument("--reference", required=True)
     compared.add_argument("--signoff-tsv", required=True)
