@@ -3,7 +3,9 @@
 # database, then the whole sign-off of this commit's build with --record.
 # A whole run at -j 4 took 2 h 13 min, up to 29 GB of memory in use and
 # 12 GB of build folder at full size, so it runs alone and checks free disk.
+# A release adds sign-off's release bars: make signoff SIGNOFF_BARS=--release.
 SIGNOFF_JOBS    ?= 4
+SIGNOFF_BARS    ?=
 SIGNOFF_OUT     ?= build/signoff/rbt
 SIGNOFF_LOG     := build/signoff/make-signoff
 SIGNOFF_DISK_GB ?= 40
@@ -15,8 +17,8 @@ signoff: signoff-checks
 	@free_gb=$$(df -BG --output=avail build/ | tail -1 | tr -dc 0-9); \
 	 test "$$free_gb" -ge $(SIGNOFF_DISK_GB) || { echo "signoff: $$free_gb GB free under build/, $(SIGNOFF_DISK_GB) GB needed"; exit 1; }
 	@echo "signoff: commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with uncommitted changes')"
-	@echo "signoff: whole run at -j $(SIGNOFF_JOBS), log in $(SIGNOFF_LOG)/signoff.log"
-	@signoff run signoff/rbt.toml -D flow=$(BUILD) -D def=$(FINAL)/$(DESIGN).def -j $(SIGNOFF_JOBS) --record \
+	@echo "signoff: whole run at -j $(SIGNOFF_JOBS)$(if $(SIGNOFF_BARS), with $(SIGNOFF_BARS)), log in $(SIGNOFF_LOG)/signoff.log"
+	@signoff run signoff/rbt.toml -D flow=$(BUILD) -D def=$(FINAL)/$(DESIGN).def -j $(SIGNOFF_JOBS) --record $(SIGNOFF_BARS) \
 	  --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG)/signoff.log 2>&1; status=$$?; \
 	 cat $(SIGNOFF_LOG)/summary; grep -A3 -E '^SIGNOFF' $(SIGNOFF_LOG)/signoff.log || tail -30 $(SIGNOFF_LOG)/signoff.log; \
 	 exit $$status
