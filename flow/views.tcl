@@ -14,8 +14,9 @@ read_db $::env(STAGE_INPUT)
 
 # Written from constraints without set_driving_cell (Makefile), since a
 # model writer may count the clock port's driving cell into every arc. Here a
-# functional view at SS written with the driving cells came out byte for byte
-# the same (runs/18_handoff.rst), so this guards against other writers only.
+# functional view at SS written with the driving cells differed from this one
+# only in its library name (runs/18_handoff.rst), so this guards against other
+# writers only.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
