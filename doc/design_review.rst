@@ -412,3 +412,64 @@ its case, what was done and the run that shows it. Release 1.0.1 carries the fix
      - Built from a clean clone of its commit with ``make``, ``make signoff`` and ``make
        handoff``.
      - ``runs/17_release.rst``, ``doc/release.rst``
+
+Follow-up of the hand-off review
+--------------------------------
+
+A second reading of the 1.0.1 hand-off, against what the chip top will time, found the rows below.
+None changes the design: the final DEF, the netlist and the views are the same bytes as in release
+1.0.1, and the runs are in ``runs/18_handoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - HR-9
+     - The plain timer read the hand-off SDCs at SS only. The TT and FF files were compared with
+       sign-off's by their budgets, but no timer read them, and FF is the hold corner.
+     - moderate
+     - Each mode is timed at SS, TT and FF on the hand-off folder alone and compared with
+       sign-off's figures of the same corner: 4,065 to 4,129 port checks per mode and corner agree
+       within 0.01 ps (tolerance 1 ps), and every budget equals sign-off's. Fed sign-off's SS
+       figures in place of FF, the comparison fails at 4,123 ports.
+     - ``make handoff`` (``handoff_timing_<mode>_<corner>``)
+   * - HR-10
+     - The black box left out the reset pins, ``scan_mode`` and the forwarded clocks.
+     - moderate
+     - The reset pins are compared on a clocked budget of the comparison's own, since the
+       constraints' bound cannot be held by a Liberty arc (integration note, section Hand-off);
+       the forwarded clocks' late and early arrivals are compared; the ports that neither run
+       times are listed, ``scan_mode`` among them. Largest difference 0.0 ps at the reset pins and
+       0.6 ps at the forwarded clocks. The comparison was seen to fail on a flat arrival of
+       ``clk_h_out`` moved by 3 ps and on a missing one.
+     - ``make handoff`` (``handoff_box_*``)
+   * - HR-11
+     - The manifest did not list the Liberty copies in ``liberty/`` that the plain timer reads.
+     - minor
+     - The 54 copies are listed with the target that makes them; the manifest holds 77 files,
+       each at the commit that built it.
+     - ``MANIFEST.txt`` (``runs/handoff/handoff_corners.txt``)
+   * - HR-12
+     - The views' script said that a driving cell on the clock port would count into every arc
+       of a view, which was never measured here.
+     - minor
+     - A functional view at SS written with the constraints' driving cells is the same file as
+       the one written without them but for the library name that the trial gave it. The views are still written without, and the comment says what
+       was measured.
+     - ``runs/18_handoff.rst``
+   * - HR-13
+     - Some notes and run records told the work in the first person.
+     - minor
+     - Reworded; no figure changed.
+     - ``git show 0ffd86b``
+   * - HR-14
+     - ``make signoff`` ran sign-off without its release bars, under which nothing may be open.
+     - minor
+     - ``make signoff SIGNOFF_BARS=--release`` adds them; the result of that run on the build of
+       release 1.0.1 is in ``runs/18_handoff.rst``.
+     - ``runs/18_handoff.rst``

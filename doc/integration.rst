@@ -55,7 +55,8 @@ compared at every corner. TT is included because its views are handed off too. T
 well above the model's own error, which stays within 1 ps, and well below what a view of another
 corner gives (230 ps or more at the worst port). A functional view in place of a shift view times
 no port against ``scan_clk`` and fails as well. These figures come from ``make handoff`` on the
-release's routed database, with every view written again:
+release's routed database, with every view written again from commit ``936b1ae``
+(``runs/18_handoff.rst``); the views came out byte for byte those of the release run:
 
 .. list-table::
    :header-rows: 1
@@ -66,15 +67,31 @@ release's routed database, with every view written again:
      - TT
      - FF
    * - functional
-     - 2,130
+     - 2,133
      - 0.7 ps
      - 0.6 ps
      - 0.4 ps
    * - shift
-     - 2,147
+     - 2,150
      - 0.9 ps
      - 1.0 ps
      - 0.5 ps
+
+The ports include the three reset pins. The constraints bound each of them by a maximum delay of
+666.7 ps to its synchronizer's first stage, ignoring clock latency, with no hold check. No Liberty
+arc can hold such a bound, so the views give the reset pins setup and hold arcs against the root
+clock, as for a synchronous input. The comparison times them in both runs against the root clock
+with a 300 ps budget of its own, which is no requirement, and the arcs agree with the flat design
+to 0.0 ps. A top that treats the resets as asynchronous, as the block does, sets a false path for
+hold to these pins and bounds their setup as it bounds its own reset tree; the hand-off SDC's
+maximum delay serves in flat timing.
+
+The late and early rising arrivals of ``clk_h_out`` and ``clk_q_out`` at their pins, with the
+constraints' derates, agree with the flat design within 0.6 ps in both modes at every corner
+(functional mode at SS: 357.5 and 308.6 ps flat, 357.9 and 308.5 ps from the view, for
+``clk_h_out``). ``scan_mode`` is held by case analysis in both modes, and ``scan_en`` and
+``scan_in`` in functional mode, so neither run times them; nor does either run time the unused
+bits listed in section Unused port bits. The report of each run lists these ports.
 
 The LEF is checked against the routed DEF layer by layer, with the cells and macros drawn from
 their own LEFs. Every shape of the DEF lies under an obstruction or a pin of the LEF. The abstract
@@ -223,9 +240,9 @@ sign-off's. The kit has one set of RC rules, so ``rbt_SS.spef``, ``rbt_TT.spef``
 ``rbt_FF.spef`` are the same extraction under each corner's name. The Liberty views are timed on
 it too.
 
-``make handoff`` then times each mode at SS in a plain timer (OpenSTA alone) that may read only
-the hand-off folder: the netlist, ``rbt_SS.spef``, the Liberty copies in ``liberty/`` and the new
-SDC. The session runs under strace and fails on any other file that it opens, apart from the
+``make handoff`` then times each mode at SS, TT and FF in a plain timer (OpenSTA alone) that may
+read only the hand-off folder: the netlist, the corner's SPEF, the corner's Liberty copies in
+``liberty/`` and the new SDC of that mode and corner. The manifest lists each Liberty copy. The session runs under strace and fails on any other file that it opens, apart from the
 timer's own runtime. For each port it takes the worst setup and hold path that starts or ends
 there and compares the slack with sign-off's figure for the same path: an output's own slack,
 and for an input the slack of the register that the port's worst path ends at, where sign-off's
@@ -234,27 +251,63 @@ starts elsewhere, its slack there must be no larger than the port's. Every port 
 with the same timer reading the project's SDC and helper. The tolerance is 1 ps, which leaves
 room for the rounding of budgets to 0.1 fs in the written SDC and of slacks in the reports.
 
-On the release's routed database (``make handoff``), every budget of the six files equals
-sign-off's ``effective.sdc``, numbers and reference pins alike, and the port slacks agree:
+On the release's routed database (``make handoff`` of commit ``936b1ae``,
+``runs/18_handoff.rst``), every budget of the six files equals sign-off's ``effective.sdc`` of the
+same mode and corner, numbers and reference pins alike, and the port slacks agree with sign-off's
+of the same corner:
 
 .. list-table::
    :header-rows: 1
 
    * - mode
+     - corner
      - port checks against sign-off's same path
      - input checks bounded by sign-off's register slack
      - largest difference to sign-off
      - largest difference to the project's SDC
+     - worst port hold slack
    * - functional
+     - SS
      - 4,065
      - 198
      - 0.01 ps
      - 0.00 ps
+     - 68.25 ps
+   * - functional
+     - TT
+     - 4,074
+     - 189
+     - 0.01 ps
+     - 0.00 ps
+     - 38.05 ps
+   * - functional
+     - FF
+     - 4,074
+     - 189
+     - 0.01 ps
+     - 0.00 ps
+     - 16.73 ps
    * - shift
+     - SS
      - 4,117
      - 180
      - 0.01 ps
      - 0.00 ps
+     - 47.60 ps
+   * - shift
+     - TT
+     - 4,119
+     - 178
+     - 0.01 ps
+     - 0.00 ps
+     - 24.84 ps
+   * - shift
+     - FF
+     - 4,129
+     - 168
+     - 0.01 ps
+     - 0.00 ps
+     - 9.23 ps
 
 Before the hand-off carried this extraction, its SPEF came from the layout tool's own extractor,
 and the port slacks on it differed from sign-off's by -11.8 to +11.3 ps in functional mode and

@@ -176,6 +176,15 @@ is the router's violation count. Times are in ps, TNS in ns, areas in um²
      - not recorded
      - 0 router violations
      - 20,806 + 30,707, 65.4%, 139,775 instances (final DEF as in 1.0)
+   * - `hand-off at every corner <18_handoff.rst>`_
+     - BANKS 4, release 1.0.1's
+     - hand-off checks at SS, TT and FF and the release bars, on the build of 1.0.1
+     - +13.6
+     - 0
+     - +9.2 (FF, both modes)
+     - not recorded
+     - 0 router violations
+     - as release 1.0.1
 
 The pictures are of the release run's layout (commit 39d5a45, BANKS 4, die 239.3 by 334.8 um):
 placed.png after placement and layout.png after routing, without the supply mesh and fill. The

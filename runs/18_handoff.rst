@@ -1,0 +1,121 @@
+Hand-off checks at every corner, and the release bars
+=====================================================
+
+The design is release 1.0.1's: no RTL, constraint or layout script changed after commit
+``48bf154``. The clean clone of that release run (``runs/17_release.rst``) was brought forward to
+commit ``936b1ae``, whose hand-off checks time every corner, and then to ``6c5b2da`` for the
+release bars. Its build folder kept release 1.0.1's flow results and sign-off outputs; ``make``
+found every flow stage's inputs unchanged and wrote only the views again. Nothing else ran on the machine
+during these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``make -j 3 handoff`` on ``936b1ae``
+     - views written again from the commit, byte for byte those of release 1.0.1; LEF against
+       DEF 0 differences; black box against flat 0 differences in both modes at SS, TT and FF,
+       reset pins and forwarded clocks included; plain timer on the hand-off folder alone in both
+       modes at SS, TT and FF, port slacks within 0.01 ps of sign-off's of the same corner;
+       manifest of 77 files, 76 built at ``936b1ae`` and the copy of the integration note at
+       ``0ffd86b``, the last commit that changed it
+     - 3,442 s, up to 8.6 GB in use on the machine (sampled every 20 s)
+   * - functional view at SS written with the constraints' driving cells
+     - the same bytes as the view written without them (``rbt_SS.lib``) once the library name
+       that the trial gave it is set back
+     - 64 s
+   * - ``make signoff SIGNOFF_BARS=--release`` on ``6c5b2da``
+     - see below
+     - see below
+
+Excerpts of the hand-off reports are in ``runs/handoff/handoff_corners.txt``. The comparisons
+were seen to fail on bad inputs: the FF session against sign-off's SS figures (4,123 differences),
+and the black box on a flat arrival of ``clk_h_out`` moved by 3 ps and on a missing one.
+
+Plain timer on the hand-off folder
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - budgets equal to sign-off's
+     - port checks against sign-off's same path
+     - input checks bounded by sign-off's register slack
+     - largest difference
+     - worst port setup / hold slack
+   * - functional
+     - SS
+     - 4,462 of 4,462
+     - 4,065
+     - 198
+     - 0.01 ps
+     - 14.56 / 68.25 ps
+   * - functional
+     - TT
+     - 4,462 of 4,462
+     - 4,074
+     - 189
+     - 0.01 ps
+     - 116.22 / 38.05 ps
+   * - functional
+     - FF
+     - 4,462 of 4,462
+     - 4,074
+     - 189
+     - 0.01 ps
+     - 161.55 / 16.73 ps
+   * - shift
+     - SS
+     - 4,496 of 4,496
+     - 4,117
+     - 180
+     - 0.01 ps
+     - 503.64 / 47.60 ps
+   * - shift
+     - TT
+     - 4,496 of 4,496
+     - 4,119
+     - 178
+     - 0.01 ps
+     - 560.28 / 24.84 ps
+   * - shift
+     - FF
+     - 4,496 of 4,496
+     - 4,129
+     - 168
+     - 0.01 ps
+     - 591.02 / 9.23 ps
+
+Each session opened 37 files, none outside the hand-off folder but the timer's own runtime.
+
+Black box against flat
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports timed
+     - largest port difference SS / TT / FF
+     - largest forwarded-clock difference SS / TT / FF
+   * - functional
+     - 2,133
+     - 0.7 / 0.6 / 0.4 ps
+     - 0.4 / 0.2 / 0.2 ps
+   * - shift
+     - 2,150
+     - 0.9 / 1.0 / 0.5 ps
+     - 0.6 / 0.4 / 0.4 ps
+
+The reset pins, timed on the comparison's own 300 ps budget against the root clock, agree to
+0.0 ps at every corner. Neither run times ``scan_mode`` (case analysis in both modes),
+``scan_en`` and ``scan_in`` in functional mode, or the unused port bits.
+
+Release bars
+------------
+
+Not yet recorded.

@@ -74,11 +74,14 @@ row names another run.
 - Hand-off (`make handoff`): routed database, DEF, GDS, LEF, netlist, Liberty for each mode and
   corner, SPEF (sign-off's extraction), an SDC for each mode and corner that reads without the
   sign-off helper, the Liberty copies that the top's timer needs, pin order, clock pin latencies
-  and the integration note, with a manifest that names the clean commit that built each file.
-  Its checks: LEF obstructions and pins against every DEF shape per layer, the black box against
-  the flat design in both modes at SS, TT and FF (worst 1.0 ps, tolerances 5, 5 and 2 ps), and a
-  plain timer that may read only the hand-off folder, whose port slacks agree with sign-off's
-  for the same paths within 0.01 ps (tolerance 1 ps).
+  and the integration note, with a manifest that names the clean commit that built each file,
+  the Liberty copies included. Its checks: LEF obstructions and pins against every DEF shape per
+  layer, the black box against the flat design in both modes at SS, TT and FF with the reset pins
+  and the forwarded clocks (worst 1.0 ps, tolerances 5, 5 and 2 ps), and a plain timer that may
+  read only the hand-off folder, in both modes at SS, TT and FF, whose port slacks agree with
+  sign-off's of the same corner for the same paths within 0.01 ps (tolerance 1 ps). These
+  figures come from `make handoff` of commit `936b1ae` on the build of release 1.0.1
+  (`runs/18_handoff.rst`); the views it wrote are the release's, byte for byte.
 - Lookup lanes: the plan and the interface note say what the RTL does, and `+test=lanes` (also
   the last step of `+test=latency`) shows that the host port, not the lanes, sets the rate of
   one-piece writes (`doc/plan.rst`, Throughput; review finding HR-4).
@@ -89,9 +92,10 @@ row names another run.
 - One mutant survives: the `cmd_recent` guard of one miss entry, which moves that entry's free
   by a cycle and shows only in the entry that a later miss takes. The specification leaves that
   choice to the block, so no test can require one entry (`tb/README.rst`, review finding HR-6).
-- CI meets its 30-minute aim by only two seconds: a clean-clone trial ran `.ci/run` in
+- CI meets its 30-minute aim with little to spare: a clean-clone trial ran `.ci/run` in
   29 min 58 s, all eleven steps passing, most of it the flow and then sign-off's slack and
-  electrical checks (1,491 s) beside the other steps (`runs/17_release.rst`).
+  electrical checks (1,491 s) beside the other steps (`runs/17_release.rst`); the CI of the
+  landing of commit `b0ea9f1` passed in 1,741 s.
 - The block's SPEF and Liberty views do not hold the coupling of top wires routed in the
   channels that the LEF leaves open (`doc/integration.rst`, section Hand-off).
 - DRC is judged on the windows that sign-off draws, and the kit has no LVS deck.
@@ -121,7 +125,9 @@ and `make views`, `make check`, `make worst-paths`, `make image` and `make model
 in use on the machine, and 12 GB of disk for the build folder with its reports. It stops plainly when a file that sign-off
 reads is missing after the build or when less than 40 GB are free under `build/`. `make handoff`
 compares the hand-off with sign-off's outputs in `build/signoff/rbt`, so it runs after
-`make signoff`; in the release run it took 33 minutes at two jobs.
+`make signoff`; with its checks at every corner it took 57 minutes at three jobs
+(`runs/18_handoff.rst`). A release adds sign-off's release bars, under which nothing may be open:
+`make signoff SIGNOFF_BARS=--release`.
 
 ## Tools
 
