@@ -4,8 +4,11 @@
 # A whole run at -j 4 took 2 h 13 min, up to 29 GB of memory in use and
 # 12 GB of build folder at full size, so it runs alone and checks free disk.
 # A release adds sign-off's release bars: make signoff SIGNOFF_BARS=--release.
+# The machine's memory in use is sampled during the whole run, other
+# processes included, and its peak printed at the end.
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_BARS    ?=
+SIGNOFF_SAMPLE_S ?= 20
 SIGNOFF_OUT     ?= build/signoff/rbt
 SIGNOFF_LOG     := build/signoff/make-signoff
 SIGNOFF_DISK_GB ?= 40
@@ -18,9 +21,14 @@ signoff: signoff-checks
 	 test "$$free_gb" -ge $(SIGNOFF_DISK_GB) || { echo "signoff: $$free_gb GB free under build/, $(SIGNOFF_DISK_GB) GB needed"; exit 1; }
 	@echo "signoff: commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ', with uncommitted changes')"
 	@echo "signoff: whole run at -j $(SIGNOFF_JOBS)$(if $(SIGNOFF_BARS), with $(SIGNOFF_BARS)), log in $(SIGNOFF_LOG)/signoff.log"
-	@signoff run signoff/rbt.toml -D flow=$(BUILD) -D def=$(FINAL)/$(DESIGN).def -j $(SIGNOFF_JOBS) --record $(SIGNOFF_BARS) \
+	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/memory_mb; \
+	 ( while true; do free -m | awk '/^Mem:/ {print $$3}' >> $(SIGNOFF_LOG)/memory_mb; sleep $(SIGNOFF_SAMPLE_S); done ) & sampler=$$!; \
+	 start=$$(date +%s); \
+	 signoff run signoff/rbt.toml -D flow=$(BUILD) -D def=$(FINAL)/$(DESIGN).def -j $(SIGNOFF_JOBS) --record $(SIGNOFF_BARS) \
 	  --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG)/signoff.log 2>&1; status=$$?; \
+	 kill $$sampler; \
 	 cat $(SIGNOFF_LOG)/summary; grep -A3 -E '^SIGNOFF' $(SIGNOFF_LOG)/signoff.log || tail -30 $(SIGNOFF_LOG)/signoff.log; \
+	 echo "signoff: $$(( $$(date +%s) - start )) s, up to $$(sort -n $(SIGNOFF_LOG)/memory_mb | tail -1) MB in use on the machine (sampled every $(SIGNOFF_SAMPLE_S) s)"; \
 	 exit $$status
 
 signoff-inputs: gds

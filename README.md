@@ -123,7 +123,8 @@ A new user builds and signs off with
 and `make views`, `make check`, `make worst-paths`, `make image` and `make model` give the rest.
 `make signoff` needs the machine to itself: the 1.0.1 release run took 2 h 16 min at four jobs; the 1.0 run saw up to 29 GB of memory
 in use on the machine, and 12 GB of disk for the build folder with its reports. It stops plainly when a file that sign-off
-reads is missing after the build or when less than 40 GB are free under `build/`. `make handoff`
+reads is missing after the build or when less than 40 GB are free under `build/`, and prints at
+its end the most memory in use on the machine during the run, sampled every 20 s. `make handoff`
 compares the hand-off with sign-off's outputs in `build/signoff/rbt`, so it runs after
 `make signoff`; with its checks at every corner it took 57 minutes at three jobs
 (`runs/18_handoff.rst`). A release adds sign-off's release bars, under which nothing may be open:
