@@ -4,11 +4,15 @@
 # A whole run at -j 4 took 2 h 13 min, up to 29 GB of memory in use and
 # 12 GB of build folder at full size, so it runs alone and checks free disk.
 # A release adds sign-off's release bars: make signoff SIGNOFF_BARS=--release.
+# A release run compares its figures with runs/signoff.csv and may not write
+# it (sign-off stops with an error), so it runs without --record, after a
+# make signoff that recorded them.
 # The machine's memory in use is sampled during the whole run, other
 # processes included, and its peak printed at the end.
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_BARS    ?=
 SIGNOFF_SAMPLE_S ?= 20
+SIGNOFF_RECORD  := $(if $(SIGNOFF_BARS),,--record)
 SIGNOFF_OUT     ?= build/signoff/rbt
 SIGNOFF_LOG     := build/signoff/make-signoff
 SIGNOFF_DISK_GB ?= 40
@@ -24,7 +28,7 @@ signoff: signoff-checks
 	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/memory_mb; \
 	 ( while true; do free -m | awk '/^Mem:/ {print $$3}' >> $(SIGNOFF_LOG)/memory_mb; sleep $(SIGNOFF_SAMPLE_S); done ) & sampler=$$!; \
 	 start=$$(date +%s); \
-	 signoff run signoff/rbt.toml -D flow=$(BUILD) -D def=$(FINAL)/$(DESIGN).def -j $(SIGNOFF_JOBS) --record $(SIGNOFF_BARS) \
+	 signoff run signoff/rbt.toml -D flow=$(BUILD) -D def=$(FINAL)/$(DESIGN).def -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_BARS) \
 	  --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG)/signoff.log 2>&1; status=$$?; \
 	 kill $$sampler; \
 	 cat $(SIGNOFF_LOG)/summary; grep -A3 -E '^SIGNOFF' $(SIGNOFF_LOG)/signoff.log || tail -30 $(SIGNOFF_LOG)/signoff.log; \
