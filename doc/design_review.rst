@@ -470,6 +470,8 @@ None changes the design: the final DEF, the netlist and the views are the same b
    * - HR-14
      - ``make signoff`` ran sign-off without its release bars, under which nothing may be open.
      - minor
-     - ``make signoff SIGNOFF_BARS=--release`` adds them; the result of that run on the build of
-       release 1.0.1 is in ``runs/18_handoff.rst``.
+     - ``make signoff SIGNOFF_BARS=--release`` adds them, without ``--record``, which sign-off
+       refuses beside ``--release`` (SIGNOFF ERROR in the first attempt): a release run compares
+       its figures with the record of an earlier ``make signoff``. On the build of release 1.0.1
+       it gave SIGNOFF PASS, 29 passed, every figure as recorded.
      - ``runs/18_handoff.rst``

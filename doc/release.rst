@@ -4,12 +4,14 @@ Releases
 After release 1.0.1
 -------------------
 
-No release has been made since 1.0.1, and no RTL, constraint or layout script has changed. The
-hand-off checks were extended and run on the build of 1.0.1 (``runs/18_handoff.rst``, review
-findings HR-9 to HR-14): the plain timer now reads the hand-off SDCs at SS, TT and FF in both
-modes, the black box also compares the reset pins and the forwarded clocks, and the manifest
-lists the Liberty copies. The views written again from commit ``936b1ae`` are those of 1.0.1, byte
-for byte. ``make signoff SIGNOFF_BARS=--release`` applies sign-off's release bars.
+No release has been made since 1.0.1. No RTL or constraint has changed, and the layout scripts
+only in a comment. The hand-off checks were extended and run on the build of 1.0.1
+(``runs/18_handoff.rst``, review findings HR-9 to HR-14): the plain timer now reads the hand-off
+SDCs at SS, TT and FF in both modes, the black box also compares the reset pins and the forwarded
+clocks, and the manifest lists the Liberty copies. The views written again from commit
+``936b1ae`` are those of 1.0.1, byte for byte. ``make signoff SIGNOFF_BARS=--release`` applies
+sign-off's release bars, under which the build of 1.0.1 gave SIGNOFF PASS (29 passed, every
+figure as recorded) with the configuration of ``97955d2``.
 
 Release 1.0.1
 -------------

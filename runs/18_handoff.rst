@@ -1,12 +1,13 @@
 Hand-off checks at every corner, and the release bars
 =====================================================
 
-The design is release 1.0.1's: no RTL, constraint or layout script changed after commit
-``48bf154``. The clean clone of that release run (``runs/17_release.rst``) was brought forward to
-commit ``936b1ae``, whose hand-off checks time every corner, and then to ``6c5b2da`` for the
-release bars. Its build folder kept release 1.0.1's flow results and sign-off outputs; ``make``
-found every flow stage's inputs unchanged and wrote only the views again. Nothing else ran on the machine
-during these steps.
+The design is release 1.0.1's: after commit ``48bf154`` no RTL or constraint changed, and the
+layout scripts only in a comment of the views' script. The clean clone of that release run
+(``runs/17_release.rst``) was brought forward to commit ``936b1ae``, whose hand-off checks time
+every corner, and then to ``6c5b2da`` and ``97955d2`` for the release bars. Its build folder kept
+release 1.0.1's flow results and sign-off outputs; ``make handoff`` found every flow stage's
+inputs unchanged and wrote only the views again. Nothing else ran on the machine during these
+steps.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +28,11 @@ during these steps.
        that the trial gave it is set back
      - 64 s
    * - ``make signoff SIGNOFF_BARS=--release`` on ``6c5b2da``
-     - see below
-     - see below
+     - SIGNOFF ERROR: sign-off refuses ``--record`` beside ``--release``; own checks all PASS
+     - 125 s
+   * - ``make signoff SIGNOFF_BARS=--release`` on ``97955d2``, without ``--record``
+     - own checks all PASS; SIGNOFF PASS under the release bars, 29 passed
+     - 8,251 s, up to 29.1 GB in use on the machine (sampled every 20 s)
 
 Excerpts of the hand-off reports are in ``runs/handoff/handoff_corners.txt``. The comparisons
 were seen to fail on bad inputs: the FF session against sign-off's SS figures (4,123 differences),
@@ -118,4 +122,21 @@ The reset pins, timed on the comparison's own 300 ps budget against the root clo
 Release bars
 ------------
 
-Not yet recorded.
+The whole sign-off with the release bars (``--release``, nothing may be open) judged the build
+of release 1.0.1 with the configuration of ``97955d2``. Since 1.0.1 the constraints, RTL, bench,
+sign-off configuration and flow are unchanged but for the bench's notes, a comment in the views'
+script and the row that release 1.0.1 added to ``runs/signoff.csv``. Its figures were compared with ``runs/signoff.csv`` (the
+record check, 21 of 21 within 2%) and not written::
+
+   SIGNOFF PASS rbt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_rx_beats_per_kcycle=970 bench_hit_pieces_per_kcycle=2000
+   bench_random_page_pieces_per_kcycle=2000 bench_sustained_hit_pieces_per_kcycle=500
+   bench_hit_latency_cycles=12 bench_lane_host_beats_per_kcycle=500 synth_cells=98619
+   die_area_um2=80127 ... power_mw=203.49 period_ns=0.6667 setup_slack_ns=0.013568
+   hold_slack_ns=0.009231 timed_endpoints=1.5981e+05 exceptions=8
+   signoff: 8131 s, up to 29132 MB in use on the machine (sampled every 20 s)
+
+``report.json`` marks the run as a release run. Mutants 30 of 30 (2 more proved equivalent) and
+19 of 20 in control logic, the survivor being mutant 101; coverage 99.3% of lines and 98.6% of
+branches; IR drop 1.49% on VDD and 1.64% on VSS; DRC clean on the 164 windows drawn. Every
+figure equals release 1.0.1's.

@@ -24,7 +24,9 @@ black box against the flat design in both modes at SS, TT and FF, and the hand-o
 timed in a plain timer that reads only the hand-off folder, against sign-off's port figures. The
 figures below come from that run (`runs/17_release.rst`, `runs/signoff.csv`). Timing, power and
 IR rest on the SRAMs' typical-only views, so those figures are estimates. The release note is
-`doc/release.rst`; release 1.0 stays buildable from commit `39d5a45`.
+`doc/release.rst`; release 1.0 stays buildable from commit `39d5a45`. The same build later passed
+sign-off under its release bars as well (`make signoff SIGNOFF_BARS=--release`, SIGNOFF PASS,
+29 passed, every figure as recorded; `runs/18_handoff.rst`).
 
 ## Targets and measured results
 
@@ -128,7 +130,8 @@ its end the most memory in use on the machine during the run, sampled every 20 s
 compares the hand-off with sign-off's outputs in `build/signoff/rbt`, so it runs after
 `make signoff`; with its checks at every corner it took 57 minutes at three jobs
 (`runs/18_handoff.rst`). A release adds sign-off's release bars, under which nothing may be open:
-`make signoff SIGNOFF_BARS=--release`.
+`make signoff SIGNOFF_BARS=--release`, after a `make signoff` that recorded the figures, since a
+run with the release bars compares its figures with `runs/signoff.csv` and may not write it.
 
 ## Tools
 
