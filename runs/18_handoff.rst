@@ -34,6 +34,13 @@ steps.
      - own checks all PASS; SIGNOFF PASS under the release bars, 29 passed
      - 8,251 s, up to 29.1 GB in use on the machine (sampled every 20 s)
 
+A clean clone of ``2fd5f18``, whose CI steps are those of release 1.0.1, ran ``.ci/run`` with an
+empty HOME in 1,861 s (31 min 1 s), all eleven steps passing: flow 327 s, then sign-off's slack
+and electrical checks 1,531 s, its placement to antenna checks 1,013 s and its early check 778 s
+beside the GDS and the own checks; function 428 s from the start. Up to 24.1 GB were in use on
+the machine. The same steps took 1,798 s in the trial of release 1.0.1, so CI stands at its
+30-minute aim, a minute either side.
+
 Excerpts of the hand-off reports are in ``runs/handoff/handoff_corners.txt``. The comparisons
 were seen to fail on bad inputs: the FF session against sign-off's SS figures (4,123 differences),
 and the black box on a flat arrival of ``clk_h_out`` moved by 3 ps and on a missing one.

@@ -94,10 +94,11 @@ row names another run.
 - One mutant survives: the `cmd_recent` guard of one miss entry, which moves that entry's free
   by a cycle and shows only in the entry that a later miss takes. The specification leaves that
   choice to the block, so no test can require one entry (`tb/README.rst`, review finding HR-6).
-- CI meets its 30-minute aim with little to spare: a clean-clone trial ran `.ci/run` in
-  29 min 58 s, all eleven steps passing, most of it the flow and then sign-off's slack and
-  electrical checks (1,491 s) beside the other steps (`runs/17_release.rst`); the CI of the
-  landing of commit `b0ea9f1` passed in 1,741 s.
+- CI runs at its 30-minute aim, not under it with a margin: clean-clone trials of `.ci/run` took
+  29 min 58 s (`runs/17_release.rst`) and 31 min 1 s (`runs/18_handoff.rst`), all eleven steps
+  passing, and the CI of the landing of commit `b0ea9f1` passed in 1,741 s. The flow and then
+  sign-off's slack and electrical checks (1,491 and 1,531 s, two timing sessions at a time)
+  set the time; the other steps run beside them.
 - The block's SPEF and Liberty views do not hold the coupling of top wires routed in the
   channels that the LEF leaves open (`doc/integration.rst`, section Hand-off).
 - DRC is judged on the windows that sign-off draws, and the kit has no LVS deck.
