@@ -389,6 +389,118 @@ half a core period. Two more gates with the same enables drive ``clk_h_out`` and
 - Insertion is at most 380 ps on clk_core and 450 ps on clk_h and clk_q, and launch and capture
   flops of every crossing line up within 60 ps, at every corner.
 
+Clock gating and power
+----------------------
+
+Release 1.1 keeps the function, the ports and the outline of release 1.0.1 and lowers its
+power. Sign-off's power report of 1.0.1 on the workload (4 KiB writes, all hits, at TT) gives
+203.5 mW. Of it, 66 mW are the 3 mW per macro that the requirements fix and 91.6 mW the macros'
+own Liberty power: each macro charges 2.69 pJ at its clock pin on every cycle, whatever its
+chip enable, so the 22 macros cost about 4 mW each while they sit idle. Registers take
+25.9 mW, because most registers with a load enable are clocked every cycle through a hold
+mux, and the clock tree 9.8 mW.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each SRAM wrapper holds a clock gate (``rbt_clock_gate``) in front of its macro. The gate's
+enable is a superset of the macro's chip enable, and every enable is a function of flops through
+a few gates, so that it is known early in the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - gate enable
+     - opens for
+   * - region table, macro m
+     - ``clear_busy``, or the row command in its issue cycle with index bits 9:8 = m, or
+       ``desc_valid`` with key bits 9:8 = m
+     - exactly its accesses: the clear, control-port row reads and writes, lookups
+   * - cache tag, bank b
+     - a piece of bank b offered at either lane (``piece_valid`` and the VPN's bank bits), a
+       fill read or write cycle, a walk read of the bank
+     - lookups, taken or not, fills, walks
+   * - cache data, bank b
+     - the same without the walk
+     - lookups, taken or not, fills
+   * - staging data, group g
+     - the registered chip enable ``data_ce[g]``
+     - exactly its accesses: parks and replay reads
+   * - piece list, group g
+     - the registered chip enable ``list_ce[g]``
+     - exactly its accesses: park links, replay reads and cancel reads
+
+- The enable is latched while the clock is low, so it must settle before the rising edge at
+  the gate, which the flow places ahead of the macro's arrival by the gate's own delay (see
+  Floorplan). At SS the budget for the enable's logic and wire is the period, 666.7 ps, less
+  the setup uncertainty (20 ps), the gate's enable setup (about 60 ps), the launching
+  register's clock-to-output (about 50 ps) and the gate's lead on the launching registers (the
+  gate's delay, 40 to 80 ps, and the macro's 5 ps lead): about 450 ps. The longest enable,
+  the cache's, is a compare of the piece queue's count and two VPN bits and an OR of four
+  terms.
+- The take of a piece depends on the state of every bank, so the cache enable leaves it out
+  and opens for a piece that waits. In the workload a piece is taken in the cycle it is
+  offered, so the gate opens about as often as the macro is read.
+- A wrapper check on the ungated clock fails any cycle in which the chip enable is 1 and the
+  gate's enable is not, in reset cycles too. Every bench run on the RTL evaluates it.
+- Shift mode: the gates' test enable is ``scan_en``, as for every other gate, so they are
+  open while the chains shift and follow their enables in capture cycles.
+- Core reset: the region clear flag is set in the first reset cycle, so the region gates are
+  open during the reset and in the first cycle after it, when rows 0, 256, 512 and 768 are
+  written. The piece queue, the fill and walk flags and the staging chip enables are
+  cleared by the reset, so those gates close with their accesses. The h reset touches no
+  macro. A q reset clears the cache's valid bits, which are flops, and the internal
+  invalidation that follows walks the tag macros with their gates open.
+- Fills, walks, replays, cancels and row access open the gates by the terms above. A fill
+  write whose entry went stale is not written, but its gate still opens.
+
+Register clocks
+~~~~~~~~~~~~~~~
+
+Register groups that share a load enable take a clock gate in the RTL, through
+``rbt_clock_gate``, first in the units that the workload leaves idle: the staging and
+piece-list side, region programming, control registers and counters, the ATS queues and the
+invalidation control, and then the wide data registers that hold while not valid.
+
+- A group is gated only where its enable is a flop or a shallow function of flops. A gate's
+  enable must settle about 45 ps before its registers' D pins would, because the gate's
+  setup is longer and its clock arrives ahead of its registers.
+- The miss-entry counters (``u_miss.count_q``) end sign-off's worst setup path of 1.0.1
+  (+13.6 ps at SS). Their load decision is made at admission in the same cycle, so they stay
+  ungated.
+- The DC variants of the gate stay barred in layout (see Floorplan).
+- Shift mode, resets and the first cycle after each reset behave as before: a gated register
+  loads exactly when its enable would have loaded it through the hold mux, every reset term
+  is in its group's enable, and ``scan_en`` opens every gate while the chains shift.
+
+The groups, their enables, the share of workload cycles in which each large group is enabled
+and the groups left ungated are listed in runs/ with the release 1.1 measurements.
+
+Hold buffers and recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 holds 20,116 hold buffers and delay cells. The scan chains were stitched after the
+first global placement without regard to clock arrival, so many links launch early and
+capture late, and hold repair strung buffers on the scan inputs. In 1.1 the chains are ordered
+again after the clock tree, by leaf buffer and arrival, and keep 16 chains of balanced length.
+Hold repair then uses one delay cell of the needed delay. After the gates and the chain order,
+scripted stages take back cells that repair over-sized on paths with slack to spare and swap
+SLVT cells to LVT where the slack allows, with margins derived from the targets below.
+
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the workload at TT, with every limit of the specification still met:
+
+- ``power_mw`` at most 116 mW, of which the macros' own power (sign-off's ``macro_power_mw``
+  less the fixed 66 mW) at most 10 mW and the standard cells' (``power_mw`` less
+  ``macro_power_mw``) at most 40 mW;
+- ``cell_area_um2`` at most 20,000 um², at most 10,000 hold buffers and delay cells, and no
+  more SLVT cells than 1.0.1's count;
+- setup slack at SS in func mode at least +8.6 ps and hold slack at least +4.2 ps at every
+  corner and mode, and every bench figure of 1.0.1 or better.
+
 Resets
 ------
 
@@ -418,8 +530,11 @@ The first synthesis and the trial placement set these figures, and runs/ records
 
 - Macros at 4 banks: 12 × 1,404 um² (fakeram_256x128: 4 region, 8 staging), 8 × 1,556 um²
   (fakeram7_64x256: a tag and a data macro per bank) and 2 × 702 um² (fakeram_256x64, the piece
-  lists), 30,707 um² in all (LEF sizes). With the standard cells the core is sized at 62%
-  utilization, 1.4:1 with the long edges west and east.
+  lists), 30,707 um² in all (LEF sizes). With the standard cells of the frozen 1.0 netlist the
+  core was sized at 62% utilization, 1.4:1 with the long edges west and east: 237.168 ×
+  332.64 um, a die of 239.328 × 334.8 um. From release 1.1 on, that core is fixed in the
+  settings, because the chip top keeps the footprint, pins and macro places. The 62% sizing
+  belongs to the 1.0 netlist, and a smaller netlist fills the same core less.
 - West strip: receive registers against the edge, region check and splitter. The region macros
   stand in the north-west corner in two facing columns of two.
 - Centre north: the cache, two macro columns by 4 rows, one row a bank. Each bank's tag and
@@ -437,6 +552,12 @@ The first synthesis and the trial placement set these figures, and runs/ records
 - Pins: ``rx_*`` west, ``host_*`` east, ``ats_*`` and ``axil_*`` north, clocks, resets and scan
   south with the clock pins at the centre. Signals use M1 to M7, and M8 and M9 carry power.
 - Power: M1 followpins, M5 and M6 straps, M8 and M9 mesh, with the block supply pins on M9.
+- Macro clocks: the tree builder would give each macro's clock gate a branch of its own, late
+  against the registers around it. The gate's clock pin is therefore taken off the tree before
+  it is built and hung afterwards on the branch nearby whose arrival, with the gate's delay,
+  comes nearest the mean arrival of those registers less a 5 ps lead. The gate sits at the
+  macro's clock pin, and its drive is chosen for that delay. Release 1.0.1 hung a buffer there
+  in the same way.
 
 RTL freeze
 ----------
