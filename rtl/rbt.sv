@@ -150,6 +150,7 @@ module rbt
   rbt_region u_region (
     .clk           (clk_root),
     .rst           (rst_core),
+    .scan_en       (scan_en),
     .desc_valid    (desc_valid),
     .desc          (desc),
     .desc_ready    (desc_region_ready),

@@ -9,6 +9,7 @@ module rbt_cache_bank
 
   // LOOKUP
   output logic                lookup_ready,      // from flops, for the take decision
+  input  logic                lookup_offer,      // a piece of this bank waits to be taken
   input  logic                lookup_valid,
   input  logic [VPN_W-1:0]    lookup_vpn,
   input  logic [PASID_W-1:0]  lookup_pasid,
@@ -111,9 +112,21 @@ module rbt_cache_bank
   assign ram_ce = (fill_write_q && !fill_drop) || op_walk || fill_read_q || op_lookup;
   assign data_ce = (fill_write_q && !fill_drop) || fill_read_q || op_lookup;
 
+  // The macros' clock gates open for a piece offered to the bank, taken or
+  // not, and for every fill and walk cycle. The take itself depends on every
+  // bank's state, so it is left out of the enables to keep them to flops and
+  // a few gates.
+  logic tag_clk_en;
+  logic data_clk_en;
+
+  assign tag_clk_en = lookup_offer || fill_read_q || fill_write_q || walk_read;
+  assign data_clk_en = lookup_offer || fill_read_q || fill_write_q;
+
   rbt_sram_64x256 u_tag_ram (
-    .clk   (clk),
-    .ce    (ram_ce),
+    .clk     (clk),
+    .clk_en  (tag_clk_en),
+    .test_en (scan_en),
+    .ce      (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),
     .wdata (tag_wdata),
@@ -121,8 +134,10 @@ module rbt_cache_bank
   );
 
   rbt_sram_64x256 u_data_ram (
-    .clk   (clk),
-    .ce    (data_ce),
+    .clk     (clk),
+    .clk_en  (data_clk_en),
+    .test_en (scan_en),
+    .ce      (data_ce),
     .we    (ram_we),
     .addr  (ram_addr),
     .wdata (data_wdata),

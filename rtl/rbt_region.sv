@@ -4,6 +4,7 @@ module rbt_region
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         desc_valid,
   input  desc_t        desc,
   output logic         desc_ready,
@@ -58,16 +59,27 @@ module rbt_region
     end
   end
 
+  // Each macro's clock gate opens for exactly its accesses. The receive port
+  // offers a descriptor only with this unit ready, so desc_valid is the lookup,
+  // and every term comes from flops through a few gates. The clear flag is set
+  // in the first reset cycle, so the gates are open in the first cycle after
+  // reset, which clears rows 0, 256, 512 and 768.
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic ce;
+    logic clk_en;
 
     assign ce = clear_busy
               | (prog_issue & (prog_index[9:8] == 2'(m)))
               | (lookup & (desc.key[9:8] == 2'(m)));
+    assign clk_en = clear_busy
+                  | (prog_issue & (prog_index[9:8] == 2'(m)))
+                  | (desc_valid & (desc.key[9:8] == 2'(m)));
 
     rbt_sram_256x128 u_table (
-      .clk   (clk),
-      .ce    (ce),
+      .clk     (clk),
+      .clk_en  (clk_en),
+      .test_en (scan_en),
+      .ce      (ce),
       .we    (ram_we),
       .addr  (ram_addr),
       .wdata (ram_wdata),

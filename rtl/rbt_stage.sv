@@ -815,11 +815,15 @@ module rbt_stage
     end
   end
 
+  // The chip enables are flops, so each macro's clock gate takes its chip
+  // enable and opens for exactly its accesses.
   for (genvar g = 0; g < 2; g++) begin : g_group
     for (genvar m = 0; m < 4; m++) begin : g_data
       rbt_sram_256x128 u_data (
-        .clk   (clk),
-        .ce    (data_ce[g]),
+        .clk     (clk),
+        .clk_en  (data_ce[g]),
+        .test_en (scan_en),
+        .ce      (data_ce[g]),
         .we    (data_we[g]),
         .addr  (data_addr[g]),
         .wdata (data_wdata[128*m +: 128]),
@@ -828,8 +832,10 @@ module rbt_stage
     end
 
     rbt_sram_256x64 u_list (
-      .clk   (clk),
-      .ce    (list_ce[g]),
+      .clk     (clk),
+      .clk_en  (list_ce[g]),
+      .test_en (scan_en),
+      .ce      (list_ce[g]),
       .we    (list_we[g]),
       .addr  (list_addr[g]),
       .wdata ({(64 - LINK_W)'(0), list_wdata}),

@@ -98,6 +98,7 @@ module rbt_xlate
 
   // BANK SIGNALS
   logic [BANKS-1:0]              bank_lookup_ready;
+  logic [BANKS-1:0]              bank_lookup_offer;  // opens the bank's macro clocks
   logic [BANKS-1:0]              bank_lookup_valid;
   piece_t                        bank_piece [BANKS];
   logic [BANKS-1:0][NEED_W-1:0]  bank_need;
@@ -212,6 +213,7 @@ module rbt_xlate
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      bank_lookup_offer[b] = (piece_valid[0] && take_bank0 == BANK_W'(b)) || (piece_valid[1] && take_bank1 == BANK_W'(b));
       bank_lookup_valid[b] = (take0 && take_bank0 == BANK_W'(b)) || (take1 && take_bank1 == BANK_W'(b));
       if (take_bank0 == BANK_W'(b)) begin
         bank_piece[b] = piece0;
@@ -670,6 +672,7 @@ module rbt_xlate
       .scan_en         (scan_en),
       .clear_all       (clear_all),
       .lookup_ready    (bank_lookup_ready[b]),
+      .lookup_offer    (bank_lookup_offer[b]),
       .lookup_valid    (bank_lookup_valid[b]),
       .lookup_vpn      (bank_piece[b].vpn),
       .lookup_pasid    (bank_piece[b].pasid),
