@@ -16,9 +16,14 @@ lappend layout_dont_use ICGx*DC_ASAP7*
 set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # FLOORPLAN
+# The outline is that of release 1.0, whose frozen netlist was sized at 62%
+# utilization and 1.4:1. The chip top keeps the footprint, pins and macro
+# places, so a smaller netlist keeps the core and fills it less.
 set core_utilization 0.62
 set aspect_ratio 1.4
 set core_margin 1.08
+set core_width 237.168
+set core_height 332.64
 # Sign-off wants every cell within 30 um of a tap along both its wells;
 # taps are placed to reach one micron less.
 set tap_reach 29.0

@@ -26,18 +26,10 @@ set tap [$db findMaster $tap_cell]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 
 # OUTLINE
-# Core width w and height 1.4 w give (cells + macros + taps) / core = 62%;
-# the tap count follows from the rows, so two passes settle it.
-set tap_estimate 0.0
-foreach pass {1 2} {
-  set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $core_utilization}]
-  set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-  set core_height [expr {$core_width * $aspect_ratio}]
-  set rows [expr {$core_height / $row_height}]
-  set tap_estimate [expr {$rows * (ceil($core_width / (4.0 * $tap_reach)) + 1) * $tap_area}]
-}
-set core_width [expr {round($core_width / $macro_step_x) * $macro_step_x}]
-set core_height [expr {round($core_height / $macro_step_y) * $macro_step_y}]
+# The core is fixed in the settings. The taps follow from its rows, and the
+# planned utilization is reported against it.
+set rows [expr {$core_height / $row_height}]
+set tap_estimate [expr {$rows * (ceil($core_width / (4.0 * $tap_reach)) + 1) * $tap_area}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "measured cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_estimate]

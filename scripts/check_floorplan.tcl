@@ -54,14 +54,20 @@ set die_height [um [$die dy]]
 set ratio [expr {$die_height / $die_width}]
 rule outline [expr {abs($ratio - 1.4) <= 0.01 && $aspect_ratio == 1.4}] \
   [format "%.3f x %.3f um, height over width %.3f, setting %s" $die_width $die_height $ratio $aspect_ratio]
+# The core is release 1.0's, sized at 62% for its netlist, and stays fixed.
+set core_ok [expr {abs([um [$core dx]] - $core_width) < 0.001 && abs([um [$core dy]] - $core_height) < 0.001
+                   && abs($die_width - $core_width - 2 * $core_margin) < 0.001}]
+rule fixed_outline $core_ok \
+  [format "core %.3f x %.3f um, setting %.3f x %.3f um" [um [$core dx]] [um [$core dy]] $core_width $core_height]
 set figures [area_figures]
 set utilization [dict get $figures utilization_pct]
-# Placement may add 4 points to the 62% sizing. The tree, the repair behind it
-# and the hold buffers of the routed design may take it to the 70% that the
+# A smaller netlist fills the fixed core less, so there is no floor. Placement
+# may add 4 points to the 62% sizing, and the tree, the repair behind it and
+# the hold buffers of the routed design may take it to the 70% that the
 # channels are sized for, and no further.
 set utilization_ceiling [expr {[string match *routed* $stage] ? 70.0 : 66.0}]
-rule utilization [expr {$core_utilization == 0.62 && $utilization >= 61.5 && $utilization <= $utilization_ceiling}] \
-  "$utilization% of the core (sized at 62%, at most $utilization_ceiling%), setting $core_utilization"
+rule utilization [expr {$core_utilization == 0.62 && $utilization <= $utilization_ceiling}] \
+  "$utilization% of the fixed core (sized at 62% for release 1.0, at most $utilization_ceiling%), setting $core_utilization"
 set slvt [dict get $figures slvt_pct]
 rule slvt_share [expr {$slvt <= 35.0}] "$slvt% of [dict get $figures cells] cells, limit 35%"
 
