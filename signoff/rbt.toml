@@ -58,6 +58,62 @@ reason = "in shift mode the reset synchronizers are part of the chains and the p
 [power]
 workload = "test=workload"
 
+# GOALS OF RELEASE 1.1
+# Power and area recovery on the 1.0 outline. The 66 mW are the 3 mW that the
+# specification adds to each of the 22 macros, so the macros' own Liberty
+# power is what lies above them in macro_power_mw.
+[[goal]]
+figure = "power_mw"
+max = 116
+
+[[goal]]
+figure = "macro_own_power_mw"
+value = "macro_power_mw - 66.0"
+max = 10
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 40
+
+[[goal]]
+figure = "cell_area_um2"
+max = 20000
+
+# Margins of release 1.0.1 kept, less 5 ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0086
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0042
+
+# Bench figures of release 1.0.1, none worse
+[[goal]]
+figure = "bench_rx_beats_per_kcycle"
+min = 970
+
+[[goal]]
+figure = "bench_hit_pieces_per_kcycle"
+min = 2000
+
+[[goal]]
+figure = "bench_random_page_pieces_per_kcycle"
+min = 2000
+
+[[goal]]
+figure = "bench_sustained_hit_pieces_per_kcycle"
+min = 500
+
+[[goal]]
+figure = "bench_lane_host_beats_per_kcycle"
+min = 500
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 12
+
 # PORTS THAT THE SPECIFICATION'S TABLE LEAVES OUT
 # The reset pins and forwarded clocks need a driver and a load, and the
 # functional ports are held to a budget against scan_clk in shift mode.
