@@ -434,11 +434,16 @@ a few gates, so that it is known early in the cycle.
 - The enable is latched while the clock is low, so it must settle before the rising edge at
   the gate, which the flow places ahead of the macro's arrival by the gate's own delay (see
   Floorplan). At SS the budget for the enable's logic and wire is the period, 666.7 ps, less
-  the setup uncertainty (20 ps), the gate's enable setup (about 60 ps), the launching
-  register's clock-to-output (about 50 ps) and the gate's lead on the launching registers (the
-  gate's delay, 40 to 80 ps, and the macro's 5 ps lead): about 450 ps. The longest enable,
-  the cache's, is a compare of the piece queue's count and two VPN bits and an OR of four
-  terms.
+  the setup uncertainty (20 ps), the gate's enable setup (69 ps RVT, 52 ps LVT), the
+  launching register's clock-to-output (75 ps RVT, 58 ps LVT), the gate's delay into the
+  macro pin (about 80 ps) and the macro's 5 ps lead: 404 ps with RVT cells and 462 ps with
+  LVT. Sign-off's 5% derate takes about 40 ps of that, and a launching register that arrives
+  30 ps after the gate's neighbours another 30, which leaves 334 to 392 ps. The longest
+  enable, the cache's, starts at the piece queue in the west strip: a compare of the queue's
+  count, two VPN bits from its head entries, a bank decode and an OR of four terms, with the
+  wire to the cache columns. Its slack is reported after the tree and after routing. If it
+  were short, the enable would be registered a cycle ahead from the first three queue
+  entries and the fill and walk flags.
 - The take of a piece depends on the state of every bank, so the cache enable leaves it out
   and opens for a piece that waits. In the workload a piece is taken in the cycle it is
   offered, so the gate opens about as often as the macro is read.
@@ -464,12 +469,20 @@ piece-list side, region programming, control registers and counters, the ATS que
 invalidation control, and then the wide data registers that hold while not valid.
 
 - A group is gated only where its enable is a flop or a shallow function of flops. A gate's
-  enable must settle about 45 ps before its registers' D pins would, because the gate's
-  setup is longer and its clock arrives ahead of its registers.
+  enable must settle earlier than its registers' D pins would by the difference of the
+  setups (23 to 34 ps at SS, SLVT to RVT) plus the gate's lead on its registers, which is at
+  least its own delay (36 to 73 ps for 16 registers): 59 to 107 ps in all. The synchronous
+  reset is a term of every gated enable and must meet the same margin.
+- The tree builder treats each register gate as a node of the clock tree and balances the
+  registers behind it with the ungated ones, as it did for the 139 gates of release 1.0.1
+  (clk_core insertion 278 to 321 ps at SS, skew 43 ps). The clock report counts the gated
+  registers and the macros with the rest.
 - The miss-entry counters (``u_miss.count_q``) end sign-off's worst setup path of 1.0.1
   (+13.6 ps at SS). Their load decision is made at admission in the same cycle, so they stay
   ungated.
-- The DC variants of the gate stay barred in layout (see Floorplan).
+- The DC variants of the gate (ICGx2p67DC, ICGx4DC, ICGx5p33DC, ICGx6p67DC and ICGx8DC)
+  stay barred in layout, because they ask 20 to 50 ps more enable setup, and the floorplan
+  check fails on any of them in the placed or routed design.
 - Shift mode, resets and the first cycle after each reset behave as before: a gated register
   loads exactly when its enable would have loaded it through the hold mux, every reset term
   is in its group's enable, and ``scan_en`` opens every gate while the chains shift.
@@ -555,8 +568,10 @@ The first synthesis and the trial placement set these figures, and runs/ records
 - Macro clocks: the tree builder would give each macro's clock gate a branch of its own, late
   against the registers around it. The gate's clock pin is therefore taken off the tree before
   it is built and hung afterwards on the branch nearby whose arrival, with the gate's delay,
-  comes nearest the mean arrival of those registers less a 5 ps lead. The gate sits at the
-  macro's clock pin, and its drive is chosen for that delay. Release 1.0.1 hung a buffer there
+  comes nearest the mean arrival of those registers less a 5 ps lead, with the delays taken
+  at SS. The gate sits at the macro's clock pin. Its drive is x4 or x5, whose delay (68 to
+  81 ps at SS) and slew (79 to 113 ps) into the 25 fF pin the enable budget allows for, and
+  only the branch is chosen for the arrival. Release 1.0.1 hung a buffer there
   in the same way.
 
 RTL freeze

@@ -68,6 +68,14 @@ set utilization [dict get $figures utilization_pct]
 set utilization_ceiling [expr {[string match *routed* $stage] ? 70.0 : 66.0}]
 rule utilization [expr {$core_utilization == 0.62 && $utilization <= $utilization_ceiling}] \
   "$utilization% of the fixed core (sized at 62% for release 1.0, at most $utilization_ceiling%), setting $core_utilization"
+set dc_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICGx*DC_* [[$inst getMaster] getName]]} {
+    lappend dc_gates [$inst getName]
+  }
+}
+rule no_dc_gates [expr {[llength $dc_gates] == 0}] \
+  "[llength $dc_gates] DC clock gates[expr {[llength $dc_gates] ? ", such as [lindex $dc_gates 0]" : ""}]"
 set slvt [dict get $figures slvt_pct]
 rule slvt_share [expr {$slvt <= 35.0}] "$slvt% of [dict get $figures cells] cells, limit 35%"
 
