@@ -66,7 +66,8 @@ $(eval $(call layout_stage,5_1_global_route,$(BUILD)/4_3_shift_hold.odb,flow/glo
 $(eval $(call layout_stage,5_2_detail_route,$(BUILD)/5_1_global_route.odb,flow/detail_route.tcl))
 $(eval $(call layout_stage,5_3_eco_shift,$(BUILD)/5_2_detail_route.odb,flow/eco.tcl,flow/slvt.tcl $(SHIFT_SDC)))
 $(eval $(call layout_stage,5_4_eco_func,$(BUILD)/5_3_eco_shift.odb,flow/eco.tcl,flow/slvt.tcl))
-$(eval $(call layout_stage,6_finish,$(BUILD)/5_4_eco_func.odb,flow/finish.tcl))
+$(eval $(call layout_stage,5_5_vt_swap,$(BUILD)/5_4_eco_func.odb,flow/vt_swap.tcl))
+$(eval $(call layout_stage,6_finish,$(BUILD)/5_5_vt_swap.odb,flow/finish.tcl))
 
 floorplan: $(BUILD)/2_5_pdn.odb
 place: $(BUILD)/3_3_place.odb
