@@ -79,21 +79,38 @@ set slvt_share_limit 0.34
 
 # CLOCK TREE TRIAL
 # SLVT buffers of the BUFx12 class and up keep the far branches within the
-# insertion cap; the clock leaves M4 to the signals. Each macro clock pin
-# gets a buffer of its own on a nearby tree branch, chosen so that the pin is
-# reached this much before the mean register (ps), counting the branch wire
-# at so many ps per um.
+# insertion cap; the clock leaves M4 to the signals.
 set cts_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_max_skew 40
 set cts_max_slew 60
 set cts_wire_layer M5
 set cts_layers M5-M7
+
+# Each macro's clock gate hangs on a tree branch chosen so that the macro's
+# clock pin is reached this much before the mean register around it (ps),
+# within the reach (um). Other branches are ranked counting their wire at so
+# many ps per um, and the best few are tried in the timer.
 set macro_clock_lead 5
-set macro_clock_buffer BUFx6f_ASAP7_75t_SL
 set macro_clock_reach 40.0
 set macro_clock_tolerance 10.0
 set macro_clock_wire 0.3
+set macro_gate_trials 8
+# Gate cells that the trial may choose from. Sign-off holds clock pins to
+# 60 ps of slew at TT, and these cells' slew at TT is 0.62 to 0.66 of their
+# slew at SS, so the macro's clock pin may take 85 ps at SS. On a 25 fF macro
+# pin that leaves ICGx3 to ICGx5 in LVT and ICGx4 and ICGx5 in RVT. SLVT
+# gates are left out: release 1.1 may hold no more SLVT cells than release
+# 1.0.1, repair settles that count only after this stage, and LVT gates reach
+# the targets.
+set macro_gate_cells {
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
+set macro_gate_slew 85
+# Choices that land within this much of the best (ps) are judged by the time
+# that they leave the gate's enable.
+set macro_gate_window 3.0
 
 # REPAIR
 # Setup aims a little past zero for the wires still to come; hold keeps a
