@@ -261,12 +261,23 @@ module rbt_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_count != 2'd0) begin
-      queue_mem[queue_tail] <= push0;
-    end
-    if (push_count == 2'd2) begin
-      queue_mem[queue_tail_second] <= push1;
+  // One gate per entry, opened by a push to it. The first push of a cycle goes to the tail.
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    logic store;
+    logic store_clk;
+
+    assign store = ((push_count != 2'd0) && (queue_tail == QUEUE_W'(i)))
+                 | ((push_count == 2'd2) && (queue_tail_second == QUEUE_W'(i)));
+
+    rbt_clock_gate u_gate (
+      .clk       (clk),
+      .en        (store),
+      .test_en   (scan_en),
+      .clk_gated (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      queue_mem[i] <= (queue_tail == QUEUE_W'(i)) ? push0 : push1;
     end
   end
 
@@ -343,9 +354,11 @@ module rbt_stage
     rbt_stage_free u_free (
       .clk           (clk),
       .rst           (rst),
+      .scan_en       (scan_en),
       .release_valid (release_valid && release_slot[8] == 1'(g)),
       .release_row   (release_slot[7:0]),
       .take          (free_take[g]),
+      .take_possible (park_want),
       .avail         (free_avail[g]),
       .row           (free_row[g])
     );
@@ -579,7 +592,18 @@ module rbt_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Engine registers load only while a piece is in the engine, or in the cycle that takes
+  // the first read of a piece.
+  logic engine_clk;
+
+  rbt_clock_gate u_engine_gate (
+    .clk       (clk),
+    .en        (engine_busy | eng_first),
+    .test_en   (scan_en),
+    .clk_gated (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
     if (eng_state == ENG_LOAD) begin
       eng_slot <= list_head[eng_index];
       eng_field <= head_field[eng_index];
@@ -609,6 +633,9 @@ module rbt_stage
     end else begin
       release_valid <= read_go;
     end
+  end
+
+  always_ff @(posedge engine_clk) begin
     if (read_go) begin
       release_slot <= read_slot;
     end
@@ -684,8 +711,22 @@ module rbt_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < TOTAL; i++) begin
+  // Head and tail of each list behind one gate, opened by a park of the entry or by the
+  // end of its piece in the engine.
+  for (genvar i = 0; i < TOTAL; i++) begin : g_list
+    logic parks_here;
+    logic list_clk;
+
+    assign parks_here = park_go & result_entry[i];
+
+    rbt_clock_gate u_gate (
+      .clk       (clk),
+      .en        (parks_here | head_from_read[i]),
+      .test_en   (scan_en),
+      .clk_gated (list_clk)
+    );
+
+    always_ff @(posedge list_clk) begin
       if (head_from_park[i]) begin
         list_head[i] <= park_slot;
         head_field[i] <= park_field;
@@ -693,28 +734,44 @@ module rbt_stage
         list_head[i] <= link_next;
         head_field[i] <= link_field;
       end
-      if (park_go && result_entry[i]) begin
+      if (parks_here) begin
         list_tail[i] <= park_slot;
       end
     end
   end
 
   // COMMANDS
+  logic cmd_take;
+  logic mode_clk;
+
+  assign cmd_take = cmd_valid & cmd_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_ready <= 1'b0;
+    end else begin
+      cmd_ready <= 1'b1;
+    end
+  end
+
+  rbt_clock_gate u_mode_gate (
+    .clk       (clk),
+    .en        (rst | cmd_take),
+    .test_en   (scan_en),
+    .clk_gated (mode_clk)
+  );
+
+  always_ff @(posedge mode_clk) begin
+    if (rst) begin
       for (int i = 0; i < TOTAL; i++) begin
         mode[i] <= MODE_WAIT;
       end
     end else begin
-      cmd_ready <= 1'b1;
-      if (cmd_valid && cmd_ready) begin
-        case (cmd.op)
-          CMD_REPLAY: mode[index_of(cmd.bank, cmd.entry)] <= MODE_REPLAY;
-          CMD_CANCEL: mode[index_of(cmd.bank, cmd.entry)] <= MODE_CANCEL;
-          default: mode[index_of(cmd.bank, cmd.entry)] <= MODE_WAIT;
-        endcase
-      end
+      case (cmd.op)
+        CMD_REPLAY: mode[index_of(cmd.bank, cmd.entry)] <= MODE_REPLAY;
+        CMD_CANCEL: mode[index_of(cmd.bank, cmd.entry)] <= MODE_CANCEL;
+        default: mode[index_of(cmd.bank, cmd.entry)] <= MODE_WAIT;
+      endcase
     end
   end
 
@@ -778,6 +835,28 @@ module rbt_stage
       end
       data_we[g] <= parks_data;
       list_we[g] <= parks_link;
+    end
+  end
+
+  // Addresses and write data load only for a park or a read, so their gate opens for
+  // either request before the conflict between them is settled.
+  logic access_clk;
+
+  rbt_clock_gate u_access_gate (
+    .clk       (clk),
+    .en        (park_want | read_want),
+    .test_en   (scan_en),
+    .clk_gated (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    for (int g = 0; g < 2; g++) begin
+      logic parks_data;
+      logic parks_link;
+      logic reads;
+      parks_data = park_go && park_group == 1'(g);
+      parks_link = park_go && park_link && park_tail[8] == 1'(g);
+      reads = read_go && read_slot[8] == 1'(g);
       if (parks_data) begin
         data_addr[g] <= park_slot[7:0];
       end else if (reads) begin
@@ -794,7 +873,7 @@ module rbt_stage
   // The write data comes from the buffer entry of the parked beat. The entry is free from the
   // park on, but its credit reaches the splitter only after the macro has taken the data, so
   // it is not written again before that.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (park_go) begin
       park_entry <= east_head;
     end
@@ -809,7 +888,7 @@ module rbt_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (park_go) begin
       list_wdata <= {park_slot, park_field};
     end

@@ -2,9 +2,11 @@
 module rbt_stage_free (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  logic       release_valid,
   input  logic [7:0] release_row,
   input  logic       take,
+  input  logic       take_possible,              // from flops, 1 in every cycle with a take
   output logic       avail,
   output logic [7:0] row
 );
@@ -61,8 +63,19 @@ module rbt_stage_free (
   assign found = pick_valid & (|word);
   assign push = found & ((count != 3'(DEPTH)) | take);
 
-  // MAP
-  always_ff @(posedge clk) begin
+  // MAP AND ROW QUEUE STORE
+  // The gate opens for a possible push, a release and the reset. The push itself waits on
+  // the bit search, so its enable would come late.
+  logic store_clk;
+
+  rbt_clock_gate u_gate (
+    .clk       (clk),
+    .en        (rst | release_valid | (pick_valid & ((count != 3'(DEPTH)) | take_possible))),
+    .test_en   (scan_en),
+    .clk_gated (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     if (rst) begin
       map <= '1;
     end else begin
@@ -88,7 +101,7 @@ module rbt_stage_free (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge store_clk) begin
     if (push) begin
       queue[tail] <= {pick_word, pick_bit};
     end
