@@ -7,6 +7,7 @@ module rbt_ats
   input  logic                 rst,
   input  logic                 rst_q,
   input  logic                 q_tick,
+  input  logic                 scan_en,
 
   // ATS PORT, clk_q
   output logic                 ats_req_valid,
@@ -74,6 +75,7 @@ module rbt_ats
     .clk_q          (clk_q),
     .rst            (rst),
     .rst_q          (q_hold),
+    .scan_en        (scan_en),
     .ats_req_valid  (ats_req_valid),
     .ats_req_ready  (ats_req_ready),
     .ats_req_data   (ats_req_data),
@@ -117,10 +119,17 @@ module rbt_ats
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cpl_pop) begin
-      cpl <= cpl_head;
-    end
+  logic cpl_clk;
+
+  rbt_clock_gate u_cpl_gate (
+    .clk       (clk),
+    .en        (cpl_pop),
+    .test_en   (scan_en),
+    .clk_gated (cpl_clk)
+  );
+
+  always_ff @(posedge cpl_clk) begin
+    cpl <= cpl_head;
   end
 
   // REQUEST HOLD
@@ -139,10 +148,17 @@ module rbt_ats
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_valid & req_ready) begin
-      req_hold <= req;
-    end
+  logic req_clk;
+
+  rbt_clock_gate u_req_gate (
+    .clk       (clk),
+    .en        (req_valid & req_ready),
+    .test_en   (scan_en),
+    .clk_gated (req_clk)
+  );
+
+  always_ff @(posedge req_clk) begin
+    req_hold <= req;
   end
 
   // ACKNOWLEDGE QUEUE
@@ -177,10 +193,17 @@ module rbt_ats
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ack_push) begin
-      ack_mem[ack_wr[0]] <= ack_tag;
-    end
+  logic ack_clk;
+
+  rbt_clock_gate u_ack_gate (
+    .clk       (clk),
+    .en        (ack_push),
+    .test_en   (scan_en),
+    .clk_gated (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
+    ack_mem[ack_wr[0]] <= ack_tag;
   end
 
   // OUTBOUND HANDOFF
@@ -197,6 +220,7 @@ module rbt_ats
     .rst        (rst),
     .rst_q      (rst_q),
     .q_tick     (q_tick),
+    .scan_en    (scan_en),
     .head_valid (inv_head_valid),
     .head_tag   (inv_head_tag),
     .head_pasid (inv_head_pasid),

@@ -6,6 +6,7 @@ module rbt_ats_inv
   input  logic                 rst,
   input  logic                 rst_q,
   input  logic                 q_tick,
+  input  logic                 scan_en,
 
   // INVALIDATION QUEUE HEAD, clk_q
   input  logic                 head_valid,
@@ -169,7 +170,19 @@ module rbt_ats_inv
   // RECORD
   // A q reset may have dropped queued invalidations, so an invalidation in
   // progress widens to every page, and every piece of its epoch is cancelled.
-  always_ff @(posedge clk) begin
+  logic record_load;
+  logic record_clk;
+
+  assign record_load = rst | start_internal | head_pop | (rst_q & inv_active) | (state == INV_LOAD);
+
+  rbt_clock_gate u_record_gate (
+    .clk       (clk),
+    .en        (record_load),
+    .test_en   (scan_en),
+    .clk_gated (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (rst) begin
       vpn_first <= '0;
       vpn_last <= '0;
@@ -196,7 +209,7 @@ module rbt_ats_inv
       vpn_first <= '0;
       vpn_last <= '1;
       any_pasid <= 1'b1;
-    end else if (state == INV_LOAD) begin
+    end else begin
       vpn_first <= vpn_first & ~size_mask;
       vpn_last <= vpn_first | size_mask;
     end

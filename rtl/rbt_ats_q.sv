@@ -5,6 +5,7 @@ module rbt_ats_q
   input  logic                 clk_q,
   input  logic                 rst,
   input  logic                 rst_q,
+  input  logic                 scan_en,
 
   // PORT
   output logic                 ats_req_valid,
@@ -107,9 +108,18 @@ module rbt_ats_q
     end
   end
 
-  always_ff @(posedge clk_q) begin
-    if (in_completion) begin
-      cpl_mem[cpl_wr[CPL_PTR_W-2:0]] <= cpl_in;
+  for (genvar i = 0; i < CPL_DEPTH; i++) begin : g_cpl
+    logic store_clk;
+
+    rbt_clock_gate u_gate (
+      .clk       (clk_q),
+      .en        (in_completion && cpl_wr[CPL_PTR_W-2:0] == (CPL_PTR_W-1)'(i)),
+      .test_en   (scan_en),
+      .clk_gated (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      cpl_mem[i] <= cpl_in;
     end
   end
 
@@ -142,9 +152,18 @@ module rbt_ats_q
     end
   end
 
-  always_ff @(posedge clk_q) begin
-    if (in_invalidation) begin
-      inv_mem[inv_wr[INV_PTR_W-2:0]] <= inv_in;
+  for (genvar i = 0; i < INV_DEPTH; i++) begin : g_inv
+    logic store_clk;
+
+    rbt_clock_gate u_gate (
+      .clk       (clk_q),
+      .en        (in_invalidation && inv_wr[INV_PTR_W-2:0] == (INV_PTR_W-1)'(i)),
+      .test_en   (scan_en),
+      .clk_gated (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      inv_mem[i] <= inv_in;
     end
   end
 
@@ -201,9 +220,18 @@ module rbt_ats_q
   // The free slot is written at every edge and out_push only moves the
   // pointer, and both sources are kept with a flag that picks one at the
   // output. This keeps the core-side choice off the wide enables.
-  always_ff @(posedge clk_q) begin
-    if (out_room) begin
-      out_mem[out_wr[0]] <= {out_push_ack, out_push_tag, out_push_req};
+  for (genvar i = 0; i < 2; i++) begin : g_out
+    logic store_clk;
+
+    rbt_clock_gate u_gate (
+      .clk       (clk_q),
+      .en        (out_room && out_wr[0] == 1'(i)),
+      .test_en   (scan_en),
+      .clk_gated (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      out_mem[i] <= {out_push_ack, out_push_tag, out_push_req};
     end
   end
 
@@ -245,7 +273,18 @@ module rbt_ats_q
     end
   end
 
-  always_ff @(posedge clk_q) begin
+  // The load waits on the port's ready, so the gate opens for any waiting message
+  // and the ready still picks.
+  logic out_clk;
+
+  rbt_clock_gate u_out_gate (
+    .clk       (clk_q),
+    .en        (out_head_valid),
+    .test_en   (scan_en),
+    .clk_gated (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (out_load) begin
       out_data <= out_encoded;
     end

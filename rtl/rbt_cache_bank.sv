@@ -330,12 +330,21 @@ module rbt_cache_bank
 
   // VALID UPDATE
   // A fill write sets its victim in its own set, a walk clear takes ways out of the set
-  // that it compared. Both are decoded per set, so they may fall in one cycle.
+  // that it compared. Both are decoded per set, so they may fall in one cycle. The gate
+  // opens for every fill write, dropped or not, which keeps fill_drop off its enable.
   logic fill_set_valid;
+  logic valid_clk;
 
   assign fill_set_valid = fill_write_q && !fill_drop;
 
-  always_ff @(posedge clk) begin
+  rbt_clock_gate u_valid_gate (
+    .clk       (clk),
+    .en        (rst || clear_all || clear_pending_q || fill_write_q),
+    .test_en   (scan_en),
+    .clk_gated (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (rst || clear_all) begin
       for (int s = 0; s < SETS; s++) begin
         valid_q[s] <= '0;

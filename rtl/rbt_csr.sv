@@ -7,6 +7,7 @@ module rbt_csr
   input  logic                 rst,
   input  logic                 rst_h,
   input  logic                 h_tick,
+  input  logic                 scan_en,
 
   // AXI4-LITE, clk_h
   input  logic                 axil_awvalid,
@@ -64,6 +65,7 @@ module rbt_csr
   rbt_csr_count u_count (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .h_tick      (h_tick),
     .events      (events),
     .count       (count),
@@ -162,7 +164,16 @@ module rbt_csr
   // INDEX AND DATA REGISTERS
   // They are frozen while a row command runs, because they drive the region
   // table directly.
-  always_ff @(posedge clk_h) begin
+  logic row_clk;
+
+  rbt_clock_gate u_row_gate (
+    .clk       (clk_h),
+    .en        (rst_h | row_read_done | (write_now & ~row_active)),
+    .test_en   (scan_en),
+    .clk_gated (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (rst_h) begin
       index <= '0;
       for (int i = 0; i < 4; i++) begin
@@ -172,7 +183,7 @@ module rbt_csr
       for (int i = 0; i < 4; i++) begin
         data[i] <= prog_rdata[32*i +: 32];
       end
-    end else if (write_now & ~row_active) begin
+    end else begin
       if (aw_word == A_REGION_INDEX) begin
         index <= (index & ~w_mask[9:0]) | (w_data[9:0] & w_mask[9:0]);
       end
@@ -256,16 +267,31 @@ module rbt_csr
       ar_have <= 1'b0;
       axil_arready <= 1'b0;
       axil_rvalid <= 1'b0;
-      axil_rdata <= '0;
     end else begin
       ar_have <= ar_have_next;
       axil_arready <= ~ar_have_next;
       if (read_now) begin
         axil_rvalid <= 1'b1;
-        axil_rdata <= read_value;
       end else if (axil_rready) begin
         axil_rvalid <= 1'b0;
       end
+    end
+  end
+
+  logic read_clk;
+
+  rbt_clock_gate u_read_gate (
+    .clk       (clk_h),
+    .en        (rst_h | read_now),
+    .test_en   (scan_en),
+    .clk_gated (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst_h) begin
+      axil_rdata <= '0;
+    end else begin
+      axil_rdata <= read_value;
     end
   end
 

@@ -4,6 +4,7 @@ module rbt_csr_count
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 h_tick,
   input  event_t               events,
   output logic [11:0][31:0]     count,
@@ -37,9 +38,18 @@ module rbt_csr_count
   assign step[10] = {1'b0, seen.host_drop};
   assign step[11] = {1'b0, seen.host_write};
 
-  // COUNTERS
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 12; i++) begin
+  // COUNTERS, each behind its own gate
+  for (genvar i = 0; i < 12; i++) begin : g_count
+    logic count_clk;
+
+    rbt_clock_gate u_gate (
+      .clk       (clk),
+      .en        (rst | (step[i] != 2'd0)),
+      .test_en   (scan_en),
+      .clk_gated (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (rst) begin
         count[i] <= '0;
       end else begin

@@ -349,18 +349,25 @@ module rbt_miss
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cpl_valid && cpl_ready) begin
-      logic [BANK_W-1:0] bank;
-      bank = cpl.tag[ENTRY_W +: BANK_W];
-      cpl_q <= cpl;
-      cpl_current_q <= (32'(bank) < BANKS) && (cpl.tag[ATS_TAG_W-1 -: GEN_W] == generation_q);
-      for (int b = 0; b < BANKS; b++) begin
-        cpl_bank_onehot_q[b] <= bank == BANK_W'(b);
-      end
-      for (int i = 0; i < TOTAL; i++) begin
-        cpl_onehot_q[i] <= (32'(bank) < BANKS) && (INDEX_W'(bank * ENTRIES + cpl.tag[ENTRY_W-1:0]) == INDEX_W'(i));
-      end
+  logic cpl_clk;
+
+  rbt_clock_gate u_cpl_gate (
+    .clk       (clk),
+    .en        (cpl_valid && cpl_ready),
+    .test_en   (scan_en),
+    .clk_gated (cpl_clk)
+  );
+
+  always_ff @(posedge cpl_clk) begin
+    logic [BANK_W-1:0] bank;
+    bank = cpl.tag[ENTRY_W +: BANK_W];
+    cpl_q <= cpl;
+    cpl_current_q <= (32'(bank) < BANKS) && (cpl.tag[ATS_TAG_W-1 -: GEN_W] == generation_q);
+    for (int b = 0; b < BANKS; b++) begin
+      cpl_bank_onehot_q[b] <= bank == BANK_W'(b);
+    end
+    for (int i = 0; i < TOTAL; i++) begin
+      cpl_onehot_q[i] <= (32'(bank) < BANKS) && (INDEX_W'(bank * ENTRIES + cpl.tag[ENTRY_W-1:0]) == INDEX_W'(i));
     end
   end
 

@@ -129,10 +129,17 @@ module rbt_region
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prog_state == PROG_WAIT) begin
-      prog_rdata <= prog_write ? prog_wdata : rdata[prog_index[9:8]];
-    end
+  logic prog_clk;
+
+  rbt_clock_gate u_prog_gate (
+    .clk       (clk),
+    .en        (prog_state == PROG_WAIT),
+    .test_en   (scan_en),
+    .clk_gated (prog_clk)
+  );
+
+  always_ff @(posedge prog_clk) begin
+    prog_rdata <= prog_write ? prog_wdata : rdata[prog_index[9:8]];
   end
 
   // LOOKUP STAGE 1, row read in flight
@@ -151,14 +158,21 @@ module rbt_region
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup) begin
-      s1_macro <= desc.key[9:8];
-      s1_key <= desc.key[31:10];
-      s1_va <= desc.va;
-      s1_len <= desc.len;
-      s1_pasid <= desc.pasid;
-    end
+  logic s1_clk;
+
+  rbt_clock_gate u_s1_gate (
+    .clk       (clk),
+    .en        (lookup),
+    .test_en   (scan_en),
+    .clk_gated (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_macro <= desc.key[9:8];
+    s1_key <= desc.key[31:10];
+    s1_va <= desc.va;
+    s1_len <= desc.len;
+    s1_pasid <= desc.pasid;
   end
 
   // LOOKUP STAGE 2, row registered
@@ -182,16 +196,23 @@ module rbt_region
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_row <= rdata[s1_macro];
-      s2_va <= s1_va[56:0];
-      s2_end <= {1'b0, s1_va[56:0]} + 58'(s1_len);
-      s2_format_bad <= (s1_len == 13'd0) | (s1_len > 13'd4096) | ~canonical;
-      s2_reserved_bad <= s1_key[21:16] != 6'd0;
-      s2_tag <= s1_key[15:0];
-      s2_pasid <= s1_pasid;
-    end
+  logic s2_clk;
+
+  rbt_clock_gate u_s2_gate (
+    .clk       (clk),
+    .en        (s1_valid),
+    .test_en   (scan_en),
+    .clk_gated (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_row <= rdata[s1_macro];
+    s2_va <= s1_va[56:0];
+    s2_end <= {1'b0, s1_va[56:0]} + 58'(s1_len);
+    s2_format_bad <= (s1_len == 13'd0) | (s1_len > 13'd4096) | ~canonical;
+    s2_reserved_bad <= s1_key[21:16] != 6'd0;
+    s2_tag <= s1_key[15:0];
+    s2_pasid <= s1_pasid;
   end
 
   // CHECKS

@@ -76,6 +76,7 @@ module rbt_ats_tb;
     .rst           (rst),
     .rst_q         (rst_q),
     .q_tick        (q_tick),
+    .scan_en       (1'b0),
     .ats_req_valid (ats_req_valid),
     .ats_req_ready (ats_req_ready),
     .ats_req_data  (ats_req_data),

@@ -76,6 +76,7 @@ module rbt_csr_tb;
     .rst          (rst),
     .rst_h        (rst_h),
     .h_tick       (h_tick),
+    .scan_en      (1'b0),
     .axil_awvalid (axil_awvalid),
     .axil_awready (axil_awready),
     .axil_awaddr  (axil_awaddr),

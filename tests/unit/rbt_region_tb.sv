@@ -16,6 +16,7 @@ module rbt_region_tb;
   // DUT
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         scan_en = 1'b0;
   logic         desc_valid = 1'b0;
   desc_t        desc = '0;
   logic         desc_ready;
