@@ -292,12 +292,21 @@ module rbt_fmt
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic entry_page_clk;
+
+  rbt_clock_gate u_entry_page_gate (
+    .clk       (clk),
+    .en        (capture | relabel),
+    .test_en   (scan_en),
+    .clk_gated (entry_page_clk)
+  );
+
+  always_ff @(posedge entry_page_clk) begin
     if (capture) begin
       entry_vpn <= in_beat.vpn;
       entry_pasid <= in_beat.pasid;
       entry_epoch <= in_beat.epoch;
-    end else if (relabel) begin
+    end else begin
       entry_epoch <= ~inv_epoch_q;
     end
   end
@@ -318,12 +327,21 @@ module rbt_fmt
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic gear_page_clk;
+
+  rbt_clock_gate u_gear_page_gate (
+    .clk       (clk),
+    .en        (move_first | relabel),
+    .test_en   (scan_en),
+    .clk_gated (gear_page_clk)
+  );
+
+  always_ff @(posedge gear_page_clk) begin
     if (move_first) begin
       gear_vpn <= entry_vpn;
       gear_pasid <= entry_pasid;
       gear_epoch <= relabel ? ~inv_epoch_q : entry_epoch;
-    end else if (relabel) begin
+    end else begin
       gear_epoch <= ~inv_epoch_q;
     end
   end
@@ -416,22 +434,29 @@ module rbt_fmt
     gear_high <= head.data;
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      gear_eop <= head.last;
-      if (!odd) begin
-        gear_low_be <= head.be;
-        gear_high_be <= '0;
-      end else begin
-        gear_high_be <= head.be;
-      end
-      if (!odd || !half) begin
-        gear_addr <= {head.ppn, head.chunk[5:1]};
-        gear_sop <= head.first;
-      end
-      if (odd && !half) begin
-        gear_low_be <= '0;
-      end
+  logic write_clk;
+
+  rbt_clock_gate u_write_gate (
+    .clk       (clk),
+    .en        (write),
+    .test_en   (scan_en),
+    .clk_gated (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    gear_eop <= head.last;
+    if (!odd) begin
+      gear_low_be <= head.be;
+      gear_high_be <= '0;
+    end else begin
+      gear_high_be <= head.be;
+    end
+    if (!odd || !half) begin
+      gear_addr <= {head.ppn, head.chunk[5:1]};
+      gear_sop <= head.first;
+    end
+    if (odd && !half) begin
+      gear_low_be <= '0;
     end
   end
 

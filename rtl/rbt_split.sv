@@ -149,13 +149,20 @@ module rbt_split
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      fresh_shift <= offset[5:0];
-      fresh_chunk <= offset[11:6];
-      fresh_total <= total;
-      fresh_crosses <= crosses;
-    end
+  logic fresh_clk;
+
+  rbt_clock_gate u_fresh_gate (
+    .clk       (clk),
+    .en        (accept),
+    .test_en   (scan_en),
+    .clk_gated (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk) begin
+    fresh_shift <= offset[5:0];
+    fresh_chunk <= offset[11:6];
+    fresh_total <= total;
+    fresh_crosses <= crosses;
   end
 
   assign end_pos = {7'd0, fresh_shift} + fresh_total - 13'd1;
@@ -176,7 +183,16 @@ module rbt_split
 
   assign desc_ready = (piece_count <= 4'(PIECES - 2)) & (write_count + 4'(fresh_valid) < 4'(WRITES));
 
-  always_ff @(posedge clk) begin
+  logic writes_clk;
+
+  rbt_clock_gate u_writes_gate (
+    .clk       (clk),
+    .en        (write_done | fresh_valid),
+    .test_en   (scan_en),
+    .clk_gated (writes_clk)
+  );
+
+  always_ff @(posedge writes_clk) begin
     for (int i = 0; i < WRITES; i++) begin
       if (write_done) begin
         if (fresh_valid & (write_count == 4'(i + 1))) begin
