@@ -872,8 +872,9 @@ module rbt_stage
 
   // The write data comes from the buffer entry of the parked beat. The entry is free from the
   // park on, but its credit reaches the splitter only after the macro has taken the data, so
-  // it is not written again before that.
-  always_ff @(posedge access_clk) begin
+  // it is not written again before that. The entry select stays on the ungated clock,
+  // because the gate's delay on its launch would lengthen the path into the staging macros.
+  always_ff @(posedge clk) begin
     if (park_go) begin
       park_entry <= east_head;
     end
