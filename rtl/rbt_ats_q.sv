@@ -78,7 +78,7 @@ module rbt_ats_q
   end
 
   // COMPLETION QUEUE
-  ats_cpl_t             cpl_mem [CPL_DEPTH];
+  ats_cpl_t [CPL_DEPTH-1:0] cpl_mem;            // packed, the entries have clocks of their own
   logic [CPL_PTR_W-1:0] cpl_wr;
   logic [CPL_PTR_W-1:0] cpl_rd;
   logic [CPL_PTR_W-1:0] cpl_count;
@@ -124,7 +124,7 @@ module rbt_ats_q
   end
 
   // INVALIDATION QUEUE
-  logic [INV_MSG_W-1:0] inv_mem [INV_DEPTH];
+  logic [INV_DEPTH-1:0][INV_MSG_W-1:0] inv_mem; // packed, as cpl_mem
   logic [INV_PTR_W-1:0] inv_wr;
   logic [INV_PTR_W-1:0] inv_rd;
   logic [INV_PTR_W-1:0] inv_count;
@@ -198,7 +198,7 @@ module rbt_ats_q
   end
 
   // OUTBOUND QUEUE
-  logic [OUT_MSG_W-1:0] out_mem [2];
+  logic [1:0][OUT_MSG_W-1:0] out_mem;           // packed, as cpl_mem
   logic [1:0]           out_wr;
   logic [1:0]           out_rd;
   logic [1:0]           out_count;

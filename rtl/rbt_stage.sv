@@ -193,7 +193,7 @@ module rbt_stage
   // Results are queued as they arrive. The head is kept in its own register with its entry
   // decoded, so that the pairing logic starts from flops. The room leaves space for the two
   // cycles of results that the lanes send before they see it fall.
-  queued_t            queue_mem [QUEUE];
+  queued_t [QUEUE-1:0] queue_mem;               // packed, the entries have clocks of their own
   logic [QUEUE-1:0]   queue_valid;
   logic [QUEUE_W-1:0] queue_head;
   logic [QUEUE_W-1:0] queue_tail;
@@ -338,9 +338,10 @@ module rbt_stage
   // in a register, the fields of every later slot in the list word of the slot before it.
   logic [TOTAL-1:0]  list_busy;                  // list not empty
   logic [TOTAL-1:0]  head_open;                  // head piece still parking
-  logic [SLOT_W-1:0] list_head [TOTAL];
-  field_t            head_field [TOTAL];
-  logic [SLOT_W-1:0] list_tail [TOTAL];
+  // Packed, so no memory is inferred from the per-entry clocks.
+  logic [TOTAL-1:0][SLOT_W-1:0] list_head;
+  field_t [TOTAL-1:0]           head_field;
+  logic [TOTAL-1:0][SLOT_W-1:0] list_tail;
   mode_t             mode [TOTAL];
 
   // FREE SLOTS
