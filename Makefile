@@ -179,6 +179,21 @@ $(HANDOFF)/clock_latency.txt: $(latency_parts)
 	cp $@ $(CLOCK_RECORDS)/clock_latency.txt
 	@cat $@
 
+# HOLD CELLS
+# Hold buffers and delay cells by the path they sit on, against the release
+# 1.1 ceiling. Any database can be counted by naming it (HOLD_DB=...).
+HOLD_DB         ?= $(FINAL)/$(DESIGN).odb
+HOLD_CELL_LIMIT ?= 10000
+
+.PHONY: hold-cells
+hold-cells: $(HOLD_DB) scripts/hold_cells.tcl
+	@mkdir -p $(REPORT) $(LOGS)
+	@rm -f $(REPORT)/hold_cells.txt
+	HOLD_DB=$< HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) HOLD_REPORT=$(REPORT)/hold_cells.txt \
+	  $(PNR_RUN) scripts/hold_cells.tcl > $(LOGS)/hold_cells.log 2>&1 \
+	  || { cat $(REPORT)/hold_cells.txt 2>/dev/null || tail -5 $(LOGS)/hold_cells.log; exit 1; }
+	@cat $(REPORT)/hold_cells.txt
+
 # WORST PATHS
 # Setup at SS and hold at FF on the routed, extracted database, one mode and
 # corner a session: name, mode, corner, max or min, count.
