@@ -57,10 +57,11 @@ $(eval $(call layout_stage,2_3_pins,$(BUILD)/2_2_macros.odb,flow/pins.tcl))
 $(eval $(call layout_stage,2_4_scan_swap,$(BUILD)/2_3_pins.odb,flow/scan_swap.tcl))
 $(eval $(call layout_stage,2_5_pdn,$(BUILD)/2_4_scan_swap.odb,flow/pdn.tcl,flow/taps.tcl))
 $(eval $(call layout_stage,3_1_global_place,$(BUILD)/2_5_pdn.odb,flow/global_place.tcl))
-$(eval $(call layout_stage,3_2_scan_stitch,$(BUILD)/3_1_global_place.odb,flow/scan_stitch.tcl,$(SYNTH_DIR)/synchronizers.txt))
+$(eval $(call layout_stage,3_2_scan_stitch,$(BUILD)/3_1_global_place.odb,flow/scan_stitch.tcl,flow/scan_rules.tcl $(SYNTH_DIR)/synchronizers.txt))
 $(eval $(call layout_stage,3_3_place,$(BUILD)/3_2_scan_stitch.odb,flow/place.tcl))
 $(eval $(call layout_stage,4_cts,$(BUILD)/3_3_place.odb,flow/cts_trial.tcl))
-$(eval $(call layout_stage,4_2_cts_repair,$(BUILD)/4_cts.odb,flow/cts_repair.tcl,flow/slvt.tcl))
+$(eval $(call layout_stage,4_1_scan_order,$(BUILD)/4_cts.odb,flow/scan_order.tcl,flow/scan_rules.tcl $(SYNTH_DIR)/synchronizers.txt))
+$(eval $(call layout_stage,4_2_cts_repair,$(BUILD)/4_1_scan_order.odb,flow/cts_repair.tcl,flow/slvt.tcl))
 $(eval $(call layout_stage,4_3_shift_hold,$(BUILD)/4_2_cts_repair.odb,flow/shift_hold.tcl,$(SHIFT_SDC)))
 $(eval $(call layout_stage,5_1_global_route,$(BUILD)/4_3_shift_hold.odb,flow/global_route.tcl,flow/slvt.tcl))
 $(eval $(call layout_stage,5_2_detail_route,$(BUILD)/5_1_global_route.odb,flow/detail_route.tcl))
@@ -97,17 +98,17 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/def_to_gds.py
 .PHONY: check-floorplan check-floorplan-routed check-route check-clocks
 check: check-floorplan check-floorplan-routed check-route check-clocks
 
-floorplan_check = STAGE=$(1) STAGE_INPUT=$< $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/$(1).log 2>&1 \
+floorplan_check = STAGE=$(1) STAGE_INPUT=$< CHAIN_RECORD=$(2) $(PNR_RUN) scripts/check_floorplan.tcl > $(LOGS)/$(1).log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(LOGS)/$(1).log; exit 1; }
 
 check-floorplan: $(BUILD)/3_3_place.odb
 	@rm -f $(REPORT)/check_floorplan.txt
-	$(call floorplan_check,check_floorplan)
+	$(call floorplan_check,check_floorplan,$(BUILD)/scan_chains_placed.tsv)
 	@grep -c '^PASS' $(REPORT)/check_floorplan.txt | sed 's/^/floorplan rules passed: /'
 
 check-floorplan-routed: $(FINAL)/$(DESIGN).odb
 	@rm -f $(REPORT)/check_floorplan_routed.txt
-	$(call floorplan_check,check_floorplan_routed)
+	$(call floorplan_check,check_floorplan_routed,$(BUILD)/scan_chains.tsv)
 	@cat $(REPORT)/check_floorplan_routed.txt
 
 # An ECO stage that changed nothing passes its input through, routing and all.

@@ -100,6 +100,10 @@ set macro_clock_wire 0.3
 # margin for routing and for flat timing at the top.
 set setup_margin 5
 set hold_margin 10
+# The chains are ordered again behind the tree, by leaf group and clock
+# arrival. Groups whose mean arrivals differ by less than this count as equal,
+# since routing moves the estimated arrivals by more (ps).
+set scan_order_tolerance 2.0
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO ON THE ROUTED DATABASE

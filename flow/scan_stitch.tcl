@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/report_stage.tcl
+source $flow_dir/scan_rules.tcl
 
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -41,51 +42,7 @@ if {[llength $unclocked]} {
   error "scan flops that no functional clock reaches: [llength $unclocked], such as [lrange $unclocked 0 4]"
 }
 
-# SYNCHRONIZER FIRST STAGES
-# A first stage is a flop inside a synchronizer whose D does not come from
-# another flop of the same synchronizer, through buffers and inverters.
-proc driving_flop {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [$driver getMaster]
-    if {[string match SDF* [$master getName]]} {
-      return $driver
-    }
-    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-set first_stages {}
-set sync_file [open $build_dir/synth/synchronizers.txt]
-set synchronizers [lmap line [split [string trim [read $sync_file]] \n] {lindex $line 1}]
-close $sync_file
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set name [string map {\\ {}} [$inst getName]]
-  foreach sync $synchronizers {
-    if {[string first "$sync." $name] != 0} {
-      continue
-    }
-    set driver [driving_flop [[$inst findITerm D] getNet]]
-    if {$driver eq "" || [string first "$sync." [string map {\\ {}} [$driver getName]]] != 0} {
-      dict set first_stages [$inst getName] $sync
-    }
-  }
-}
+set first_stages [synchronizer_first_stages $build_dir/synth/synchronizers.txt]
 puts "synchronizer first stages: [dict size $first_stages]"
 
 # CHAINS PER DOMAIN
@@ -138,19 +95,7 @@ dict for {clock flops} $domains {
     set north [lsort -integer -increasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
     set south [lsort -integer -decreasing -index 2 [lrange $members $half end]]
     set order [lmap entry [concat $north $south] {lindex $entry 0}]
-
-    # A chain must not end on a synchronizer's first stage
-    set end [expr {[llength $order] - 1}]
-    if {[dict exists $first_stages [[lindex $order $end] getName]]} {
-      for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
-        if {![dict exists $first_stages [[lindex $order $index] getName]]} {
-          set keep [lindex $order $index]
-          lset order $index [lindex $order $end]
-          lset order $end $keep
-          break
-        }
-      }
-    }
+    set order [end_off_first_stage $order $first_stages]
     lappend chains [list $clock $order]
   }
 }
@@ -158,50 +103,10 @@ dict for {clock flops} $domains {
 # STITCH
 # scan_in[i] feeds the first SI, each QN feeds the next SI, and the port
 # buffer of scan_out[i] takes the last QN in place of the tie cell.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-proc remove_unread {net} {
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-  }
-  set driver [net_driver $net]
-  odb::dbNet_destroy $net
-  if {$driver ne ""} {
-    remove_unread_inst $driver
-  }
-}
-
-proc remove_unread_inst {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return
-    }
-  }
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach net $inputs {
-    remove_unread $net
-  }
-}
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-set record [open $build_dir/scan_chains.tsv w]
+# The clock tree stage orders the chains again and writes the final record,
+# scan_chains.tsv; this one stays true for the placed design.
+set record [open $build_dir/scan_chains_placed.tsv w]
 puts $record "chain\tposition\tclock\tinstance"
 set index 0
 foreach chain $chains {

@@ -312,7 +312,9 @@ rule signal_wire_layers [expr {![llength $high_nets]}] [expr {$routed_nets ? \
   "$routed_nets routed nets on $wire_layers [lrange $high_nets 0 3]" : "not routed"}]
 
 # SCAN CHAINS
-set chain_file $build_dir/scan_chains.tsv
+# The chains are ordered again behind the clock tree, so the placed design
+# has a record of its own.
+set chain_file $::env(CHAIN_RECORD)
 set chains {}
 if {[file exists $chain_file]} {
   set handle [open $chain_file]
