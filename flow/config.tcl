@@ -104,15 +104,23 @@ set hold_margin 10
 # arrival. Groups whose mean arrivals differ by less than this count as equal,
 # since routing moves the estimated arrivals by more (ps).
 set scan_order_tolerance 2.0
+# Hold repair grows one delay cell through these sizes before it puts another
+# in front of it.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# In shift mode the port-budget helper takes another reference register in
+# the flow than in sign-off, and at FF the flow's came 18 to 19 ps later, so
+# that input hold read that much better. The shift stages time the inputs
+# this much earlier (ps).
+set shift_input_hold_lead 20
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO ON THE ROUTED DATABASE
 # Extracted wires read within a few ps of sign-off. The last repair aims
-# 10 ps past zero so that a rebuild keeps a margin at sign-off. The flow's
-# extraction read hold up to 4 ps better than sign-off's, which the hold
-# margin covers (ps).
+# 10 ps past zero so that a rebuild keeps a margin at sign-off. Hold is
+# repaired below 11 ps: release 1.1 asks +4.2 ps at sign-off, and at FF the
+# flow's extraction read hold up to 6.4 ps better than sign-off's (ps).
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 11
 
 # ROUTING
 # M2 and M3 carry the cell pins' access and are crowded first.

@@ -14,20 +14,27 @@ source $flow_dir/slvt.tcl
 
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# shift inputs timed earlier (shift_input_hold_lead)
+if {[string match *shift* $stage]} {
+  set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$shift_input_hold_lead}] [concat $scan_ports_in $test_in]
+}
 
 # EXTRACTED TIMING
 extract_for_timing
 set before [dict merge [timing_figures] [limit_figures]]
 set setup_misses [expr {[dict get $before setup_wns_ps] ne "none" && [dict get $before setup_wns_ps] < $eco_setup_margin}]
-set hold_misses [expr {[dict get $before hold_wns_ps] ne "none" && [dict get $before hold_wns_ps] < 0}]
+set hold_misses [expr {[dict get $before hold_wns_ps] ne "none" && [dict get $before hold_wns_ps] < $eco_hold_margin}]
 set limit_misses [expr {[dict get $before slew_violations] + [dict get $before capacitance_violations] \
                         + [dict get $before fanout_violations]}]
 
 # NOTHING TO MEND
-# The database passes through untouched.
+# The database passes through untouched. The copies take the time of now,
+# since a copy keeps its source's and make would then run the stage again.
 if {!$setup_misses && !$hold_misses && !$limit_misses} {
-  file copy -force $::env(STAGE_INPUT) $build_dir/$stage.odb
-  file copy -force [file rootname $::env(STAGE_INPUT)].def $build_dir/$stage.def
+  foreach extension {odb def} {
+    file copy -force [file rootname $::env(STAGE_INPUT)].$extension $build_dir/$stage.$extension
+    file mtime $build_dir/$stage.$extension [clock seconds]
+  }
   dict set before eco_cells_changed 0
   dict set before eco_nets_rerouted 0
   write_figures $before
@@ -95,7 +102,7 @@ if {[llength $late_hold_buffers]} {
 if {$setup_misses} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
-repair_hold $eco_hold_margin
+repair_hold $eco_hold_margin $eco_setup_margin
 cap_slvt $slvt_share_limit
 
 # LEGALIZE THE NEW CELLS

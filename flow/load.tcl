@@ -48,10 +48,116 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $layout_dont_use
 
-proc repair_hold {margin} {
+# HOLD REPAIR
+# Each endpoint short of the hold margin first gets one delay cell of the
+# delay it needs: a cell is put in front of it and grown a size at a time
+# through delay_cells, and only a cell grown to the largest size gets another
+# in front of it. An endpoint that already has a delay cell of its own from
+# an earlier stage grows that cell. A step that takes the endpoint's setup
+# slack below the setup margin, or below what it had, is taken back. Repair
+# then pads what is left, such as output ports, only up to the margin: on
+# its own it also pads ends that meet the margin, and at global routing that
+# strung about 4,800 buffers for 120 ends that missed.
+proc repair_hold {margin {setup_margin ""}} {
+  if {$setup_margin eq ""} {
+    set setup_margin $::setup_margin
+  }
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin
+  insert_delay_cells $margin $setup_margin
+  repair_timing -hold -hold_margin $margin -hold_missed_only
   set_dont_use $::hold_cells
+}
+
+proc delay_cell_size {inst} {
+  return [lsearch -exact [lmap cell $::delay_cells {regsub {_(R|L|SL)$} $cell {}}] \
+    [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]]
+}
+
+proc output_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+# A delay cell that drives exactly one pin
+proc own_delay_cell {inst} {
+  return [expr {$inst ne "" && [delay_cell_size $inst] >= 0 && [llength [[[$inst findITerm Y] getNet] getITerms]] == 2}]
+}
+
+# Endpoints are found anew each round, since a cell at one load of a net
+# speeds up the others a little.
+proc insert_delay_cells {margin setup_margin} {
+  set db [ord::get_db]
+  set largest [expr {[llength $::delay_cells] - 1}]
+  set setup_before {}
+  set left_alone {}
+  set inserted 0
+  set grown 0
+  for {set round 0} {$round < 2 * [llength $::delay_cells]} {incr round} {
+    set steps {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[get_property $pin is_port] || [dict exists $left_alone $name]} {
+        continue
+      }
+      if {![dict exists $setup_before $name]} {
+        dict set setup_before $name [get_property $pin slack_max]
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+
+      # the first cell of the string in front of the endpoint that can grow
+      set head [output_driver $iterm]
+      while {[own_delay_cell $head] && [delay_cell_size $head] == $largest} {
+        set before [output_driver [$head findITerm A]]
+        if {![own_delay_cell $before]} {
+          break
+        }
+        set head $before
+      }
+
+      if {[own_delay_cell $head] && [delay_cell_size $head] < $largest} {
+        set old_master [[$head getMaster] getName]
+        set vt [regsub {.*_} $old_master {}]
+        set bigger [regsub {_[A-Z]+$} [lindex $::delay_cells [expr {[delay_cell_size $head] + 1}]] _$vt]
+        $head swapMaster [$db findMaster $bigger]
+        lappend steps [list $name grow $head $old_master]
+        incr grown
+      } else {
+        set load [expr {[own_delay_cell $head] ? [$head findITerm A] : $iterm}]
+        set cell [insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins [list [sta::db_to_sta_pin $load]] \
+          -buffer_name hold_delay -net_name hold_delay_net]
+        lappend steps [list $name insert [sta::sta_to_db_inst $cell] {}]
+        incr inserted
+      }
+    }
+    if {![llength $steps]} {
+      break
+    }
+
+    # take back what cost setup
+    set undone 0
+    foreach step $steps {
+      lassign $step name kind inst old_master
+      if {[get_property [get_pins $name] slack_max] >= min($setup_margin, [dict get $setup_before $name])} {
+        continue
+      }
+      if {$kind eq "grow"} {
+        $inst swapMaster [$db findMaster $old_master]
+        incr grown -1
+      } else {
+        remove_buffers [$inst getName]
+        incr inserted -1
+      }
+      dict set left_alone $name 1
+      incr undone
+    }
+    puts [format "delay cells, round %d: %d steps, %d taken back for setup" $round [llength $steps] $undone]
+  }
+  puts "delay cells: $inserted put in, $grown grown a size"
 }
 
 proc save_stage {} {

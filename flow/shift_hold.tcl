@@ -7,6 +7,8 @@ source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/report_stage.tcl
 
 set_propagated_clock [all_clocks]
+# inputs timed earlier (shift_input_hold_lead)
+set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$shift_input_hold_lead}] [concat $scan_ports_in $test_in]
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 set before [dict merge [timing_figures] [limit_figures]]
