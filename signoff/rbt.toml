@@ -140,3 +140,58 @@ names = [
   "axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"
 ]
 reason = "response bits above the invalidation size field belong to no field and are ignored, and registers are 32-bit words, so the two low AXI address bits are ignored"
+
+# FAULTS
+# Each patch takes one kind of access out of a macro clock gate's enable and
+# leaves the chip enable alone, so the wrapper check must fail the bench.
+[[fault]]
+patch = "tests/faults/region_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/region_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/region_after_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/region_row_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/region_row_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/region_lookup.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cache_lookup.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cache_fill_read.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cache_fill_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cache_walk.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stage_park.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stage_replay.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stage_cancel.patch"
+fails = "bench"
