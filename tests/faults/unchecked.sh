@@ -76,3 +76,7 @@ for args in "${plusargs[@]}"; do
   fi
 done
 echo "$name: $caught runs fail, $missed runs pass"
+
+# The copy and its build are removed, because sign-off's faults check copies
+# the build folder for every fault.
+rm -rf "$out/src"
