@@ -258,7 +258,8 @@ estimate_parasitics -placement
 # branch so far delay its other loads, whose registers move with them. The
 # cheapest trial wins, and of the trials within the window of it the one that
 # leaves the enable most time. The search widens to twice the reach where no
-# trial comes within the tolerance.
+# trial comes within the tolerance, and then to four times and to the whole
+# net, because the registers around a macro may all sit behind register gates.
 set tree_nets [lsort -unique [lmap macro $macro_gates {lindex [dict get $gates [$macro getName]] 2}]]
 foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]]} {
@@ -283,7 +284,7 @@ foreach macro $macro_gates {
   puts [format "%s, target %.1f ps" $name $target]
   set choices {}
   set taps [clock_taps]
-  foreach reach [list $macro_clock_reach [expr {2 * $macro_clock_reach}]] {
+  foreach reach [list $macro_clock_reach [expr {2 * $macro_clock_reach}] [expr {4 * $macro_clock_reach}] 1e9] {
     set ranked {}
     foreach tap [dict get $taps $root] {
       lassign $tap net arrival tap_x tap_y
@@ -315,11 +316,14 @@ foreach macro $macro_gates {
       unhang $gate $clock_pin
     }
     set ranked [lsort -real -index 0 [dict values $choices]]
-    if {[lindex $ranked 0 0] <= $macro_clock_tolerance} {
+    if {[llength $ranked] && [lindex $ranked 0 0] <= $macro_clock_tolerance} {
       break
     }
   }
 
+  if {![llength $ranked]} {
+    error "$name: no branch of its clock net to hang its gate on"
+  }
   set best [lindex $ranked 0]
   foreach choice $ranked {
     if {[lindex $choice 0] <= [lindex $ranked 0 0] + $macro_gate_window && [lindex $choice 1] > [lindex $best 1]} {
