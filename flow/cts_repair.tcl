@@ -15,12 +15,13 @@ set before [timing_figures]
 # the database. Repair here may choose SLVT again, and the cap follows it.
 set_opt_config -keep_sizing_vt 0
 repair_design
+source $flow_dir/slvt.tcl
+fast_gates $setup_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
 check_placement
 
-source $flow_dir/slvt.tcl
 cap_slvt $slvt_share_limit
 
 estimate_parasitics -placement

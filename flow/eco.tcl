@@ -100,6 +100,7 @@ if {[llength $late_hold_buffers]} {
 }
 
 if {$setup_misses} {
+  fast_gates $eco_setup_margin
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_hold $eco_hold_margin $eco_setup_margin

@@ -36,3 +36,28 @@ proc cap_slvt {limit} {
     [lindex $entry 1] swapMaster [lindex $entry 2]
   }
 }
+
+# CLOCK GATES ON LATE ENABLES
+# A register gate sits above the tree that it drives, so its enable closes
+# earlier than its registers' D pins by that tree's delay as well as by its
+# own setup. Repair leaves the gates alone. A gate whose enable misses the
+# margin takes the SLVT cell of its drive, whose enable setup at SS is 43 ps
+# against 52 ps for LVT and 69 ps for RVT. The macro gates, held by the tree
+# trial, stay as chosen.
+proc fast_gates {margin} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^ICGx[0-9]+_ASAP7_75t_(R|L)$} $name] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set enable [get_pins [get_full_name [sta::db_to_sta_inst $inst]]/ENA]
+    set slack [get_property $enable slack_max]
+    if {$slack ne "INF" && $slack < $margin} {
+      $inst swapMaster [$db findMaster [regsub {_(R|L)$} $name _SL]]
+      incr swapped
+    }
+  }
+  puts "clock gates to SLVT for their enables: $swapped"
+}
