@@ -475,3 +475,104 @@ None changes the design: the final DEF, the netlist and the views are the same b
        its figures with the record of an earlier ``make signoff``. On the build of release 1.0.1
        it gave SIGNOFF PASS, 29 passed, every figure as recorded.
      - ``runs/18_handoff.rst``
+
+Review of the power plan of release 1.1
+---------------------------------------
+
+The clock gating and power section of the plan was reviewed before its RTL, by a reviewer who
+had only the requirements and the plan. PR-1 to PR-5 were found while the plan was written,
+PR-6 to PR-10 in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - PR-1
+     - The wrapper gate adds about 40 ps before each macro, and the clock-tree trial hung only
+       macros that shared a net with registers, so the gated macros would stay on the tree's
+       own branch and arrive 355 to 400 ps at SS: skew over 60 ps, far macros over the 380 ps
+       cap, about 3,400 macro inputs short of hold at FF. As written the trial stopped at
+       ``4_cts`` with an empty list of macro arrivals.
+     - serious
+     - The trial finds each gate as the driver of its macro's clock net, takes its clock pin off
+       the net before the tree and hangs it afterwards on the branch and in the ICG cell (x3 to
+       x5, LVT or RVT, slew within 85 ps) that bring the macro nearest the mean arrival of the
+       registers around it less 5 ps. A macro whose registers all sit behind register gates
+       searches the whole net.
+     - ``make check-clocks`` (macros against their registers, SS, TT and FF);
+       ``runs/20_macro_clock_gates.rst``
+   * - PR-2
+     - A reset-cleared registered enable keeps the region gates closed in the first cycle after
+       the core reset, so rows 0, 256, 512 and 768 escape the clear, and no locked run reads
+       them.
+     - serious
+     - The region enable takes ``clear_busy``, which is set in the first reset cycle. Each wrapper
+       checks on the ungated clock that its chip enable implies the gate's enable, in reset
+       cycles too, and two planted faults close the gate in and after the reset.
+     - faults ``region_reset`` and ``region_after_reset`` (sign-off's faults check); the ports
+       alone see neither, a listed miss in ``tb/README.rst``
+   * - PR-3
+     - A smaller netlist shrinks the 62%-sized outline below the locked die-area goal and moves
+       every pin and macro.
+     - serious
+     - The core of release 1.0 is fixed in the floorplan settings, and the floorplan check holds
+       the core to them with only a utilization ceiling.
+     - ``make check-floorplan``, rule ``fixed_outline``; sign-off's goal ``die_area_um2``
+   * - PR-4
+     - Gating the miss-entry counters puts a gate enable on the worst setup path, about 45 ps
+       earlier than its D pin, ending near -30 ps.
+     - moderate
+     - The counters and the rest of the admission logic stay ungated (``runs/19``). The gates of
+       release 1.0 on that path (result register, entry keys) fell short once the register
+       gates deepened the tree, and a gate whose enable misses the setup margin now takes the
+       SLVT cell of its drive.
+     - sign-off's slack check; ``runs/24_power_recovery.rst``
+   * - PR-5
+     - Removing 10,000 RVT hold cells raises the SLVT share from 16.1% to about 17.4% with no
+       cell changed.
+     - minor
+     - The target is a count of SLVT cells, and the Vt swap on the routed database brings it down
+       by swapping, not by removing other cells.
+     - ``runs/24_power_recovery.rst``
+   * - PR-6
+     - Register gates drive 16 to 32 flops, and the plan placed only the macro gates in the tree.
+       A gate of 73 ps left out of the balance would break the 60 ps skew cap within a domain and
+       on 2:1 crossings.
+     - serious
+     - The tree builder balances the registers behind each gate with the ungated ones, as for the
+       139 gates of 1.0.1, and the clock report counts gated registers and macros.
+     - ``make check-clocks``
+   * - PR-7
+     - The register gate's enable margin of about 45 ps leaves out the gate's lead on its
+       registers; from Liberty it is 59 to 107 ps, so an enable with +60 ps of slack in 1.0.1
+       could end at -47 ps.
+     - moderate
+     - The plan states the margin from Liberty. Every gate enable is a timed endpoint of the
+       flow's repair and of sign-off's slack check.
+     - sign-off's slack check
+   * - PR-8
+     - The macro enable budget of about 450 ps leaves out the 5% derate and the launch skew;
+       with them it is 334 to 392 ps, and a 400 ps cache enable would fail.
+     - moderate
+     - The budget is restated. The enables stay functions of flops, and their slack is reported
+       after the tree and after routing; registering the cache enable a cycle ahead is the
+       fallback, not needed so far.
+     - sign-off's slack check; ``runs/20_macro_clock_gates.rst``
+   * - PR-9
+     - The macro gate's drive was chosen for the delay with no bound, so an x1 gate could give
+       357 ps of slew at the macro pin, over the macro's 227 ps limit.
+     - minor
+     - Only x3 to x5 whose slew at the macro pin stays within 85 ps at SS are tried.
+     - ``runs/20_macro_clock_gates.rst``; sign-off's electrical check
+   * - PR-10
+     - The DC variants of the gate were barred only by a reference to a section that did not
+       name them.
+     - minor
+     - The plan names them, the layout settings bar them, and the floorplan check fails on any
+       of them (seen to fail with one ICGx4DC placed).
+     - ``make check-floorplan``, rule ``no_dc_gates``
