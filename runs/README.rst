@@ -186,7 +186,53 @@ is the router's violation count. Times are in ps, TNS in ns, areas in um²
      - 0 router violations
      - as release 1.0.1
 
-The pictures are of the release run's layout (commit 39d5a45, BANKS 4, die 239.3 by 334.8 um):
-placed.png after placement and layout.png after routing, without the supply mesh and fill. The
-fourth staging macro of each group stands south of the east columns, because columns of four no
-longer fit the core height at 62% utilization.
+   * - `register gates <19_register_gates.rst>`_
+     - 1.1, register clock gates
+     - synthesis and trial placements
+     - see record
+     - see record
+     - not timed
+     - not routed
+     - not routed
+     - 95,033 cells synthesized (99,697 before)
+   * - `chain order and hold <21_chain_order_and_hold.rst>`_
+     - 1.1, macro gates only
+     - GDS, sign-off slack
+     - +19.1
+     - 0
+     - +6.6 (FF)
+     - not recorded
+     - 0 router violations
+     - 64.2%, 119,569 cells, 4,524 hold cells
+   * - `power recovery, step a <24_power_recovery.rst>`_
+     - 1.1, macro gates
+     - GDS, sign-off power
+     - +10.0 (flow)
+     - 0
+     - +10.2 (flow)
+     - not recorded
+     - 0 router violations
+     - 20,780 + 30,707, 65.4%, 120.0 mW
+   * - `power recovery, step b <24_power_recovery.rst>`_
+     - 1.1, with register gates
+     - GDS, sign-off power
+     - +4.6 (flow)
+     - 0
+     - +10.0 (flow)
+     - not recorded
+     - 0 router violations
+     - 19,472 + 30,707, 63.7%, 105.1 mW
+   * - `power recovery, step c <24_power_recovery.rst>`_
+     - 1.1, commit 1f1190e
+     - GDS, sign-off power, slack and electrical
+     - +1.6
+     - 0
+     - +7.0 (FF)
+     - not recorded
+     - 0 router violations
+     - 19,622 + 30,707, 63.9%, 105.2 mW
+
+The pictures are of the layout of commit 1f1190e (release 1.1 work, BANKS 4, die 239.3 by
+334.8 um): placed.png after placement and layout.png after routing, without the supply mesh and
+fill. Release 1.0.1's pictures are at its commit. The fourth staging macro of each group stands
+south of the east columns, because columns of four do not fit the core height.

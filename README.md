@@ -10,98 +10,97 @@ and ÷4 clocks.
 
 ![routed design](runs/layout.png)
 
-The picture is the routed design of release 1.0 (commit `39d5a45`), whose final DEF release 1.0.1
-rebuilds byte for byte, drawn from its DEF without the supply mesh and fill (macros in green:
-region table north-west, cache tags and data in the centre, staging east and south, piece lists
-south).
+The picture is the routed design of the release 1.1 work at commit `1f1190e`, drawn from its
+DEF without the supply mesh and fill (macros in green: region table north-west, cache tags and
+data in the centre, staging east and south, piece lists south).
 
-**Release 1.0.1, SIGNOFF PASS.** From a clean clone of commit `48bf154`, `make` and then
-`make signoff` ran the project's own checks on the routed database (all passed) and the whole
-`signoff run signoff/rbt.toml --record` in both modes, which ended SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults not
-applicable).
-`make handoff` then gathered the hand-off folder and passed its checks: LEF against DEF, the
-black box against the flat design in both modes at SS, TT and FF, and the hand-off constraints
-timed in a plain timer that reads only the hand-off folder, against sign-off's port figures. The
-figures below come from that run (`runs/17_release.rst`, `runs/signoff.csv`). Timing, power and
-IR rest on the SRAMs' typical-only views, so those figures are estimates. The release note is
-`doc/release.rst`; release 1.0 stays buildable from commit `39d5a45`. The same build later passed
-sign-off under its release bars as well (`make signoff SIGNOFF_BARS=--release`, SIGNOFF PASS,
-29 passed, every figure as recorded; `runs/18_handoff.rst`).
+**Release 1.0.1 (commit `48bf154`) is the signed-off release** and stays buildable from its
+commit: SIGNOFF PASS in both modes, also under sign-off's release bars (`runs/17_release.rst`,
+`runs/18_handoff.rst`, `doc/release.rst`).
+
+**Release 1.1 is in progress and not signed off.** It recovers power and area on the 1.0.1
+outline, pins and macro places: a clock gate in front of every SRAM macro, register clock gates
+in the RTL, scan chains ordered behind the clock tree with hold repair by single delay cells,
+and a Vt swap on the routed database (`doc/plan.rst`, Clock gating and power). The figures in
+the 1.1 column come from the build of commit `1f1190e` (final DEF md5 `19c6455a`; later commits
+change documents and records only) and from the runs that each row names: sign-off's power
+check, its slack and electrical checks, and the project's own checks. A whole sign-off run of
+1.1 has not finished yet.
 
 ## Targets and measured results
 
-Every figure comes from the release run of commit `48bf154` (`runs/17_release.rst`) unless the
-row names another run.
+| target | requirement or 1.1 goal | release 1.0.1 | release 1.1 work (`1f1190e`) | status of 1.1 |
+|---|---|---|---|---|
+| receive throughput, 4 KiB writes, all hits | ≥ 800 beats per 1,000 cycles; 1.1: ≥ 970 | 970 | 970 (`+test=workload`) | met |
+| lookup rate, two hit pieces in different banks | ≥ 2,000 pieces per 1,000 cycles | 2,000 | 2,000; lanes 500, sustained 500, random page 2,000 | met |
+| hit latency, worst clk_h phase | ≤ 16 core cycles; 1.1: ≤ 12 | 12 | 12 (`+test=latency`) | met |
+| power on the workload, TT (sign-off's `power_mw`) | 1.1: ≤ 116 mW | 203.49 mW | 105.16 mW | met |
+| macros' own power (`macro_power_mw` less the fixed 66 mW) | 1.1: ≤ 10 mW | 91.59 mW | 8.66 mW | met |
+| standard cells' power (`power_mw` less `macro_power_mw`) | 1.1: ≤ 40 mW | 45.90 mW | 30.50 mW | met |
+| cell area | 1.1: ≤ 20,000 um² | 20,805.5 um² | 19,621.9 um² | met |
+| hold buffers and delay cells | 1.1: ≤ 10,000 | 20,698 | 6,997 (`make hold-cells`) | met |
+| SLVT cells | ≤ 35%; 1.1: no more than 1.0.1's count | 21,917 (16.1% of 136,129) | 4,887 (4.16% of 117,480) | met |
+| setup, 666.7 ps, both modes, SS/TT/FF | slack ≥ 0; 1.1: ≥ +8.6 ps at SS | func +13.6 ps at SS | func +1.6 ps at SS, +111.6 TT, +163.4 FF; shift +535.5 at SS | limit met, 1.1 goal open |
+| hold, both modes, every corner | slack ≥ 0; 1.1: ≥ +4.2 ps | +9.2 ps | +23.8 ps at SS, +16.9 at TT, +7.0 at FF | met |
+| clk_core insertion | ≤ 380 ps | 278 to 321 ps SS | 299.9 to 356.6 ps SS, macros 319.9 to 339.8 ps (`make check-clocks`) | met |
+| clk_h, clk_q insertion | ≤ 450 ps | 289 to 308 ps SS | 312.7 to 333.5 and 321.0 to 345.1 ps SS | met |
+| skew in a domain and on 2:1 and 4:1 paths | ≤ 60 ps | 43.0 ps | 56.6 ps clk_core, 20.8 clk_h, 24.1 clk_q, 28.0 on crossings (SS) | met |
+| outline, utilization | 62%, 1.4:1, long edges west and east, die 79,700 to 80,500 um² | 65.4% routed, 80,127 um² | fixed 1.0 outline (239.3 × 334.8 um, 80,127 um²), 63.9% routed | met |
+| channel density | ≤ 70% (floorplan rule) | 66.3% | 64.7% | met |
+| static IR drop | ≤ 2% per rail | 1.49% VDD, 1.64% VSS | not run on 1.1 | open |
+| signals on M1 to M7, M8 and M9 power | | 0 router and antenna violations | 0 router and antenna violations (`make check-route`) | met |
+| DRC, LVS | no class beyond a stock block's | clean on 164 windows, LVS passes | not run on 1.1 | open |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.3%, 98.6%; 30/30, 19/20 | 99.3%, 98.6%; 30/30, 19/20 on the RTL with macro gates only | register gates not yet drawn |
 
-| target | requirement | measured | status |
-|---|---|---|---|
-| receive throughput, 4 KiB writes, all hits | ≥ 800 beats per 1,000 cycles | 970 (`+test=workload`) | met |
-| lookup rate, two hit pieces in different banks | ≥ 2,000 pieces per 1,000 cycles | 2,000 at the ports over the 11 cycles in which the condition holds; the lanes take both pieces of a page-crossing write in a cycle (unit bench, 2.000 a cycle over 1,000 cycles); under one-piece hit writes the host port sends a beat at every clk_h edge (`lane_host_beats_per_kcycle` 500), so the host port and not the lanes sets their rate | met |
-| hit latency, worst clk_h phase | ≤ 16 core cycles | 12 (`+test=latency`) | met |
-| size | about 85,000 instances, 30 macros, BANKS 4 to 8 | BANKS 4, 22 macros; 98,619 cells synthesized (29,998 registers); 139,775 instances routed (136,129 cells, 3,624 taps, 22 macros) | planned size corrected, see `doc/plan.rst` |
-| setup, 666.7 ps, both modes, SS/TT/FF | slack ≥ 0 | func +13.6 ps at SS, +116.2 at TT, +161.6 at FF; shift +503.6 ps at SS | met |
-| hold, both modes, every corner | slack ≥ 0 | +27.5 ps at SS, +16.4 at TT, +9.2 at FF | met |
-| clk_core insertion | ≤ 380 ps | 278 to 321 ps SS, 215 to 253 TT, 177 to 218 FF (`make check-clocks`) | met |
-| clk_h, clk_q insertion | ≤ 450 ps | 289 to 307 ps and 282 to 308 ps at SS | met |
-| skew in a domain and on 2:1 and 4:1 paths | ≤ 60 ps | 43.0 ps clk_core, 17.3 clk_h, 26.1 clk_q, 24.8 on crossings (SS, the worst corner) | met |
-| SLVT share | ≤ 35% | 16.1% | met |
-| outline, utilization | 62%, 1.4:1, long edges west and east, die 79,700 to 80,500 um² | sized at 62%, 65.4% routed; die 239.3 × 334.8 um, 80,127 um² | met |
-| channel density | ≤ 70% (floorplan rule) | 66.3% in the densest macro channel of the routed design | met |
-| static IR drop | ≤ 2% per rail | 1.49% VDD, 1.64% VSS (203.5 mW on the workload) | met |
-| signals on M1 to M7, M8 and M9 power | | 0 router violations, 0 antenna violations, signal wires on M2 to M7 | met |
-| DRC, LVS | no class beyond a stock block's | DRC clean on the 164 windows that sign-off drew (81,585 markers in 13 rules that stock blocks also break are not judged); LVS passes (metal traced to the cells' pins, the kit has no LVS deck) | met |
-| coverage | 90% lines and branches | 99.3% lines, 98.6% branches | met |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30 (2 more proved equivalent), 19 of 20 | met |
+The 1.1 power figures are sign-off's power check on the final DEF (`runs/24_power_recovery.rst`,
+which also has the steps in between), the timing figures its slack and electrical checks
+(both PASS), and the clock figures `make check-clocks` at SS, TT and FF. Timing, power and IR
+rest on the SRAMs' typical-only views, so those figures are estimates. The planned size stays
+corrected as in `doc/plan.rst`: BANKS 4, 22 macros; release 1.1 synthesizes to 95,033 cells
+(29,998 registers) and routes to 121,126 instances (117,480 cells, 3,624 taps, 22 macros).
 
 ## Closed
 
-- Specification: `doc/plan.rst` (inside, floorplan and clocking), `doc/interface.rst` (ports,
-  registers, resets, `ats_up`, credits and pin order), `doc/constraints.rst` (constraints by
-  mode and every timing exception with its reason), `doc/integration.rst` (for the chip top),
-  `doc/design_review.rst` (review findings and their tests), `doc/models.rst` (model findings).
-- RTL of every unit; unit benches in `tests/unit/`; the top-level testbench in `tb/` with twelve
-  runs, its case data in `tests/cases/`, passing in sign-off's bench check and on the synthesized
-  and routed netlists.
-- Murphi models of the ATS messages and the translation pipeline (`make model`, about twelve
-  minutes at three threads, outside CI).
-- The flow to GDS: synthesis, floorplan, macros, pins, scan swap and 16 stitched chains, power
-  grid, placement, clock tree, repair, shift-mode hold, global and detailed routing, two ECO
-  stages on the routed database, fill, final DEF and GDS (`make`, about five minutes at six
-  threads). A clean clone rebuilds the final DEF byte for byte.
-- Own checks on the routed database: floorplan and scan rules (`make check-floorplan-routed`),
-  clock report at SS, TT and FF (`make check-clocks`), router and antenna counts
-  (`make check-route`), equivalence to the RTL (`make equiv`), scan shift through every chain
-  (`make scan-sim`), the four-state reset simulation (`make reset-sim`) and the clock test on the
-  RTL and the routed netlist (`make clock-sim`). Worst paths by cause: `make worst-paths`.
-- Hand-off (`make handoff`): routed database, DEF, GDS, LEF, netlist, Liberty for each mode and
-  corner, SPEF (sign-off's extraction), an SDC for each mode and corner that reads without the
-  sign-off helper, the Liberty copies that the top's timer needs, pin order, clock pin latencies
-  and the integration note, with a manifest that names the clean commit that built each file,
-  the Liberty copies included. Its checks: LEF obstructions and pins against every DEF shape per
-  layer, the black box against the flat design in both modes at SS, TT and FF with the reset pins
-  and the forwarded clocks (worst 1.0 ps, tolerances 5, 5 and 2 ps), and a plain timer that may
-  read only the hand-off folder, in both modes at SS, TT and FF, whose port slacks agree with
-  sign-off's of the same corner for the same paths within 0.01 ps (tolerance 1 ps). These
-  figures come from `make handoff` of commit `936b1ae` on the build of release 1.0.1
-  (`runs/18_handoff.rst`); the views it wrote are the release's, byte for byte.
-- Lookup lanes: the plan and the interface note say what the RTL does, and `+test=lanes` (also
-  the last step of `+test=latency`) shows that the host port, not the lanes, sets the rate of
-  one-piece writes (`doc/plan.rst`, Throughput; review finding HR-4).
+- Specification: `doc/plan.rst` (inside, floorplan, clocking, and the clock gating and power
+  of release 1.1), `doc/interface.rst`, `doc/constraints.rst`, `doc/integration.rst`,
+  `doc/design_review.rst` (review findings and their tests, PR-1 to PR-10 for the power plan),
+  `doc/models.rst`.
+- RTL of every unit, with a clock gate in front of each SRAM macro whose enable is a superset
+  of the chip enable, and a check in each SRAM wrapper that no access meets a closed gate;
+  28,068 of 29,998 registers behind 224 register clock gates (`runs/19_register_gates.rst`).
+- The locked testbench (twelve runs, six figures unchanged) passes on the 1.1 RTL in sign-off's
+  bench check. Thirteen planted faults, one for each kind of macro access, each fail it
+  (sign-off's faults check, 13 of 13; `runs/23_gate_faults.rst`).
+- The flow to GDS with the fixed 1.0 outline, macro gates hung on the tree at their macros'
+  targets (`runs/20`), chains ordered behind the tree and hold repair by delay cells
+  (`runs/21_chain_order_and_hold.rst`), SLVT clock gates where an enable misses the margin, and
+  the Vt swap on the routed database (`runs/24_power_recovery.rst`).
+- Own checks on the routed database of `1f1190e`, all passing: router and antenna counts,
+  floorplan and scan rules on the placed and routed designs, clock report at SS, TT and FF,
+  equivalence to the RTL, scan shift through every chain, the four-state reset simulation and
+  the clock test, hold cells by class.
+- Release 1.0.1's hand-off (`make handoff` on its build; `runs/18_handoff.rst`).
 
 ## Open
 
-- `signoff/pending` is empty.
-- One mutant survives: the `cmd_recent` guard of one miss entry, which moves that entry's free
-  by a cycle and shows only in the entry that a later miss takes. The specification leaves that
-  choice to the block, so no test can require one entry (`tb/README.rst`, review finding HR-6).
-- CI runs at its 30-minute aim, not under it with a margin: clean-clone trials of `.ci/run` took
-  29 min 58 s (`runs/17_release.rst`) and 31 min 1 s (`runs/18_handoff.rst`), all eleven steps
-  passing, and the CI of the landing of commit `b0ea9f1` passed in 1,741 s. The flow and then
-  sign-off's slack and electrical checks (1,491 and 1,531 s, two timing sessions at a time)
-  set the time; the other steps run beside them.
+- Release 1.1 is not signed off: no whole sign-off run has finished on it. IR drop, DRC, LVS,
+  gate-level simulation, coverage and mutants on the register-gated RTL, and the hand-off views
+  have not been run on the 1.1 layout.
+- Setup at SS in func mode is +1.6 ps by sign-off against the 1.1 goal of +8.6 ps (limit 0 met),
+  listed in `signoff/pending`. The flow's timer reads the longest paths, from the piece queue to
+  the cache macros' chip enables and clock gates, 9 ps better than sign-off, so its last repair
+  stopped short (`runs/24_power_recovery.rst`).
+- The wrapper checks are the only check that sees a macro gate closed in the first cycle after
+  the core reset; no locked bench run reads rows 0, 256, 512 or 768 after a reset
+  (`tb/README.rst`).
+- One mutant survives: the `cmd_recent` guard of one miss entry (`tb/README.rst`, review
+  finding HR-6).
 - The block's SPEF and Liberty views do not hold the coupling of top wires routed in the
   channels that the LEF leaves open (`doc/integration.rst`, section Hand-off).
 - DRC is judged on the windows that sign-off draws, and the kit has no LVS deck.
+- CI stood at its 30-minute aim for release 1.0.1 (clean-clone trials of 29 min 58 s and
+  31 min 1 s). The 1.1 flow took 7 min at six threads against 5 to 6 min for 1.0.1, with the
+  chain order and Vt swap stages in it; CI of 1.1 has not been timed.
 
 ## Running
 
@@ -123,7 +122,7 @@ A new user builds and signs off with
     make signoff         # own checks, then the whole sign-off with --record
     make handoff         # hand-off folder build/flow/handoff with its MANIFEST.txt and checks
 
-and `make views`, `make check`, `make worst-paths`, `make image` and `make model` give the rest.
+and `make views`, `make check`, `make hold-cells`, `make worst-paths`, `make image` and `make model` give the rest.
 `make signoff` needs the machine to itself: the 1.0.1 release run took 2 h 16 min at four jobs; the 1.0 run saw up to 29 GB of memory
 in use on the machine, and 12 GB of disk for the build folder with its reports. It stops plainly when a file that sign-off
 reads is missing after the build or when less than 40 GB are free under `build/`, and prints at
