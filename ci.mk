@@ -67,6 +67,7 @@ ci-checks:
 	$(call ci_step,route,$(MAKE) check-route)
 	$(call ci_step,floorplan,$(MAKE) check-floorplan check-floorplan-routed)
 	$(call ci_step,clocks,$(MAKE) check-clocks)
+	$(call ci_step,hold,$(MAKE) hold-cells)
 	$(call ci_step,equiv,$(MAKE) equiv)
 	$(call ci_step,scan,$(MAKE) scan-sim)
 

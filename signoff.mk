@@ -44,7 +44,7 @@ signoff-inputs: gds
 # failure stops the target before the long run.
 signoff-checks: signoff-inputs
 	@rm -rf $(SIGNOFF_LOG); mkdir -p $(SIGNOFF_LOG); : > $(SIGNOFF_LOG)/summary
-	@for check in check-route check-floorplan check-floorplan-routed check-clocks equiv scan-sim reset-sim clock-sim; do \
+	@for check in check-route check-floorplan check-floorplan-routed check-clocks hold-cells equiv scan-sim reset-sim clock-sim; do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOG)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict $$check" | tee -a $(SIGNOFF_LOG)/summary; \
 	done

@@ -112,8 +112,8 @@ which runs sign-off's function checks (lock, design, bench, mutants, coverage), 
 routed and filled database at full size, and then side by side sign-off's early check on the
 placed DEF, its placement, macro, grid, routing and antenna checks and its slack and electrical
 checks on the final DEF, and the GDS followed by the router and antenna counts, the floorplan
-rules on the placed and routed designs, the clock report at three corners, equivalence and the
-scan shift simulation. `.ci/run`
+rules on the placed and routed designs, the clock report at three corners, the count of hold
+cells by class, equivalence and the scan shift simulation. `.ci/run`
 installs what it needs and calls it.
 
 A new user builds and signs off with
