@@ -175,5 +175,7 @@ Not checked
 -----------
 
 - A whole sign-off run with the faults, and the netlist runs (gatesim) of the gated RTL.
-- Register clock gates, which are not in the RTL yet. The patches edit only the macro gate enables
-  and ``make_patches.py`` stops if one of them has changed, and the entries name only ``bench``.
+- The faults on the RTL with the register clock gates. The register gates came in after these
+  runs; ``make_patches.py`` wrote the patches again on that RTL with only their line offsets
+  changed, and every patch applies, but the faults check was not run again until the whole
+  sign-off of release 1.1.
