@@ -132,11 +132,13 @@ set shift_input_hold_lead 20
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO ON THE ROUTED DATABASE
-# Extracted wires read within a few ps of sign-off. The last repair aims
-# 10 ps past zero so that a rebuild keeps a margin at sign-off. Hold is
+# The flow's extraction read the long paths from the piece queue to the
+# cache macros 9 ps better than sign-off, so the last repair aims 20 ps past
+# zero: release 1.1 asks +8.6 ps at sign-off, and 2 ps are kept for a
+# rebuild. The Vt swap keeps the same margin. Hold is
 # repaired below 11 ps: release 1.1 asks +4.2 ps at sign-off, and at FF the
 # flow's extraction read hold up to 6.4 ps better than sign-off's (ps).
-set eco_setup_margin 10
+set eco_setup_margin 20
 set eco_hold_margin 11
 
 # ROUTING
