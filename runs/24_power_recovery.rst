@@ -31,9 +31,13 @@ Steps
    * - c
      - ``1f1190e``
      - with SLVT cells for register gates whose enables miss the setup margin
+   * - d
+     - ``8436a68``
+     - with the ECO's setup margin at 20 ps (below)
 
 Each flow ran with ``make`` at THREADS=6. The final DEF of step c built in a folder of its own
-and in the project's build folder is the same file (md5 ``19c6455a``).
+and in the project's build folder is the same file (md5 ``19c6455a``); that of step d is
+``81a2bcd1``.
 
 Results
 -------
@@ -46,13 +50,16 @@ Results
      - a
      - b
      - c
+     - d
    * - ``power_mw``
      - 203.49
      - 120.01
      - 105.14
      - 105.16
+     - 105.20
    * - macros' own (``macro_power_mw`` less 66)
      - 91.59
+     - 8.66
      - 8.66
      - 8.66
      - 8.66
@@ -61,41 +68,49 @@ Results
      - 45.35
      - 30.48
      - 30.50
+     - 30.54
    * - registers
      - 25.91
      - 25.71
      - 14.87
      - 14.84
+     - 14.86
    * - clock-tree buffers
      - 10.37
      - 10.27
      - 7.18
+     - 7.13
      - 7.13
    * - hold buffers and delay cells
      - 0.99
      - 0.96
      - 0.36
      - 0.51
+     - 0.51
    * - cells in the final netlist
      - 136,129
      - 135,280
      - 115,469
+     - 117,480
      - 117,480
    * - cell area (um²)
      - 20,805.5
      - 20,779.7
      - 19,472.0
      - 19,621.9
+     - 19,621.9
    * - SLVT share of cells
      - 16.1%
      - 4.33%
      - 4.86%
      - 4.16%
+     - 4.82%
    * - setup and hold, flow's extraction (ps)
      - +9.9, +10.2
      - +10.0, +10.2
      - +4.6, +10.0
      - +10.0, +11.0
+     - +20.0, +11.0
 
 Group figures are ``scripts/power_groups.py`` on each run's ``power/instances.tsv``, in mW.
 
@@ -168,12 +183,25 @@ The limits (slack at least 0) are met, but not the 1.1 goal of +8.6 ps at SS. On
 path the flow's timer reads the data 15.1 ps earlier than sign-off and the capture clock 5.0 ps
 earlier, so it credits 9 ps that sign-off does not; in release 1.0.1 the flow read within a few
 ps. The worst paths are the lookup take into the cache macros' chip enables and the cache
-gates' enables, from the piece queue in the west strip to the cache columns. The goal stays
-open (``signoff/pending``).
+gates' enables, from the piece queue in the west strip to the cache columns.
+
+Step d sets the ECO's setup margin to 20 ps: the goal of 8.6 ps, the 9 ps gap of the worst path
+and 2 ps for a rebuild. The functional ECO then ended at +20.5 ps with 15 cells changed, and
+the Vt swap, which keeps the same margin, left 4.82% SLVT. Sign-off's slack check on step d
+(``--only slack -j 2``) passed with setup +11.5 ps at SS in func mode and hold +7.0 ps at FF:
+
+.. code-block:: text
+
+   0.0115 u_xlate.g_bank[0].u_bank.fill_read_q -> u_xlate.g_bank[0].u_bank.u_tag_ram.u_macro
+   0.0118 rx_valid     -> u_rx.mid_write
+   0.0127 rx_pasid[6]  -> u_rx.second[6]
+
+Step d's own checks all passed (route counts, routed floorplan rules, 6,997 hold cells, scan
+shift, equivalence, clock test, clock report at SS, TT and FF); the tree is that of step c.
 
 Not checked in these steps
 --------------------------
 
-Each step ran sign-off's power and goals checks only, and step c also the slack and electrical
-checks above. The clocks check was stopped unfinished to free the machine, and
+Each step ran sign-off's power and goals checks only, step c also the slack and electrical
+checks and step d the slack check above. The electrical check was not run on step d. The clocks check was stopped unfinished to free the machine, and
 ``make check-clocks`` stood in for it (every target met at SS, TT and FF).

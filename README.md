@@ -22,25 +22,27 @@ commit: SIGNOFF PASS in both modes, also under sign-off's release bars (`runs/17
 outline, pins and macro places: a clock gate in front of every SRAM macro, register clock gates
 in the RTL, scan chains ordered behind the clock tree with hold repair by single delay cells,
 and a Vt swap on the routed database (`doc/plan.rst`, Clock gating and power). The figures in
-the 1.1 column come from the build of commit `1f1190e` (final DEF md5 `19c6455a`; later commits
-change documents and records only) and from the runs that each row names: sign-off's power
-check, its slack and electrical checks, and the project's own checks. A whole sign-off run of
-1.1 has not finished yet.
+the 1.1 column come from the build of commit `8436a68` (final DEF md5 `81a2bcd1`; later commits
+change documents, records and checks only) and from the runs that each row names: sign-off's
+power and slack checks and the project's own checks. Its electrical check and every other
+sign-off check ran on the build of `1f1190e`, which differs only in the ECO's setup margin
+(10 ps there, 20 ps here; `runs/24_power_recovery.rst`). No whole sign-off run of 1.1 has
+passed.
 
 ## Targets and measured results
 
-| target | requirement or 1.1 goal | release 1.0.1 | release 1.1 work (`1f1190e`) | status of 1.1 |
+| target | requirement or 1.1 goal | release 1.0.1 | release 1.1 work (`8436a68`) | status of 1.1 |
 |---|---|---|---|---|
 | receive throughput, 4 KiB writes, all hits | ≥ 800 beats per 1,000 cycles; 1.1: ≥ 970 | 970 | 970 (`+test=workload`) | met |
 | lookup rate, two hit pieces in different banks | ≥ 2,000 pieces per 1,000 cycles | 2,000 | 2,000; lanes 500, sustained 500, random page 2,000 | met |
 | hit latency, worst clk_h phase | ≤ 16 core cycles; 1.1: ≤ 12 | 12 | 12 (`+test=latency`) | met |
-| power on the workload, TT (sign-off's `power_mw`) | 1.1: ≤ 116 mW | 203.49 mW | 105.16 mW | met |
+| power on the workload, TT (sign-off's `power_mw`) | 1.1: ≤ 116 mW | 203.49 mW | 105.20 mW | met |
 | macros' own power (`macro_power_mw` less the fixed 66 mW) | 1.1: ≤ 10 mW | 91.59 mW | 8.66 mW | met |
-| standard cells' power (`power_mw` less `macro_power_mw`) | 1.1: ≤ 40 mW | 45.90 mW | 30.50 mW | met |
+| standard cells' power (`power_mw` less `macro_power_mw`) | 1.1: ≤ 40 mW | 45.90 mW | 30.54 mW | met |
 | cell area | 1.1: ≤ 20,000 um² | 20,805.5 um² | 19,621.9 um² | met |
 | hold buffers and delay cells | 1.1: ≤ 10,000 | 20,698 | 6,997 (`make hold-cells`) | met |
-| SLVT cells | ≤ 35%; 1.1: no more than 1.0.1's count | 21,917 (16.1% of 136,129) | 4,887 (4.16% of 117,480) | met |
-| setup, 666.7 ps, both modes, SS/TT/FF | slack ≥ 0; 1.1: ≥ +8.6 ps at SS | func +13.6 ps at SS | func +1.6 ps at SS, +111.6 TT, +163.4 FF; shift +535.5 at SS | limit met, 1.1 goal open |
+| SLVT cells | ≤ 35%; 1.1: no more than 1.0.1's count | 21,917 (16.1% of 136,129) | 5,658 (4.82% of 117,480) | met |
+| setup, 666.7 ps, both modes, SS/TT/FF | slack ≥ 0; 1.1: ≥ +8.6 ps at SS | func +13.6 ps at SS | func +11.5 ps at SS, +114.3 TT, +168.1 FF; shift +535.6 at SS | met |
 | hold, both modes, every corner | slack ≥ 0; 1.1: ≥ +4.2 ps | +9.2 ps | +23.8 ps at SS, +16.9 at TT, +7.0 at FF | met |
 | clk_core insertion | ≤ 380 ps | 278 to 321 ps SS | 299.9 to 356.6 ps SS, macros 319.9 to 339.8 ps (`make check-clocks`) | met |
 | clk_h, clk_q insertion | ≤ 450 ps | 289 to 308 ps SS | 312.7 to 333.5 and 321.0 to 345.1 ps SS | met |
@@ -53,8 +55,8 @@ check, its slack and electrical checks, and the project's own checks. A whole si
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.3%, 98.6%; 30/30, 19/20 | 99.3%, 98.6%; 30/30, 19/20 on the RTL with macro gates only | register gates not yet drawn |
 
 The 1.1 power figures are sign-off's power check on the final DEF (`runs/24_power_recovery.rst`,
-which also has the steps in between), the timing figures its slack and electrical checks
-(both PASS), and the clock figures `make check-clocks` at SS, TT and FF. Timing, power and IR
+which also has the steps in between), the timing figures its slack check (PASS), and the clock
+figures `make check-clocks` at SS, TT and FF. Timing, power and IR
 rest on the SRAMs' typical-only views, so those figures are estimates. The planned size stays
 corrected as in `doc/plan.rst`: BANKS 4, 22 macros; release 1.1 synthesizes to 95,033 cells
 (29,998 registers) and routes to 121,126 instances (117,480 cells, 3,624 taps, 22 macros).
@@ -75,7 +77,7 @@ corrected as in `doc/plan.rst`: BANKS 4, 22 macros; release 1.1 synthesizes to 9
   targets (`runs/20`), chains ordered behind the tree and hold repair by delay cells
   (`runs/21_chain_order_and_hold.rst`), SLVT clock gates where an enable misses the margin, and
   the Vt swap on the routed database (`runs/24_power_recovery.rst`).
-- Own checks on the routed database of `1f1190e`, all passing: router and antenna counts,
+- Own checks on the routed databases of `1f1190e` and `8436a68`, all passing: router and antenna counts,
   floorplan and scan rules on the placed and routed designs, clock report at SS, TT and FF,
   equivalence to the RTL, scan shift through every chain, the four-state reset simulation and
   the clock test, hold cells by class.
@@ -86,10 +88,9 @@ corrected as in `doc/plan.rst`: BANKS 4, 22 macros; release 1.1 synthesizes to 9
 - Release 1.1 is not signed off: no whole sign-off run has finished on it. IR drop, DRC, LVS,
   gate-level simulation, coverage and mutants on the register-gated RTL, and the hand-off views
   have not been run on the 1.1 layout.
-- Setup at SS in func mode is +1.6 ps by sign-off against the 1.1 goal of +8.6 ps (limit 0 met),
-  listed in `signoff/pending`. The flow's timer reads the longest paths, from the piece queue to
-  the cache macros' chip enables and clock gates, 9 ps better than sign-off, so its last repair
-  stopped short (`runs/24_power_recovery.rst`).
+- The flow's timer reads the longest paths, from the piece queue to the cache macros' chip
+  enables and clock gates, 9 ps better than sign-off. The ECO's margin of 20 ps covers that gap
+  (sign-off +11.5 ps at SS against +1.6 ps with 10 ps), but the cause of the gap is not known.
 - The wrapper checks are the only check that sees a macro gate closed in the first cycle after
   the core reset; no locked bench run reads rows 0, 256, 512 or 768 after a reset
   (`tb/README.rst`).
