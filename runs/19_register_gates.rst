@@ -243,7 +243,8 @@ entries' keys already were, and their flops take flat indices.
 Averaged over the workload run, with each register counted at the edges of its own clock, the
 registers that see a clock edge fall from 12,364 (8,997 ungated and 3,367 of 21,001 gated, at
 ``87892aa``) to 5,652 (1,930 and 3,722 of 28,068, at ``121aa00``). Sign-off's power check needs a
-routed layout and was not run.
+routed layout and was not run on this branch; on the merged layout the registers' power fell
+from 25.7 to 14.9 mW (``runs/24_power_recovery.rst``, step b).
 
 Timing
 ------
