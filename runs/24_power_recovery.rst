@@ -124,6 +124,53 @@ Group figures are ``scripts/power_groups.py`` on each run's ``power/instances.ts
 - The chain order and the delay cells took the hold cells from 19,612 to 4,986 in step b, and
   with them most of the 20,000 cells that step b removed.
 
+Sign-off's figures, 1.0.1 and 1.1
+---------------------------------
+
+Sign-off's power figures on the workload at TT, its own split, with the fixed 66 mW inside
+``macro_power_mw`` (1.0.1: whole run of ``48bf154``; 1.1: step d), and the layout figures from
+the routed floorplan check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.1, step d
+   * - ``power_mw``
+     - 203.49
+     - 105.20
+   * - ``internal_power_mw``
+     - 118.94
+     - 24.35
+   * - ``switching_power_mw``
+     - 15.33
+     - 11.81
+   * - ``leakage_power_mw``
+     - 3.22
+     - 3.04
+   * - ``clock_power_mw``
+     - 10.60
+     - 7.53
+   * - ``sequential_power_mw``
+     - 25.91
+     - 14.86
+   * - ``combinational_power_mw``
+     - 9.39
+     - 8.14
+   * - ``macro_power_mw``
+     - 157.59
+     - 74.66
+   * - ``workload_energy_nj``
+     - 1,148.1
+     - 593.5
+   * - utilization of the fixed core
+     - 65.4%
+     - 63.9%
+   * - densest macro channel
+     - 66.3%
+     - 64.7%
+
 Setup in step b
 ---------------
 
