@@ -222,6 +222,24 @@ is the router's violation count. Times are in ps, TNS in ns, areas in um²
      - not recorded
      - 0 router violations
      - 19,472 + 30,707, 63.7%, 105.1 mW
+   * - `whole sign-off of 1.1 work <25_signoff_1_1.rst>`_
+     - 1.1, layout of 1f1190e
+     - GDS, whole sign-off (OPEN, setup goal)
+     - +1.6
+     - 0
+     - +7.0 (FF)
+     - not recorded
+     - 0 router violations
+     - 19,622 + 30,707, 63.9%, 105.2 mW, IR 1.41%
+   * - `power recovery, step d <24_power_recovery.rst>`_
+     - 1.1, commit 8436a68
+     - GDS, sign-off power and slack
+     - +11.5
+     - 0
+     - +7.0 (FF)
+     - not recorded
+     - 0 router violations
+     - 19,622 + 30,707, 63.9%, 105.2 mW
    * - `power recovery, step c <24_power_recovery.rst>`_
      - 1.1, commit 1f1190e
      - GDS, sign-off power, slack and electrical

@@ -26,8 +26,10 @@ the 1.1 column come from the build of commit `8436a68` (final DEF md5 `81a2bcd1`
 change documents, records and checks only) and from the runs that each row names: sign-off's
 power and slack checks and the project's own checks. Its electrical check and every other
 sign-off check ran on the build of `1f1190e`, which differs only in the ECO's setup margin
-(10 ps there, 20 ps here; `runs/24_power_recovery.rst`). No whole sign-off run of 1.1 has
-passed.
+(10 ps there, 20 ps here; `runs/24_power_recovery.rst`). The whole sign-off (`make signoff`)
+of that earlier build ended SIGNOFF OPEN, 28 checks passed, with only the setup goal of 1.1 open
+at +1.6 ps (`runs/25_signoff_1_1.rst`); the 20 ps margin was added for it, and the whole run has
+not been repeated on `8436a68`.
 
 ## Targets and measured results
 
@@ -49,10 +51,10 @@ passed.
 | skew in a domain and on 2:1 and 4:1 paths | ≤ 60 ps | 43.0 ps | 56.6 ps clk_core, 20.8 clk_h, 24.1 clk_q, 28.0 on crossings (SS) | met |
 | outline, utilization | 62%, 1.4:1, long edges west and east, die 79,700 to 80,500 um² | 65.4% routed, 80,127 um² | fixed 1.0 outline (239.3 × 334.8 um, 80,127 um²), 63.9% routed | met |
 | channel density | ≤ 70% (floorplan rule) | 66.3% | 64.7% | met |
-| static IR drop | ≤ 2% per rail | 1.49% VDD, 1.64% VSS | not run on 1.1 | open |
+| static IR drop | ≤ 2% per rail | 1.49% VDD, 1.64% VSS | 1.41% worst rail (whole run, `1f1190e` layout) | met |
 | signals on M1 to M7, M8 and M9 power | | 0 router and antenna violations | 0 router and antenna violations (`make check-route`) | met |
-| DRC, LVS | no class beyond a stock block's | clean on 164 windows, LVS passes | not run on 1.1 | open |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.3%, 98.6%; 30/30, 19/20 | 99.3%, 98.6%; 30/30, 19/20 on the RTL with macro gates only | register gates not yet drawn |
+| DRC, LVS | no class beyond a stock block's | clean on 164 windows, LVS passes | DRC clean on the drawn windows, LVS passes (whole run, `1f1190e` layout) | met |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.3%, 98.6%; 30/30, 19/20 | 99.3%, 98.4%; 30/30, 18/20 (whole run) | met |
 
 The 1.1 power figures are sign-off's power check on the final DEF (`runs/24_power_recovery.rst`,
 which also has the steps in between), the timing figures its slack check (PASS), and the clock
@@ -85,17 +87,19 @@ corrected as in `doc/plan.rst`: BANKS 4, 22 macros; release 1.1 synthesizes to 9
 
 ## Open
 
-- Release 1.1 is not signed off: no whole sign-off run has finished on it. IR drop, DRC, LVS,
-  gate-level simulation, coverage and mutants on the register-gated RTL, and the hand-off views
-  have not been run on the 1.1 layout.
+- Release 1.1 is not signed off and not released: the whole sign-off ran on the build with the
+  10 ps ECO margin (SIGNOFF OPEN, setup goal only), not on `8436a68`; the release bars, the
+  hand-off and its views, and the release note have not been run or written for 1.1, and
+  `doc/integration.rst` still gives 1.0.1's clock-pin latencies.
 - The flow's timer reads the longest paths, from the piece queue to the cache macros' chip
   enables and clock gates, 9 ps better than sign-off. The ECO's margin of 20 ps covers that gap
   (sign-off +11.5 ps at SS against +1.6 ps with 10 ps), but the cause of the gap is not known.
 - The wrapper checks are the only check that sees a macro gate closed in the first cycle after
   the core reset; no locked bench run reads rows 0, 256, 512 or 768 after a reset
   (`tb/README.rst`).
-- One mutant survives: the `cmd_recent` guard of one miss entry (`tb/README.rst`, review
-  finding HR-6).
+- Two mutants survive: the `cmd_recent` guard of one miss entry (review finding HR-6), and
+  mutant 96 in the formatter's entry-page register behind its new clock gate, which needs a
+  relabel with a beat at the formatter's input (`tb/README.rst`; the bench is locked).
 - The block's SPEF and Liberty views do not hold the coupling of top wires routed in the
   channels that the LEF leaves open (`doc/integration.rst`, section Hand-off).
 - DRC is judged on the windows that sign-off draws, and the kit has no LVS deck.
