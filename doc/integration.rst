@@ -8,9 +8,13 @@ master on its north edge. Clocks, resets and test pins are at the south centre. 
 ports and registers is specified in the interface note (``doc/interface.rst``), and these notes give
 only what the chip top needs beyond it.
 
-The figures below come from the release run of 1.0.1 (``runs/17_release.rst``): a clean clone of the
-release commit built with ``make`` and signed off with ``make signoff``, which ended in SIGNOFF
-PASS. Timing, power and IR rest on the SRAMs' typical-only views, so they are estimates.
+These notes describe release 1.1, which recovers power and area on the footprint, pins, pin order
+and macro places of release 1.0.1. What changed for the top is in section Changes from 1.0.1. The
+figures below come from the build of commit ``8436a68``, whose design and layout scripts are
+those of this release (final DEF md5 ``81a2bcd1``): sign-off's slack and power checks on it
+(``runs/24_power_recovery.rst``, step d) and the project's clock checks. The IR drop comes from
+the whole sign-off run of the same design with a 10 ps ECO margin (``runs/25_signoff_1_1.rst``).
+Timing, power and IR rest on the SRAMs' typical-only views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +24,7 @@ PASS. Timing, power and IR rest on the SRAMs' typical-only views, so they are es
    * - die
      - 239.3 × 334.8 um (80,127 um²), long edges west and east
    * - instances
-     - 139,775 (136,129 cells, 3,624 taps, 22 macros)
+     - 121,126 (117,480 cells, 3,624 taps, 22 macros), fill cells not counted
    * - macros
      - 12 fakeram_256x128, 8 fakeram7_64x256, 2 fakeram_256x64
    * - signal layers
@@ -28,15 +32,15 @@ PASS. Timing, power and IR rest on the SRAMs' typical-only views, so they are es
    * - supply layers
      - M8 and M9, block supply pins on M9
    * - setup slack, functional mode
-     - +13.6 ps at SS, +116.2 at TT, +161.6 at FF
+     - +11.5 ps at SS, +114.3 at TT, +168.1 at FF
    * - setup slack, shift mode
-     - +503.6 ps at SS
+     - +535.6 ps at SS
    * - hold slack, both modes
-     - +27.5 ps at SS, +16.4 at TT, +9.2 at FF
+     - +23.8 ps at SS, +16.9 at TT, +7.0 at FF
    * - power on the workload
-     - 203.5 mW (TT, the workload run)
+     - 105.2 mW (TT, the workload run; 1.0.1: 203.5 mW)
    * - static IR drop
-     - 1.49% on VDD, 1.64% on VSS
+     - 1.41% on VDD, 1.33% on VSS
 
 Hand-off
 --------
@@ -54,9 +58,11 @@ compared at every corner. TT is included because its views are handed off too. T
 5 ps at SS and TT and 2 ps at FF, where some ports keep less than 10 ps of hold slack. Both lie
 well above the model's own error, which stays within 1 ps, and well below what a view of another
 corner gives (230 ps or more at the worst port). A functional view in place of a shift view times
-no port against ``scan_clk`` and fails as well. These figures come from ``make handoff`` on the
-release's routed database, with every view written again from commit ``936b1ae``
-(``runs/18_handoff.rst``); the views came out byte for byte those of the release run:
+no port against ``scan_clk`` and fails as well. Each view is written in a session with only its
+own mode and corner loaded, since a session with several corners gives the fast view the slow
+corner's delays. The figures below are those of release 1.0.1 (``make handoff`` of commit
+``936b1ae``, ``runs/18_handoff.rst``); the release run of 1.1 repeats every check, and its
+figures are in ``runs/handoff/handoff_check.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +95,7 @@ maximum delay serves in flat timing.
 The late and early rising arrivals of ``clk_h_out`` and ``clk_q_out`` at their pins, with the
 constraints' derates, agree with the flat design within 0.6 ps in both modes at every corner
 (functional mode at SS: 357.5 and 308.6 ps flat, 357.9 and 308.5 ps from the view, for
-``clk_h_out``). ``scan_mode`` is held by case analysis in both modes, and ``scan_en`` and
+``clk_h_out``, release 1.0.1). ``scan_mode`` is held by case analysis in both modes, and ``scan_en`` and
 ``scan_in`` in functional mode, so neither run times them; nor does either run time the unused
 bits listed in section Unused port bits. The report of each run lists these ports.
 
@@ -118,27 +124,28 @@ south centre on M5, with ``clk_core`` on the middle track. A root mux selects ``
      - limit
      - skew, SS
    * - clk_core
-     - 278 to 321 ps
-     - 215 to 253 ps
-     - 177 to 218 ps
+     - 299.9 to 356.6 ps
+     - 233.2 to 277.0 ps
+     - 195.1 to 237.3 ps
      - 380 ps
-     - 43.0 ps
+     - 56.6 ps
    * - clk_h
-     - 289 to 307 ps
-     - 227 to 244 ps
-     - 194 to 211 ps
+     - 312.7 to 333.5 ps
+     - 247.0 to 261.0 ps
+     - 209.5 to 223.1 ps
      - 450 ps
-     - 17.3 ps
+     - 20.8 ps
    * - clk_q
-     - 282 to 308 ps
-     - 220 to 242 ps
-     - 187 to 206 ps
+     - 321.0 to 345.1 ps
+     - 248.6 to 273.3 ps
+     - 208.5 to 235.0 ps
      - 450 ps
-     - 26.1 ps
+     - 24.1 ps
 
-The figures are late arrivals with the constraints' 5% derate, from the release run's
-``make check-clocks``. The skew between launch and capture registers of the 2:1 and 4:1
-crossings is at most 24.8 ps in either direction at any corner
+The figures are late arrivals with the constraints' 5% derate, from ``make check-clocks`` on the
+build of ``8436a68``. The 22 SRAM macros, each clocked through its own clock gate, arrive at
+319.9 to 339.8 ps at SS, inside the clk_core range. The skew between launch and capture
+registers of the 2:1 and 4:1 crossings is at most 28.0 ps in either direction at any corner
 (``make check-clocks``, SS, TT and FF). The top balances the parser and the PCIe controller
 against the block by the clock pin latencies of the hand-off, not by the ranges above.
 
@@ -148,7 +155,7 @@ is a rising edge of ``clk_core``, and each stays high for half a core period (33
 cycle is therefore 25% for ``clk_h_out`` and 12.5% for ``clk_q_out``, and the port budgets count
 from rising edges only. Both are held low while the core reset is asserted. In shift mode they
 follow ``scan_clk``. Their latency from the ``clk_core`` pin is in the hand-off's clock latency file
-(339.2 ps for ``clk_h_out`` and 338.9 ps for ``clk_q_out`` at SS, without derates).
+(362.7 ps for ``clk_h_out`` and 360.4 ps for ``clk_q_out`` at SS, without derates).
 
 The SDC carries setup uncertainty of 3% of each period (20, 40 and 80 ps) and 8 ps for hold.
 The block keeps no other margin for the jitter of ``clk_core``.
@@ -218,6 +225,29 @@ after that edge. In shift mode the functional ports are also driven and strobed 
 and has 300 ps against ``clk_core``. A weaker driver or a larger load than the table gives must be
 timed again with the block's Liberty views.
 
+Changes from 1.0.1
+------------------
+
+Release 1.1 gates the clock of each SRAM macro in its wrapper and puts 28,068 of the 29,998
+registers behind 224 clock gates. The die, the pins and their order, the macro places, the
+supply pins and the set of hand-off files are those of 1.0.1. For the top, this changes:
+
+- Clock pin latencies. Most registers and every macro now sit behind a clock gate on the
+  ``clk_core`` tree, which adds a gate stage to their branches. The mean late arrival at the
+  registers from the ``clk_core`` pin, without derates, rose from 281.0 to 313.5 ps at SS, from
+  220.7 to 245.9 ps at TT and from 189.1 to 209.4 ps at FF. ``clk_h_out`` and ``clk_q_out`` rose
+  by 23.5 and 21.5 ps at SS. In shift mode the arrival from ``scan_clk`` fell, from 452.0 to
+  390.5 ps at SS. The top takes the new figures from the hand-off's clock latency file and moves
+  its clocks to the parser, the fabric, the AXI4-Lite master and the PCIe controller by the same
+  amounts, or gives that difference out of the outside parts of the port budgets.
+- Views. The Liberty views, SPEF, SDCs, netlist and LEF are written again from the new layout.
+  Port budgets, drivers and loads are unchanged; the hand-off SDCs' reference pins are the
+  registers nearest the new mean arrival and differ from 1.0.1's.
+- Power. The block draws 105.2 mW on the workload at TT instead of 203.5 mW, with the
+  specification's 3 mW for each macro counted in both. The macros' own Liberty power fell from
+  91.6 to 8.7 mW, since a macro's clock pin now toggles only in the cycles that may access it.
+- Clock skew. The clk_core skew at SS is 56.6 ps of the 60 ps limit (1.0.1: 43.0 ps).
+
 Hand-off constraints
 --------------------
 
@@ -251,7 +281,7 @@ starts elsewhere, its slack there must be no larger than the port's. Every port 
 with the same timer reading the project's SDC and helper. The tolerance is 1 ps, which leaves
 room for the rounding of budgets to 0.1 fs in the written SDC and of slacks in the reports.
 
-On the release's routed database (``make handoff`` of commit ``936b1ae``,
+On release 1.0.1's routed database (``make handoff`` of commit ``936b1ae``,
 ``runs/18_handoff.rst``), every budget of the six files equals sign-off's ``effective.sdc`` of the
 same mode and corner, numbers and reference pins alike, and the port slacks agree with sign-off's
 of the same corner:
@@ -360,10 +390,10 @@ counted in the DEF of the power grid stage). Below them the M8 straps are 0.576 
 straps and the M1 and M2 followpins (``flow/pdn.tcl``). The macros take their supply from the M5
 straps that run over them.
 
-Sign-off fed the grid at every M9 strap, so the drop of the release run (1.49% on VDD and 1.64%
-on VSS, on the workload's activity) is the block's own. The specification's 2% per rail holds for
-the block and the top together, so the top's drop to these pins may take at most 0.51% on VDD
-and 0.36% on VSS unless the share is set otherwise. The drop analysis takes each SRAM macro as 3 mW, as the
+Sign-off fed the grid at every M9 strap, so the drop (1.41% on VDD and 1.33% on VSS, on the
+workload's activity, ``runs/25_signoff_1_1.rst``) is the block's own. The specification's 2% per
+rail holds for the block and the top together, so the top's drop to these pins may take at most
+0.59% on VDD and 0.67% on VSS unless the share is set otherwise (1.0.1: 0.51% and 0.36%). The drop analysis takes each SRAM macro as 3 mW, as the
 specification states, and the top should take the same figure for the macros inside the block.
 
 SRAM views
@@ -373,7 +403,7 @@ The 22 macros have a typical view only. The SDC of both modes derates their cell
 early and late, against 5% for standard cells and nets, and sign-off checks that derate. Setup,
 hold, power and IR figures, and the block's Liberty views where a path passes a macro, rest on
 these views and are estimates. A slow or fast view of the macros, once there is one, replaces the
-derate and can move the 13.6 ps of setup slack at SS.
+derate and can move the 11.5 ps of setup slack at SS.
 
 Unused port bits
 ----------------
@@ -403,20 +433,26 @@ the inputs are not read (``[[allow]]`` in ``signoff/rbt.toml``).
 Open items
 ----------
 
-- ``signoff/pending`` is empty: every sign-off check and every own check passed in the release
-  run.
-- Setup has 13.6 ps to spare at SS on typical-only SRAM views.
-- DRC was judged on the windows that sign-off drew, which were clean (164 of the 816 windows). 81,585 markers in 13 rules that stock ASAP7 blocks
-  also break were not judged, and the top's DRC of the merged GDS can show them. LVS traced metal to
+- ``signoff/pending`` is empty. The whole sign-off of this release's commit is recorded in the
+  README and the release note.
+- Setup has 11.5 ps to spare at SS on typical-only SRAM views. The layout tool's extraction reads
+  the long paths from the piece queue to the cache macros about 9 ps better than sign-off's; the
+  closing ECO keeps a 20 ps setup margin to cover it, and the cause is not found.
+- The clk_core skew at SS is 56.6 ps of the 60 ps limit.
+- DRC was judged on the windows that sign-off drew, which were clean. 87,006 markers in rules that stock ASAP7 blocks
+  also break were not judged (``runs/25_signoff_1_1.rst``), and the top's DRC of the merged GDS can show them. LVS traced metal to
   the cells' pins, because the kit has no LVS deck.
 - The lookup rate of 2,000 pieces per 1,000 cycles is measured at the ports over the 11 cycles in
   which two hit pieces wait in different banks; sustained, the host port limits it to 500. The
   lanes take the two pieces of one page-crossing write in a cycle and one write is admitted a
   cycle, so one-piece writes are set by the host port, which then sends a beat at every clk_h
   edge (interface note, section Pieces and translation).
-- One mutant survives the testbench (``cmd_recent`` of one miss entry, see ``tb/README.rst``).
-  It only changes which free miss entry a later miss takes, which the interface leaves to the
-  block.
+- Two mutants survive the testbench (see ``tb/README.rst``). One (``cmd_recent`` of one miss
+  entry) only changes which free miss entry a later miss takes, which the interface leaves to
+  the block. The other holds the load condition of the formatter's entry-page register at 1, so
+  that at the end of an invalidation while a piece waits in the formatter's entry, the entry
+  would take the VPN, PASID and epoch of the next beat at its input; no locked run makes that
+  case.
 - A top wire in the channels that the LEF leaves open couples to block nets, which the block's
   SPEF and Liberty views do not include (section Hand-off).
 - The clock-gating root mux switches between ``clk_core`` and ``scan_clk`` without a glitch
