@@ -53,7 +53,7 @@ endef
 
 $(eval $(call layout_stage,2_1_floorplan,$(NETLIST),flow/floorplan.tcl))
 $(eval $(call layout_stage,2_2_macros,$(BUILD)/2_1_floorplan.odb,flow/macros.tcl))
-$(eval $(call layout_stage,2_3_pins,$(BUILD)/2_2_macros.odb,flow/pins.tcl))
+$(eval $(call layout_stage,2_3_pins,$(BUILD)/2_2_macros.odb,flow/pins.tcl,flow/pin_table.tcl flow/pin_places.tsv))
 $(eval $(call layout_stage,2_4_scan_swap,$(BUILD)/2_3_pins.odb,flow/scan_swap.tcl))
 $(eval $(call layout_stage,2_5_pdn,$(BUILD)/2_4_scan_swap.odb,flow/pdn.tcl,flow/taps.tcl))
 $(eval $(call layout_stage,3_1_global_place,$(BUILD)/2_5_pdn.odb,flow/global_place.tcl))

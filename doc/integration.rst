@@ -10,10 +10,12 @@ only what the chip top needs beyond it.
 
 These notes describe release 1.1, which recovers power and area on the footprint, pins, pin order
 and macro places of release 1.0.1. What changed for the top is in section Changes from 1.0.1. The
-figures below come from the build of commit ``8436a68``, whose design and layout scripts are
-those of this release (final DEF md5 ``81a2bcd1``): sign-off's slack and power checks on it
-(``runs/24_power_recovery.rst``, step d) and the project's clock checks. The IR drop comes from
-the whole sign-off run of the same design with a 10 ps ECO margin (``runs/25_signoff_1_1.rst``).
+figures below come from the build of commit ``8436a68`` (final DEF md5 ``81a2bcd1``), whose
+design and layout settings are those of this release but whose pin placer had moved the pins
+along their edges: sign-off's slack and power checks on it (``runs/24_power_recovery.rst``, step
+d) and the project's clock checks. The IR drop comes from the whole sign-off run of the same
+design with a 10 ps ECO margin (``runs/25_signoff_1_1.rst``). With the pins back at their 1.0.1
+places the layout changes, and the figures of that layout are in the README and the run records.
 Timing, power and IR rest on the SRAMs' typical-only views, so they are estimates.
 
 .. list-table::
@@ -229,8 +231,10 @@ Changes from 1.0.1
 ------------------
 
 Release 1.1 gates the clock of each SRAM macro in its wrapper and puts 28,068 of the 29,998
-registers behind 224 clock gates. The die, the pins and their order, the macro places, the
-supply pins and the set of hand-off files are those of 1.0.1. For the top, this changes:
+registers behind 224 clock gates. The die, the macro places, the supply pins and the set of
+hand-off files are those of 1.0.1, and every signal pin has the layer and shape that it had in
+1.0.1's DEF (the floorplan check compares each pin with a table written from that DEF). For the
+top, this changes:
 
 - Clock pin latencies. Most registers and every macro now sit behind a clock gate on the
   ``clk_core`` tree, which adds a gate stage to their branches. The mean late arrival at the

@@ -564,6 +564,11 @@ The first synthesis and the trial placement set these figures, and runs/ records
   macros the core height takes, so at a taller core the columns hold four again.
 - Pins: ``rx_*`` west, ``host_*`` east, ``ats_*`` and ``axil_*`` north, clocks, resets and scan
   south with the clock pins at the centre. Signals use M1 to M7, and M8 and M9 carry power.
+  Release 1.0 placed the pins in these regions from its netlist. From release 1.1 on, each pin
+  keeps the layer and shape that it had in release 1.0.1, from a table written from that
+  release's final DEF, since a placer run on another netlist moves them along the edges (2,182
+  of the 2,256 signal pins moved in the first 1.1 layout); the floorplan check compares every pin
+  with the table.
 - Power: M1 followpins, M5 and M6 straps, M8 and M9 mesh, with the block supply pins on M9.
 - Macro clocks: the tree builder would give each macro's clock gate a branch of its own, late
   against the registers around it. The gate's clock pin is therefore taken off the tree before

@@ -1,57 +1,41 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/report_stage.tcl
 
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [expr {[$die dx] / double($dbu)}]
-set die_height [expr {[$die dy] / double($dbu)}]
-set centre [expr {$die_width / 2}]
-
-proc ports_like {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
+# FIXED PINS
+# The chip top keeps the block's pins, so every port takes the shape that it
+# had in release 1.0.1 (flow/pin_places.tsv, written from that release's final
+# DEF by scripts/pin_places.py): the same layer and the same corners. The
+# sides, the south centre of the clocks, the layers and the track grid of the
+# pins are those that the floorplan check asks for, and it compares each pin
+# with the table again on the placed and routed designs.
+source $flow_dir/pin_table.tcl
+set tech [ord::get_db_tech]
+set table [read_pin_table $flow_dir/pin_places.tsv]
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
   }
-  return $names
-}
-
-# CLOCK PINS, south centre
-# The core clock takes the middle track and the other clocks sit beside it,
-# so the tree root and the forwarded clocks start at the centre.
-set step 1.92
-foreach port $clock_pins offset {0 -1 1 2} {
-  place_pin -pin_name $port -layer M5 -location [list [expr {$centre + $offset * $step}] 0] -force_to_die_boundary
-}
-
-# WEST, receive, below the region macros
-set region_bottom $die_height
-foreach inst [macro_insts] {
-  if {[string match u_region* [$inst getName]]} {
-    set region_bottom [expr {min($region_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+  set name [$bterm getName]
+  if {![dict exists $table $name]} {
+    lappend missing $name
+    continue
   }
+  lassign [dict get $table $name] layer x1 y1 x2 y2
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus PLACED
+  dict unset table $name
 }
-set_io_pin_constraint -pin_names [ports_like rx_*] \
-  -region left:[format %.3f $pin_corner_gap]-[format %.3f [expr {$region_bottom - $pin_corner_gap}]]
-
-# EAST, host write
-set_io_pin_constraint -pin_names [ports_like host_*] \
-  -region right:[format %.3f $pin_corner_gap]-[format %.3f [expr {$die_height - $pin_corner_gap}]]
-
-# NORTH, ATS and control
-set_io_pin_constraint -pin_names [ports_like {ats_* axil_*}] \
-  -region top:[format %.3f $pin_corner_gap]-[format %.3f [expr {$die_width - $pin_corner_gap}]]
-
-# SOUTH CENTRE, resets and test
-set half [expr {$south_pin_span / 2}]
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp [ports_like {rst_* scan_*}] ^([join $clock_pins |])$] \
-  -region bottom:[format %.3f [expr {$centre - $half}]]-[format %.3f [expr {$centre + $half}]]
-
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -corner_avoidance $pin_corner_gap
+if {[llength $missing]} {
+  error "ports without a row in pin_places.tsv: [llength $missing], [lrange $missing 0 9]"
+}
+if {[dict size $table]} {
+  error "rows of pin_places.tsv without a port: [dict size $table], [lrange [dict keys $table] 0 9]"
+}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

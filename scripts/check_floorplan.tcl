@@ -260,6 +260,32 @@ set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set offset [um [expr {abs(([$clock_pin xMin] + [$clock_pin xMax]) / 2 - $centre)}]]
 rule clock_pin_centre [expr {$offset <= 1.0}] [format "clk_core %.3f um from the centre of the south edge" $offset]
 
+# FIXED PINS
+# Every signal pin has the one shape that flow/pin_places.tsv gives it, the
+# pins of release 1.0.1, and no row of the table is left without a port.
+source $flow_dir/pin_table.tcl
+set table [read_pin_table $flow_dir/pin_places.tsv]
+set rows [dict size $table]
+set moved {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  if {![dict exists $table $name] || $shapes ne [list [dict get $table $name]]} {
+    lappend moved $name
+  }
+  dict unset table $name
+}
+rule pins_fixed [expr {![llength $moved] && ![dict size $table]}] \
+  "[llength $moved] ports off their place of flow/pin_places.tsv [lrange $moved 0 3], [dict size $table] of $rows rows without a port"
+
 # ROUTING LAYERS
 set pin_layers [lsort [dict keys $layers]]
 set high_signal [lsearch -all -inline -regexp $pin_layers {^M[89]$}]
