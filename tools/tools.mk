@@ -10,6 +10,8 @@ SYNC_LIST_RUN = $(SYNTH) tools/synchronizers.tcl
 # pictures are drawn from the DEF by OpenROAD itself.
 PNR          := laypnr
 PNR_RUN       = $(PNR) -threads $(THREADS) -exit
+# laypnr's own repair settings for the functional ECO (tools/eco_repair.tcl)
+export ECO_REPAIR_HOOK := tools/eco_repair.tcl
 
 # PICTURES
 VIEWER       := openroad
