@@ -10,6 +10,7 @@ STAMPS := $(BUILD)/stamps
 export DESIGN PLATFORM_DIR THREADS SDC SDC_HELPER_DIR RTL_FILES SYNTH_EFFORT SYNC_MODULES
 export CELL_LIBS FAST_CELL_LIBS TYP_CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 export CELL_GDS LAYER_MAP RC_RULES SHIFT_SDC
+export TIMING_EXTRACT = $(EXTRACT_RUN)
 export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
 export SYNTH_DIR := $(BUILD)/synth
@@ -27,7 +28,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON := flow/config.tcl flow/load.tcl flow/report_stage.tcl $(SDC) $(CELL_LIBS) $(MACRO_LIBS)
+LAYOUT_COMMON := flow/config.tcl flow/load.tcl flow/extract.tcl flow/report_stage.tcl $(SDC) $(CELL_LIBS) $(MACRO_LIBS)
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -66,7 +67,7 @@ $(eval $(call layout_stage,4_3_shift_hold,$(BUILD)/4_2_cts_repair.odb,flow/shift
 $(eval $(call layout_stage,5_1_global_route,$(BUILD)/4_3_shift_hold.odb,flow/global_route.tcl,flow/slvt.tcl))
 $(eval $(call layout_stage,5_2_detail_route,$(BUILD)/5_1_global_route.odb,flow/detail_route.tcl))
 $(eval $(call layout_stage,5_3_eco_shift,$(BUILD)/5_2_detail_route.odb,flow/eco.tcl,flow/slvt.tcl $(SHIFT_SDC)))
-$(eval $(call layout_stage,5_4_eco_func,$(BUILD)/5_3_eco_shift.odb,flow/eco.tcl,flow/slvt.tcl))
+$(eval $(call layout_stage,5_4_eco_func,$(BUILD)/5_3_eco_shift.odb,flow/eco.tcl,flow/slvt.tcl $(ECO_REPAIR_HOOK)))
 $(eval $(call layout_stage,5_5_vt_swap,$(BUILD)/5_4_eco_func.odb,flow/vt_swap.tcl))
 $(eval $(call layout_stage,6_finish,$(BUILD)/5_5_vt_swap.odb,flow/finish.tcl))
 

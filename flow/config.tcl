@@ -132,13 +132,14 @@ set shift_input_hold_lead 20
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO ON THE ROUTED DATABASE
-# The flow's extraction read the long paths from the piece queue to the
-# cache macros 9 ps better than sign-off, so the last repair aims 20 ps past
-# zero: release 1.1 asks +8.6 ps at sign-off, and 2 ps are kept for a
-# rebuild. The Vt swap keeps the same margin. Hold is
-# repaired below 11 ps: release 1.1 asks +4.2 ps at sign-off, and at FF the
-# flow's extraction read hold up to 6.4 ps better than sign-off's (ps).
-set eco_setup_margin 20
+# The stages time on sign-off's extraction, and the flow's worst setup path
+# agreed with sign-off's within 0.1 ps (runs/26), so the last repair aims
+# 11 ps past zero: release 1.1 asks +8.6 ps at sign-off, and 2 ps are kept
+# for the difference between the repair's routing and the rebuild's. The
+# Vt swap keeps the same margin. Hold is repaired below 11 ps: release 1.1
+# asks +4.2 ps at sign-off, and the rest pays for the shift ECO's earlier
+# inputs (ps).
+set eco_setup_margin 11
 set eco_hold_margin 11
 
 # ROUTING

@@ -99,8 +99,15 @@ if {[llength $late_hold_buffers]} {
   remove_buffers {*}$late_hold_buffers
 }
 
+# The repair's price of area for period comes from a hook of the layout
+# tool's settings (ECO_REPAIR_HOOK, given by the make include), since the
+# last picoseconds of a near miss are worth more area here than its default
+# grants: the cell area goal leaves about 2% of room.
 if {$setup_misses} {
   fast_gates $eco_setup_margin
+  if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
+    source $::env(ECO_REPAIR_HOOK)
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_hold $eco_hold_margin $eco_setup_margin

@@ -176,14 +176,29 @@ proc macro_insts {} {
   return $macros
 }
 
-# Extracted wires reach the timer only through a SPEF file, and without one
-# it sees no wires at all. The kit has one set of rules, which every loaded
-# corner reads.
+# Extracted wires reach the timer only through a SPEF file. The stages time
+# on OpenROAD's extraction of the stage's DEF (flow/extract.tcl), the one that
+# sign-off and the views use, run as a process of its own: the layout tool's
+# own extractor read the long nets' capacitance about a tenth lower, so that
+# the worst path came out 9 ps better than in sign-off and hold at FF up to
+# 10 ps better, while with OpenROAD's SPEF the same timer agreed with
+# sign-off within 0.1 ps (runs/26). The kit has one set of rules, which every
+# loaded corner reads.
 proc extract_for_timing {} {
-  global build_dir stage
-  extract_parasitics -ext_model_file $::env(RC_RULES)
+  global build_dir stage flow_dir
+  set def $build_dir/$stage.extract.def
   set spef $build_dir/$stage.spef
-  write_spef $spef
+  set log $build_dir/logs/$stage.extract.log
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec {*}$::env(TIMING_EXTRACT) $flow_dir/extract.tcl > $log 2>@1} message]} {
+    error "extraction of $def failed (log $log): $message"
+  }
+  file delete $def
+  if {![file exists $spef]} {
+    error "extraction of $def wrote no $spef (log $log)"
+  }
   if {[info exists ::stage_corners] && [llength $::stage_corners] > 1} {
     foreach corner $::stage_corners {
       read_spef -corner $corner $spef
