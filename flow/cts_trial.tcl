@@ -50,6 +50,7 @@ foreach macro $macro_gates {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 }
+
 detailed_placement
 
 foreach macro $macro_gates {
@@ -62,6 +63,22 @@ set_wire_rc -clock -layer $cts_wire_layer
 set_routing_layers -clock $cts_layers
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -max_slew $cts_max_slew
+
+# ROOT MUX
+# The tree builder moves the root mux to the root of the tree, about 190 um
+# north of the clock pins, and leaves its select inverter at the scan_mode
+# pin. The inverted select is a constant net that no repair sees as timed,
+# and sign-off's slew limit failed at the mux (347 ps against 320 at SS), so
+# the inverter joins the mux; the legalization below places it. The select
+# itself is buffered on its way, as the mux's other select pin shows.
+set root_inv [$block findInst u_clock_gen.u_root_mux.u_inv]
+set root_mux [$block findInst u_clock_gen.u_root_mux.u_mux]
+if {$root_inv eq "NULL" || $root_mux eq "NULL"} {
+  error "no root mux cells u_clock_gen.u_root_mux.u_inv and u_mux"
+}
+$root_inv setLocation {*}[$root_mux getLocation]
+$root_inv setPlacementStatus PLACED
+puts "root mux select inverter moved to the mux at [$root_mux getLocation]"
 estimate_parasitics -placement
 
 # TARGETS
