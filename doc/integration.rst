@@ -10,12 +10,12 @@ only what the chip top needs beyond it.
 
 These notes describe release 1.1, which recovers power and area on the footprint, pins, pin order
 and macro places of release 1.0.1. What changed for the top is in section Changes from 1.0.1. The
-figures below come from the build of commit ``8436a68`` (final DEF md5 ``81a2bcd1``), whose
-design and layout settings are those of this release but whose pin placer had moved the pins
-along their edges: sign-off's slack and power checks on it (``runs/24_power_recovery.rst``, step
-d) and the project's clock checks. The IR drop comes from the whole sign-off run of the same
-design with a 10 ps ECO margin (``runs/25_signoff_1_1.rst``). With the pins back at their 1.0.1
-places the layout changes, and the figures of that layout are in the README and the run records.
+figures below come from the build of commit ``616a592`` (final DEF md5 ``bd8bf171``), with
+every pin at its 1.0.1 layer and shape: sign-off's slack, power and electrical checks on it and
+the project's own checks (``runs/26_pins_and_extraction.rst``). IR comes from the whole
+sign-off of ``a76e57f``, whose design is the same but whose pins had moved, and was not run on
+this layout. Release 1.1 is not released yet: one receive input misses hold by 1.0 ps at FF in
+shift mode (section Open items).
 Timing, power and IR rest on the SRAMs' typical-only views, so they are estimates.
 
 .. list-table::
@@ -26,7 +26,7 @@ Timing, power and IR rest on the SRAMs' typical-only views, so they are estimate
    * - die
      - 239.3 × 334.8 um (80,127 um²), long edges west and east
    * - instances
-     - 121,126 (117,480 cells, 3,624 taps, 22 macros), fill cells not counted
+     - 120,344 (116,698 cells, 3,624 taps, 22 macros), fill cells not counted
    * - macros
      - 12 fakeram_256x128, 8 fakeram7_64x256, 2 fakeram_256x64
    * - signal layers
@@ -34,15 +34,15 @@ Timing, power and IR rest on the SRAMs' typical-only views, so they are estimate
    * - supply layers
      - M8 and M9, block supply pins on M9
    * - setup slack, functional mode
-     - +11.5 ps at SS, +114.3 at TT, +168.1 at FF
+     - +10.6 ps at SS, +114.8 at TT, +164.0 at FF
    * - setup slack, shift mode
-     - +535.6 ps at SS
+     - +492.5 ps at SS
    * - hold slack, both modes
-     - +23.8 ps at SS, +16.9 at TT, +7.0 at FF
+     - +25.0 ps at SS, +11.4 at TT, -1.0 at FF (shift mode, ``rx_data[429]``; +3.8 in func)
    * - power on the workload
-     - 105.2 mW (TT, the workload run; 1.0.1: 203.5 mW)
+     - 105.0 mW (TT, the workload run; 1.0.1: 203.5 mW)
    * - static IR drop
-     - 1.41% on VDD, 1.33% on VSS
+     - 1.41% on VDD, 1.33% on VSS (``a76e57f``, moved pins)
 
 Hand-off
 --------
@@ -126,28 +126,29 @@ south centre on M5, with ``clk_core`` on the middle track. A root mux selects ``
      - limit
      - skew, SS
    * - clk_core
-     - 299.9 to 356.6 ps
-     - 233.2 to 277.0 ps
-     - 195.1 to 237.3 ps
+     - 318.6 to 378.4 ps
+     - 248.6 to 296.1 ps
+     - 210.2 to 257.4 ps
      - 380 ps
-     - 56.6 ps
+     - 59.8 ps
    * - clk_h
-     - 312.7 to 333.5 ps
-     - 247.0 to 261.0 ps
-     - 209.5 to 223.1 ps
+     - 321.1 to 348.1 ps
+     - 249.1 to 270.8 ps
+     - 211.2 to 230.9 ps
      - 450 ps
-     - 20.8 ps
+     - 27.0 ps
    * - clk_q
-     - 321.0 to 345.1 ps
-     - 248.6 to 273.3 ps
-     - 208.5 to 235.0 ps
+     - 325.5 to 361.0 ps
+     - 252.4 to 280.1 ps
+     - 213.0 to 238.8 ps
      - 450 ps
-     - 24.1 ps
+     - 35.5 ps
 
 The figures are late arrivals with the constraints' 5% derate, from ``make check-clocks`` on the
-build of ``8436a68``. The 22 SRAM macros, each clocked through its own clock gate, arrive at
-319.9 to 339.8 ps at SS, inside the clk_core range. The skew between launch and capture
-registers of the 2:1 and 4:1 crossings is at most 28.0 ps in either direction at any corner
+build of ``616a592``. The 22 SRAM macros, each clocked through its own clock gate, arrive at
+329.7 to 357.8 ps at SS, inside the clk_core range. The clk_core insertion and skew at SS are
+within 1.6 and 0.2 ps of their limits. The skew between launch and capture registers of the
+2:1 and 4:1 crossings is at most 34.5 ps in either direction at any corner
 (``make check-clocks``, SS, TT and FF). The top balances the parser and the PCIe controller
 against the block by the clock pin latencies of the hand-off, not by the ranges above.
 
@@ -157,7 +158,8 @@ is a rising edge of ``clk_core``, and each stays high for half a core period (33
 cycle is therefore 25% for ``clk_h_out`` and 12.5% for ``clk_q_out``, and the port budgets count
 from rising edges only. Both are held low while the core reset is asserted. In shift mode they
 follow ``scan_clk``. Their latency from the ``clk_core`` pin is in the hand-off's clock latency file
-(362.7 ps for ``clk_h_out`` and 360.4 ps for ``clk_q_out`` at SS, without derates).
+(377.2 ps for ``clk_h_out`` and 377.0 ps for ``clk_q_out`` at SS, without derates, on the
+build of ``616a592``).
 
 The SDC carries setup uncertainty of 3% of each period (20, 40 and 80 ps) and 8 ps for hold.
 The block keeps no other margin for the jitter of ``clk_core``.
@@ -237,11 +239,11 @@ hand-off files are those of 1.0.1, and every signal pin has the layer and shape 
 top, this changes:
 
 - Clock pin latencies. Most registers and every macro now sit behind a clock gate on the
-  ``clk_core`` tree, which adds a gate stage to their branches. The mean late arrival at the
-  registers from the ``clk_core`` pin, without derates, rose from 281.0 to 313.5 ps at SS, from
-  220.7 to 245.9 ps at TT and from 189.1 to 209.4 ps at FF. ``clk_h_out`` and ``clk_q_out`` rose
-  by 23.5 and 21.5 ps at SS. In shift mode the arrival from ``scan_clk`` fell, from 452.0 to
-  390.5 ps at SS. The top takes the new figures from the hand-off's clock latency file and moves
+  ``clk_core`` tree, which adds a gate stage to their branches. On the build of ``616a592``
+  the mean late arrival at the registers from the ``clk_core`` pin, without derates, rose from
+  281.0 to 328.7 ps at SS, from 220.7 to 256.3 ps at TT and from 189.1 to 218.6 ps at FF.
+  ``clk_h_out`` and ``clk_q_out`` rose by 38.0 and 38.1 ps at SS. In shift mode the arrival
+  from ``scan_clk`` fell, from 452.0 to 424.5 ps at SS. The top takes the new figures from the hand-off's clock latency file and moves
   its clocks to the parser, the fabric, the AXI4-Lite master and the PCIe controller by the same
   amounts, or gives that difference out of the outside parts of the port budgets.
 - Views. The Liberty views, SPEF, SDCs, netlist and LEF are written again from the new layout.
@@ -250,7 +252,8 @@ top, this changes:
 - Power. The block draws 105.2 mW on the workload at TT instead of 203.5 mW, with the
   specification's 3 mW for each macro counted in both. The macros' own Liberty power fell from
   91.6 to 8.7 mW, since a macro's clock pin now toggles only in the cycles that may access it.
-- Clock skew. The clk_core skew at SS is 56.6 ps of the 60 ps limit (1.0.1: 43.0 ps).
+- Clock skew. The clk_core skew at SS is 59.8 ps of the 60 ps limit (1.0.1: 43.0 ps), and the
+  latest register arrives at 378.4 ps of the 380 ps limit.
 
 Hand-off constraints
 --------------------
@@ -395,7 +398,8 @@ straps and the M1 and M2 followpins (``flow/pdn.tcl``). The macros take their su
 straps that run over them.
 
 Sign-off fed the grid at every M9 strap, so the drop (1.41% on VDD and 1.33% on VSS, on the
-workload's activity, ``runs/25_signoff_1_1.rst``) is the block's own. The specification's 2% per
+workload's activity, whole sign-off of ``a76e57f``, ``runs/26_pins_and_extraction.rst``) is the
+block's own. The specification's 2% per
 rail holds for the block and the top together, so the top's drop to these pins may take at most
 0.59% on VDD and 0.67% on VSS unless the share is set otherwise (1.0.1: 0.51% and 0.36%). The drop analysis takes each SRAM macro as 3 mW, as the
 specification states, and the top should take the same figure for the macros inside the block.
@@ -407,7 +411,7 @@ The 22 macros have a typical view only. The SDC of both modes derates their cell
 early and late, against 5% for standard cells and nets, and sign-off checks that derate. Setup,
 hold, power and IR figures, and the block's Liberty views where a path passes a macro, rest on
 these views and are estimates. A slow or fast view of the macros, once there is one, replaces the
-derate and can move the 11.5 ps of setup slack at SS.
+derate and can move the 10.6 ps of setup slack at SS.
 
 Unused port bits
 ----------------
@@ -437,14 +441,15 @@ the inputs are not read (``[[allow]]`` in ``signoff/rbt.toml``).
 Open items
 ----------
 
-- ``signoff/pending`` is empty. The whole sign-off of this release's commit is recorded in the
-  README and the release note.
-- Setup has 11.5 ps to spare at SS on typical-only SRAM views. The layout tool's extraction reads
-  the long paths from the piece queue to the cache macros about 9 ps better than sign-off's; the
-  closing ECO keeps a 20 ps setup margin to cover it, and the cause is not found.
-- The clk_core skew at SS is 56.6 ps of the 60 ps limit.
+- ``signoff/pending`` lists the hold miss of 1.0 ps at FF in shift mode on the receive input
+  ``rx_data[429]`` and the hold goal. The layout's ECO times SS and FF in one session and reads
+  the hold of the receive inputs about 11 ps better than sign-off. Until it is mended, the top
+  should not take the receive inputs' hold at FF from this layout.
+- Setup has 10.6 ps to spare at SS on typical-only SRAM views. The flow's timing stages read
+  sign-off's extraction, and their worst setup path agrees with sign-off's within 0.1 ps.
+- The clk_core skew at SS is 59.8 ps of the 60 ps limit, and the insertion 378.4 ps of 380.
 - DRC was judged on the windows that sign-off drew, which were clean. 87,006 markers in rules that stock ASAP7 blocks
-  also break were not judged (``runs/25_signoff_1_1.rst``), and the top's DRC of the merged GDS can show them. LVS traced metal to
+  also break were not judged (``runs/25_signoff_1_1.rst``; DRC has not run on the layout with fixed pins), and the top's DRC of the merged GDS can show them. LVS traced metal to
   the cells' pins, because the kit has no LVS deck.
 - The lookup rate of 2,000 pieces per 1,000 cycles is measured at the ports over the 11 cycles in
   which two hit pieces wait in different banks; sustained, the host port limits it to 500. The

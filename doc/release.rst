@@ -4,14 +4,22 @@ Releases
 After release 1.0.1
 -------------------
 
-No release has been made since 1.0.1. No RTL or constraint has changed, and the layout scripts
-only in a comment. The hand-off checks were extended and run on the build of 1.0.1
-(``runs/18_handoff.rst``, review findings HR-9 to HR-14): the plain timer now reads the hand-off
-SDCs at SS, TT and FF in both modes, the black box also compares the reset pins and the forwarded
-clocks, and the manifest lists the Liberty copies. The views written again from commit
-``936b1ae`` are those of 1.0.1, byte for byte. ``make signoff SIGNOFF_BARS=--release`` applies
-sign-off's release bars, under which the build of 1.0.1 gave SIGNOFF PASS (29 passed, every
-figure as recorded) with the configuration of ``97955d2``.
+No release has been made since 1.0.1. The hand-off checks were extended and run on the build of
+1.0.1 (``runs/18_handoff.rst``, review findings HR-9 to HR-14): the plain timer reads the
+hand-off SDCs at SS, TT and FF in both modes, the black box also compares the reset pins and the
+forwarded clocks, and the manifest lists the Liberty copies. ``make signoff
+SIGNOFF_BARS=--release`` applies sign-off's release bars, under which the build of 1.0.1 gave
+SIGNOFF PASS (29 passed, every figure as recorded) with the configuration of ``97955d2``.
+
+Release 1.1, the power and area recovery on the 1.0.1 outline, is built but not released
+(``runs/19`` to ``runs/26``). A clean clone of ``a76e57f`` passed the whole sign-off (SIGNOFF
+PASS, 28 checks, every 1.1 goal met, power 105.2 mW) and every hand-off check, but its pins
+had moved along their edges, so its run with the release bars was stopped. The pins have their
+1.0.1 places since ``fe2229d``, the flow's timing stages read sign-off's extraction since
+``514043e``, and the root mux's select inverter stands at the mux since ``616a592``. The layout
+of ``616a592`` has not had the whole sign-off, the release bars or the hand-off; its figures
+from sign-off's slack, power, goals, clocks and electrical checks are in the README and
+``runs/26_pins_and_extraction.rst``.
 
 Release 1.0.1
 -------------

@@ -249,8 +249,44 @@ is the router's violation count. Times are in ps, TNS in ns, areas in um²
      - not recorded
      - 0 router violations
      - 19,622 + 30,707, 63.9%, 105.2 mW
+   * - `whole sign-off, clean clone <26_pins_and_extraction.rst>`_
+     - 1.1, commit a76e57f (moved pins)
+     - GDS, whole sign-off (PASS), hand-off
+     - +11.5
+     - 0
+     - +7.0 (FF)
+     - not recorded
+     - 0 router violations
+     - 19,622 + 30,707, 63.9%, 105.2 mW, IR 1.41%
+   * - `pins at 1.0.1's places <26_pins_and_extraction.rst>`_
+     - 1.1, commit fe2229d
+     - GDS, sign-off slack
+     - +3.2
+     - 0
+     - +0.4 (FF)
+     - not recorded
+     - 0 router violations
+     - 19,556 + 30,707, 63.9%
+   * - `flow on sign-off's extraction <26_pins_and_extraction.rst>`_
+     - 1.1, commit 514043e
+     - GDS, sign-off slack, power, electrical
+     - +9.0
+     - 0
+     - +0.4 (FF)
+     - not recorded
+     - 0 router violations
+     - 19,572 + 30,707, 63.9%
+   * - `root mux inverter <26_pins_and_extraction.rst>`_
+     - 1.1, commit 616a592
+     - GDS, sign-off slack, power, electrical
+     - +10.6
+     - 0
+     - -1.0 (FF, shift)
+     - not recorded
+     - 0 router violations
+     - 19,598 + 30,707, 63.9%, 105.0 mW
 
-The pictures are of the layout of commit 1f1190e (release 1.1 work, BANKS 4, die 239.3 by
-334.8 um): placed.png after placement and layout.png after routing, without the supply mesh and
+The pictures are of the layout of commit 616a592 (release 1.1 work with the pins at their
+1.0.1 places, BANKS 4, die 239.3 by 334.8 um): placed.png after placement and layout.png after routing, without the supply mesh and
 fill. Release 1.0.1's pictures are at its commit. The fourth staging macro of each group stands
 south of the east columns, because columns of four do not fit the core height.
