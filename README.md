@@ -28,10 +28,10 @@ released (`runs/26_pins_and_extraction.rst`). Since `fe2229d` every pin has its 
 shape, and the floorplan check compares each pin with 1.0.1's; since `514043e` the layout's
 timing stages read sign-off's extraction, on which the flow's setup slack agrees with sign-off's
 within 0.1 ps. The 1.1 column below comes from the build of `616a592` (final DEF md5
-`bd8bf171`): sign-off's slack, power, goals, clocks and electrical checks and the project's own
-checks. The checks that the RTL alone decides (bench, mutants, coverage, faults) and the drawn
-checks (DRC, LVS, IR) come from the whole run of `a76e57f`, whose RTL is the same; the whole
-sign-off, the release bars and the hand-off have not been run on the layout with fixed pins.
+`bd8bf171`): sign-off's slack, power and electrical checks and the project's own checks. The
+checks that the RTL alone decides (bench, mutants, coverage, faults) come from the whole run of
+`a76e57f`, whose RTL is the same; the drawn checks (DRC, LVS, IR) are given for `a76e57f` and
+have not run on the new layout, nor have the whole sign-off, the release bars and the hand-off.
 
 ## Targets and measured results
 
