@@ -126,8 +126,9 @@ set scan_order_tolerance 2.0
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # In shift mode the port-budget helper takes another reference register in
 # the flow than in sign-off, and at FF the flow's came 18 to 19 ps later, so
-# that input hold read that much better. The shift stages time the inputs
-# this much earlier (ps).
+# that input hold read that much better. The shift hold stage before routing,
+# which times on estimated wires, times the inputs this much earlier (ps);
+# the ECO reads the budgets again on the extracted wires and needs no lead.
 set shift_input_hold_lead 20
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
@@ -137,8 +138,8 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # 11 ps past zero: release 1.1 asks +8.6 ps at sign-off, and 2 ps are kept
 # for the difference between the repair's routing and the rebuild's. The
 # Vt swap keeps the same margin. Hold is repaired below 11 ps: release 1.1
-# asks +4.2 ps at sign-off, and the rest pays for the shift ECO's earlier
-# inputs (ps).
+# asks +4.2 ps at sign-off, and the rest covers the difference between the
+# repair's routing and the rebuild's (ps).
 set eco_setup_margin 11
 set eco_hold_margin 11
 

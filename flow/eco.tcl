@@ -14,10 +14,9 @@ source $flow_dir/slvt.tcl
 
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# shift inputs timed earlier (shift_input_hold_lead)
-if {[string match *shift* $stage]} {
-  set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$shift_input_hold_lead}] [concat $scan_ports_in $test_in]
-}
+# The inputs' budgets are read again on the extracted wires
+# (extract_for_timing), where they agree with sign-off's, so this stage
+# gives the shift inputs no lead.
 
 # EXTRACTED TIMING
 extract_for_timing

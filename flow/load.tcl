@@ -206,4 +206,16 @@ proc extract_for_timing {} {
   } else {
     read_spef $spef
   }
+  # The port budgets count from the mean clock arrival at the registers, and
+  # the SDC picks its reference register when it is read. Read before the
+  # extraction, on wires without parasitics, it took registers that came
+  # late on the extracted tree: input hold read 9 ps better than sign-off at
+  # FF (rx_data[429]: +12.9 against +3.8 ps) and input setup 6 ps worse at
+  # SS. Read again here, the flow's figures on that input were +4.1 and
+  # +143.8 ps against sign-off's +3.8 and +144.0, and -1.2 against -1.0 ps
+  # in shift mode (runs/27).
+  if {[info exists ::stage_after_tree] && $::stage_after_tree} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+  }
 }
