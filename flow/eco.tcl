@@ -18,9 +18,108 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # (extract_for_timing), where they agree with sign-off's, so this stage
 # gives the shift inputs no lead.
 
+# CLOCK SKEW
+# The domain's skew over its registers at SS is held to 60 ps (make
+# check-clocks), and the tree leaves it close to that: 60.1 ps in the clock
+# report of e60232a's layout, 58.6 ps on this stage's extraction, from a
+# leaf of the formatter's entry registers at 318.6 ps (321.4 here) to the
+# queue and miss-entry leaves west of the cache at 378.7 ps (380.0 here).
+# The late side is at the insertion cap and cannot wait. A larger late leaf
+# was tried: the stage routes again every net of a resized cell, the parent
+# net of that leaf among them, and its siblings then came 3 ps later (60.4
+# ps after the stage). So the functional round slows the earliest leaf
+# instead, one threshold step at a time (SLVT to LVT to RVT), which keeps
+# its footprint, pins and wires, while the skew at the slow corner is over
+# the target; the repair below then times the new arrivals. The target
+# leaves room for the clock report's extraction, which read 1.5 ps more
+# skew than this stage's on that layout.
+set eco_skew_target 55.0
+set eco_skew_steps 16
+
+# Late arrival at the clock pin of every clk_core register (macros and the
+# divided domains apart, as the clock report counts them), earliest first.
+# With both corners loaded the late arrival is the slow corner's.
+proc core_clock_arrivals {} {
+  set rows {}
+  foreach pin [all_registers -clock_pins] {
+    set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {"clk_core" ni $names || "clk_h" in $names || "clk_q" in $names} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend rows [list [get_property $pin arrival_max_rise] $inst [get_name [get_property $pin liberty_port]]]
+  }
+  return [lsort -real -index 0 $rows]
+}
+
+proc core_clock_skew {} {
+  set rows [core_clock_arrivals]
+  if {![llength $rows]} {
+    return none
+  }
+  return [expr {[lindex $rows end 0] - [lindex $rows 0 0]}]
+}
+
+# The next slower threshold of a cell with the same footprint, or nothing.
+proc slower_vt {master} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match *$from $master]} {
+      set slower [string range $master 0 end-[string length $from]]$to
+      if {[llength [get_lib_cells -quiet */$slower]]} {
+        return $slower
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+proc balance_core_clock {target steps} {
+  set slowed 0
+  for {set step 0} {1} {incr step} {
+    set rows [core_clock_arrivals]
+    set early [lindex $rows 0 0]
+    set late [lindex $rows end 0]
+    set skew [expr {$late - $early}]
+    puts [format "ECO: clk_core skew %.1f ps at the slow corner, %.1f to %.1f ps" $skew $early $late]
+    if {$skew <= $target || $step == $steps} {
+      break
+    }
+    lassign [lindex $rows 0] - inst port
+    set driver ""
+    foreach other [[[$inst findITerm $port] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer]} {
+      puts "ECO: the earliest register [$inst getName] is not driven by a tree buffer"
+      break
+    }
+    set master [[$driver getMaster] getName]
+    set slower [slower_vt $master]
+    if {$slower eq ""} {
+      puts "ECO: the earliest register's leaf [$driver getName] ($master) has no slower threshold"
+      break
+    }
+    if {![replace_cell [$driver getName] $slower]} {
+      error "ECO: could not swap [$driver getName] to $slower"
+    }
+    puts "ECO: clock leaf [$driver getName] $master -> $slower"
+    incr slowed
+  }
+  return [list $skew $slowed]
+}
+
 # EXTRACTED TIMING
 extract_for_timing
 set before [dict merge [timing_figures] [limit_figures]]
+set skew_before [core_clock_skew]
+dict set before clock_skew_ps [expr {$skew_before eq "none" ? "none" : [format %.1f $skew_before]}]
+set skew_misses [expr {$skew_before ne "none" && $skew_before > $eco_skew_target}]
 set setup_misses [expr {[dict get $before setup_wns_ps] ne "none" && [dict get $before setup_wns_ps] < $eco_setup_margin}]
 set hold_misses [expr {[dict get $before hold_wns_ps] ne "none" && [dict get $before hold_wns_ps] < $eco_hold_margin}]
 set limit_misses [expr {[dict get $before slew_violations] + [dict get $before capacitance_violations] \
@@ -29,7 +128,7 @@ set limit_misses [expr {[dict get $before slew_violations] + [dict get $before c
 # NOTHING TO MEND
 # The database passes through untouched. The copies take the time of now,
 # since a copy keeps its source's and make would then run the stage again.
-if {!$setup_misses && !$hold_misses && !$limit_misses} {
+if {!$setup_misses && !$hold_misses && !$limit_misses && !$skew_misses} {
   foreach extension {odb def} {
     file copy -force [file rootname $::env(STAGE_INPUT)].$extension $build_dir/$stage.$extension
     file mtime $build_dir/$stage.$extension [clock seconds]
@@ -68,6 +167,15 @@ proc cell_states {} {
 set_opt_config -keep_sizing_vt 0
 global_route -start_incremental
 set old_states [cell_states]
+set leaves_slowed 0
+if {$skew_misses} {
+  lassign [balance_core_clock $eco_skew_target $eco_skew_steps] - leaves_slowed
+  # The registers of a slowed leaf launch later, so setup is read again.
+  set setup_now [dict get [timing_figures] setup_wns_ps]
+  if {$setup_now ne "none" && $setup_now < $eco_setup_margin} {
+    set setup_misses 1
+  }
+}
 repair_design
 
 # HOLD BUFFERS ON LATE PATHS
@@ -176,11 +284,15 @@ set antennas [check_antennas -report_file $report_dir/$stage.antenna.rpt]
 extract_for_timing
 set figures [dict merge [area_figures] [timing_figures] [limit_figures]]
 dict set figures eco_cells_changed $changed
+dict set figures clock_leaves_slowed $leaves_slowed
+set skew_after [core_clock_skew]
+dict set figures clock_skew_ps [expr {$skew_after eq "none" ? "none" : [format %.1f $skew_after]}]
 dict set figures eco_nets_rerouted $rerouted
 dict set figures router_violations $router_violations
 dict set figures antenna_violations $antennas
 dict for {name value} $before {
-  if {[string match {*wns_ps} $name] || [string match {*tns_ps} $name] || [string match {*_violations} $name]} {
+  if {[string match {*wns_ps} $name] || [string match {*tns_ps} $name] || [string match {*_violations} $name]
+      || $name eq "clock_skew_ps"} {
     dict set figures before_$name $value
   }
 }
