@@ -10,12 +10,11 @@ only what the chip top needs beyond it.
 
 These notes describe release 1.1, which recovers power and area on the footprint, pins, pin order
 and macro places of release 1.0.1. What changed for the top is in section Changes from 1.0.1. The
-figures below come from the build of commit ``616a592`` (final DEF md5 ``bd8bf171``), with
-every pin at its 1.0.1 layer and shape: sign-off's slack, power and electrical checks on it and
-the project's own checks (``runs/26_pins_and_extraction.rst``). IR comes from the whole
-sign-off of ``a76e57f``, whose design is the same but whose pins had moved, and was not run on
-this layout. Release 1.1 is not released yet: one receive input misses hold by 1.0 ps at FF in
-shift mode (section Open items).
+figures below come from the whole sign-off of a clean clone of commit ``b4f5eb6`` (layout of
+``8d7201c``, final DEF md5 ``f59bd22a``), with every pin at its 1.0.1 layer and shape: SIGNOFF
+PASS, 29 checks, and the project's own checks and hand-off checks of that clone
+(``runs/27_hold_budgets_and_skew.rst``). Release 1.1 is not released yet: the run with
+sign-off's release bars has not been made (section Open items).
 Timing, power and IR rest on the SRAMs' typical-only views, so they are estimates.
 
 .. list-table::
@@ -26,7 +25,7 @@ Timing, power and IR rest on the SRAMs' typical-only views, so they are estimate
    * - die
      - 239.3 × 334.8 um (80,127 um²), long edges west and east
    * - instances
-     - 120,344 (116,698 cells, 3,624 taps, 22 macros), fill cells not counted
+     - 120,318 (116,672 cells, 3,624 taps, 22 macros), fill cells not counted
    * - macros
      - 12 fakeram_256x128, 8 fakeram7_64x256, 2 fakeram_256x64
    * - signal layers
@@ -34,15 +33,15 @@ Timing, power and IR rest on the SRAMs' typical-only views, so they are estimate
    * - supply layers
      - M8 and M9, block supply pins on M9
    * - setup slack, functional mode
-     - +10.6 ps at SS, +114.8 at TT, +164.0 at FF
+     - +10.5 ps at SS, +113.7 at TT, +163.4 at FF
    * - setup slack, shift mode
      - +492.5 ps at SS
    * - hold slack, both modes
-     - +25.0 ps at SS, +11.4 at TT, -1.0 at FF (shift mode, ``rx_data[429]``; +3.8 in func)
+     - +25.0 ps at SS, +15.3 at TT, +10.3 at FF (receive inputs at FF: +21.4 func, +17.7 shift)
    * - power on the workload
-     - 105.0 mW (TT, the workload run; 1.0.1: 203.5 mW)
+     - 104.9 mW (TT, the workload run; 1.0.1: 203.5 mW)
    * - static IR drop
-     - 1.41% on VDD, 1.33% on VSS (``a76e57f``, moved pins)
+     - 1.26% on VDD, 1.96% on VSS
 
 Hand-off
 --------
@@ -126,11 +125,11 @@ south centre on M5, with ``clk_core`` on the middle track. A root mux selects ``
      - limit
      - skew, SS
    * - clk_core
-     - 318.6 to 378.4 ps
-     - 248.6 to 296.1 ps
+     - 321.2 to 378.7 ps
+     - 250.3 to 296.1 ps
      - 210.2 to 257.4 ps
      - 380 ps
-     - 59.8 ps
+     - 57.5 ps
    * - clk_h
      - 321.1 to 348.1 ps
      - 249.1 to 270.8 ps
@@ -139,15 +138,19 @@ south centre on M5, with ``clk_core`` on the middle track. A root mux selects ``
      - 27.0 ps
    * - clk_q
      - 325.5 to 361.0 ps
-     - 252.4 to 280.1 ps
-     - 213.0 to 238.8 ps
+     - 252.5 to 280.2 ps
+     - 213.0 to 238.9 ps
      - 450 ps
      - 35.5 ps
 
 The figures are late arrivals with the constraints' 5% derate, from ``make check-clocks`` on the
-build of ``616a592``. The 22 SRAM macros, each clocked through its own clock gate, arrive at
-329.7 to 357.8 ps at SS, inside the clk_core range. The clk_core insertion and skew at SS are
-within 1.6 and 0.2 ps of their limits. The skew between launch and capture registers of the
+build of ``8d7201c``. The 22 SRAM macros, each clocked through its own clock gate, arrive at
+329.6 to 357.8 ps at SS, inside the clk_core range. The clk_core insertion and skew at SS are
+within 1.3 and 2.5 ps of their limits; the layout's ECO slowed nine early leaves from SLVT to
+LVT to bring the skew from 60.1 to 57.5 ps (``runs/27_hold_budgets_and_skew.rst``). The clock
+report extracts with the layout tool's own extractor; on OpenROAD's extraction, the one
+sign-off uses, the latest register reads 380.02 ps at SS with the derate (360.7 ps without it,
+as in the clock latency file). The skew between launch and capture registers of the
 2:1 and 4:1 crossings is at most 34.5 ps in either direction at any corner
 (``make check-clocks``, SS, TT and FF). The top balances the parser and the PCIe controller
 against the block by the clock pin latencies of the hand-off, not by the ranges above.
@@ -159,7 +162,7 @@ cycle is therefore 25% for ``clk_h_out`` and 12.5% for ``clk_q_out``, and the po
 from rising edges only. Both are held low while the core reset is asserted. In shift mode they
 follow ``scan_clk``. Their latency from the ``clk_core`` pin is in the hand-off's clock latency file
 (377.2 ps for ``clk_h_out`` and 377.0 ps for ``clk_q_out`` at SS, without derates, on the
-build of ``616a592``).
+build of ``8d7201c``).
 
 The SDC carries setup uncertainty of 3% of each period (20, 40 and 80 ps) and 8 ps for hold.
 The block keeps no other margin for the jitter of ``clk_core``.
@@ -239,9 +242,9 @@ hand-off files are those of 1.0.1, and every signal pin has the layer and shape 
 top, this changes:
 
 - Clock pin latencies. Most registers and every macro now sit behind a clock gate on the
-  ``clk_core`` tree, which adds a gate stage to their branches. On the build of ``616a592``
+  ``clk_core`` tree, which adds a gate stage to their branches. On the build of ``8d7201c``
   the mean late arrival at the registers from the ``clk_core`` pin, without derates, rose from
-  281.0 to 328.7 ps at SS, from 220.7 to 256.3 ps at TT and from 189.1 to 218.6 ps at FF.
+  281.0 to 328.8 ps at SS, from 220.7 to 256.3 ps at TT and from 189.1 to 218.7 ps at FF.
   ``clk_h_out`` and ``clk_q_out`` rose by 38.0 and 38.1 ps at SS. In shift mode the arrival
   from ``scan_clk`` fell, from 452.0 to 424.5 ps at SS. The top takes the new figures from the hand-off's clock latency file and moves
   its clocks to the parser, the fabric, the AXI4-Lite master and the PCIe controller by the same
@@ -249,11 +252,11 @@ top, this changes:
 - Views. The Liberty views, SPEF, SDCs, netlist and LEF are written again from the new layout.
   Port budgets, drivers and loads are unchanged; the hand-off SDCs' reference pins are the
   registers nearest the new mean arrival and differ from 1.0.1's.
-- Power. The block draws 105.2 mW on the workload at TT instead of 203.5 mW, with the
+- Power. The block draws 104.9 mW on the workload at TT instead of 203.5 mW, with the
   specification's 3 mW for each macro counted in both. The macros' own Liberty power fell from
   91.6 to 8.7 mW, since a macro's clock pin now toggles only in the cycles that may access it.
-- Clock skew. The clk_core skew at SS is 59.8 ps of the 60 ps limit (1.0.1: 43.0 ps), and the
-  latest register arrives at 378.4 ps of the 380 ps limit.
+- Clock skew. The clk_core skew at SS is 57.5 ps of the 60 ps limit (1.0.1: 43.0 ps), and the
+  latest register arrives at 378.7 ps of the 380 ps limit (section Clocks).
 
 Hand-off constraints
 --------------------
@@ -397,11 +400,13 @@ counted in the DEF of the power grid stage). Below them the M8 straps are 0.576 
 straps and the M1 and M2 followpins (``flow/pdn.tcl``). The macros take their supply from the M5
 straps that run over them.
 
-Sign-off fed the grid at every M9 strap, so the drop (1.41% on VDD and 1.33% on VSS, on the
-workload's activity, whole sign-off of ``a76e57f``, ``runs/26_pins_and_extraction.rst``) is the
-block's own. The specification's 2% per
-rail holds for the block and the top together, so the top's drop to these pins may take at most
-0.59% on VDD and 0.67% on VSS unless the share is set otherwise (1.0.1: 0.51% and 0.36%). The drop analysis takes each SRAM macro as 3 mW, as the
+Sign-off fed the grid at every M9 strap, so the drop (1.26% on VDD and 1.96% on VSS, on the
+workload's activity, whole sign-off of ``b4f5eb6``, ``runs/27_hold_budgets_and_skew.rst``) is
+the block's own; the worst VSS drop sits at a clock leaf buffer west of the cache, at (112.5,
+200.9) um. The specification's 2% per rail holds for the block and the top together, so the
+top's drop to these pins may take at most 0.74% on VDD and 0.04% on VSS unless the share is set
+otherwise (1.0.1: 0.51% and 0.36%; ``a76e57f``, with moved pins, 1.41% and 1.33% in the
+block). The cause of the VSS figure has not been looked for yet. The drop analysis takes each SRAM macro as 3 mW, as the
 specification states, and the top should take the same figure for the macros inside the block.
 
 SRAM views
@@ -441,15 +446,18 @@ the inputs are not read (``[[allow]]`` in ``signoff/rbt.toml``).
 Open items
 ----------
 
-- ``signoff/pending`` lists the hold miss of 1.0 ps at FF in shift mode on the receive input
-  ``rx_data[429]`` and the hold goal. The layout's ECO times SS and FF in one session and reads
-  the hold of the receive inputs about 11 ps better than sign-off. Until it is mended, the top
-  should not take the receive inputs' hold at FF from this layout.
-- Setup has 10.6 ps to spare at SS on typical-only SRAM views. The flow's timing stages read
-  sign-off's extraction, and their worst setup path agrees with sign-off's within 0.1 ps.
-- The clk_core skew at SS is 59.8 ps of the 60 ps limit, and the insertion 378.4 ps of 380.
-- DRC was judged on the windows that sign-off drew, which were clean. 87,006 markers in rules that stock ASAP7 blocks
-  also break were not judged (``runs/25_signoff_1_1.rst``; DRC has not run on the layout with fixed pins), and the top's DRC of the merged GDS can show them. LVS traced metal to
+- Release 1.1 has passed the whole sign-off and the hand-off checks, but not yet the run with
+  sign-off's release bars.
+- Setup has 10.5 ps to spare at SS on typical-only SRAM views. The flow's timing stages read
+  sign-off's extraction and constraints as sign-off does, and their worst setup path agrees
+  with sign-off's within 0.5 ps.
+- The clk_core skew at SS is 57.5 ps of the 60 ps limit, and the insertion 378.7 ps of 380 in
+  the clock report; on sign-off's extraction the latest register reads 380.02 ps with the
+  derate (section Clocks).
+- Static IR drop on VSS is 1.96% of the 2% limit, which leaves the top 0.04% on VSS (section
+  Power); its cause has not been looked for.
+- DRC was judged on the windows that sign-off drew, which were clean. 88,160 markers in rules that stock ASAP7 blocks
+  also break were not judged (``runs/27_hold_budgets_and_skew.rst``), and the top's DRC of the merged GDS can show them. LVS traced metal to
   the cells' pins, because the kit has no LVS deck.
 - The lookup rate of 2,000 pieces per 1,000 cycles is measured at the ports over the 11 cycles in
   which two hit pieces wait in different banks; sustained, the host port limits it to 500. The

@@ -11,15 +11,75 @@ forwarded clocks, and the manifest lists the Liberty copies. ``make signoff
 SIGNOFF_BARS=--release`` applies sign-off's release bars, under which the build of 1.0.1 gave
 SIGNOFF PASS (29 passed, every figure as recorded) with the configuration of ``97955d2``.
 
-Release 1.1, the power and area recovery on the 1.0.1 outline, is built but not released
-(``runs/19`` to ``runs/26``). A clean clone of ``a76e57f`` passed the whole sign-off (SIGNOFF
-PASS, 28 checks, every 1.1 goal met, power 105.2 mW) and every hand-off check, but its pins
-had moved along their edges, so its run with the release bars was stopped. The pins have their
-1.0.1 places since ``fe2229d``, the flow's timing stages read sign-off's extraction since
-``514043e``, and the root mux's select inverter stands at the mux since ``616a592``. The layout
-of ``616a592`` has not had the whole sign-off, the release bars or the hand-off; its figures
-from sign-off's slack, power, goals, clocks and electrical checks are in the README and
-``runs/26_pins_and_extraction.rst``.
+Release 1.1, the power and area recovery on the 1.0.1 outline, is signed off but not released
+(``runs/19`` to ``runs/27``). A clean clone of ``a76e57f`` had passed the whole sign-off, but its
+pins had moved along their edges, so its run with the release bars was stopped. The pins have
+their 1.0.1 places since ``fe2229d``; the flow's timing stages read sign-off's extraction since
+``514043e`` and its constraints again on the extracted wires since ``e60232a``; the functional
+ECO keeps the clk_core skew at SS within 55 ps on its extraction since ``8d7201c``.
+
+A clean clone of ``b4f5eb6`` (layout of ``8d7201c``, final DEF md5 ``f59bd22a``, nothing in
+``signoff/pending``) was built with ``make``, passed ``make signoff`` (SIGNOFF PASS, 29 checks,
+every 1.1 goal met; 8,352 s at four jobs, up to 30.1 GB in use) and ``make -j 2 handoff``
+(``runs/27_hold_budgets_and_skew.rst``). ``b23d391`` adds the figures that run recorded to
+``runs/signoff.csv``; it is the candidate for release 1.1. What is left is the run with
+sign-off's release bars on a clean clone of it, which compares its figures with that file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.0.1
+     - release 1.1 candidate (``b4f5eb6``)
+   * - sign-off
+     - SIGNOFF PASS, both modes
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks (release bars not run)
+   * - power on the workload, TT
+     - 1.1: ≤ 116 mW
+     - 203.49 mW
+     - 104.94 mW
+   * - macros' own power; standard cells' power
+     - 1.1: ≤ 10 mW; ≤ 40 mW
+     - 91.59; 45.90 mW
+     - 8.66; 30.28 mW
+   * - cell area
+     - 1.1: ≤ 20,000 um²
+     - 20,805.5 um²
+     - 19,591.7 um²
+   * - hold buffers and delay cells
+     - 1.1: ≤ 10,000
+     - 20,698
+     - 5,551
+   * - SLVT cells
+     - 1.1: no more than 1.0.1's count
+     - 21,917
+     - 5,278
+   * - setup, func, SS / TT / FF
+     - ≥ 0; 1.1: ≥ +8.6 ps at SS
+     - +13.6 / +116.2 / +161.6 ps
+     - +10.5 / +113.7 / +163.4 ps
+   * - hold, both modes, worst
+     - ≥ 0; 1.1: ≥ +4.2 ps
+     - +9.2 ps (FF)
+     - +10.3 ps (FF)
+   * - clk_core insertion and skew, SS
+     - ≤ 380 ps, ≤ 60 ps
+     - 320.5 ps, 43.0 ps
+     - 378.7 ps, 57.5 ps
+   * - mean clk_core latency from the pin, SS, no derate
+     - the top balances against it
+     - 281.0 ps
+     - 328.8 ps
+   * - static IR drop, VDD / VSS
+     - ≤ 2% per rail
+     - 1.49% / 1.64%
+     - 1.26% / 1.96%
+   * - bench figures (rx beats, hit pieces, lanes, sustained, random page, latency)
+     - none worse than 1.0.1
+     - 970, 2,000, 500, 500, 2,000, 12
+     - the same
 
 Release 1.0.1
 -------------

@@ -285,8 +285,17 @@ is the router's violation count. Times are in ps, TNS in ns, areas in um²
      - not recorded
      - 0 router violations
      - 19,598 + 30,707, 63.9%, 105.0 mW
+   * - `input budgets on extracted arrivals, clk_core skew <27_hold_budgets_and_skew.rst>`_
+     - 1.1, commit 8d7201c (clean clone of b4f5eb6)
+     - GDS, whole sign-off (SIGNOFF PASS), hand-off
+     - +10.5
+     - 0
+     - +10.3 (FF)
+     - not recorded
+     - 0 router violations
+     - 19,592 + 30,707, 63.9%, 104.9 mW
 
-The pictures are of the layout of commit 616a592 (release 1.1 work with the pins at their
-1.0.1 places, BANKS 4, die 239.3 by 334.8 um): placed.png after placement and layout.png after routing, without the supply mesh and
-fill. Release 1.0.1's pictures are at its commit. The fourth staging macro of each group stands
+The pictures are of the layout of release 1.1 with the pins at their 1.0.1 places (BANKS 4,
+die 239.3 by 334.8 um): placed.png after placement, the same since commit 616a592, and
+layout.png after routing at commit 8d7201c, without the supply mesh and fill. Release 1.0.1's pictures are at its commit. The fourth staging macro of each group stands
 south of the east columns, because columns of four do not fit the core height.
