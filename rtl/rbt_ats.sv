@@ -53,6 +53,11 @@ module rbt_ats
   logic             cpl_head_valid;
   ats_cpl_t         cpl_head;
   logic             cpl_pop;
+  logic             cpl_arrive;
+  logic [1:0]       cpl_arrive_slot;
+  logic [1:0]       cpl_head_slot;
+  logic [2:0]       inv_queued;
+  logic             inv_waiting;
   logic             inv_head_valid;
   logic [7:0]       inv_head_tag;
   logic [PASID_W-1:0] inv_head_pasid;
@@ -86,6 +91,9 @@ module rbt_ats
     .cpl_head_valid (cpl_head_valid),
     .cpl_head       (cpl_head),
     .cpl_pop        (cpl_pop),
+    .cpl_arrive     (cpl_arrive),
+    .cpl_arrive_slot(cpl_arrive_slot),
+    .cpl_head_slot  (cpl_head_slot),
     .inv_head_valid (inv_head_valid),
     .inv_head_tag   (inv_head_tag),
     .inv_head_pasid (inv_head_pasid),
@@ -93,6 +101,7 @@ module rbt_ats
     .inv_head_vpn   (inv_head_vpn),
     .inv_head_size  (inv_head_size),
     .inv_pop        (inv_pop),
+    .inv_queued     (inv_queued),
     .out_room       (out_room),
     .out_push       (out_push),
     .out_push_ack   (out_push_ack),
@@ -103,10 +112,38 @@ module rbt_ats
     .bad_message    (bad_message)
   );
 
+  // COMPLETION ORDER
+  // A completion is handed over only when every invalidation that reached the port ahead
+  // of it has been taken by the walk, whose marking the miss entries then wait for. Each
+  // queued completion counts those still to be taken, from the invalidation queue and
+  // the one between the queue and the walk. Invalidations never wait for completions.
+  logic [2:0] inv_ahead [4];
+  logic [2:0] inv_untaken;
+  logic       inv_take;
+
+  assign inv_take = inv_valid & inv_ready;
+  assign inv_untaken = inv_queued + 3'(inv_waiting) - 3'(inv_take);
+
+  always_ff @(posedge clk) begin
+    if (rst || q_hold) begin
+      for (int i = 0; i < 4; i++) begin
+        inv_ahead[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (q_tick && cpl_arrive && cpl_arrive_slot == 2'(i)) begin
+          inv_ahead[i] <= inv_untaken;
+        end else if (inv_take && inv_ahead[i] != '0) begin
+          inv_ahead[i] <= inv_ahead[i] - 3'd1;
+        end
+      end
+    end
+  end
+
   // COMPLETION HANDOFF
   logic cpl_hold_valid;
 
-  assign cpl_pop = q_tick & ~q_hold & cpl_head_valid & ~cpl_hold_valid;
+  assign cpl_pop = q_tick & ~q_hold & cpl_head_valid & ~cpl_hold_valid & (inv_ahead[cpl_head_slot] == '0);
   assign cpl_valid = cpl_hold_valid & ~rst_q;
 
   always_ff @(posedge clk) begin
@@ -234,6 +271,7 @@ module rbt_ats
     .inv_done   (inv_done),
     .epoch      (epoch),
     .inv_active (inv_active),
+    .inv_waiting(inv_waiting),
     .inv_check  (inv_check),
     .holds      (holds_xlate | holds_stage | holds_fmt),
     .ack_room   (ack_room),

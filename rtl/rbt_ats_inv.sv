@@ -24,6 +24,7 @@ module rbt_ats_inv
   input  logic                 inv_done,
   output logic                 epoch,
   output logic                 inv_active,
+  output logic                 inv_waiting,        // taken from the queue, not yet by the walk
   output inv_t                 inv_check,
   input  logic [1:0]           holds,
 
@@ -82,6 +83,7 @@ module rbt_ats_inv
   assign finish = (state == INV_DRAIN) & ~settle & drained & (no_ack | ack_room);
   assign ack_push = finish & ~no_ack & ~rst_q;
   assign ack_tag = tag;
+  assign inv_waiting = (state == INV_LOAD) | (state == INV_OFFER);
 
   // STATE
   // A waiting invalidation is dropped by a q reset. One that the walk has

@@ -20,6 +20,9 @@ module rbt_ats_q
   output logic                 cpl_head_valid,
   output ats_cpl_t             cpl_head,
   input  logic                 cpl_pop,
+  output logic                 cpl_arrive,        // a completion is queued at this edge
+  output logic [1:0]           cpl_arrive_slot,
+  output logic [1:0]           cpl_head_slot,
 
   // INVALIDATION QUEUE HEAD
   output logic                 inv_head_valid,
@@ -29,6 +32,7 @@ module rbt_ats_q
   output logic [VPN_W-1:0]     inv_head_vpn,
   output logic [5:0]           inv_head_size,
   input  logic                 inv_pop,
+  output logic [2:0]           inv_queued,
 
   // OUTBOUND QUEUE TAIL
   output logic                 out_room,
@@ -91,6 +95,9 @@ module rbt_ats_q
   assign cpl_count = cpl_wr - cpl_rd;
   assign cpl_count_next = cpl_count + CPL_PTR_W'(in_completion) - CPL_PTR_W'(cpl_pop);
   assign cpl_head = cpl_mem[cpl_rd[CPL_PTR_W-2:0]];
+  assign cpl_arrive = in_completion;
+  assign cpl_arrive_slot = cpl_wr[CPL_PTR_W-2:0];
+  assign cpl_head_slot = cpl_rd[CPL_PTR_W-2:0];
 
   always_ff @(posedge clk_q) begin
     if (rst_q) begin
@@ -133,6 +140,7 @@ module rbt_ats_q
 
   assign inv_in = {in_data[11:4], in_data[31:12], in_data[32], in_data[77:33], in_data[83:78]};
   assign inv_count = inv_wr - inv_rd;
+  assign inv_queued = inv_count;
   assign inv_count_next = inv_count + INV_PTR_W'(in_invalidation) - INV_PTR_W'(inv_pop);
   assign {inv_head_tag, inv_head_pasid, inv_head_any, inv_head_vpn, inv_head_size} = inv_mem[inv_rd[INV_PTR_W-2:0]];
 

@@ -240,18 +240,34 @@ module rbt_cache_bank
 
   assign fill_valid = valid_q[fill_set_q];
 
+  // A page that is already valid in the set is replaced in its own way, so no page is
+  // ever valid in two ways and a hit takes the PPN of one way.
+  logic [WAYS-1:0] fill_same;
+  logic [WAYS-1:0] free_way;
+
   always_comb begin
-    victim = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      fill_same[w] = fill_valid[w] && (tag_rdata[w*WORD_W +: TAG_W] == fill_tag_q);
+    end
+  end
+
+  always_comb begin
+    free_way = '0;
     victim_by_ptr = 1'b1;
     for (int w = WAYS - 1; w >= 0; w--) begin
       if (!fill_valid[w]) begin
-        victim = '0;
-        victim[w] = 1'b1;
+        free_way = '0;
+        free_way[w] = 1'b1;
         victim_by_ptr = 1'b0;
       end
     end
     if (victim_by_ptr) begin
-      victim[victim_ptr_q] = 1'b1;
+      free_way[victim_ptr_q] = 1'b1;
+    end
+    victim = free_way;
+    if (fill_same != '0) begin
+      victim = fill_same;
+      victim_by_ptr = 1'b0;
     end
   end
 

@@ -530,7 +530,12 @@ module rbt_fmt
   end
 
   // STARTED PIECE
+  // A started piece is sent whole, so it is never compared again. Unless it had passed
+  // the active invalidation, it holds its epoch until its last beat is taken, and the
+  // acknowledge waits for the credits that it still needs.
   logic started_open;
+  logic started_epoch;
+  logic started_clear;
 
   always_ff @(posedge clk) begin
     if (rst_h) begin
@@ -542,11 +547,23 @@ module rbt_fmt
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (gear_start) begin
+      started_epoch <= relabel ? ~inv_epoch_q : gear_epoch;
+      started_clear <= gear_clear & ~relabel;
+    end else if (relabel) begin
+      started_epoch <= ~inv_epoch_q;
+      started_clear <= 1'b0;
+    end
+  end
+
   // EPOCHS HELD
   assign holds_epoch[0] = (entry_piece & ~entry_drop & ~entry_clear & ~entry_epoch)
-                          | (gear_piece & ~gear_clear & ~gear_epoch);
+                          | (gear_piece & ~gear_clear & ~gear_epoch)
+                          | (started_open & ~started_clear & ~started_epoch);
   assign holds_epoch[1] = (entry_piece & ~entry_drop & ~entry_clear & entry_epoch)
-                          | (gear_piece & ~gear_clear & gear_epoch);
+                          | (gear_piece & ~gear_clear & gear_epoch)
+                          | (started_open & ~started_clear & started_epoch);
 
   // EVENTS
   // Two cancels can fall in one cycle and an h reset drops up to three pieces, so both are
@@ -559,9 +576,15 @@ module rbt_fmt
   logic [1:0] live;
   logic       entry_live;
 
-  assign entry_live = entry_piece & ~entry_drop;
-  assign live = 2'(entry_live) + 2'(gear_piece) + 2'(started_open);
-  assign cancel_total = cancel_pending + 3'(entry_cancel & ~move_first) + 3'(gear_cancel);
+  // A piece that is cancelled in the first cycle of an h reset is counted as cancelled only.
+  logic entry_cancel_now;
+  logic gear_live;
+
+  assign entry_cancel_now = entry_cancel & ~move_first;
+  assign entry_live = entry_piece & ~entry_drop & ~entry_cancel_now;
+  assign gear_live = gear_piece & ~gear_cancel;
+  assign live = 2'(entry_live) + 2'(gear_live) + 2'(started_open);
+  assign cancel_total = cancel_pending + 3'(entry_cancel_now) + 3'(gear_cancel);
   assign drop_total = drop_pending + ((rst_h & ~rst_h_q) ? 3'(live) : 3'd0);
 
   logic cancel_event;

@@ -778,12 +778,18 @@ module rbt_stage
 
   // ENTRY STATUS
   // An entry stays busy until its last read data has left the engine, because that read
-  // takes the entry's translation from the info lookup. A newly picked entry has a busy
-  // list, so the pick itself need not be looked at here.
-  logic eng_busy_next;
+  // takes the entry's translation from the info lookup, and until the formatter has taken
+  // its beat from the replay output. A new hit of the page then always comes after it. A
+  // newly picked entry has a busy list, so the pick itself need not be looked at here.
+  logic               eng_busy_next;
+  logic [INDEX_W-1:0] rep_index;                 // entry of the beat in the replay output
+  logic               rep_valid_next;
+  logic [INDEX_W-1:0] rep_index_next;
 
   assign eng_busy_next = (eng_state == ENG_LOAD) | (eng_state == ENG_ISSUE) | (eng_state == ENG_WAIT)
                          | ((eng_state == ENG_DATA) & ~data_done);
+  assign rep_valid_next = rep_out_free ? data_landing : rep_valid;
+  assign rep_index_next = data_landing ? eng_index : rep_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -792,7 +798,8 @@ module rbt_stage
       slot_release <= '0;
     end else begin
       for (int i = 0; i < TOTAL; i++) begin
-        entry_idle[i] <= ~busy_next[i] & ~(eng_busy_next & (eng_index == INDEX_W'(i)));
+        entry_idle[i] <= ~busy_next[i] & ~(eng_busy_next & (eng_index == INDEX_W'(i)))
+                         & ~(rep_valid_next & (rep_index_next == INDEX_W'(i)));
       end
       park_done_valid <= park_go & beat.last;
       slot_release <= {1'b0, read_go};
@@ -955,6 +962,7 @@ module rbt_stage
 
   always_ff @(posedge rep_out_clk) begin
     rep_beat <= rep_in;
+    rep_index <= eng_index;
   end
 
   // EPOCHS HELD
