@@ -141,10 +141,12 @@ stale.
 - A completion of a waiting entry sends ``CMD_REPLAY`` with the PPN to staging, starts a fill
   of the cache, and moves the entry to replaying. Staging sends the entry's list, including
   pieces that join and park later, until the list is empty. Completions wait while an
-  invalidation compares and marks the entries.
+  invalidation compares and marks the entries, and a completion leaves the ATS queue only
+  when every invalidation that reached the port ahead of it has been taken.
 - An entry is freed when its list is empty, its count is zero, and its completion has arrived,
   and ``CMD_FREE`` is sent. Staging reports each entry's list empty and idle only after it has
-  appended every park that it has reported. No entry is freed while an invalidation compares
+  appended every park that it has reported and the formatter has taken the entry's last beat
+  from the replay output, so a later hit of the page never overtakes the replay. No entry is freed while an invalidation compares
   and marks the entries, because a mark written after the free would cancel the list of a free
   or reused entry.
 - A stale entry accepts no joins. ``CMD_CANCEL`` makes staging free its list without sending,
@@ -155,7 +157,9 @@ stale.
   request again under the new generation.
 
 A fill is a read-modify-write of the set in three cycles. It reads the set, registers the merged
-word and the victim way, and writes both macros. Lookups of the bank wait in all three cycles,
+word and the victim way, and writes both macros. The victim is the way that already holds the
+fill's page if one is valid, else the lowest invalid way, else the round-robin way, so a page is
+never valid in two ways of a set. Lookups of the bank wait in all three cycles,
 so a lookup finds the set either before or after the fill. A lookup in the merge cycle would
 read the old word after the entry may already be freed, and request the page again. Fills wait
 from the cycle in which an invalidation is taken until its walk reads are over. A fill read
@@ -165,7 +169,11 @@ entry is stale by its write cycle is dropped.
 Invalidations
 -------------
 
-``rbt_ats`` takes one invalidation at a time from its queue.
+``rbt_ats`` takes one invalidation at a time from its queue. Completions and invalidations have
+queues of their own. Each queued completion counts the invalidations that reached the port ahead
+of it and are not yet taken, and it is handed to the miss entries only when that count is zero,
+so it always finds the marks of those invalidations. An invalidation never waits for a
+completion.
 
 1. It sends the range to ``rbt_xlate``. In the cycle after the take every live entry is compared
    with the range, and in the next cycle the entries that matched are marked stale and a
@@ -184,13 +192,16 @@ Invalidations
    The epoch bit then flips.
 4. Every piece carries the epoch at which its valid bits were read, or at which its replay was
    read from staging. Each of ``rbt_xlate``, ``rbt_stage`` and ``rbt_fmt`` reports whether it
-   holds a piece of each epoch that has not yet entered the formatter. The formatter cancels a
+   holds a piece of each epoch that has not yet entered the formatter, or, in the formatter,
+   that has started on the host port without having passed the active invalidation and has
+   beats still to send. The formatter cancels a
    piece whose epoch is the old one and whose page and PASID are in the active range. Its range
    compares are registered, so a piece is first checked in the cycle after it is captured, and
    no piece is checked in the first cycle of an invalidation. Until a piece of the old epoch has
    passed its check it does not start on the host port.
 5. When no unit holds a piece of the old epoch, the acknowledge is queued and the invalidation
-   ends.
+   ends. A started piece is sent whole, so the acknowledge waits for the host credits of its
+   remaining beats.
 
 One epoch bit is enough, because the next invalidation starts only after the previous one has
 drained every piece of the epoch before it. A piece translated after the walk has the new epoch,
@@ -276,7 +287,8 @@ crosses the die. Records are those of ``rbt_pkg``.
        cancels
    * - xlate, stage, fmt to ats
      - ``holds_epoch[1:0]``
-     - bit e is 1 while the unit holds a piece of epoch e that has not entered the formatter
+     - bit e is 1 while the unit holds a piece of epoch e that has not entered the formatter,
+       or a started piece of epoch e with beats to send
    * - stage to fmt
      - ``hit_*``, ``rep_*``
      - beats of whole pieces, valid and ready
