@@ -404,9 +404,8 @@ proc through_buffers {net} {
   return [list $net $inverted]
 }
 
-set sync_file [open $build_dir/synth/synchronizers.txt]
-set synchronizers [lmap line [split [string trim [read $sync_file]] \n] {lindex $line 1}]
-close $sync_file
+source $flow_dir/scan_rules.tcl
+set first_stages [synchronizer_first_stages $build_dir/synth/synchronizers.txt]
 
 set mixed {}
 set broken {}
@@ -449,11 +448,11 @@ dict for {chain members} $chains {
   if {$out_net ne [through_buffers $expected]} {
     lappend broken "$chain at scan_out"
   }
-  set last [string map {\\ {}} [lindex $members end 1]]
-  foreach sync $synchronizers {
-    if {[string first "$sync." $last] == 0 && [string match -nocase {*meta*} $last]} {
-      lappend ends_on_sync "$chain $last"
-    }
+  set last [$block findInst [lindex $members end 1]]
+  if {$last eq "NULL"} {
+    lappend ends_on_sync "$chain missing [lindex $members end 1]"
+  } elseif {[dict exists $first_stages [$last getName]]} {
+    lappend ends_on_sync "$chain [$last getName]"
   }
 }
 rule chain_domains [expr {![llength $mixed]}] "each chain within one clock [lrange $mixed 0 3]"
@@ -466,7 +465,9 @@ dict for {clock sizes} $lengths {
   }
 }
 rule chain_balance [expr {![llength $unbalanced] && [dict size $lengths]}] "lengths within one flop per clock: $lengths"
-rule chain_ends [expr {![llength $ends_on_sync]}] "no chain ends on a synchronizer's first stage [lrange $ends_on_sync 0 3]"
+# Finding no first stage fails the rule, since every synchronizer has one.
+rule chain_ends [expr {![llength $ends_on_sync] && [dict size $first_stages] && [dict size $chains]}] \
+  "no chain ends on one of [dict size $first_stages] synchronizer first stages [lrange $ends_on_sync 0 3]"
 
 set enable [[$block findBTerm scan_en] getNet]
 set loads [llength [$enable getITerms]]
