@@ -7,7 +7,7 @@ source [file join [file dirname [file normalize [info script]]] .. flow load.tcl
 set insertion_limit {clk_core 380 clk_h 450 clk_q 450}
 set skew_limit 60
 if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
-  set skew_limit $::env(CLOCK_SKEW_LIMIT)
+  set skew_limit [expr {min($skew_limit, $::env(CLOCK_SKEW_LIMIT))}]
 }
 if {[info exists ::env(CLOCK_INSERTION_LIMIT)]} {
   dict for {domain limit} $insertion_limit {
