@@ -121,8 +121,8 @@ Ports
 
 The host and control ports belong to clk_h and the ATS port to clk_q, which leave the block as
 ``clk_h_out`` and ``clk_q_out``. Every rising edge of these clocks is also a rising edge of
-``clk_core``. In functional mode ``scan_mode``, ``scan_en`` and
-``scan_in`` must be 0.
+``clk_core``, and every ``clk_q`` edge is also a ``clk_h`` edge. In functional mode
+``scan_mode``, ``scan_en`` and ``scan_in`` must be 0.
 
 Receive port
 ------------
@@ -171,9 +171,12 @@ The region table holds 1,024 rows of 128 bits, indexed by ``rx_key[9:0]``.
 
 A write passes when all of these hold: ``rx_len`` is 1 to 4096, ``rx_va`` is canonical, the
 reserved key bits are 0, the row is valid, its key tag equals ``rx_key[25:10]``, its PASID equals
-``rx_pasid``, its write right is 1, ``va >= base`` and ``va + len <= base + length``, where the
-sums are computed without overflow. A write that fails is dropped whole. None of its pieces is
-looked up or sent, it issues no ATS request, and ``REGION_FAULTS`` counts it once.
+``rx_pasid``, its write right is 1, ``va >= base`` and ``va + len <= base + length`` on bits
+56:0 of ``rx_va``, where the sums are computed without overflow. A row's base + length must not
+exceed 2^57, because a write that crosses the top of the 57-bit space would otherwise pass and
+its second piece would go to page 0 of the lower half. A write that fails is dropped whole.
+None of its pieces is looked up or sent, it issues no ATS request, and ``REGION_FAULTS`` counts
+it once.
 
 The table is cleared to all zeros after every core reset, so every row is invalid until it is
 written. Rows are written and read through the registers below.
@@ -186,12 +189,18 @@ A write is cut at 4 KiB page boundaries into one or two pieces. The VPN of a pie
 ``offset`` is bits 11:0 of its virtual address and ``PPN`` is the 40-bit translation of the
 piece's (VPN, PASID).
 
-- A piece whose translation is in the cache is sent at once (a hit).
+- A piece whose translation is in the cache is sent at once (a hit). The lookup results of a
+  write wait for its admission until every piece of it that missed holds a miss entry and its
+  staging slots. A piece whose lookup result waits for admission while its page is filled, or
+  while an invalidation walk ends or a q reset is asserted, is treated as a miss: it joins the
+  page's live entry, or requests the page again.
 - A piece that misses waits in the staging buffer. If no miss entry is live for its (VPN,
   PASID), an ATS request is issued for it. When the completion arrives, the waiting pieces of
   that page are sent with the new PPN, and the translation is stored in the cache.
-- A fault completion drops every piece that waits for it. ``ATS_FAULTS`` counts the
-  completion.
+- A fault completion drops every piece that waits for it, including pieces of its page
+  admitted until the completion is processed, 10 core cycles after the ATS port takes it when
+  no other completion is ahead of it, and later while invalidations that reached the port
+  before it wait. ``ATS_FAULTS`` counts the completion.
 - Pieces of one page (same VPN and PASID) leave the host port in the order in which their
   writes were received. Pieces of different pages may leave in any order. The two pieces of
   one write are always on different pages.
@@ -207,8 +216,9 @@ ATS port
 --------
 
 Both directions use valid and ready on ``clk_q``. A message moves at a rising edge of
-``clk_q`` at which valid and ready are 1. Bits 3:0 of a message give its type. Fields not
-listed are 0 when the block sends and are ignored when it receives.
+``clk_q`` at which valid and ready are 1. ``ats_req_valid`` and ``ats_req_data`` hold until the
+message is taken, except in a reset. Bits 3:0 of a message give its type. Fields not listed
+are 0 when the block sends and are ignored when it receives.
 
 Requests, ``ats_req_data`` (block to controller):
 
@@ -247,8 +257,11 @@ it.
   it unchanged in the completion. The entry field is the block's own choice.
   The requirements and the plan fix no rule for which free entry of its bank a new miss takes,
   so a controller must not rely on one. The RTL takes the lowest free entry of the bank, picked a
-  cycle ahead. A completion whose tag names no waiting request of the current generation is
-  discarded and counted in ``STALE_COMPLETIONS``.
+  cycle ahead. The generation is 0 after a core reset, also when a q reset overlaps it. A q
+  reset whose pin falls before the q logic has left the previous one may leave it unchanged.
+  A completion whose tag names no waiting request of the current generation is discarded. A
+  discarded completion is counted in ``STALE_COMPLETIONS`` only, whatever its fault bit, and
+  sets no ``IRQ_STATUS`` bit.
 - The controller answers every request that it has taken once, unless ``ats_up`` falls first.
   When ``ats_up`` falls, the controller must forget every request taken before, send no
   completion for them, and send nothing until ``ats_up`` rises again. After a q or core reset
@@ -256,16 +269,17 @@ it.
   not acknowledged before ``ats_up`` fell may be taken as done when it rises again.
 - An invalidation covers the pages ``vpn`` to ``vpn + 2^size - 1`` with ``vpn`` aligned down to
   ``2^size`` pages, for ``size`` 0 to 45, in one PASID or in every PASID when ``any PASID`` is
-  1. Invalidations are processed one at a time in arrival order, and each gets one acknowledge
-  with its tag, in the same order.
+  1. Each invalidation gets one acknowledge with its tag, in arrival order.
 - The acknowledge is sent only when no piece of a covered page whose translation was obtained
   before the invalidation can still start on the host port. Pieces already started are sent
   whole. A piece whose translation came from a completion taken after the invalidation's
   cache walk is never cancelled by it.
-- An invalidation cancels the matching pieces that wait in staging, whether or not their
-  completion has arrived, and the matching pieces that have been translated and not yet
-  started. A completion that arrives for a request whose page was invalidated meanwhile is
-  discarded, and the pieces that waited for it are cancelled. ``CANCELLED`` counts each piece.
+- An invalidation acts when it is processed, one at a time in arrival order: it cancels the
+  pieces that wait in staging then, and a completion still to come for a request made before it
+  marks the miss entries is discarded, also when the request was made after the invalidation
+  reached the port. The matching pieces in staging are cancelled whether or not their
+  completion has arrived, and so are the matching pieces that have been translated and not yet
+  started. ``CANCELLED`` counts each piece.
 - Outside the block, the acknowledge waits only for the request port and for the host credits
   that the pieces already started need to finish.
 
@@ -300,8 +314,10 @@ Control registers
 -----------------
 
 AXI4-Lite, one outstanding read and one outstanding write, responses always OKAY. Addresses are
-byte addresses of 32-bit registers. Unmapped addresses read 0 and ignore writes. Byte strobes
-are honoured on RW registers.
+byte addresses of 32-bit registers. Unmapped addresses read 0 and ignore writes. Bits outside a
+register's fields read 0 and ignore writes. Byte strobes are honoured on every writable
+register: a write to ``IRQ_STATUS`` clears only bits in enabled bytes, and ``REGION_CMD`` takes
+a command only with byte 0 enabled.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +357,8 @@ are honoured on RW registers.
    * - 0x034
      - ``REGION_CMD``
      - W, RO
-     - write 1 to write the row from the data registers, 2 to read it into them; reads 0 busy
+     - 7:0 command, 1 writes the row from the data registers and 2 reads it into them, other
+       values are ignored. Reads bit 0 as ``STATUS`` bit 0.
    * - 0x040
      - ``WRITES``
      - RO
@@ -353,11 +370,12 @@ are honoured on RW registers.
    * - 0x048
      - ``HIT_PIECES``
      - RO
-     - pieces that hit in the cache
+     - pieces admitted as hits, which do not enter staging
    * - 0x04C
      - ``MISS_PIECES``
      - RO
-     - pieces that waited in staging
+     - pieces that waited in staging. A piece that joins a page's entry after its completion,
+       while the parked pieces are still replayed, waits in staging and counts here.
    * - 0x050
      - ``ATS_REQUESTS``
      - RO
@@ -389,7 +407,7 @@ are honoured on RW registers.
    * - 0x06C
      - ``HOST_WRITES``
      - RO
-     - posted writes sent
+     - posted writes whose last beat was sent. A write that an h reset cuts off is not counted.
 
 - Counters are 32 bits, wrap, and are cleared by the core reset only.
 - ``IRQ_STATUS`` bits are set by their events and cleared by writing 1. They, the data and index
@@ -397,6 +415,14 @@ are honoured on RW registers.
 - A row command is accepted only while ``STATUS`` bit 0 is 0. A row write is seen by every write
   whose first beat is received after the command has finished (bit 0 back to 0). For writes
   already inside the block the order is free.
+- A parked piece that a q reset, an invalidation or a fault completion cancels is marked at
+  once, before ``ats_up`` rises or the acknowledge is sent. It is counted in ``CANCELLED``, and
+  sets ``IRQ_STATUS`` bit 3, only when staging frees its slots, one piece at a time at two core
+  cycles per 64-byte slot and two more per piece (a slot read can wait one more cycle for a
+  park). A cancelled parked piece is therefore counted up to 2,062 core cycles after its fault
+  completion is taken, its acknowledge or ``ats_up`` rising. That figure is for a full buffer
+  of 512 one-slot pieces (eight 4 KiB pieces take 1,054), while staging replays no other piece
+  meanwhile and every cancelled piece has been received whole.
 
 Resets
 ------
@@ -427,11 +453,12 @@ Each must be held low for at least its minimum length.
 - The core reset is a whole-block reset. The cache, miss entries, staging, counters and the
   generation are cleared, ``host_up`` and ``ats_up`` fall, and ``clk_h_out`` and ``clk_q_out``
   stop while it is asserted. After its release the region table is cleared, and ``rx_ready``
-  stays 0 and row commands wait until that is done.
-- An h reset alone drops the pieces held in the formatter and counts them in ``HOST_DROPS``. A
-  write already partly sent is cut off, and the fabric must discard it when ``host_up`` falls.
-  While the h reset is asserted the formatter takes no pieces, so hits and replays wait.
-  Parked pieces stay, and no other state changes. AXI transactions in flight are lost.
+  stays 0 and row commands written before that is done are ignored.
+- An h reset alone drops the pieces held in the formatter, at most three (the one being sent
+  and two that wait), and counts them in ``HOST_DROPS``. A write already partly sent is cut
+  off, and the fabric must discard it when ``host_up`` falls. While the h reset is asserted the
+  formatter takes no pieces, so hits and replays wait. Parked pieces stay, and no other state
+  changes. AXI transactions in flight are lost.
 - A q reset alone clears the ATS port and queues, drops an invalidation that is waiting or in
   progress without an acknowledge, and increments the generation. It then acts as an
   invalidation of every page: the cache is emptied, pieces that waited for a completion that
@@ -442,13 +469,15 @@ When ats_up rises
 ~~~~~~~~~~~~~~~~~
 
 ``ats_up`` is 0 while the q logic is in reset, and then while the block invalidates every
-page on its own. Edges below are core edges, counted from the release, which is the first
-core edge that samples the reset pin high.
+page on its own. Pieces that the q reset cancels in staging can still be counted after it
+rises (section Control registers). Edges below are core edges, counted from the release, which
+is the first core edge that samples the reset pin high.
 
 - The q logic leaves reset at the second ``clk_q`` edge at or after release + 2 for a q reset
-  alone, and at or after release + 3 when the core reset is among the resets. The ``clk_q``
-  edges after a core reset fall on release + 2 + 4k, so the q logic then leaves reset at
-  release + 10.
+  alone, and at or after release + 3 when the core reset is among the resets. After a core
+  reset, ``clk_h`` edges fall on release + 2 + 2k and ``clk_q`` edges on release + 2 + 4k, so
+  the q logic then leaves reset at release + 10. The forwarded clocks restart one period later,
+  ``clk_h_out`` at release + 4 and ``clk_q_out`` at release + 6.
 - The invalidation of every page walks the 64 sets of every bank. With nothing to drain,
   ``ats_up`` rises at the ``clk_q`` edge 76 core cycles after the q logic leaves reset.
 - A piece that has started on the host port does not hold ``ats_up`` back. It is sent whole,
@@ -487,7 +516,8 @@ Where requests meet
    * - two writes to one page, hit or miss
      - pieces leave in receive order
    * - a piece of a page whose request is outstanding
-     - it joins that request and waits, no new request
+     - it joins that request and waits, no new request, unless an invalidation of the page has
+       been processed since the request. The piece then requests the page again.
    * - a lookup and a fill of the same set in one cycle
      - the lookup may miss, and then joins the live entry
    * - two pages that map to one set
