@@ -93,7 +93,9 @@ Sizes
 - The generation is 4 bits. It is cleared by the core reset and incremented by each q reset.
   ``ats_up`` is low across both, and the controller forgets all requests when it falls, so a
   completion of an older generation can only meet the block after 16 q resets with no core
-  reset and a controller that broke the rule.
+  reset and a controller that broke the rule. The increment comes as the q logic enters reset,
+  so a q reset that starts while the q logic is still in reset from an earlier one, or from a
+  core reset, leaves the generation unchanged.
 
 Data path
 ---------
@@ -534,7 +536,8 @@ with an asynchronous reset.
   domain's clock runs during every reset, so no port takes or offers a transfer while the logic
   behind it is in reset.
 - After the core reset, ``rbt_region`` clears its 1,024 rows in 256 cycles, writing the four
-  macros in parallel, and holds ``rx_ready`` low and row commands off until it has finished.
+  macros in parallel, and holds ``rx_ready`` low until it has finished. Row commands written
+  meanwhile are ignored, because ``STATUS`` bit 0 is 1.
 
 Floorplan
 ---------
