@@ -272,12 +272,17 @@ it.
   1. Each invalidation gets one acknowledge with its tag, in arrival order.
 - The acknowledge is sent only when no piece of a covered page whose translation was obtained
   before the invalidation can still start on the host port. Pieces already started are sent
-  whole. A piece whose translation came from a completion taken after the invalidation's
-  cache walk is never cancelled by it.
+  whole, and the acknowledge then comes after the ``clk_h`` edge that takes the last beat of
+  each of them, unless the piece had already passed the check of this invalidation. A piece
+  whose translation came from a completion taken after the invalidation's cache walk is never
+  cancelled by it.
 - An invalidation acts when it is processed, one at a time in arrival order: it cancels the
   pieces that wait in staging then, and a completion still to come for a request made before it
   marks the miss entries is discarded, also when the request was made after the invalidation
-  reached the port. The matching pieces in staging are cancelled whether or not their
+  reached the port. A completion is processed only after every invalidation that reached the
+  port before it, so it is discarded when one of them covers its page, and it is counted in
+  ``STALE_COMPLETIONS``. An invalidation never waits for a completion. The matching pieces in
+  staging are cancelled whether or not their
   completion has arrived, and so are the matching pieces that have been translated and not yet
   started. ``CANCELLED`` counts each piece.
 - Outside the block, the acknowledge waits only for the request port and for the host credits
@@ -480,12 +485,10 @@ is the first core edge that samples the reset pin high.
   ``clk_h_out`` at release + 4 and ``clk_q_out`` at release + 6.
 - The invalidation of every page walks the 64 sets of every bank. With nothing to drain,
   ``ats_up`` rises at the ``clk_q`` edge 76 core cycles after the q logic leaves reset.
-- A piece that has started on the host port does not hold ``ats_up`` back. It is sent whole,
-  with the credits that the fabric returns, before or after ``ats_up`` rises.
-- A hit piece translated before the q reset that waits in staging behind a started piece must
-  reach the formatter to be cancelled, and it gets there only as the started piece's beats
-  leave. ``ats_up`` then rises no earlier than the first ``clk_q`` edge after the edge that
-  takes the started piece's last beat, so it waits for the host credits that this beat needs.
+- A piece that has started on the host port is sent whole, and ``ats_up`` rises no earlier
+  than the first ``clk_q`` edge after the ``clk_h`` edge that takes its last beat, so it waits
+  for the host credits that these beats need. A piece that an h reset cuts off holds nothing
+  back.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +502,7 @@ is the first core edge that samples the reset pin high.
    * - ``rst_q_n`` alone
      - 0 within 8 core cycles of the pin falling, 1 from the first ``clk_q`` edge that is at
        least 76 core cycles after the q logic leaves reset and after the last beat of every
-       started piece with a hit piece behind it
+       piece that had started
 
 A write that is partly received, or parked pieces whose entries must be cancelled, can delay
 the walk further. While the fabric returns credits and no write is partly received,
@@ -522,6 +525,8 @@ Where requests meet
      - the lookup may miss, and then joins the live entry
    * - two pages that map to one set
      - both can be cached in different ways, and a fill replaces an invalid way first
+   * - two completions of one page
+     - the later fill replaces the way that holds the page, so a page is held in one way only
    * - a completion and an invalidation of its page
      - the invalidation wins if it reaches the block first, and the completion is discarded
    * - an invalidation and a piece before its lookup
