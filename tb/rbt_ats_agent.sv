@@ -126,6 +126,12 @@ module rbt_ats_agent
           invs[n].state = I_ACKED;
           invs[n].acked = cyc;
           e_invalidations++;
+          // a write that started before the invalidation was taken must have ended
+          if ((fab_open || fab_last_beat == cyc) && ppn_retired_by.exists(fab_last_ppn)) begin
+            if (ppn_retired_by[fab_last_ppn] == n && fab_write_sop < invs[n].accepted)
+              fail($sformatf("invalidation %02h acknowledged while a host write with its old PPN %010h is still being sent (last beat so far at %0d)",
+                             invs[n].itag, fab_last_ppn, fab_last_beat));
+          end
           foreach (ppn_retired_by[ppn]) begin
             if (ppn_retired_by[ppn] == n) begin
               ppn_sop_limit[ppn] = cyc;

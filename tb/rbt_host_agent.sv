@@ -100,6 +100,7 @@ module rbt_host_agent
           fab_occupancy++;
           fab_beats++;
           fab_last_beat = cyc;
+          fab_last_ppn = s_addr[44:5];
           if (s_sop) begin
             if (fab_open) fail("host_sop inside an open posted write");
             hw_addr.delete();
@@ -107,6 +108,7 @@ module rbt_host_agent
             hw_data.delete();
             fab_open = 1;
             open_sop = cyc;
+            fab_write_sop = cyc;
             open_visible = visible_edge;
           end else if (!fab_open) begin
             fail("host beat without host_sop outside a posted write");

@@ -594,6 +594,15 @@ package rbt_ref_pkg;
     if (ptab[page].ppn != ppn && sop_edge > ppn_sop_limit[ppn])
       fail($sformatf("host write to %s starts at edge %0d with old PPN %010h, retired by the acknowledge at %0d",
                      page_name(page), sop_edge, ppn, ppn_sop_limit[ppn]));
+    // A piece that started before the block took the invalidation of its page is sent whole
+    // before the acknowledge. One that starts later has passed the invalidation's check.
+    if (ptab[page].ppn != ppn && ppn_retired_by.exists(ppn)) begin
+      if (ppn_retired_by[ppn] >= 0) begin
+        if (sop_edge < invs[ppn_retired_by[ppn]].accepted && cyc >= ppn_sop_limit[ppn])
+          fail($sformatf("host write to %s with old PPN %010h takes its last beat at edge %0d, after its invalidation was done at %0d",
+                         page_name(page), ppn, cyc, ppn_sop_limit[ppn]));
+      end
+    end
 
     // oldest pending piece of the page that it matches
     found = -1;
@@ -666,6 +675,8 @@ package rbt_ref_pkg;
   bit fab_open;
   longint fab_last_sop_visible;
   longint fab_last_beat;
+  logic [39:0] fab_last_ppn;                     // PPN of the last host beat
+  longint fab_write_sop;                         // edge of the first beat of its write
 
   // HOST PORT WATCH
   bit port_watch;                                // count clk_h edges and host beats
@@ -876,7 +887,7 @@ package rbt_ref_pkg;
   // Edges are core edge numbers. A release is the first edge that samples the pin high, or -1
   // for a reset that was not applied, and grid is any clk_q edge after the last core reset.
   localparam int ATS_UP_WALK = 76;               // q logic out of reset to ats_up, nothing to drain
-  localparam int ATS_UP_DRAIN = 2;               // last beat of a started piece with a hit behind it
+  localparam int ATS_UP_DRAIN = 2;               // last beat of a started piece to ats_up
 
   function automatic longint q_edge_from(longint at_least, longint grid);
     longint edge_index;
@@ -958,6 +969,8 @@ package rbt_ref_pkg;
     fab_open = 0;
     fab_last_sop_visible = -1;
     fab_last_beat = -1;
+    fab_last_ppn = '0;
+    fab_write_sop = -1;
     port_watch = 0;
     port_h_edges = 0;
     port_beats = 0;

@@ -1563,6 +1563,60 @@ module rbt_tb;
     wait_quiet();
   endtask
 
+  // ACKNOWLEDGE BEHIND A STARTED PIECE
+  // The block has spent its credits on another page and the fabric returns two of them. A 4 KiB
+  // hit on P starts on them and stops after its second beat, and P is invalidated about 90 cycles
+  // after the first beat. The fabric returns no credit for 300 more cycles. The acknowledge may
+  // be taken only after the edge that takes the last of the piece's 32 beats.
+  task automatic start_behind_credits(output logic [44:0] p, output int id);
+    logic [44:0] filler;
+    logic [44:0] vpns [$];
+    longint b0;
+    int count;
+    p = fresh_vpn();
+    filler = fresh_vpn();
+    vpns.push_back(p);
+    vpns.push_back(filler);
+    prefill(vpns);
+    wait_quiet();
+    fabric_starve(filler, 0);
+    fab_grants = 2;
+    cycles(8);
+    b0 = fab_beats;
+    id = send_a(p, 12'h000, 4096);
+    count = 0;
+    while (fab_beats - b0 < 2) begin
+      step();
+      count++;
+      if (count > 500) begin
+        fail("the 4 KiB hit did not start on two credits");
+        return;
+      end
+    end
+    while (cyc < fab_last_sop_visible + 90) step();
+  endtask
+
+  task automatic inv_behind_started_piece();
+    logic [44:0] p;
+    longint last_beat;
+    int id;
+    int n;
+    start_behind_credits(p, id);
+    mark_write(id, 1, 0);
+    n = ats_invalidate(p, 0, PASID_A, 0, cyc);
+    wait_taken(n);
+    cycles(300);
+    fabric_normal();
+    wait_inv(n);
+    wait_settled(id);
+    last_beat = fab_last_beat;
+    if (!write_sent(id)) fail("the started 4 KiB piece was not sent whole");
+    else if (invs[n].acked <= last_beat)
+      fail($sformatf("invalidation acknowledged at edge %0d, not after the edge %0d that took the last beat of its started piece",
+                     invs[n].acked, last_beat));
+    wait_quiet();
+  endtask
+
   task automatic test_invalidate();
     logic [44:0] v;
     logic [44:0] other;
@@ -1806,6 +1860,9 @@ module rbt_tb;
     if (mc_wanted(10)) for (int variant = 0; variant < 3; variant++) mc10_invalidate(variant);
     if (mc_wanted(12)) mc12_invalidate();
     setup_regions();
+
+    // ACKNOWLEDGE BEHIND A STARTED PIECE
+    inv_behind_started_piece();
   endtask
   // FAULTS
   int fault_ids [$];
@@ -2670,6 +2727,40 @@ module rbt_tb;
       foreach (ATS_UP_GRANTS[k]) ats_up_case(2, ATS_UP_GRANTS[k], len, 1);
 
     q_reset_old_translations();
+
+    // STARTED PIECE ACROSS A LOST INVALIDATION
+    q_reset_behind_started_piece();
+  endtask
+
+  // STARTED PIECE ACROSS A LOST INVALIDATION
+  // The started 4 KiB hit on P of the invalidation run, and a q reset that falls 4 cycles after
+  // the block has taken the invalidation of P, before its acknowledge. The controller takes the
+  // lost invalidation as done when ats_up rises, so ats_up may rise only after the edge that
+  // takes the piece's last beat, which waits for credits until 300 cycles after the release.
+  task automatic q_reset_behind_started_piece();
+    logic [44:0] p;
+    longint last_beat;
+    int id;
+    int n;
+    wait_quiet();
+    start_behind_credits(p, id);
+    mark_write(id, 1, 0);
+    lost_inv_done_at_up = 1;
+    n = ats_invalidate(p, 0, PASID_A, 0, cyc);
+    wait_taken(n);
+    while (cyc < invs[n].accepted + 3) step();
+    pulse_reset(2, 16);
+    cycles(300);
+    fabric_normal();
+    wait_ats_up();
+    wait_settled(id);
+    last_beat = fab_last_beat;
+    if (!write_sent(id)) fail("the started 4 KiB piece was not sent whole across a q reset");
+    else if (ats_up_rose <= last_beat)
+      fail($sformatf("ats_up rose at edge %0d after a q reset, not after the edge %0d that took the last beat of the started piece",
+                     ats_up_rose, last_beat));
+    settle();
+    lost_inv_done_at_up = 0;
   endtask
 
   // Writes received during a q reset find an empty cache, so they miss and are sent after the
@@ -2846,7 +2937,7 @@ module rbt_tb;
       if (!write_sent(id)) fail("ats_up case: the started piece was not sent whole");
       last_beat = fab_last_beat;
     end
-    due = ats_up_edge(core ? released : -1, q ? released : -1, behind ? last_beat : -1, last_q_edge_seen);
+    due = ats_up_edge(core ? released : -1, q ? released : -1, last_beat, last_q_edge_seen);
     note($sformatf("ats_up case %0d: released at edge %0d, q logic out of reset at %0d, started piece of %0d bytes ends at %0d%s, ats_up rose at %0d, rule %0d, last beat to rise %0d",
                    kind, released, q_leave_edge(core ? released : -1, q ? released : -1, last_q_edge_seen), len, last_beat,
                    behind ? " with a hit behind it" : "", ats_up_rose, due, ats_up_rose - last_beat));

@@ -177,6 +177,9 @@ module rbt_tb_monitor
     end
     if (checks_on && q_reset_pending_up && ats_up && !ats_up_prev && !q_low) begin
       q_reset_pending_up = 0;
+      if (fab_open || fab_last_beat == cyc)
+        fail($sformatf("ats_up rose after a q reset while a started host write was still being sent (last beat so far at %0d)",
+                       fab_last_beat));
       q_cancel_until = cyc + 150;
       // the controller takes an invalidation lost in the reset as done once ats_up is 1 again
       if (lost_inv_done_at_up) begin
