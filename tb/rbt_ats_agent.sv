@@ -45,6 +45,7 @@ module rbt_ats_agent
     ats_req_ready = 0;
     ats_rsp_valid = 0;
     ats_rsp_data = '0;
+    late_ppn_next = 40'hFE_0000_0000;
   end
 
   always @(posedge clk_q_out) q_rose = 1;
@@ -102,6 +103,7 @@ module rbt_ats_agent
         r.stale_inv = inv_active_index(page);
         r.stale_ok = r.stale_inv >= 0;
         r.stale_sure = 0;
+        r.inv_before = -1;
         void'(page_ppn(page));
         areqs.push_back(r);
         req_log_page.push_back(page);
@@ -157,7 +159,10 @@ module rbt_ats_agent
         mark_page_pending(areqs[k].page, 1, 0, 0);
         e_cancel_sources++;
       end
-      if (areqs[k].stale_ok) begin
+      if (areqs[k].inv_before >= 0) begin
+        e_stale_min++;
+        e_stale_max++;
+      end else if (areqs[k].stale_ok) begin
         if (areqs[k].stale_sure && invs[areqs[k].stale_inv].state == I_ACKED) begin
           e_stale_min++;
           e_stale_max++;
@@ -179,6 +184,10 @@ module rbt_ats_agent
         M_INV: begin
           invs[offer_msg.index].state = I_TAKEN;
           invs[offer_msg.index].accepted = cyc;
+          // a completion behind it for a request open now must be discarded
+          foreach (areqs[n])
+            if (areqs[n].inv_before < 0 && areqs[n].taken < cyc && inv_covers(offer_msg.index, areqs[n].page))
+              areqs[n].inv_before = offer_msg.index;
           if (verbose) note($sformatf("invalidation %02h taken", invs[offer_msg.index].itag));
         end
         M_BAD: e_bad++;
@@ -212,6 +221,20 @@ module rbt_ats_agent
     return ppn;
   endfunction
 
+  // The same holds for a completion that the block takes right behind such an invalidation, or
+  // while earlier invalidations still wait. Its PPN is counted up, not drawn, so that the runs'
+  // random draws stay as they were.
+  logic [39:0] late_ppn_next;
+
+  function automatic logic [39:0] late_ppn(page_t page, longint limit);
+    while (ppn_page.exists(late_ppn_next)) late_ppn_next++;
+    ppn_page[late_ppn_next] = page;
+    ppn_sop_limit[late_ppn_next] = limit;
+    ppn_rx_limit[late_ppn_next] = limit;
+    ppn_retired_by[late_ppn_next] = -4;
+    return late_ppn_next;
+  endfunction
+
   function automatic void offer_next();
     int best_out;
     int best_req;
@@ -237,6 +260,8 @@ module rbt_ats_agent
       rsp_valid = 1;
       rsp_data = completion(areqs[best_req].tag, areqs[best_req].page, page_ppn(areqs[best_req].page));
       if (must_discard(best_req)) rsp_data[55:16] = poison_ppn(areqs[best_req].page, invs[areqs[best_req].stale_inv].accepted);
+      else if (areqs[best_req].inv_before >= 0 && !ptab[areqs[best_req].page].fault)
+        rsp_data[55:16] = late_ppn(areqs[best_req].page, invs[areqs[best_req].inv_before].accepted);
     end
   endfunction
 

@@ -591,6 +591,11 @@ package rbt_ref_pkg;
       return;
     end
     page = ppn_page[ppn];
+    if (ppn_retired_by.exists(ppn)) begin
+      if (ppn_retired_by[ppn] == -4)
+        fail($sformatf("host write to %s uses PPN %010h of a completion that the block took after an invalidation of its page",
+                       page_name(page), ppn));
+    end
     if (ptab[page].ppn != ppn && sop_edge > ppn_sop_limit[ppn])
       fail($sformatf("host write to %s starts at edge %0d with old PPN %010h, retired by the acknowledge at %0d",
                      page_name(page), sop_edge, ppn, ppn_sop_limit[ppn]));
@@ -694,6 +699,7 @@ package rbt_ref_pkg;
     bit stale_ok;                                // an invalidation of its page may have made it stale
     bit stale_sure;                              // it was open when that invalidation was queued
     int stale_inv;
+    int inv_before;                              // invalidation of its page that the block took while it was open
   } areq_t;
 
   typedef struct {

@@ -1617,6 +1617,79 @@ module rbt_tb;
     wait_quiet();
   endtask
 
+  // COMPLETIONS BEHIND A WAITING INVALIDATION
+  // A write of 3,986 bytes at 0xF50 misses on P and P+1 (P odd), and both requests are held.
+  // At successive clk_q edges the block then takes an invalidation I1 of another cached page,
+  // an invalidation I2 of the four pages around P and, k edges after I2, P's completion. P+1's
+  // completion follows three edges later. Both completions come after I2, so both are
+  // discarded and counted in STALE_COMPLETIONS and both pieces are cancelled. With k from 1 to
+  // 4, P's completion meets I2 while I1 is still walking and later.
+  task automatic inv_completion_behind_waiting();
+    logic [44:0] p;
+    logic [44:0] o;
+    logic [44:0] vpns [$];
+    longint t0;
+    longint t;
+    longint taken;
+    int a;
+    int b;
+    int n1;
+    int n2;
+    int stale0;
+    int stale1;
+    int cancelled0;
+    int cancelled1;
+
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
+    for (int k = 1; k <= 4; k++) begin
+      p = fresh_block(4) + 45'd1;
+      o = fresh_block(2);
+      vpns.delete();
+      vpns.push_back(o);
+      prefill(vpns);
+      wait_quiet();
+      read_count(A_STALE, stale0);
+      read_count(A_CANCELLED, cancelled0);
+      ats_hold = 1;
+      t0 = cyc;
+      a = send_a(p, 12'hF50, 3986);
+      wait_request(page_a(p), t0);
+      wait_request(page_a(p + 1), t0);
+      ats_hold = 0;
+      mark_write(a, 0, 1);
+      t = next_q_edge(cyc + 12);
+      n1 = ats_invalidate(o, 1, PASID_A, 0, t - 4);
+      n2 = ats_invalidate(p, 2, PASID_A, 0, t - 4);
+      void'(ats_release_page(page_a(p), t + 4 * k));
+      void'(ats_release_page(page_a(p + 1), t + 4 * k + 12));
+      wait_inv(n1);
+      wait_inv(n2);
+      settle();
+      cycles(300);
+      taken = ats_first_completed_at(page_a(p), t0);
+      if (invs[n2].accepted != t + 4 || taken != t + 4 + 4 * k)
+        fail($sformatf("bench: I2 taken at %0d and P's completion at %0d, planned at %0d and %0d", invs[n2].accepted, taken,
+                       t + 4, t + 4 + 4 * k));
+      read_count(A_STALE, stale1);
+      read_count(A_CANCELLED, cancelled1);
+      if (stale1 - stale0 != 2)
+        fail($sformatf("completions of P and P+1 after their invalidation (P's %0d clk_q edges behind it): STALE_COMPLETIONS went up by %0d, expected 2",
+                       k, stale1 - stale0));
+      if (cancelled1 - cancelled0 != 2)
+        fail($sformatf("completions of P and P+1 after their invalidation (P's %0d clk_q edges behind it): CANCELLED went up by %0d, expected 2",
+                       k, cancelled1 - cancelled0));
+
+      // P is requested again and sent with its new PPN
+      t0 = cyc;
+      b = send_a(p, 12'h100, 64);
+      wait_settled(b);
+      expect_sent(b, 0, page_ppn(page_a(p)), "write on P after its invalidation");
+      if (!ats_requested_since(page_a(p), t0)) fail("P hit after its invalidation");
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_invalidate();
     logic [44:0] v;
     logic [44:0] other;
@@ -1861,8 +1934,9 @@ module rbt_tb;
     if (mc_wanted(12)) mc12_invalidate();
     setup_regions();
 
-    // ACKNOWLEDGE BEHIND A STARTED PIECE
+    // STARTED PIECES AND WAITING INVALIDATIONS
     inv_behind_started_piece();
+    inv_completion_behind_waiting();
   endtask
   // FAULTS
   int fault_ids [$];
