@@ -535,6 +535,24 @@ module rbt_tb;
     end
   endtask
 
+  // Offer a held invalidation at the next clk_q edge.
+  function automatic void ats_send_now(int n);
+    foreach (aout[k]) if (aout[k].kind == M_INV && aout[k].index == n) aout[k].due = cyc;
+  endfunction
+
+  task automatic wait_completion(page_t page, longint since, int limit = 2000);
+    int count;
+    count = 0;
+    while (ats_completed_at(page, since) < 0) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("no completion for %s taken after %0d cycles", page_name(page), limit));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_open_requests(int count, int limit = 3000);
     int waited;
     waited = 0;
@@ -1173,6 +1191,10 @@ module rbt_tb;
     if (mc_wanted(7)) mc7_miss();
     if (mc_wanted(6)) mc6_miss();
     setup_regions();
+
+    // A PAGE FILLED TWICE
+    miss_filled_twice_behind_hits();
+    miss_filled_twice_behind_walk();
   endtask
 
   // MISSES BEHIND A FULL BANK
@@ -1380,6 +1402,132 @@ module rbt_tb;
     end
     note($sformatf("entry reuse: N takes M's entry from this many cycles after M's completion, by bank:%s", found));
     wait_quiet();
+  endtask
+
+  // A PAGE FILLED TWICE
+  // The controller may answer two requests for one page with different PPNs, when the mapping
+  // has changed and its invalidation is still on the way. Here the change is made while the
+  // block holds no host credit and its invalidation is held back until the end. Whatever the
+  // cache then holds, a later hit on the page may use only a PPN that a completion gave, and
+  // the scoreboard fails a host write to any other PPN.
+  // In the first case a miss A on P waits for its completion, h hits on other pages fill the
+  // host path and a write B on P is looked up behind them, for h from 6 to 14. A's completion
+  // fills P, the mapping changes, and once credits return B may miss and request P again.
+  task automatic miss_filled_twice_behind_hits();
+    logic [44:0] base;
+    logic [44:0] p;
+    logic [44:0] filler;
+    logic [44:0] vpns [$];
+    longint t0;
+    int ids [$];
+    int a;
+    int b;
+    int c;
+    int n;
+    int requests;
+    string outcome;
+
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
+    base = fresh_block(16);
+    filler = base + 45'd15;
+    for (int k = 0; k < 16; k++) vpns.push_back(base + 45'(k));
+    prefill(vpns);
+    outcome = "";
+    for (int h = 6; h <= 14; h++) begin
+      wait_quiet();
+      p = fresh_vpn();
+      fabric_starve(filler, 0);
+      ats_hold = 1;
+      t0 = cyc;
+      a = send_a(p, 12'h100, 64);
+      wait_request(page_a(p), t0);
+      ats_hold = 0;
+      ids.delete();
+      for (int k = 0; k < h; k++) ids.push_back(send_a(base + 45'(k), 12'h200, 64));
+      b = send_a(p, 12'h300, 64);
+      wait_received(b);
+      cycles(20);
+      void'(ats_release_page(page_a(p), cyc));
+      wait_completion(page_a(p), t0);
+      cycles(20);
+
+      // the mapping of P changes now, and its invalidation is sent at the end
+      n = ats_invalidate(p, 0, PASID_A, 0, FAR);
+      mark_write(a, 1, 0);
+      mark_write(b, 1, 0);
+      foreach (ids[k]) mark_write(ids[k], 1, 0);
+      fabric_normal();
+      wait_settled(a);
+      wait_settled(b);
+      wait_all_settled(ids);
+      c = send_a(p, 12'h400, 64);
+      wait_received(c);
+      mark_write(c, 1, 0);
+      wait_settled(c);
+      requests = 0;
+      foreach (req_log_page[k]) if (req_log_edge[k] >= t0 && req_log_page[k] == page_a(p)) requests++;
+      outcome = {outcome, $sformatf(" %0d:%0d", h, requests)};
+      ats_send_now(n);
+      wait_inv(n);
+      settle();
+    end
+    note($sformatf("page filled twice behind hits, requests for P by hits ahead of B:%s", outcome));
+  endtask
+
+  // In the second case every page of X is cached, the mapping of X changes, and hits on X wait
+  // for admission behind a full host path while an invalidation of a page of another PASID is
+  // walked. Waiting hits may then be admitted as misses and request their pages again.
+  task automatic miss_filled_twice_behind_walk();
+    logic [44:0] x;
+    logic [44:0] u;
+    logic [44:0] filler;
+    logic [44:0] vpns [$];
+    longint t0;
+    int ids [$];
+    int later [$];
+    int id;
+    int n;
+    int m;
+    int requests;
+
+    x = fresh_block(8);
+    u = x + 45'd4;
+    filler = x + 45'd5;
+    for (int k = 0; k < 4; k++) vpns.push_back(x + 45'(k));
+    vpns.push_back(filler);
+    prefill(vpns);
+    id = send_b(u, 12'h040, 64);
+    wait_settled(id);
+    wait_quiet();
+    fabric_starve(filler, 0);
+
+    t0 = cyc;
+    n = ats_invalidate(x, 2, PASID_A, 0, FAR);
+    for (int r = 0; r < 4; r++) for (int k = 0; k < 4; k++) ids.push_back(send_a(x + 45'(k), 12'h100 + 12'(64 * r), 64));
+    cycles(40);
+    m = ats_invalidate(u, 0, PASID_B, 0, cyc);
+    wait_taken(m);
+    cycles(60);
+    fabric_normal();
+    wait_inv(m);
+    foreach (ids[k]) begin
+      wait_received(ids[k]);
+      mark_write(ids[k], 1, 0);
+    end
+    wait_all_settled(ids);
+    for (int k = 0; k < 4; k++) later.push_back(send_a(x + 45'(k), 12'h800, 64));
+    foreach (later[k]) begin
+      wait_received(later[k]);
+      mark_write(later[k], 1, 0);
+    end
+    wait_all_settled(later);
+    requests = 0;
+    foreach (req_log_page[k]) if (req_log_edge[k] >= t0 && req_log_page[k][64:45] == PASID_A) requests++;
+    note($sformatf("pages filled twice behind a walk: %0d requests for the pages of X", requests));
+    ats_send_now(n);
+    wait_inv(n);
+    settle();
   endtask
 
   // INVALIDATIONS
