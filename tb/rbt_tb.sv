@@ -2774,6 +2774,65 @@ module rbt_tb;
     end
     ats_up_case(1, -1);
     csr_expect(A_ID, 32'h5242_5401);
+
+    // A PIECE CANCELLED AS THE H RESET STARTS
+    h_reset_after_invalidation();
+  endtask
+
+  // A PIECE CANCELLED AS THE H RESET STARTS
+  // P is cached and the block holds no credit, so a one-beat hit on P waits in the formatter. The
+  // block takes an invalidation of P, and rst_h_n falls d cycles later and is held 8 cycles, for
+  // d from 0 to 47. The piece is never sent, and it is counted once, in CANCELLED or in
+  // HOST_DROPS.
+  task automatic h_reset_after_invalidation();
+    logic [44:0] p;
+    logic [44:0] filler;
+    logic [44:0] vpns [$];
+    longint t_i;
+    int id;
+    int n;
+    int skipped0;
+    int cancelled0;
+    int cancelled1;
+    int drops0;
+    int drops1;
+    int count;
+    filler = fresh_vpn();
+    for (int d = 0; d < 48; d++) begin
+      p = fresh_vpn();
+      vpns.delete();
+      vpns.push_back(p);
+      vpns.push_back(filler);
+      prefill(vpns);
+      wait_quiet();
+      fabric_starve(filler, 0);
+      read_count(A_CANCELLED, cancelled0);
+      read_count(A_HOST_DROPS, drops0);
+      skipped0 = e_skipped;
+      id = send_a(p, 12'h100, 64);
+      wait_received(id);
+      cycles(30);
+      t_i = next_q_edge(cyc + 8);
+      n = ats_invalidate(p, 0, PASID_A, 0, t_i - 4);
+      while (cyc < t_i + d - 1) step();
+      mark_write(id, 0, 1);
+      pulse_reset(1, 8);
+      count = 0;
+      while (host_up_now !== 1'b1 && count < 100) begin
+        step();
+        count++;
+      end
+      fabric_normal();
+      wait_inv(n);
+      settle();
+      if (invs[n].accepted != t_i) fail($sformatf("bench: invalidation taken at %0d, planned at %0d", invs[n].accepted, t_i));
+      read_count(A_CANCELLED, cancelled1);
+      read_count(A_HOST_DROPS, drops1);
+      if (cancelled1 - cancelled0 + drops1 - drops0 != e_skipped - skipped0)
+        fail($sformatf("h reset %0d cycles after an invalidation: %0d piece gone, CANCELLED went up by %0d and HOST_DROPS by %0d",
+                       d, e_skipped - skipped0, cancelled1 - cancelled0, drops1 - drops0));
+    end
+    wait_quiet();
   endtask
 
   // Q RESET
