@@ -15,6 +15,7 @@ module rbt_host_agent
 );
 
   bit h_rose;
+  longint h_edges;
   bit credit;
   bit visible_recorded;
   longint visible_edge;
@@ -30,6 +31,7 @@ module rbt_host_agent
 
   initial begin
     h_rose = 0;
+    h_edges = 0;
     credit = 0;
     visible_recorded = 0;
     visible_edge = -1;
@@ -53,6 +55,8 @@ module rbt_host_agent
     h_rose = 0;
 
     if (checks_on && h_edge) begin
+      h_edges++;
+
       // HOST_UP AT THIS EDGE
       if (!s_up) begin
         if (fab_up) begin
@@ -68,6 +72,7 @@ module rbt_host_agent
           block_credits = 0;
           fab_owed = 0;
           fab_occupancy = 0;
+          fab_drain_at.delete();
           visible_recorded = 0;
         end
       end else if (!fab_up) begin
@@ -98,6 +103,7 @@ module rbt_host_agent
           if (block_credits <= 0) fail("host beat sent without a credit");
           else block_credits--;
           fab_occupancy++;
+          if (fab_drain_max > 0) fab_drain_at.push_back(h_edges + range(0, fab_drain_max));
           fab_beats++;
           fab_last_beat = cyc;
           fab_last_ppn = s_addr[44:5];
@@ -139,7 +145,15 @@ module rbt_host_agent
       // DRAIN AND RETURN
       credit = 0;
       if (fab_up) begin
-        if (!fab_hold && fab_occupancy > 0 && chance(fab_drain_pct)) begin
+        if (fab_drain_max > 0) begin
+          for (int k = fab_drain_at.size() - 1; k >= 0; k--) begin
+            if (!fab_hold && fab_drain_at[k] <= h_edges) begin
+              fab_drain_at.delete(k);
+              fab_occupancy--;
+              if (!fab_manual) fab_owed++;
+            end
+          end
+        end else if (!fab_hold && fab_occupancy > 0 && chance(fab_drain_pct)) begin
           fab_occupancy--;
           if (!fab_manual) fab_owed++;
         end

@@ -666,6 +666,8 @@ package rbt_ref_pkg;
   // HOST FABRIC CONTROL
   int fab_buffer;                                // credits returned after host_up rises
   int fab_drain_pct;
+  int fab_drain_max;                             // when above 0, each beat drains 0 to this many clk_h cycles after it
+  longint fab_drain_at [$];                      // clk_h cycle at which each beat in the buffer drains
   bit fab_hold;                                  // no drain, so no credit returns
   int fab_credit_cap;                            // return only while the block holds fewer
   bit fab_manual;                                // return only the credits granted
@@ -961,6 +963,8 @@ package rbt_ref_pkg;
     rx_partial = 0;
     fab_buffer = 64;
     fab_drain_pct = 100;
+    fab_drain_max = 0;
+    fab_drain_at.delete();
     fab_hold = 0;
     fab_credit_cap = 64;
     fab_manual = 0;

@@ -630,6 +630,8 @@ module rbt_tb;
     fab_hold = 0;
     fab_credit_cap = 64;
     fab_drain_pct = 100;
+    fab_drain_max = 0;
+    fab_drain_at.delete();
     if (fab_manual) begin
       fab_manual = 0;
       fab_occupancy = 0;
@@ -2408,6 +2410,111 @@ module rbt_tb;
     wait_all_settled(ids);
     wait_quiet();
     if (block_credits != 64) fail($sformatf("block holds %0d credits after the overflow case, expected 64", block_credits));
+
+    // PARKED PIECES BEFORE LATER HITS
+    credits_parked_before_hits();
+  endtask
+
+  // PARKED PIECES BEFORE LATER HITS
+  // A fabric of two credits drains each beat 0 to 10 clk_h cycles after it arrives. One to five
+  // writes on an uncached page P park behind its request, and 16 writes on P follow 5 to 60
+  // cycles apart once the completion is taken, half of them one beat long, so that they join
+  // the entry while its replays last and hit once it is free. Pieces of one page leave in
+  // receive order, which the scoreboard checks, so no later hit passes a piece that joined.
+  task automatic credits_parked_before_hits();
+    logic [44:0] p;
+    logic [44:0] filler;
+    logic [44:0] vpns [$];
+    longint t0;
+    int ids [$];
+    int len;
+    int parked;
+    filler = fresh_vpn();
+    vpns.push_back(filler);
+    prefill(vpns);
+    wait_quiet();
+    fabric_starve(filler, 2);
+    fab_manual = 0;
+    fab_owed = 0;
+    fab_occupancy = 0;
+    fab_drain_max = 10;
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
+    for (int round = 0; round < 16; round++) begin
+      p = fresh_vpn();
+      ids.delete();
+      ats_hold = 1;
+      t0 = cyc;
+      parked = range(1, 5);
+      for (int k = 0; k < parked; k++) begin
+        len = range(1, 1024);
+        ids.push_back(send_a(p, range(0, 4096 - len), len));
+      end
+      wait_request(page_a(p), t0);
+      foreach (ids[k]) wait_received(ids[k]);
+      cycles(range(0, 20));
+      void'(ats_release_page(page_a(p), cyc));
+      ats_hold = 0;
+      wait_completion(page_a(p), t0);
+      for (int k = 0; k < 16; k++) begin
+        cycles(range(5, 60));
+        len = chance(50) ? range(1, 64) : range(65, 512);
+        ids.push_back(send_a(p, range(0, 4096 - len), len));
+      end
+      wait_all_settled(ids);
+      foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("write %0d on a page with parked pieces was not delivered", ids[k]));
+    end
+
+    // The same with a piece of 512 bytes and one of 8 bytes parked, so that the first waits for
+    // credits on the host port while the second is replayed, and a 29-byte write taken d cycles
+    // after the completion, for d from 5 to 60.
+    for (int d = 5; d <= 60; d++) begin
+      p = fresh_vpn();
+      ids.delete();
+      ats_hold = 1;
+      t0 = cyc;
+      ids.push_back(send_a(p, 12'h000, 512));
+      ids.push_back(send_a(p, 12'hCC3, 8));
+      wait_request(page_a(p), t0);
+      foreach (ids[k]) wait_received(ids[k]);
+      void'(ats_release_page(page_a(p), cyc));
+      ats_hold = 0;
+      wait_completion(page_a(p), t0);
+      while (cyc < ats_completed_at(page_a(p), t0) + d - 2) step();
+      ids.push_back(send_a(p, 12'hD27, 29));
+      wait_all_settled(ids);
+      foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("write %0d on a page with parked pieces was not delivered", ids[k]));
+    end
+
+    // A parked piece of 512 bytes and one of 8 bytes, and no credit. After the completion the
+    // fabric grants g credits, for g from 0 to 4, and a 29-byte write on P is taken 100 cycles
+    // later, while the 8-byte piece may still wait to be replayed.
+    fab_manual = 1;
+    fabric_normal();
+    for (int g = 0; g <= 4; g++) begin
+      wait_quiet();
+      fabric_starve(filler, 0);
+      p = fresh_vpn();
+      ids.delete();
+      ats_hold = 1;
+      t0 = cyc;
+      ids.push_back(send_a(p, 12'h000, 512));
+      ids.push_back(send_a(p, 12'hCC3, 8));
+      wait_request(page_a(p), t0);
+      foreach (ids[k]) wait_received(ids[k]);
+      void'(ats_release_page(page_a(p), cyc));
+      ats_hold = 0;
+      wait_completion(page_a(p), t0);
+      cycles(100);
+      fab_grants = g;
+      cycles(100);
+      ids.push_back(send_a(p, 12'hD27, 29));
+      cycles(100);
+      fabric_normal();
+      wait_all_settled(ids);
+      foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("write %0d on a page with parked pieces was not delivered", ids[k]));
+    end
+    wait_quiet();
   endtask
 
   // CONTROL REGISTERS
@@ -2777,6 +2884,9 @@ module rbt_tb;
 
     // A PIECE CANCELLED AS THE H RESET STARTS
     h_reset_after_invalidation();
+
+    // PARKED PIECE AND A HIT DURING AN H RESET
+    h_reset_parked_before_hit();
   endtask
 
   // A PIECE CANCELLED AS THE H RESET STARTS
@@ -2833,6 +2943,44 @@ module rbt_tb;
                        d, e_skipped - skipped0, cancelled1 - cancelled0, drops1 - drops0));
     end
     wait_quiet();
+  endtask
+
+  // PARKED PIECE AND A HIT DURING AN H RESET
+  // A 4-byte write at 0x91C misses on P and parks. Its completion is taken, and rst_h_n falls o
+  // cycles later, for o from 6 to 16, and is held 8 cycles. An 815-byte write at 0x3C6 on P is
+  // offered as the pin falls and hits. Parked pieces stay through an h reset and pieces of one
+  // page leave in receive order, so the parked piece is sent first.
+  task automatic h_reset_parked_before_hit();
+    logic [44:0] p;
+    longint t0;
+    longint t_c;
+    int a;
+    int b;
+    for (int o = 6; o <= 16; o++) begin
+      p = fresh_vpn();
+      ats_hold = 1;
+      t0 = cyc;
+      a = send_a(p, 12'h91C, 4);
+      wait_request(page_a(p), t0);
+      ats_hold = 0;
+      t_c = next_q_edge(cyc + 12);
+      void'(ats_release_page(page_a(p), t_c - 4));
+      while (cyc < t_c + o - 1) step();
+      rst_h_n = 0;
+      b = send_a(p, 12'h3C6, 815);
+      cycles(8);
+      rst_h_n = 1;
+      wait_received(b);
+      mark_write(a, 1, 0);
+      mark_write(b, 1, 0);
+      wait_settled(a);
+      wait_settled(b);
+      if (ats_first_completed_at(page_a(p), t0) != t_c) fail("bench: completion of the parked piece not taken at its planned edge");
+      if (!write_sent(a) || !write_sent(b)) fail($sformatf("parked piece or hit lost by an h reset %0d cycles after the completion", o));
+      else if (pieces[piece_id(b, 0)].visible_edge < pieces[piece_id(a, 0)].visible_edge)
+        fail($sformatf("hit on P received during an h reset %0d cycles after the completion left before the older parked piece", o));
+      settle();
+    end
   endtask
 
   // Q RESET
