@@ -535,6 +535,24 @@ module rbt_tb;
     end
   endtask
 
+  // Offer a held invalidation at the next clk_q edge.
+  function automatic void ats_send_now(int n);
+    foreach (aout[k]) if (aout[k].kind == M_INV && aout[k].index == n) aout[k].due = cyc;
+  endfunction
+
+  task automatic wait_completion(page_t page, longint since, int limit = 2000);
+    int count;
+    count = 0;
+    while (ats_completed_at(page, since) < 0) begin
+      step();
+      count++;
+      if (count > limit) begin
+        fail($sformatf("no completion for %s taken after %0d cycles", page_name(page), limit));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_open_requests(int count, int limit = 3000);
     int waited;
     waited = 0;
@@ -612,6 +630,8 @@ module rbt_tb;
     fab_hold = 0;
     fab_credit_cap = 64;
     fab_drain_pct = 100;
+    fab_drain_max = 0;
+    fab_drain_at.delete();
     if (fab_manual) begin
       fab_manual = 0;
       fab_occupancy = 0;
@@ -1173,6 +1193,10 @@ module rbt_tb;
     if (mc_wanted(7)) mc7_miss();
     if (mc_wanted(6)) mc6_miss();
     setup_regions();
+
+    // A PAGE FILLED TWICE
+    miss_filled_twice_behind_hits();
+    miss_filled_twice_behind_walk();
   endtask
 
   // MISSES BEHIND A FULL BANK
@@ -1382,6 +1406,132 @@ module rbt_tb;
     wait_quiet();
   endtask
 
+  // A PAGE FILLED TWICE
+  // The controller may answer two requests for one page with different PPNs, when the mapping
+  // has changed and its invalidation is still on the way. Here the change is made while the
+  // block holds no host credit and its invalidation is held back until the end. Whatever the
+  // cache then holds, a later hit on the page may use only a PPN that a completion gave, and
+  // the scoreboard fails a host write to any other PPN.
+  // In the first case a miss A on P waits for its completion, h hits on other pages fill the
+  // host path and a write B on P is looked up behind them, for h from 6 to 14. A's completion
+  // fills P, the mapping changes, and once credits return B may miss and request P again.
+  task automatic miss_filled_twice_behind_hits();
+    logic [44:0] base;
+    logic [44:0] p;
+    logic [44:0] filler;
+    logic [44:0] vpns [$];
+    longint t0;
+    int ids [$];
+    int a;
+    int b;
+    int c;
+    int n;
+    int requests;
+    string outcome;
+
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
+    base = fresh_block(16);
+    filler = base + 45'd15;
+    for (int k = 0; k < 16; k++) vpns.push_back(base + 45'(k));
+    prefill(vpns);
+    outcome = "";
+    for (int h = 6; h <= 14; h++) begin
+      wait_quiet();
+      p = fresh_vpn();
+      fabric_starve(filler, 0);
+      ats_hold = 1;
+      t0 = cyc;
+      a = send_a(p, 12'h100, 64);
+      wait_request(page_a(p), t0);
+      ats_hold = 0;
+      ids.delete();
+      for (int k = 0; k < h; k++) ids.push_back(send_a(base + 45'(k), 12'h200, 64));
+      b = send_a(p, 12'h300, 64);
+      wait_received(b);
+      cycles(20);
+      void'(ats_release_page(page_a(p), cyc));
+      wait_completion(page_a(p), t0);
+      cycles(20);
+
+      // the mapping of P changes now, and its invalidation is sent at the end
+      n = ats_invalidate(p, 0, PASID_A, 0, FAR);
+      mark_write(a, 1, 0);
+      mark_write(b, 1, 0);
+      foreach (ids[k]) mark_write(ids[k], 1, 0);
+      fabric_normal();
+      wait_settled(a);
+      wait_settled(b);
+      wait_all_settled(ids);
+      c = send_a(p, 12'h400, 64);
+      wait_received(c);
+      mark_write(c, 1, 0);
+      wait_settled(c);
+      requests = 0;
+      foreach (req_log_page[k]) if (req_log_edge[k] >= t0 && req_log_page[k] == page_a(p)) requests++;
+      outcome = {outcome, $sformatf(" %0d:%0d", h, requests)};
+      ats_send_now(n);
+      wait_inv(n);
+      settle();
+    end
+    note($sformatf("page filled twice behind hits, requests for P by hits ahead of B:%s", outcome));
+  endtask
+
+  // In the second case every page of X is cached, the mapping of X changes, and hits on X wait
+  // for admission behind a full host path while an invalidation of a page of another PASID is
+  // walked. Waiting hits may then be admitted as misses and request their pages again.
+  task automatic miss_filled_twice_behind_walk();
+    logic [44:0] x;
+    logic [44:0] u;
+    logic [44:0] filler;
+    logic [44:0] vpns [$];
+    longint t0;
+    int ids [$];
+    int later [$];
+    int id;
+    int n;
+    int m;
+    int requests;
+
+    x = fresh_block(8);
+    u = x + 45'd4;
+    filler = x + 45'd5;
+    for (int k = 0; k < 4; k++) vpns.push_back(x + 45'(k));
+    vpns.push_back(filler);
+    prefill(vpns);
+    id = send_b(u, 12'h040, 64);
+    wait_settled(id);
+    wait_quiet();
+    fabric_starve(filler, 0);
+
+    t0 = cyc;
+    n = ats_invalidate(x, 2, PASID_A, 0, FAR);
+    for (int r = 0; r < 4; r++) for (int k = 0; k < 4; k++) ids.push_back(send_a(x + 45'(k), 12'h100 + 12'(64 * r), 64));
+    cycles(40);
+    m = ats_invalidate(u, 0, PASID_B, 0, cyc);
+    wait_taken(m);
+    cycles(60);
+    fabric_normal();
+    wait_inv(m);
+    foreach (ids[k]) begin
+      wait_received(ids[k]);
+      mark_write(ids[k], 1, 0);
+    end
+    wait_all_settled(ids);
+    for (int k = 0; k < 4; k++) later.push_back(send_a(x + 45'(k), 12'h800, 64));
+    foreach (later[k]) begin
+      wait_received(later[k]);
+      mark_write(later[k], 1, 0);
+    end
+    wait_all_settled(later);
+    requests = 0;
+    foreach (req_log_page[k]) if (req_log_edge[k] >= t0 && req_log_page[k][64:45] == PASID_A) requests++;
+    note($sformatf("pages filled twice behind a walk: %0d requests for the pages of X", requests));
+    ats_send_now(n);
+    wait_inv(n);
+    settle();
+  endtask
+
   // INVALIDATIONS
   // LOOKUPS NEXT TO A WALK READ
   // Set k of bank 0 holds Q in way 0 and P, invalidated before, in way 1. A write on P (variant
@@ -1560,6 +1710,133 @@ module rbt_tb;
       end
     end
     note($sformatf("formatter at the take, X received:started or outcome:%s; latest start %0d", outcomes, latest));
+    wait_quiet();
+  endtask
+
+  // ACKNOWLEDGE BEHIND A STARTED PIECE
+  // The block has spent its credits on another page and the fabric returns two of them. A 4 KiB
+  // hit on P starts on them and stops after its second beat, and P is invalidated about 90 cycles
+  // after the first beat. The fabric returns no credit for 300 more cycles. The acknowledge may
+  // be taken only after the edge that takes the last of the piece's 32 beats.
+  task automatic start_behind_credits(output logic [44:0] p, output int id);
+    logic [44:0] filler;
+    logic [44:0] vpns [$];
+    longint b0;
+    int count;
+    p = fresh_vpn();
+    filler = fresh_vpn();
+    vpns.push_back(p);
+    vpns.push_back(filler);
+    prefill(vpns);
+    wait_quiet();
+    fabric_starve(filler, 0);
+    fab_grants = 2;
+    cycles(8);
+    b0 = fab_beats;
+    id = send_a(p, 12'h000, 4096);
+    count = 0;
+    while (fab_beats - b0 < 2) begin
+      step();
+      count++;
+      if (count > 500) begin
+        fail("the 4 KiB hit did not start on two credits");
+        return;
+      end
+    end
+    while (cyc < fab_last_sop_visible + 90) step();
+  endtask
+
+  task automatic inv_behind_started_piece();
+    logic [44:0] p;
+    longint last_beat;
+    int id;
+    int n;
+    start_behind_credits(p, id);
+    mark_write(id, 1, 0);
+    n = ats_invalidate(p, 0, PASID_A, 0, cyc);
+    wait_taken(n);
+    cycles(300);
+    fabric_normal();
+    wait_inv(n);
+    wait_settled(id);
+    last_beat = fab_last_beat;
+    if (!write_sent(id)) fail("the started 4 KiB piece was not sent whole");
+    else if (invs[n].acked <= last_beat)
+      fail($sformatf("invalidation acknowledged at edge %0d, not after the edge %0d that took the last beat of its started piece",
+                     invs[n].acked, last_beat));
+    wait_quiet();
+  endtask
+
+  // COMPLETIONS BEHIND A WAITING INVALIDATION
+  // A write of 3,986 bytes at 0xF50 misses on P and P+1 (P odd), and both requests are held.
+  // At successive clk_q edges the block then takes an invalidation I1 of another cached page,
+  // an invalidation I2 of the four pages around P and, k edges after I2, P's completion. P+1's
+  // completion follows three edges later. Both completions come after I2, so both are
+  // discarded and counted in STALE_COMPLETIONS and both pieces are cancelled. With k from 1 to
+  // 4, P's completion meets I2 while I1 is still walking and later.
+  task automatic inv_completion_behind_waiting();
+    logic [44:0] p;
+    logic [44:0] o;
+    logic [44:0] vpns [$];
+    longint t0;
+    longint t;
+    longint taken;
+    int a;
+    int b;
+    int n1;
+    int n2;
+    int stale0;
+    int stale1;
+    int cancelled0;
+    int cancelled1;
+
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
+    for (int k = 1; k <= 4; k++) begin
+      p = fresh_block(4) + 45'd1;
+      o = fresh_block(2);
+      vpns.delete();
+      vpns.push_back(o);
+      prefill(vpns);
+      wait_quiet();
+      read_count(A_STALE, stale0);
+      read_count(A_CANCELLED, cancelled0);
+      ats_hold = 1;
+      t0 = cyc;
+      a = send_a(p, 12'hF50, 3986);
+      wait_request(page_a(p), t0);
+      wait_request(page_a(p + 1), t0);
+      ats_hold = 0;
+      mark_write(a, 0, 1);
+      t = next_q_edge(cyc + 12);
+      n1 = ats_invalidate(o, 1, PASID_A, 0, t - 4);
+      n2 = ats_invalidate(p, 2, PASID_A, 0, t - 4);
+      void'(ats_release_page(page_a(p), t + 4 * k));
+      void'(ats_release_page(page_a(p + 1), t + 4 * k + 12));
+      wait_inv(n1);
+      wait_inv(n2);
+      settle();
+      cycles(300);
+      taken = ats_first_completed_at(page_a(p), t0);
+      if (invs[n2].accepted != t + 4 || taken != t + 4 + 4 * k)
+        fail($sformatf("bench: I2 taken at %0d and P's completion at %0d, planned at %0d and %0d", invs[n2].accepted, taken,
+                       t + 4, t + 4 + 4 * k));
+      read_count(A_STALE, stale1);
+      read_count(A_CANCELLED, cancelled1);
+      if (stale1 - stale0 != 2)
+        fail($sformatf("completions of P and P+1 after their invalidation (P's %0d clk_q edges behind it): STALE_COMPLETIONS went up by %0d, expected 2",
+                       k, stale1 - stale0));
+      if (cancelled1 - cancelled0 != 2)
+        fail($sformatf("completions of P and P+1 after their invalidation (P's %0d clk_q edges behind it): CANCELLED went up by %0d, expected 2",
+                       k, cancelled1 - cancelled0));
+
+      // P is requested again and sent with its new PPN
+      t0 = cyc;
+      b = send_a(p, 12'h100, 64);
+      wait_settled(b);
+      expect_sent(b, 0, page_ppn(page_a(p)), "write on P after its invalidation");
+      if (!ats_requested_since(page_a(p), t0)) fail("P hit after its invalidation");
+    end
     wait_quiet();
   endtask
 
@@ -1806,6 +2083,10 @@ module rbt_tb;
     if (mc_wanted(10)) for (int variant = 0; variant < 3; variant++) mc10_invalidate(variant);
     if (mc_wanted(12)) mc12_invalidate();
     setup_regions();
+
+    // STARTED PIECES AND WAITING INVALIDATIONS
+    inv_behind_started_piece();
+    inv_completion_behind_waiting();
   endtask
   // FAULTS
   int fault_ids [$];
@@ -2129,6 +2410,111 @@ module rbt_tb;
     wait_all_settled(ids);
     wait_quiet();
     if (block_credits != 64) fail($sformatf("block holds %0d credits after the overflow case, expected 64", block_credits));
+
+    // PARKED PIECES BEFORE LATER HITS
+    credits_parked_before_hits();
+  endtask
+
+  // PARKED PIECES BEFORE LATER HITS
+  // A fabric of two credits drains each beat 0 to 10 clk_h cycles after it arrives. One to five
+  // writes on an uncached page P park behind its request, and 16 writes on P follow 5 to 60
+  // cycles apart once the completion is taken, half of them one beat long, so that they join
+  // the entry while its replays last and hit once it is free. Pieces of one page leave in
+  // receive order, which the scoreboard checks, so no later hit passes a piece that joined.
+  task automatic credits_parked_before_hits();
+    logic [44:0] p;
+    logic [44:0] filler;
+    logic [44:0] vpns [$];
+    longint t0;
+    int ids [$];
+    int len;
+    int parked;
+    filler = fresh_vpn();
+    vpns.push_back(filler);
+    prefill(vpns);
+    wait_quiet();
+    fabric_starve(filler, 2);
+    fab_manual = 0;
+    fab_owed = 0;
+    fab_occupancy = 0;
+    fab_drain_max = 10;
+    ats_lat_min = ATS_LATENCY_MIN;
+    ats_lat_max = ATS_LATENCY_MAX;
+    for (int round = 0; round < 16; round++) begin
+      p = fresh_vpn();
+      ids.delete();
+      ats_hold = 1;
+      t0 = cyc;
+      parked = range(1, 5);
+      for (int k = 0; k < parked; k++) begin
+        len = range(1, 1024);
+        ids.push_back(send_a(p, range(0, 4096 - len), len));
+      end
+      wait_request(page_a(p), t0);
+      foreach (ids[k]) wait_received(ids[k]);
+      cycles(range(0, 20));
+      void'(ats_release_page(page_a(p), cyc));
+      ats_hold = 0;
+      wait_completion(page_a(p), t0);
+      for (int k = 0; k < 16; k++) begin
+        cycles(range(5, 60));
+        len = chance(50) ? range(1, 64) : range(65, 512);
+        ids.push_back(send_a(p, range(0, 4096 - len), len));
+      end
+      wait_all_settled(ids);
+      foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("write %0d on a page with parked pieces was not delivered", ids[k]));
+    end
+
+    // The same with a piece of 512 bytes and one of 8 bytes parked, so that the first waits for
+    // credits on the host port while the second is replayed, and a 29-byte write taken d cycles
+    // after the completion, for d from 5 to 60.
+    for (int d = 5; d <= 60; d++) begin
+      p = fresh_vpn();
+      ids.delete();
+      ats_hold = 1;
+      t0 = cyc;
+      ids.push_back(send_a(p, 12'h000, 512));
+      ids.push_back(send_a(p, 12'hCC3, 8));
+      wait_request(page_a(p), t0);
+      foreach (ids[k]) wait_received(ids[k]);
+      void'(ats_release_page(page_a(p), cyc));
+      ats_hold = 0;
+      wait_completion(page_a(p), t0);
+      while (cyc < ats_completed_at(page_a(p), t0) + d - 2) step();
+      ids.push_back(send_a(p, 12'hD27, 29));
+      wait_all_settled(ids);
+      foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("write %0d on a page with parked pieces was not delivered", ids[k]));
+    end
+
+    // A parked piece of 512 bytes and one of 8 bytes, and no credit. After the completion the
+    // fabric grants g credits, for g from 0 to 4, and a 29-byte write on P is taken 100 cycles
+    // later, while the 8-byte piece may still wait to be replayed.
+    fab_manual = 1;
+    fabric_normal();
+    for (int g = 0; g <= 4; g++) begin
+      wait_quiet();
+      fabric_starve(filler, 0);
+      p = fresh_vpn();
+      ids.delete();
+      ats_hold = 1;
+      t0 = cyc;
+      ids.push_back(send_a(p, 12'h000, 512));
+      ids.push_back(send_a(p, 12'hCC3, 8));
+      wait_request(page_a(p), t0);
+      foreach (ids[k]) wait_received(ids[k]);
+      void'(ats_release_page(page_a(p), cyc));
+      ats_hold = 0;
+      wait_completion(page_a(p), t0);
+      cycles(100);
+      fab_grants = g;
+      cycles(100);
+      ids.push_back(send_a(p, 12'hD27, 29));
+      cycles(100);
+      fabric_normal();
+      wait_all_settled(ids);
+      foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("write %0d on a page with parked pieces was not delivered", ids[k]));
+    end
+    wait_quiet();
   endtask
 
   // CONTROL REGISTERS
@@ -2495,6 +2881,106 @@ module rbt_tb;
     end
     ats_up_case(1, -1);
     csr_expect(A_ID, 32'h5242_5401);
+
+    // A PIECE CANCELLED AS THE H RESET STARTS
+    h_reset_after_invalidation();
+
+    // PARKED PIECE AND A HIT DURING AN H RESET
+    h_reset_parked_before_hit();
+  endtask
+
+  // A PIECE CANCELLED AS THE H RESET STARTS
+  // P is cached and the block holds no credit, so a one-beat hit on P waits in the formatter. The
+  // block takes an invalidation of P, and rst_h_n falls d cycles later and is held 8 cycles, for
+  // d from 0 to 47. The piece is never sent, and it is counted once, in CANCELLED or in
+  // HOST_DROPS.
+  task automatic h_reset_after_invalidation();
+    logic [44:0] p;
+    logic [44:0] filler;
+    logic [44:0] vpns [$];
+    longint t_i;
+    int id;
+    int n;
+    int skipped0;
+    int cancelled0;
+    int cancelled1;
+    int drops0;
+    int drops1;
+    int count;
+    filler = fresh_vpn();
+    for (int d = 0; d < 48; d++) begin
+      p = fresh_vpn();
+      vpns.delete();
+      vpns.push_back(p);
+      vpns.push_back(filler);
+      prefill(vpns);
+      wait_quiet();
+      fabric_starve(filler, 0);
+      read_count(A_CANCELLED, cancelled0);
+      read_count(A_HOST_DROPS, drops0);
+      skipped0 = e_skipped;
+      id = send_a(p, 12'h100, 64);
+      wait_received(id);
+      cycles(30);
+      t_i = next_q_edge(cyc + 8);
+      n = ats_invalidate(p, 0, PASID_A, 0, t_i - 4);
+      while (cyc < t_i + d - 1) step();
+      mark_write(id, 0, 1);
+      pulse_reset(1, 8);
+      count = 0;
+      while (host_up_now !== 1'b1 && count < 100) begin
+        step();
+        count++;
+      end
+      fabric_normal();
+      wait_inv(n);
+      settle();
+      if (invs[n].accepted != t_i) fail($sformatf("bench: invalidation taken at %0d, planned at %0d", invs[n].accepted, t_i));
+      read_count(A_CANCELLED, cancelled1);
+      read_count(A_HOST_DROPS, drops1);
+      if (cancelled1 - cancelled0 + drops1 - drops0 != e_skipped - skipped0)
+        fail($sformatf("h reset %0d cycles after an invalidation: %0d piece gone, CANCELLED went up by %0d and HOST_DROPS by %0d",
+                       d, e_skipped - skipped0, cancelled1 - cancelled0, drops1 - drops0));
+    end
+    wait_quiet();
+  endtask
+
+  // PARKED PIECE AND A HIT DURING AN H RESET
+  // A 4-byte write at 0x91C misses on P and parks. Its completion is taken, and rst_h_n falls o
+  // cycles later, for o from 6 to 16, and is held 8 cycles. An 815-byte write at 0x3C6 on P is
+  // offered as the pin falls and hits. Parked pieces stay through an h reset and pieces of one
+  // page leave in receive order, so the parked piece is sent first.
+  task automatic h_reset_parked_before_hit();
+    logic [44:0] p;
+    longint t0;
+    longint t_c;
+    int a;
+    int b;
+    for (int o = 6; o <= 16; o++) begin
+      p = fresh_vpn();
+      ats_hold = 1;
+      t0 = cyc;
+      a = send_a(p, 12'h91C, 4);
+      wait_request(page_a(p), t0);
+      ats_hold = 0;
+      t_c = next_q_edge(cyc + 12);
+      void'(ats_release_page(page_a(p), t_c - 4));
+      while (cyc < t_c + o - 1) step();
+      rst_h_n = 0;
+      b = send_a(p, 12'h3C6, 815);
+      cycles(8);
+      rst_h_n = 1;
+      wait_received(b);
+      mark_write(a, 1, 0);
+      mark_write(b, 1, 0);
+      wait_settled(a);
+      wait_settled(b);
+      if (ats_first_completed_at(page_a(p), t0) != t_c) fail("bench: completion of the parked piece not taken at its planned edge");
+      if (!write_sent(a) || !write_sent(b)) fail($sformatf("parked piece or hit lost by an h reset %0d cycles after the completion", o));
+      else if (pieces[piece_id(b, 0)].visible_edge < pieces[piece_id(a, 0)].visible_edge)
+        fail($sformatf("hit on P received during an h reset %0d cycles after the completion left before the older parked piece", o));
+      settle();
+    end
   endtask
 
   // Q RESET
@@ -2670,6 +3156,40 @@ module rbt_tb;
       foreach (ATS_UP_GRANTS[k]) ats_up_case(2, ATS_UP_GRANTS[k], len, 1);
 
     q_reset_old_translations();
+
+    // STARTED PIECE ACROSS A LOST INVALIDATION
+    q_reset_behind_started_piece();
+  endtask
+
+  // STARTED PIECE ACROSS A LOST INVALIDATION
+  // The started 4 KiB hit on P of the invalidation run, and a q reset that falls 4 cycles after
+  // the block has taken the invalidation of P, before its acknowledge. The controller takes the
+  // lost invalidation as done when ats_up rises, so ats_up may rise only after the edge that
+  // takes the piece's last beat, which waits for credits until 300 cycles after the release.
+  task automatic q_reset_behind_started_piece();
+    logic [44:0] p;
+    longint last_beat;
+    int id;
+    int n;
+    wait_quiet();
+    start_behind_credits(p, id);
+    mark_write(id, 1, 0);
+    lost_inv_done_at_up = 1;
+    n = ats_invalidate(p, 0, PASID_A, 0, cyc);
+    wait_taken(n);
+    while (cyc < invs[n].accepted + 3) step();
+    pulse_reset(2, 16);
+    cycles(300);
+    fabric_normal();
+    wait_ats_up();
+    wait_settled(id);
+    last_beat = fab_last_beat;
+    if (!write_sent(id)) fail("the started 4 KiB piece was not sent whole across a q reset");
+    else if (ats_up_rose <= last_beat)
+      fail($sformatf("ats_up rose at edge %0d after a q reset, not after the edge %0d that took the last beat of the started piece",
+                     ats_up_rose, last_beat));
+    settle();
+    lost_inv_done_at_up = 0;
   endtask
 
   // Writes received during a q reset find an empty cache, so they miss and are sent after the
@@ -2846,7 +3366,7 @@ module rbt_tb;
       if (!write_sent(id)) fail("ats_up case: the started piece was not sent whole");
       last_beat = fab_last_beat;
     end
-    due = ats_up_edge(core ? released : -1, q ? released : -1, behind ? last_beat : -1, last_q_edge_seen);
+    due = ats_up_edge(core ? released : -1, q ? released : -1, last_beat, last_q_edge_seen);
     note($sformatf("ats_up case %0d: released at edge %0d, q logic out of reset at %0d, started piece of %0d bytes ends at %0d%s, ats_up rose at %0d, rule %0d, last beat to rise %0d",
                    kind, released, q_leave_edge(core ? released : -1, q ? released : -1, last_q_edge_seen), len, last_beat,
                    behind ? " with a hit behind it" : "", ats_up_rose, due, ats_up_rose - last_beat));
