@@ -508,7 +508,7 @@ PR-6 to PR-10 in the review.
        ``runs/20_macro_clock_gates.rst``
    * - PR-2
      - A reset-cleared registered enable keeps the region gates closed in the first cycle after
-       the core reset, so rows 0, 256, 512 and 768 escape the clear, and no locked run reads
+       the core reset, so rows 0, 256, 512 and 768 escape the clear, and no bench run reads
        them.
      - serious
      - The region enable takes ``clear_busy``, which is set in the first reset cycle. Each wrapper

@@ -468,7 +468,7 @@ Open items
   entry) only changes which free miss entry a later miss takes, which the interface leaves to
   the block. The other holds the load condition of the formatter's entry-page register at 1, so
   that at the end of an invalidation while a piece waits in the formatter's entry, the entry
-  would take the VPN, PASID and epoch of the next beat at its input; no locked run makes that
+  would take the VPN, PASID and epoch of the next beat at its input; no bench run makes that
   case.
 - A top wire in the channels that the LEF leaves open couples to block nets, which the block's
   SPEF and Liberty views do not include (section Hand-off).
