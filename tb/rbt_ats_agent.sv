@@ -151,6 +151,7 @@ module rbt_ats_agent
   function automatic void message_taken();
     int k;
     ats_last_activity = cyc;
+    if (rsp_data[3:0] == 4'd1) cpl_since_up++;
     if (offer_is_cpl) begin
       k = -1;
       foreach (areqs[n]) if (areqs[n].tag == offer_tag) k = n;
@@ -178,6 +179,7 @@ module rbt_ats_agent
       cpl_log_page.push_back(areqs[k].page);
       cpl_log_edge.push_back(cyc);
       cpl_log_fault.push_back(ptab[areqs[k].page].fault);
+      cpl_log_number.push_back(cpl_since_up - 1);
       areqs.delete(k);
     end else begin
       case (offer_msg.kind)
@@ -287,6 +289,7 @@ module rbt_ats_agent
   function automatic void come_up();
     logic [127:0] data;
     up = 1;
+    cpl_since_up = 0;
     foreach (forgotten[n]) begin
       data = completion(forgotten[n].tag, forgotten[n].page, ptab[forgotten[n].page].ppn);
       foreach (ppn_retired_by[ppn]) if (ppn_page[ppn] == forgotten[n].page) data[55:16] = ppn;

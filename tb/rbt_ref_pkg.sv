@@ -731,6 +731,8 @@ package rbt_ref_pkg;
   page_t cpl_log_page [$];
   longint cpl_log_edge [$];
   bit cpl_log_fault [$];
+  int cpl_log_number [$];                        // completions taken before it since ats_up rose
+  int cpl_since_up;
   page_t req_log_page [$];
   longint req_log_edge [$];
   logic [9:0] req_log_tag [$];
@@ -753,6 +755,12 @@ package rbt_ref_pkg;
       if (cpl_log_edge[k] < since) break;
       if (cpl_log_page[k] == page) return cpl_log_edge[k];
     end
+    return -1;
+  endfunction
+
+  function automatic int ats_first_completion_number(page_t page, longint since);
+    foreach (cpl_log_page[k])
+      if (cpl_log_edge[k] >= since && cpl_log_page[k] == page) return cpl_log_number[k];
     return -1;
   endfunction
 
@@ -1001,6 +1009,8 @@ package rbt_ref_pkg;
     cpl_log_page.delete();
     cpl_log_edge.delete();
     cpl_log_fault.delete();
+    cpl_log_number.delete();
+    cpl_since_up = 0;
     req_log_page.delete();
     req_log_edge.delete();
     req_log_tag.delete();

@@ -1774,6 +1774,9 @@ module rbt_tb;
   // completion follows three edges later. Both completions come after I2, so both are
   // discarded and counted in STALE_COMPLETIONS and both pieces are cancelled. With k from 1 to
   // 4, P's completion meets I2 while I1 is still walking and later.
+  // The block queues completions in four slots, filled in turn from the first completion after
+  // ats_up rises. Each round prefills as many fresh pages as put P's completion in slot k - 1,
+  // because a completion waits on its own slot's count of invalidations ahead of it.
   task automatic inv_completion_behind_waiting();
     logic [44:0] p;
     logic [44:0] o;
@@ -1789,6 +1792,8 @@ module rbt_tb;
     int stale1;
     int cancelled0;
     int cancelled1;
+    int extra;
+    int number;
 
     ats_lat_min = ATS_LATENCY_MIN;
     ats_lat_max = ATS_LATENCY_MAX;
@@ -1797,6 +1802,8 @@ module rbt_tb;
       o = fresh_block(2);
       vpns.delete();
       vpns.push_back(o);
+      extra = ((k - 2 - cpl_since_up) % 4 + 4) % 4;
+      for (int m = 0; m < extra; m++) vpns.push_back(fresh_vpn());
       prefill(vpns);
       wait_quiet();
       read_count(A_STALE, stale0);
@@ -1821,6 +1828,9 @@ module rbt_tb;
       if (invs[n2].accepted != t + 4 || taken != t + 4 + 4 * k)
         fail($sformatf("bench: I2 taken at %0d and P's completion at %0d, planned at %0d and %0d", invs[n2].accepted, taken,
                        t + 4, t + 4 + 4 * k));
+      number = ats_first_completion_number(page_a(p), t0);
+      if (number % 4 != k - 1)
+        fail($sformatf("bench: P's completion is number %0d since ats_up rose, planned for slot %0d", number, k - 1));
       read_count(A_STALE, stale1);
       read_count(A_CANCELLED, cancelled1);
       if (stale1 - stale0 != 2)
