@@ -2081,6 +2081,49 @@ module rbt_tb;
         fail($sformatf("waiting pieces in the formatter: wrong pieces sent after invalidating page %0d", variant + 1));
     end
 
+    // A piece that waits in the formatter through the end of one invalidation is checked by
+    // the next one by its own page. G waits for a credit, A and C wait behind it, and an
+    // invalidation I1 of another page is taken. D is written after I1's walk, and one credit
+    // then lets G go, so I1 ends with C in the formatter entry and D offered behind it. An
+    // invalidation I2 then covers C's page or D's, and only that piece may be cancelled.
+    for (int variant = 0; variant < 2; variant++) begin
+      p = fresh_block(8);
+      vpns.delete();
+      for (int k = 0; k < 5; k++) vpns.push_back(p + 45'(k));
+      prefill(vpns);
+      wait_quiet();
+      fabric_starve(p + 4, 0);
+      ids.delete();
+      for (int k = 0; k < 3; k++) ids.push_back(send_a(p + 45'(k), 12'h040 * (k + 1), 64));
+      foreach (ids[k]) wait_received(ids[k]);
+      cycles(40);
+      n = ats_invalidate(p + 6, 0, PASID_A, 0, cyc);
+      wait_taken(n);
+      cycles(30);
+      ids.push_back(send_a(p + 3, 12'h100, 64));
+      wait_received(ids[3]);
+      cycles(40);
+      fab_grants = 1;
+      wait_inv(n);
+      cycles(20);
+      m = ats_invalidate(p + 45'(variant + 2), 0, PASID_A, 0, cyc);
+      wait_taken(m);
+      cycles(40);
+      mark_write(ids[0], 1, 0);
+      mark_write(ids[1], 1, 0);
+      mark_write(ids[2], variant == 1, variant == 0);
+      mark_write(ids[3], variant == 0, variant == 1);
+      fabric_normal();
+      wait_inv(m);
+      settle();
+      expect_sent(ids[0], 0, page_ppn(page_a(p)), "piece G that waited for a credit through two invalidations");
+      expect_sent(ids[1], 0, page_ppn(page_a(p + 1)), "piece A that waited through two invalidations");
+      if (variant == 0) expect_sent(ids[3], 0, page_ppn(page_a(p + 3)), "piece D offered behind C, outside I2");
+      else expect_sent(ids[2], 0, page_ppn(page_a(p + 2)), "piece C in the formatter entry, outside I2");
+      if (write_sent(ids[variant + 2]))
+        fail($sformatf("piece %s sent after an invalidation of its page", variant == 0 ? "C" : "D"));
+    end
+
     // PIPELINE TIMING OF THE WALK, THE STALE MARKS AND THE FORMATTER CHECK
     inv_walk_neighbours();
     inv_free_in_apply();
