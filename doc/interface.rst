@@ -280,11 +280,11 @@ it.
   pieces that wait in staging then, and a completion still to come for a request made before it
   marks the miss entries is discarded, also when the request was made after the invalidation
   reached the port. A completion is processed only after every invalidation that reached the
-  port before it, so it is discarded when one of them covers its page, and it is counted in
-  ``STALE_COMPLETIONS``. An invalidation never waits for a completion. The matching pieces in
-  staging are cancelled whether or not their
-  completion has arrived, and so are the matching pieces that have been translated and not yet
-  started. ``CANCELLED`` counts each piece.
+  port before it, so it is discarded, and counted in ``STALE_COMPLETIONS``, when one of them
+  covers its page and was processed after its request was made. An invalidation never waits for
+  a completion. The matching pieces in staging are cancelled whether or not their completion
+  has arrived, and so are the matching pieces that have been translated and not yet started.
+  ``CANCELLED`` counts each piece.
 - Outside the block, the acknowledge waits only for the request port and for the host credits
   that the pieces already started need to finish.
 
