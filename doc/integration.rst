@@ -10,11 +10,11 @@ only what the chip top needs beyond it.
 
 These notes describe release 1.1, which recovers power and area on the footprint, pins, pin order
 and macro places of release 1.0.1. What changed for the top is in section Changes from 1.0.1. The
-figures below come from the whole sign-off of a clean clone of commit ``b4f5eb6`` (layout of
-``8d7201c``, final DEF md5 ``f59bd22a``), with every pin at its 1.0.1 layer and shape: SIGNOFF
-PASS, 29 checks, and the project's own checks and hand-off checks of that clone
-(``runs/27_hold_budgets_and_skew.rst``). Release 1.1 is not released yet: the run with
-sign-off's release bars has not been made (section Open items).
+figures below come from the whole sign-off of a clean clone of commit ``cc4b76f`` (RTL repaired in
+``87dd24b``, final DEF md5 ``db51deb2``), with every pin at its 1.0.1 layer and shape: SIGNOFF PASS,
+29 checks, and the project's own checks and hand-off checks of that clone (``runs/29_rtl_repair.rst``).
+Release 1.1 is not released yet: the run with sign-off's release bars has not been made (section
+Open items).
 Timing, power and IR rest on the SRAMs' typical-only views, so they are estimates.
 
 .. list-table::
@@ -25,7 +25,7 @@ Timing, power and IR rest on the SRAMs' typical-only views, so they are estimate
    * - die
      - 239.3 × 334.8 um (80,127 um²), long edges west and east
    * - instances
-     - 120,318 (116,672 cells, 3,624 taps, 22 macros), fill cells not counted
+     - 118,402 (114,756 cells, 3,624 taps, 22 macros), fill cells not counted
    * - macros
      - 12 fakeram_256x128, 8 fakeram7_64x256, 2 fakeram_256x64
    * - signal layers
@@ -33,15 +33,15 @@ Timing, power and IR rest on the SRAMs' typical-only views, so they are estimate
    * - supply layers
      - M8 and M9, block supply pins on M9
    * - setup slack, functional mode
-     - +10.5 ps at SS, +113.7 at TT, +163.4 at FF
+     - +11.0 ps at SS, +108.9 at TT, +155.9 at FF
    * - setup slack, shift mode
-     - +492.5 ps at SS
+     - +551.8 ps at SS
    * - hold slack, both modes
-     - +25.0 ps at SS, +15.3 at TT, +10.3 at FF (receive inputs at FF: +21.4 func, +17.7 shift)
+     - +26.6 ps at SS, +17.6 at TT, +10.7 at FF
    * - power on the workload
-     - 104.9 mW (TT, the workload run; 1.0.1: 203.5 mW)
+     - 105.0 mW (TT, the workload run; 1.0.1: 203.5 mW)
    * - static IR drop
-     - 1.26% on VDD, 1.96% on VSS
+     - 0.89% on VDD, 1.14% on VSS
 
 Hand-off
 --------
@@ -125,34 +125,32 @@ south centre on M5, with ``clk_core`` on the middle track. A root mux selects ``
      - limit
      - skew, SS
    * - clk_core
-     - 321.2 to 378.7 ps
-     - 250.3 to 296.1 ps
-     - 210.2 to 257.4 ps
+     - 297.4 to 348.7 ps
+     - 234.5 to 278.4 ps
+     - 200.2 to 243.8 ps
      - 380 ps
-     - 57.5 ps
+     - 51.3 ps
    * - clk_h
-     - 321.1 to 348.1 ps
-     - 249.1 to 270.8 ps
-     - 211.2 to 230.9 ps
+     - 296.7 to 325.6 ps
+     - 235.5 to 261.8 ps
+     - 202.2 to 227.8 ps
      - 450 ps
-     - 27.0 ps
+     - 28.9 ps
    * - clk_q
-     - 325.5 to 361.0 ps
-     - 252.5 to 280.2 ps
-     - 213.0 to 238.9 ps
+     - 310.3 to 338.2 ps
+     - 245.9 to 270.7 ps
+     - 213.3 to 236.0 ps
      - 450 ps
-     - 35.5 ps
+     - 27.9 ps
 
 The figures are late arrivals with the constraints' 5% derate, from ``make check-clocks`` on the
-build of ``8d7201c``. The 22 SRAM macros, each clocked through its own clock gate, arrive at
-329.6 to 357.8 ps at SS, inside the clk_core range. The clk_core insertion and skew at SS are
-within 1.3 and 2.5 ps of their limits; the layout's ECO slowed nine early leaves from SLVT to
-LVT to bring the skew from 60.1 to 57.5 ps (``runs/27_hold_budgets_and_skew.rst``). The clock
-report extracts with the layout tool's own extractor; on OpenROAD's extraction, the one
-sign-off uses, the latest register reads 380.02 ps at SS with the derate (360.7 ps without it,
-as in the clock latency file). The skew between launch and capture registers of the
-2:1 and 4:1 crossings is at most 34.5 ps in either direction at any corner
-(``make check-clocks``, SS, TT and FF). The top balances the parser and the PCIe controller
+build of ``87dd24b``. The 22 SRAM macros, each clocked through its own clock gate, arrive at
+310.2 to 332.4 ps at SS, inside the clk_core range. The clk_core insertion and skew at SS are
+31.3 and 8.7 ps within their limits. The clock report extracts with the layout tool's own
+extractor, while sign-off uses OpenROAD's, which read the latest register 1.3 ps later on the
+layout of ``8d7201c``. The skew between launch and capture registers of the 2:1 and 4:1
+crossings is at most 38.3 ps in either direction at any corner (``make check-clocks``, SS, TT
+and FF). The top balances the parser and the PCIe controller
 against the block by the clock pin latencies of the hand-off, not by the ranges above.
 
 ``clk_h_out`` and ``clk_q_out`` leave at the south centre beside ``clk_core``. Their gates open on
@@ -161,8 +159,8 @@ is a rising edge of ``clk_core``, and each stays high for half a core period (33
 cycle is therefore 25% for ``clk_h_out`` and 12.5% for ``clk_q_out``, and the port budgets count
 from rising edges only. Both are held low while the core reset is asserted. In shift mode they
 follow ``scan_clk``. Their latency from the ``clk_core`` pin is in the hand-off's clock latency file
-(377.2 ps for ``clk_h_out`` and 377.0 ps for ``clk_q_out`` at SS, without derates, on the
-build of ``8d7201c``).
+(360.9 ps for ``clk_h_out`` and 361.1 ps for ``clk_q_out`` at SS, without derates, on the
+build of ``87dd24b``).
 
 The SDC carries setup uncertainty of 3% of each period (20, 40 and 80 ps) and 8 ps for hold.
 The block keeps no other margin for the jitter of ``clk_core``.
@@ -242,21 +240,21 @@ hand-off files are those of 1.0.1, and every signal pin has the layer and shape 
 top, this changes:
 
 - Clock pin latencies. Most registers and every macro now sit behind a clock gate on the
-  ``clk_core`` tree, which adds a gate stage to their branches. On the build of ``8d7201c``
+  ``clk_core`` tree, which adds a gate stage to their branches. On the build of ``87dd24b``
   the mean late arrival at the registers from the ``clk_core`` pin, without derates, rose from
-  281.0 to 328.8 ps at SS, from 220.7 to 256.3 ps at TT and from 189.1 to 218.7 ps at FF.
-  ``clk_h_out`` and ``clk_q_out`` rose by 38.0 and 38.1 ps at SS. In shift mode the arrival
-  from ``scan_clk`` fell, from 452.0 to 424.5 ps at SS. The top takes the new figures from the hand-off's clock latency file and moves
+  281.0 to 304.8 ps at SS, from 220.7 to 240.2 ps at TT and from 189.1 to 206.5 ps at FF.
+  ``clk_h_out`` and ``clk_q_out`` rose by 21.7 and 22.2 ps at SS. In shift mode the arrival
+  from ``scan_clk`` fell, from 452.0 to 377.4 ps at SS. The top takes the new figures from the hand-off's clock latency file and moves
   its clocks to the parser, the fabric, the AXI4-Lite master and the PCIe controller by the same
   amounts, or gives that difference out of the outside parts of the port budgets.
 - Views. The Liberty views, SPEF, SDCs, netlist and LEF are written again from the new layout.
   Port budgets, drivers and loads are unchanged; the hand-off SDCs' reference pins are the
   registers nearest the new mean arrival and differ from 1.0.1's.
-- Power. The block draws 104.9 mW on the workload at TT instead of 203.5 mW, with the
+- Power. The block draws 105.0 mW on the workload at TT instead of 203.5 mW, with the
   specification's 3 mW for each macro counted in both. The macros' own Liberty power fell from
   91.6 to 8.7 mW, since a macro's clock pin now toggles only in the cycles that may access it.
-- Clock skew. The clk_core skew at SS is 57.5 ps of the 60 ps limit (1.0.1: 43.0 ps), and the
-  latest register arrives at 378.7 ps of the 380 ps limit (section Clocks).
+- Clock skew. The clk_core skew at SS is 51.3 ps of the 60 ps limit (1.0.1: 43.0 ps), and the
+  latest register arrives at 348.7 ps of the 380 ps limit (section Clocks).
 
 Hand-off constraints
 --------------------
@@ -400,14 +398,14 @@ counted in the DEF of the power grid stage). Below them the M8 straps are 0.576 
 straps and the M1 and M2 followpins (``flow/pdn.tcl``). The macros take their supply from the M5
 straps that run over them.
 
-Sign-off fed the grid at every M9 strap, so the drop (1.26% on VDD and 1.96% on VSS, on the
-workload's activity, whole sign-off of ``b4f5eb6``, ``runs/27_hold_budgets_and_skew.rst``) is
-the block's own; the worst VSS drop sits at a clock leaf buffer west of the cache, at (112.5,
-200.9) um. The specification's 2% per rail holds for the block and the top together, so the
-top's drop to these pins may take at most 0.74% on VDD and 0.04% on VSS unless the share is set
-otherwise (1.0.1: 0.51% and 0.36%; ``a76e57f``, with moved pins, 1.41% and 1.33% in the
-block). The cause of the VSS figure has not been looked for yet. The drop analysis takes each SRAM macro as 3 mW, as the
-specification states, and the top should take the same figure for the macros inside the block.
+Sign-off fed the grid at every M9 strap, so the drop (0.89% on VDD and 1.14% on VSS, on the
+workload's activity, whole sign-off of ``cc4b76f``, ``runs/29_rtl_repair.rst``) is the block's
+own. The specification's 2% per rail holds for the block and the top together, so the top's drop
+to these pins may take at most 1.11% on VDD and 0.86% on VSS unless the share is set otherwise
+(1.0.1: 0.51% and 0.36%). The layout of ``8d7201c`` read 1.96% on VSS at a clock leaf buffer west
+of the cache, and the cause of that figure was not looked for. The drop analysis takes each SRAM
+macro as 3 mW, as the specification states, and the top should take the same figure for the
+macros inside the block.
 
 SRAM views
 ----------
@@ -416,7 +414,7 @@ The 22 macros have a typical view only. The SDC of both modes derates their cell
 early and late, against 5% for standard cells and nets, and sign-off checks that derate. Setup,
 hold, power and IR figures, and the block's Liberty views where a path passes a macro, rest on
 these views and are estimates. A slow or fast view of the macros, once there is one, replaces the
-derate and can move the 10.6 ps of setup slack at SS.
+derate and can move the 11.0 ps of setup slack at SS.
 
 Unused port bits
 ----------------
@@ -448,14 +446,17 @@ Open items
 
 - Release 1.1 has passed the whole sign-off and the hand-off checks, but not yet the run with
   sign-off's release bars.
-- Setup has 10.5 ps to spare at SS on typical-only SRAM views. The flow's timing stages read
+- Setup has 11.0 ps to spare at SS on typical-only SRAM views. The flow's timing stages read
   sign-off's extraction and constraints as sign-off does, and their worst setup path agrees
   with sign-off's within 0.5 ps.
-- The clk_core skew at SS is 57.5 ps of the 60 ps limit, and the insertion 378.7 ps of 380 in
-  the clock report; on sign-off's extraction the latest register reads 380.02 ps with the
-  derate (section Clocks).
-- Static IR drop on VSS is 1.96% of the 2% limit, which leaves the top 0.04% on VSS (section
-  Power); its cause has not been looked for.
+- An invalidation's acknowledge can wait for host credits although no piece has started. In a
+  testbench probe, an invalidation of a page in another PASID was not acknowledged within 3,000
+  cycles while the host port had no credit and hits of other pages waited in the block, on the
+  repaired RTL as before it. The interface note allows the acknowledge to wait only for the
+  host credits of pieces already started. By reading the RTL, hit pieces translated before the
+  invalidation that wait behind uncovered pieces for the formatter hold the drain; this has
+  not been traced in simulation. A top that withholds credits for long should expect
+  invalidations to wait with them.
 - DRC was judged on the windows that sign-off drew, which were clean. 88,160 markers in rules that stock ASAP7 blocks
   also break were not judged (``runs/27_hold_budgets_and_skew.rst``), and the top's DRC of the merged GDS can show them. LVS traced metal to
   the cells' pins, because the kit has no LVS deck.
@@ -464,12 +465,9 @@ Open items
   lanes take the two pieces of one page-crossing write in a cycle and one write is admitted a
   cycle, so one-piece writes are set by the host port, which then sends a beat at every clk_h
   edge (interface note, section Pieces and translation).
-- Two mutants survive the testbench (see ``tb/README.rst``). One (``cmd_recent`` of one miss
-  entry) only changes which free miss entry a later miss takes, which the interface leaves to
-  the block. The other holds the load condition of the formatter's entry-page register at 1, so
-  that at the end of an invalidation while a piece waits in the formatter's entry, the entry
-  would take the VPN, PASID and epoch of the next beat at its input; no bench run makes that
-  case.
+- One mutant survives the testbench (see ``tb/README.rst``): ``cmd_recent`` of one miss entry,
+  which only changes which free miss entry a later miss takes, which the interface leaves to the
+  block.
 - A top wire in the channels that the LEF leaves open couples to block nets, which the block's
   SPEF and Liberty views do not include (section Hand-off).
 - The clock-gating root mux switches between ``clk_core`` and ``scan_clk`` without a glitch

@@ -12,18 +12,26 @@ SIGNOFF_BARS=--release`` applies sign-off's release bars, under which the build 
 SIGNOFF PASS (29 passed, every figure as recorded) with the configuration of ``97955d2``.
 
 Release 1.1, the power and area recovery on the 1.0.1 outline, is signed off but not released
-(``runs/19`` to ``runs/27``). A clean clone of ``a76e57f`` had passed the whole sign-off, but its
+(``runs/19`` to ``runs/29``). A clean clone of ``a76e57f`` had passed the whole sign-off, but its
 pins had moved along their edges, so its run with the release bars was stopped. The pins have
 their 1.0.1 places since ``fe2229d``; the flow's timing stages read sign-off's extraction since
 ``514043e`` and its constraints again on the extracted wires since ``e60232a``; the functional
 ECO keeps the clk_core skew at SS within 55 ps on its extraction since ``8d7201c``.
 
-A clean clone of ``b4f5eb6`` (layout of ``8d7201c``, final DEF md5 ``f59bd22a``, nothing in
-``signoff/pending``) was built with ``make``, passed ``make signoff`` (SIGNOFF PASS, 29 checks,
-every 1.1 goal met; 8,352 s at four jobs, up to 30.1 GB in use) and ``make -j 2 handoff``
-(``runs/27_hold_budgets_and_skew.rst``). ``b23d391`` adds the figures that run recorded to
-``runs/signoff.csv``; it is the candidate for release 1.1. What is left is the run with
-sign-off's release bars on a clean clone of it, which compares its figures with that file.
+The RTL of that layout had five defects, each seen at the ports: an invalidation acknowledged
+while a started piece of a covered page still had beats to send, a completion used although an
+invalidation of its page reached the block before it, a page cached twice in one set, a piece
+counted twice when an h reset starts, and a new hit sent before the replay of an older piece of
+its page. ``87dd24b`` mends all five, the testbench has a test for each that fails on the RTL
+of ``36a3398``, and the flow made the layout again from synthesis (``runs/29_rtl_repair.rst``).
+Nothing of the earlier layout was patched.
+
+A clean clone of ``cc4b76f`` (RTL of ``87dd24b``, final DEF md5 ``db51deb2``, nothing in
+``signoff/pending``) was built with ``make`` and passed ``make signoff`` (SIGNOFF PASS, 29 checks,
+every 1.1 goal met; 7,622 s at four jobs, up to 28.2 GB in use);
+its hand-off checks have not finished yet. ``79d6f78`` adds the figures that run recorded to ``runs/signoff.csv``; it is
+the candidate for release 1.1. What is left is the run with sign-off's release bars on a clean
+clone of it, which compares its figures with that file.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +39,7 @@ sign-off's release bars on a clean clone of it, which compares its figures with 
    * - figure
      - target
      - release 1.0.1
-     - release 1.1 candidate (``b4f5eb6``)
+     - release 1.1 candidate (``cc4b76f``)
    * - sign-off
      - SIGNOFF PASS, both modes
      - SIGNOFF PASS, 28 checks
@@ -39,43 +47,43 @@ sign-off's release bars on a clean clone of it, which compares its figures with 
    * - power on the workload, TT
      - 1.1: ≤ 116 mW
      - 203.49 mW
-     - 104.94 mW
+     - 105.01 mW
    * - macros' own power; standard cells' power
      - 1.1: ≤ 10 mW; ≤ 40 mW
      - 91.59; 45.90 mW
-     - 8.66; 30.28 mW
+     - 8.70; 30.31 mW
    * - cell area
      - 1.1: ≤ 20,000 um²
      - 20,805.5 um²
-     - 19,591.7 um²
+     - 19,500.9 um²
    * - hold buffers and delay cells
      - 1.1: ≤ 10,000
      - 20,698
-     - 5,551
+     - 4,015
    * - SLVT cells
      - 1.1: no more than 1.0.1's count
      - 21,917
-     - 5,278
+     - 5,390
    * - setup, func, SS / TT / FF
      - ≥ 0; 1.1: ≥ +8.6 ps at SS
      - +13.6 / +116.2 / +161.6 ps
-     - +10.5 / +113.7 / +163.4 ps
+     - +11.0 / +108.9 / +155.9 ps
    * - hold, both modes, worst
      - ≥ 0; 1.1: ≥ +4.2 ps
      - +9.2 ps (FF)
-     - +10.3 ps (FF)
+     - +10.7 ps (FF)
    * - clk_core insertion and skew, SS
      - ≤ 380 ps, ≤ 60 ps
      - 320.5 ps, 43.0 ps
-     - 378.7 ps, 57.5 ps
+     - 348.7 ps, 51.3 ps
    * - mean clk_core latency from the pin, SS, no derate
      - the top balances against it
      - 281.0 ps
-     - 328.8 ps
+     - 304.8 ps
    * - static IR drop, VDD / VSS
      - ≤ 2% per rail
      - 1.49% / 1.64%
-     - 1.26% / 1.96%
+     - 0.89% / 1.14%
    * - bench figures (rx beats, hit pieces, lanes, sustained, random page, latency)
      - none worse than 1.0.1
      - 970, 2,000, 500, 500, 2,000, 12

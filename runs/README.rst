@@ -294,8 +294,17 @@ is the router's violation count. Times are in ps, TNS in ns, areas in um²
      - not recorded
      - 0 router violations
      - 19,592 + 30,707, 63.9%, 104.9 mW
+   * - `RTL repair <29_rtl_repair.rst>`_
+     - 1.1 repaired, commit 87dd24b (clean clone of cc4b76f)
+     - GDS, whole sign-off (SIGNOFF PASS), hand-off
+     - +11.0
+     - 0
+     - +10.7 (FF)
+     - not recorded
+     - 0 router violations
+     - 19,501 + 30,707, 63.8%, 105.0 mW
 
 The pictures are of the layout of release 1.1 with the pins at their 1.0.1 places (BANKS 4,
-die 239.3 by 334.8 um): placed.png after placement, the same since commit 616a592, and
-layout.png after routing at commit 8d7201c, without the supply mesh and fill. Release 1.0.1's pictures are at its commit. The fourth staging macro of each group stands
+die 239.3 by 334.8 um): placed.png after placement of the repaired RTL of commit 87dd24b, and
+layout.png after routing the repaired RTL of commit 87dd24b, without the supply mesh and fill. Release 1.0.1's pictures are at its commit. The fourth staging macro of each group stands
 south of the east columns, because columns of four do not fit the core height.

@@ -10,8 +10,8 @@ and ÷4 clocks.
 
 ![routed design](runs/layout.png)
 
-The picture is the routed design at commit `8d7201c`, with the pins at their places of release
-1.0.1, drawn from its DEF without the supply mesh and fill (macros in green: region table
+The picture is the routed design of the repaired RTL (commit `87dd24b`, built at `cc4b76f`), with
+the pins at their places of release 1.0.1, drawn from its DEF without the supply mesh and fill (macros in green: region table
 north-west, cache tags and data in the centre, staging east and south, piece lists south).
 
 **Release 1.0.1 (commit `48bf154`) is the signed-off release** and stays buildable from its
@@ -21,45 +21,49 @@ commit: SIGNOFF PASS in both modes, also under sign-off's release bars (`runs/17
 **Release 1.1 is signed off but not released yet.** It recovers power and area on the 1.0.1
 outline, pins and macro places: a clock gate in front of every SRAM macro, register clock gates
 in the RTL, scan chains ordered behind the clock tree with hold repair by single delay cells,
-and a Vt swap on the routed database (`doc/plan.rst`, Clock gating and power). A clean clone of
-`b4f5eb6` (design and flow of `8d7201c`) was built with `make` and passed `make signoff`:
-WHOLE_RESULT (`runs/27_hold_budgets_and_skew.rst`). The 1.1 column below comes from that run.
-`make -j 2 handoff` in the same clone then passed every hand-off check. The run with
-sign-off's release bars has not been made yet, so 1.1 is not released; the candidate for it is
-`b23d391`, which adds the recorded figures to `runs/signoff.csv`.
+and a Vt swap on the routed database (`doc/plan.rst`, Clock gating and power). Its RTL carries
+the repair of five defects in the invalidation drain, the order of completions and
+invalidations, the cache fill, the count at an h reset and the order of replays (`87dd24b`,
+`runs/29_rtl_repair.rst`), each with a test in the testbench, and the layout was made again by
+the flow. A clean clone of `cc4b76f` was built with `make` and passed `make signoff`:
+SIGNOFF PASS, 29 checks, every 1.1 goal met, nothing pending, in 7,622 s at four jobs with up to 28.2 GB in use (`runs/29_rtl_repair.rst`). The 1.1 column below comes from that run.
+The hand-off of the repaired layout (`make handoff` in the same clone) has not finished its
+checks yet. The run with sign-off's release bars has not been made yet, so 1.1 is not
+released; the candidate for it is `79d6f78`, which adds the recorded figures to
+`runs/signoff.csv`.
 
 ## Targets and measured results
 
-| target | requirement or 1.1 goal | release 1.0.1 | release 1.1 (whole run of `b4f5eb6`) | status of 1.1 |
+| target | requirement or 1.1 goal | release 1.0.1 | release 1.1 (whole run of `cc4b76f`) | status of 1.1 |
 |---|---|---|---|---|
 | receive throughput, 4 KiB writes, all hits | ≥ 800 beats per 1,000 cycles; 1.1: ≥ 970 | 970 | 970 (`+test=workload`) | met |
 | lookup rate, two hit pieces in different banks | ≥ 2,000 pieces per 1,000 cycles | 2,000 | 2,000; lanes 500, sustained 500, random page 2,000 | met |
 | hit latency, worst clk_h phase | ≤ 16 core cycles; 1.1: ≤ 12 | 12 | 12 (`+test=latency`) | met |
-| power on the workload, TT (sign-off's `power_mw`) | 1.1: ≤ 116 mW | 203.49 mW | 104.94 mW | met |
-| macros' own power (`macro_power_mw` less the fixed 66 mW) | 1.1: ≤ 10 mW | 91.59 mW | 8.66 mW | met |
-| standard cells' power (`power_mw` less `macro_power_mw`) | 1.1: ≤ 40 mW | 45.90 mW | 30.28 mW | met |
-| cell area | 1.1: ≤ 20,000 um² | 20,805.5 um² | 19,591.7 um² | met |
-| hold buffers and delay cells | 1.1: ≤ 10,000 | 20,698 | 5,551 (`make hold-cells`) | met |
-| SLVT cells | ≤ 35%; 1.1: no more than 1.0.1's count | 21,917 (16.1% of 136,129) | 5,278 (4.52% of 116,672) | met |
-| setup, 666.7 ps, both modes, SS/TT/FF | slack ≥ 0; 1.1: ≥ +8.6 ps at SS | func +13.6 ps at SS | func +10.5 ps at SS, +113.7 TT, +163.4 FF; shift +492.5 at SS | met |
-| hold, both modes, every corner | slack ≥ 0; 1.1: ≥ +4.2 ps | +9.2 ps | +25.0 ps at SS, +15.3 at TT, +10.3 at FF (receive inputs +17.7 at FF) | met |
-| clk_core insertion | ≤ 380 ps | 278 to 321 ps SS | 321.2 to 378.7 ps SS, macros 329.6 to 357.8 ps (`make check-clocks`) | met, 1.3 ps to spare (see Open) |
-| clk_h, clk_q insertion | ≤ 450 ps | 289 to 308 ps SS | 321.1 to 348.1 and 325.5 to 361.0 ps SS | met |
-| skew in a domain and on 2:1 and 4:1 paths | ≤ 60 ps | 43.0 ps | 57.5 ps clk_core, 27.0 clk_h, 35.5 clk_q (SS), 34.5 on crossings | met |
+| power on the workload, TT (sign-off's `power_mw`) | 1.1: ≤ 116 mW | 203.49 mW | 105.01 mW | met |
+| macros' own power (`macro_power_mw` less the fixed 66 mW) | 1.1: ≤ 10 mW | 91.59 mW | 8.70 mW | met |
+| standard cells' power (`power_mw` less `macro_power_mw`) | 1.1: ≤ 40 mW | 45.90 mW | 30.31 mW | met |
+| cell area | 1.1: ≤ 20,000 um² | 20,805.5 um² | 19,500.9 um² | met |
+| hold buffers and delay cells | 1.1: ≤ 10,000 | 20,698 | 4,015 (`make hold-cells`) | met |
+| SLVT cells | ≤ 35%; 1.1: no more than 1.0.1's count | 21,917 (16.1% of 136,129) | 5,390 (4.70% of 114,756) | met |
+| setup, 666.7 ps, both modes, SS/TT/FF | slack ≥ 0; 1.1: ≥ +8.6 ps at SS | func +13.6 ps at SS | func +11.0 ps at SS, +108.9 TT, +155.9 FF; shift +551.8 at SS | met |
+| hold, both modes, every corner | slack ≥ 0; 1.1: ≥ +4.2 ps | +9.2 ps | +26.6 ps at SS, +17.6 at TT, +10.7 at FF | met |
+| clk_core insertion | ≤ 380 ps | 278 to 321 ps SS | 297.4 to 348.7 ps SS, macros 310.2 to 332.4 ps (`make check-clocks`) | met |
+| clk_h, clk_q insertion | ≤ 450 ps | 289 to 308 ps SS | 296.7 to 325.6 and 310.3 to 338.2 ps SS | met |
+| skew in a domain and on 2:1 and 4:1 paths | ≤ 60 ps | 43.0 ps | 51.3 ps clk_core, 28.9 clk_h, 27.9 clk_q (SS), 38.3 on crossings | met |
 | pins | 1.0.1's places (release 1.1) | | every pin at its 1.0.1 layer and shape (floorplan rule `pins_fixed`) | met |
-| outline, utilization | 62%, 1.4:1, long edges west and east, die 79,700 to 80,500 um² | 65.4% routed, 80,127 um² | fixed 1.0 outline (239.3 × 334.8 um, 80,127 um²), 63.9% routed | met |
-| channel density | ≤ 70% (floorplan rule) | 66.3% | 59.8% | met |
+| outline, utilization | 62%, 1.4:1, long edges west and east, die 79,700 to 80,500 um² | 65.4% routed, 80,127 um² | fixed 1.0 outline (239.3 × 334.8 um, 80,127 um²), 63.8% routed | met |
+| channel density | ≤ 70% (floorplan rule) | 66.3% | 59.7% | met |
 | signals on M1 to M7, M8 and M9 power | | 0 router and antenna violations | 0 router and antenna violations; sign-off's electrical and routing checks pass | met |
-| static IR drop | ≤ 2% per rail | 1.49% VDD, 1.64% VSS | 1.26% VDD, 1.96% VSS | met, 0.04 points to spare on VSS |
-| DRC, LVS | no class beyond a stock block's | clean on 164 windows, LVS passes | clean on sign-off's windows (88,160 stock markers not judged), LVS passes | met |
-| coverage, mutants, faults | 90% lines and branches; 26 of 30, 14 of 20 | 99.3%, 98.6%; 30/30, 19/20 | 99.3%, 98.4%; 30/30, 18/20; faults 13 of 13 | met |
+| static IR drop | ≤ 2% per rail | 1.49% VDD, 1.64% VSS | 0.89% VDD, 1.14% VSS | met |
+| DRC, LVS | no class beyond a stock block's | clean on 164 windows, LVS passes | clean on sign-off's windows (87,150 stock markers not judged), LVS passes | met |
+| coverage, mutants, faults | 90% lines and branches; 26 of 30, 14 of 20 | 99.3%, 98.6%; 30/30, 19/20 | 99.3%, 98.7%; 30/30, 19/20; faults 13 of 13 | met |
 
-The 1.1 figures come from the whole sign-off of a clean clone of `b4f5eb6` (SIGNOFF PASS, 29
-checks; `runs/27_hold_budgets_and_skew.rst`) and the project's own checks in that run; the
+The 1.1 figures come from the whole sign-off of a clean clone of `cc4b76f` (SIGNOFF PASS, 29
+checks; `runs/29_rtl_repair.rst`) and the project's own checks in that run; the
 counts of hold cells and SLVT cells come from `make hold-cells` and the flow's report of the
 same build. Timing, power and IR rest on the SRAMs' typical-only views, so those figures are
 estimates. The planned size stays corrected as in `doc/plan.rst`: BANKS 4, 22 macros; release
-1.1 synthesizes to 95,011 cells (29,998 registers) and routes to 120,318 instances (116,672
+1.1 synthesizes to 95,775 cells (30,017 registers) and routes to 118,402 instances (114,756
 cells, 3,624 taps, 22 macros).
 
 ## Closed
@@ -71,9 +75,19 @@ cells, 3,624 taps, 22 macros).
 - RTL of every unit, with a clock gate in front of each SRAM macro whose enable is a superset
   of the chip enable, and a check in each SRAM wrapper that no access meets a closed gate;
   28,068 of 29,998 registers behind 224 register clock gates (`runs/19_register_gates.rst`).
-- The locked testbench (twelve runs, six figures unchanged) passes on the 1.1 RTL in sign-off's
-  bench check. Thirteen planted faults, one for each kind of macro access, each fail it
-  (sign-off's faults check, 13 of 13; `runs/23_gate_faults.rst`).
+- Repair of five RTL defects (`87dd24b`, `runs/29_rtl_repair.rst`): an invalidation's
+  acknowledge, and `ats_up` after a q reset, wait for the last beat of every started piece that
+  had not passed the invalidation; a completion waits for the invalidations that reached the
+  port before it; a fill replaces the way that already holds its page; a piece cancelled as an h
+  reset starts is counted once; an entry stays busy until the formatter takes its last replay
+  beat. Each has a test in the testbench that fails on the RTL of `36a3398`.
+- The testbench (twelve runs, six figures unchanged, locked until the repair) passes on the 1.1
+  RTL in sign-off's bench check, with the tests of the repair and two steps that catch mutants
+  8 and 96. Thirteen planted faults, one for each kind of macro access, each fail it (sign-off's
+  faults check, 13 of 13; `runs/23_gate_faults.rst`).
+- The floorplan check's `chain_ends` rule finds the synchronizer first stages by structure, and
+  `CLOCK_SKEW_LIMIT` can only lower the clock report's 60 ps; each was seen to fail on a planted
+  input (`runs/28_chain_end_and_skew_limit.rst`).
 - The flow to GDS with the fixed 1.0 outline and the pins at their 1.0.1 places, macro gates
   hung on the tree at their macros' targets (`runs/20`), chains ordered behind the tree and
   hold repair by delay cells (`runs/21_chain_order_and_hold.rst`), SLVT clock gates where an
@@ -84,39 +98,42 @@ cells, 3,624 taps, 22 macros).
   the port budgets count from the same reference registers as in sign-off (`e60232a`), and the
   functional ECO slows the earliest clk_core leaves a threshold step while the skew at SS is
   over 55 ps (`8d7201c`; `runs/27_hold_budgets_and_skew.rst`).
-- Whole sign-off of a clean clone of `b4f5eb6` with the pins at their 1.0.1 places: SIGNOFF
-  PASS, 29 checks, every 1.1 goal met, nothing pending, figures recorded in `runs/signoff.csv`
-  (`b23d391`; `runs/27_hold_budgets_and_skew.rst`). Earlier, a clean clone of `a76e57f`, whose
-  pins had moved, passed too (`runs/26_pins_and_extraction.rst`).
-- Own checks on the routed databases of `1f1190e`, `8436a68`, `a76e57f`, `616a592` and `8d7201c`, all passing: router and antenna counts,
+- Whole sign-off of a clean clone of `cc4b76f` (repaired RTL) with the pins at their 1.0.1
+  places: SIGNOFF PASS, 29 checks, every 1.1 goal met, nothing pending, figures recorded in
+  `runs/signoff.csv` (`79d6f78`; `runs/29_rtl_repair.rst`). Before the repair, clean clones of
+  `b4f5eb6` and `a76e57f` passed too (`runs/27`, `runs/26`).
+- Own checks on the routed databases of `1f1190e`, `8436a68`, `a76e57f`, `616a592`, `8d7201c` and `87dd24b`, all passing: router and antenna counts,
   floorplan and scan rules on the placed and routed designs, clock report at SS, TT and FF,
   equivalence to the RTL, scan shift through every chain, the four-state reset simulation and
   the clock test, hold cells by class.
 - Release 1.0.1's hand-off (`make handoff` on its build; `runs/18_handoff.rst`), and the
-  hand-off of the clean clone of `b4f5eb6`: timing in both modes at SS, TT and FF within 1.0 ps
-  of sign-off, black box against flat, LEF against DEF, manifest at `b4f5eb6` (`runs/27`).
+  hand-off of the clean clone of `b4f5eb6` before the repair (`runs/27`).
 
 ## Open
 
 - Release 1.1 is signed off but not released: the run with sign-off's release bars on a clean
-  clone of `b23d391` (which compares its figures with `runs/signoff.csv`) has not been made,
+  clone of `79d6f78` (which compares its figures with `runs/signoff.csv`) has not been made,
   since a whole run takes about 2 h 20 min.
-- clk_core insertion (378.7 of 380 ps) and skew (57.5 of 60 ps) at SS have little room; the
-  register gates deepened the tree. The clock report extracts with the layout tool's own
-  extractor; on OpenROAD's extraction, the one sign-off uses, the latest register
-  (`u_xlate.g_bank[0].u_queue.piece_q[181]`) reads 380.02 ps at SS with the 5% derate, 0.02 ps
-  over the cap, and 360.7 ps without it. The clock report does not read that extraction yet.
-  The clock pin latencies that the top balances against rose by 47.8 ps at SS
+- An invalidation's acknowledge can wait for host credits although no piece has started: two
+  testbench probes, with no credit and hits of other pages waiting in the block, saw no
+  acknowledge of an invalidation of an unrelated page within 3,000 cycles, on the RTL before
+  and after the repair. The interface note lets it wait only for the credits of pieces already
+  started. By reading the RTL, staging holds the drain for a hit translated before the
+  invalidation until the formatter takes its first beat, and the formatter takes no new piece
+  while a first beat waits in its entry. Not mended, and no failing check is in the testbench
+  (`runs/29_rtl_repair.rst`, `doc/integration.rst`).
+- The clock report extracts with the layout tool's own extractor, not with OpenROAD's, which
+  sign-off uses; on the layout of `8d7201c` the two read the latest clk_core register 1.3 ps
+  apart at SS. The layout of `87dd24b` has 31.3 ps of insertion and 8.7 ps of skew to spare.
+  The clock pin latencies that the top balances against rose by 23.8 ps at SS against 1.0.1
   (`doc/integration.rst`).
-- Static IR drop on VSS is 1.96% of the 2% limit, worst at a clock leaf buffer west of the
-  cache (`runs/27`), which leaves the chip top 0.04% of drop on VSS (`doc/integration.rst`,
-  section Power); it was 1.33% on the layout of `a76e57f`, and its cause has not been looked for.
+- The layout of `8d7201c` read a static IR drop of 1.96% on VSS at a clock leaf buffer, whose
+  cause was not looked for; the repaired layout reads 1.14%.
 - The wrapper checks are the only check that sees a macro gate closed in the first cycle after
-  the core reset; no locked bench run reads rows 0, 256, 512 or 768 after a reset
-  (`tb/README.rst`).
-- Two mutants survive: the `cmd_recent` guard of one miss entry (review finding HR-6), and
-  mutant 96 in the formatter's entry-page register behind its new clock gate, which needs a
-  relabel with a beat at the formatter's input (`tb/README.rst`; the bench is locked).
+  the core reset; no bench run reads rows 0, 256, 512 or 768 after a reset, and the step that
+  would has not been added (`tb/README.rst`).
+- One mutant survives: the `cmd_recent` guard of one miss entry (review finding HR-6), which
+  only changes which free miss entry a later miss takes (`tb/README.rst`).
 - The block's SPEF and Liberty views do not hold the coupling of top wires routed in the
   channels that the LEF leaves open (`doc/integration.rst`, section Hand-off).
 - DRC is judged on the windows that sign-off draws, and the kit has no LVS deck.
@@ -145,7 +162,7 @@ A new user builds and signs off with
     make handoff         # hand-off folder build/flow/handoff with its MANIFEST.txt and checks
 
 and `make views`, `make check`, `make hold-cells`, `make worst-paths`, `make image` and `make model` give the rest.
-`make signoff` needs the machine to itself: the 1.0.1 release run took 2 h 16 min at four jobs, the clean-clone run of `a76e57f` 2 h 25 min with up to 31.3 GB in use, and that of `b4f5eb6` 2 h 19 min with up to 30.1 GB; the 1.0 run saw up to 29 GB of memory
+`make signoff` needs the machine to itself: the 1.0.1 release run took 2 h 16 min at four jobs, the clean-clone run of `a76e57f` 2 h 25 min with up to 31.3 GB in use, that of `b4f5eb6` 2 h 19 min with up to 30.1 GB, and that of `cc4b76f` 2 h 7 min with up to 28.2 GB; the 1.0 run saw up to 29 GB of memory
 in use on the machine, and 12 GB of disk for the build folder with its reports. It stops plainly when a file that sign-off
 reads is missing after the build or when less than 40 GB are free under `build/`, and prints at
 its end the most memory in use on the machine during the run, sampled every 20 s. `make handoff`
