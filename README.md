@@ -74,7 +74,8 @@ cells, 3,624 taps, 22 macros).
   `doc/models.rst`.
 - RTL of every unit, with a clock gate in front of each SRAM macro whose enable is a superset
   of the chip enable, and a check in each SRAM wrapper that no access meets a closed gate;
-  28,068 of 29,998 registers behind 224 register clock gates (`runs/19_register_gates.rst`).
+  most registers behind register clock gates (28,068 of 29,998 behind 224 gates on the RTL of
+  `runs/19_register_gates.rst`; the repair added 19 registers).
 - Repair of five RTL defects (`87dd24b`, `runs/29_rtl_repair.rst`): an invalidation's
   acknowledge, and `ats_up` after a q reset, wait for the last beat of every started piece that
   had not passed the invalidation; a completion waits for the invalidations that reached the
