@@ -28,8 +28,8 @@ Nothing of the earlier layout was patched.
 
 A clean clone of ``cc4b76f`` (RTL of ``87dd24b``, final DEF md5 ``db51deb2``, nothing in
 ``signoff/pending``) was built with ``make`` and passed ``make signoff`` (SIGNOFF PASS, 29 checks,
-every 1.1 goal met; 7,622 s at four jobs, up to 28.2 GB in use);
-its hand-off checks have not finished yet. ``79d6f78`` adds the figures that run recorded to ``runs/signoff.csv``; it is
+every 1.1 goal met; 7,622 s at four jobs, up to 28.2 GB in use) and ``make -j 3 handoff``, which
+passed every check. ``79d6f78`` adds the figures that run recorded to ``runs/signoff.csv``; it is
 the candidate for release 1.1. What is left is the run with sign-off's release bars on a clean
 clone of it, which compares its figures with that file.
 

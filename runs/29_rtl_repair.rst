@@ -170,9 +170,21 @@ passes. The recorded figures are in ``runs/signoff.csv`` (``79d6f78``).
      - 1.26% / 1.96%
      - 0.89% / 1.14%
 
-The hand-off (``make -j 3 handoff`` in the same clone) had built its views, SDCs, latency file
-and black-box and LEF checks (all passing), and its port timing against sign-off had not
-finished when this record was written.
+``make -j 3 handoff`` in the same clone then passed every check. Its views, SDCs and latency file
+were built before the clone took the two testbench commits, so the manifest names ``51e075a``
+for 76 of its 77 files; ``51e075a`` and ``cc4b76f`` differ only in ``tb/``.
+
+.. code-block:: text
+
+   PASS LEF against DEF: 0 differences
+   handoff_box_func_SS: PASS black box against flat: 0 differences over 5 ps
+   handoff_box_shift_FF: PASS black box against flat: 0 differences over 2 ps
+   (and likewise func TT and FF, shift SS and TT)
+   PASS hand-off timing func SS: 0 differences over 1.0 ps or missing figures
+   (and likewise func TT and FF, shift SS, TT and FF)
+   4151 port checks compared with sign-off's figure for the same path; 146 input checks end at a register
+   whose worst path in sign-off starts elsewhere and is no better than the port's.
+   PASS handoff_timer: 37 files opened, none outside build/flow/handoff but the timer's own runtime
 
 Not run: the run with sign-off's release bars, since release 1.1 is not released. Gate-level
 runs of the new testbench steps were made only by sign-off's gatesim and faults checks.

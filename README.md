@@ -27,8 +27,7 @@ invalidations, the cache fill, the count at an h reset and the order of replays 
 `runs/29_rtl_repair.rst`), each with a test in the testbench, and the layout was made again by
 the flow. A clean clone of `cc4b76f` was built with `make` and passed `make signoff`:
 SIGNOFF PASS, 29 checks, every 1.1 goal met, nothing pending, in 7,622 s at four jobs with up to 28.2 GB in use (`runs/29_rtl_repair.rst`). The 1.1 column below comes from that run.
-The hand-off of the repaired layout (`make handoff` in the same clone) has not finished its
-checks yet. The run with sign-off's release bars has not been made yet, so 1.1 is not
+`make -j 3 handoff` in the same clone then passed every hand-off check. The run with sign-off's release bars has not been made yet, so 1.1 is not
 released; the candidate for it is `79d6f78`, which adds the recorded figures to
 `runs/signoff.csv`.
 
@@ -108,7 +107,8 @@ cells, 3,624 taps, 22 macros).
   equivalence to the RTL, scan shift through every chain, the four-state reset simulation and
   the clock test, hold cells by class.
 - Release 1.0.1's hand-off (`make handoff` on its build; `runs/18_handoff.rst`), and the
-  hand-off of the clean clone of `b4f5eb6` before the repair (`runs/27`).
+  hand-off of the clean clone of `cc4b76f`: timing in both modes at SS, TT and FF within 1.0 ps
+  of sign-off, black box against flat, LEF against DEF (`runs/29_rtl_repair.rst`).
 
 ## Open
 
