@@ -194,16 +194,21 @@ completion.
    The epoch bit then flips.
 4. Every piece carries the epoch at which its valid bits were read, or at which its replay was
    read from staging. Each of ``rbt_xlate``, ``rbt_stage`` and ``rbt_fmt`` reports whether it
-   holds a piece of each epoch that has not yet entered the formatter, or, in the formatter,
-   that has started on the host port without having passed the active invalidation and has
-   beats still to send. The formatter cancels a
-   piece whose epoch is the old one and whose page and PASID are in the active range. Its range
-   compares are registered, so a piece is first checked in the cycle after it is captured, and
-   no piece is checked in the first cycle of an invalidation. Until a piece of the old epoch has
-   passed its check it does not start on the host port.
+   holds a piece of each epoch that has not yet been checked against the active invalidation,
+   or, in the formatter, that has started on the host port without having passed that check and
+   has beats still to send. A piece whose epoch is the old one and whose page and PASID are in
+   the active range is cancelled. Staging checks the translated pieces that wait in its result
+   queue, its replay output and its replay engine, one of these twelve places per core cycle,
+   and sends a covered piece on to the formatter marked for dropping. The formatter checks the
+   pieces that it captures unchecked. Its range compares are registered, so such a piece is
+   first checked in the cycle after it is captured, and no piece is checked in the first cycle
+   of an invalidation. Until a piece of the old epoch has passed its check it does not start on
+   the host port.
 5. When no unit holds a piece of the old epoch, the acknowledge is queued and the invalidation
    ends. A started piece is sent whole, so the acknowledge waits for the host credits of its
-   remaining beats.
+   remaining beats, and for the ``clk_h`` edge at which its last beat leaves the host port
+   register. Pieces that wait for the formatter, behind credits or an h reset, hold the
+   acknowledge only until they are checked.
 
 One epoch bit is enough, because the next invalidation starts only after the previous one has
 drained every piece of the epoch before it. A piece translated after the walk has the new epoch,
@@ -219,11 +224,12 @@ invalidation as done once ``ats_up`` is 1 again.
 
 A piece still waiting at admission when a walk ends, or while the q reset is asserted, is marked,
 and a marked hit is admitted as a miss. Pieces waiting at admission are therefore not counted in
-``holds_epoch``, and an acknowledge never waits for a write that waits for a miss entry. The
-formatter checks every piece that has not started against the active invalidation until it passes
-or is cancelled, not only once, so a piece waiting for host credits is still cancelled. When
-an invalidation ends, the pieces still waiting in the formatter take the new epoch and are checked
-by the next one.
+``holds_epoch``, and an acknowledge never waits for a write that waits for a miss entry. Every
+translated piece that has not started is checked against the active invalidation until it passes
+or is cancelled, not only once, so a piece waiting for host credits is still cancelled. A piece
+that staging has checked carries the verdict into the formatter with its first beat and is not
+checked there again. When an invalidation ends, the pieces that passed it, in staging and in the
+formatter, take the new epoch and are checked by the next one.
 
 Unit connections
 ----------------
@@ -289,11 +295,12 @@ crosses the die. Records are those of ``rbt_pkg``.
        cancels
    * - xlate, stage, fmt to ats
      - ``holds_epoch[1:0]``
-     - bit e is 1 while the unit holds a piece of epoch e that has not entered the formatter,
-       or a started piece of epoch e with beats to send
+     - bit e is 1 while the unit holds a piece of epoch e that has not been checked, or a
+       started piece of epoch e with beats to send
    * - stage to fmt
      - ``hit_*``, ``rep_*``
-     - beats of whole pieces, valid and ready
+     - beats of whole pieces, valid and ready; the first beat carries the check's verdict
+       (``clear``, ``cancel``)
    * - region and csr
      - ``prog_req``, ``prog_write``, ``prog_index``, ``prog_wdata``, ``prog_ack``,
        ``prog_rdata``
@@ -302,8 +309,8 @@ crosses the die. Records are those of ``rbt_pkg``.
      - ``events``
      - one pulse per event and core cycle, ORed at the top
 
-The formatter cancels a piece that has not started when ``inv_active`` is 1, its VPN lies in the range,
-its PASID matches or ``any_pasid`` is 1, and its epoch equals ``inv_check.epoch``. Before the
+Staging and the formatter cancel a piece that has not started when ``inv_active`` is 1, its VPN lies
+in the range, its PASID matches or ``any_pasid`` is 1, and its epoch equals ``inv_check.epoch``. Before the
 epoch flips every piece has that epoch, and after it only the pieces translated before the walk
 ended do.
 

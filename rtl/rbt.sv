@@ -281,6 +281,8 @@ module rbt
   xbeat_t    rep_beat;
   logic      rep_ready;
   logic [1:0] holds_stage;
+  logic      inv_active;
+  inv_t      inv_check;
   event_t    ev_stage;
 
   rbt_stage u_stage (
@@ -306,6 +308,8 @@ module rbt
     .info_entry      (info_entry),
     .info            (info),
     .epoch           (epoch),
+    .inv_active      (inv_active),
+    .inv_check       (inv_check),
     .holds_epoch     (holds_stage),
     .hit_valid       (hit_valid),
     .hit_beat        (hit_beat),
@@ -317,8 +321,6 @@ module rbt
   );
 
   // FORMATTER AND HOST PORT
-  logic      inv_active;
-  inv_t      inv_check;
   logic [1:0] holds_fmt;
   event_t    ev_fmt;
 

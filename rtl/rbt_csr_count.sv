@@ -34,7 +34,7 @@ module rbt_csr_count
   assign step[6] = {1'b0, seen.stale_completion};
   assign step[7] = {1'b0, seen.invalidation};
   assign step[8] = {1'b0, seen.bad_message};
-  assign step[9] = {1'b0, seen.cancel_stage} + {1'b0, seen.cancel_fmt};
+  assign step[9] = {1'b0, seen.cancel_stage} + {1'b0, seen.cancel_check} + {1'b0, seen.cancel_fmt};
   assign step[10] = {1'b0, seen.host_drop};
   assign step[11] = {1'b0, seen.host_write};
 
@@ -66,7 +66,7 @@ module rbt_csr_count
   assign irq_set[0] = seen.region_fault;
   assign irq_set[1] = seen.ats_fault;
   assign irq_set[2] = seen.bad_message;
-  assign irq_set[3] = seen.cancel_stage | seen.cancel_fmt;
+  assign irq_set[3] = seen.cancel_stage | seen.cancel_check | seen.cancel_fmt;
 
   always_ff @(posedge clk) begin
     if (rst) begin

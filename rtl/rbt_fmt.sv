@@ -37,10 +37,6 @@ module rbt_fmt
 
   localparam int CREDITS = 64;
 
-  function automatic logic covers(input inv_t check, input logic [VPN_W-1:0] vpn, input logic [PASID_W-1:0] pasid);
-    return (vpn >= check.vpn_first) && (vpn <= check.vpn_last) && (check.any_pasid || pasid == check.pasid);
-  endfunction
-
   // INVALIDATION EDGES
   // When an invalidation ends, every piece still waiting here has been checked against it,
   // so it takes the new epoch and is checked by the next one.
@@ -188,7 +184,8 @@ module rbt_fmt
   // At most two pieces wait here before their first host beat: the one whose first beat is
   // in the entry buffer, and the one that is being packed or waits in the gearbox. Each is
   // checked against the active invalidation until it starts, so a piece held back by credits
-  // is still cancelled.
+  // is still cancelled. A piece that staging has already checked brings the verdict with its
+  // first beat.
   logic               entry_piece;
   logic [VPN_W-1:0]   entry_vpn;
   logic [PASID_W-1:0] entry_pasid;
@@ -280,8 +277,8 @@ module rbt_fmt
       entry_clear <= 1'b0;
     end else if (capture) begin
       entry_piece <= 1'b1;
-      entry_drop <= 1'b0;
-      entry_clear <= 1'b0;
+      entry_drop <= in_beat.cancel;
+      entry_clear <= in_beat.clear;
     end else if (move_first || drop_first) begin
       entry_piece <= 1'b0;
     end else if (relabel) begin
@@ -531,19 +528,30 @@ module rbt_fmt
 
   // STARTED PIECE
   // A started piece is sent whole, so it is never compared again. Unless it had passed
-  // the active invalidation, it holds its epoch until its last beat is taken, and the
-  // acknowledge waits for the credits that it still needs.
+  // the active invalidation, it holds its epoch until its last beat has left the host port
+  // register at the clk_h edge after its take, and the acknowledge waits for the credits
+  // that it still needs.
   logic started_open;
+  logic started_tail;                            // last beat in the host port register
   logic started_epoch;
   logic started_clear;
 
   always_ff @(posedge clk) begin
     if (rst_h) begin
       started_open <= 1'b0;
-    end else if (take && gear_eop) begin
-      started_open <= 1'b0;
-    end else if (gear_start) begin
-      started_open <= 1'b1;
+      started_tail <= 1'b0;
+    end else begin
+      if (take && gear_eop) begin
+        started_open <= 1'b0;
+      end else if (gear_start) begin
+        started_open <= 1'b1;
+      end
+
+      if (take && gear_eop) begin
+        started_tail <= 1'b1;
+      end else if (h_tick) begin
+        started_tail <= 1'b0;
+      end
     end
   end
 
@@ -560,10 +568,10 @@ module rbt_fmt
   // EPOCHS HELD
   assign holds_epoch[0] = (entry_piece & ~entry_drop & ~entry_clear & ~entry_epoch)
                           | (gear_piece & ~gear_clear & ~gear_epoch)
-                          | (started_open & ~started_clear & ~started_epoch);
+                          | ((started_open | started_tail) & ~started_clear & ~started_epoch);
   assign holds_epoch[1] = (entry_piece & ~entry_drop & ~entry_clear & entry_epoch)
                           | (gear_piece & ~gear_clear & gear_epoch)
-                          | (started_open & ~started_clear & started_epoch);
+                          | ((started_open | started_tail) & ~started_clear & started_epoch);
 
   // EVENTS
   // Two cancels can fall in one cycle and an h reset drops up to three pieces, so both are

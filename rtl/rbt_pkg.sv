@@ -72,6 +72,8 @@ package rbt_pkg;
     logic [VPN_W-1:0] vpn;
     logic [PASID_W-1:0] pasid;
     logic epoch;
+    logic clear;                                 // passed the active invalidation's check
+    logic cancel;                                // covered by it, dropped by the formatter
     logic [5:0] chunk;                           // 64-byte chunk within the page
     logic first;
     logic last;
@@ -122,6 +124,10 @@ package rbt_pkg;
     logic epoch;                                 // pieces of this epoch are cancelled
   } inv_t;
 
+  function automatic logic covers(input inv_t check, input logic [VPN_W-1:0] vpn, input logic [PASID_W-1:0] pasid);
+    return (vpn >= check.vpn_first) && (vpn <= check.vpn_last) && (check.any_pasid || pasid == check.pasid);
+  endfunction
+
   // EVENTS for the status counters, one core cycle each
   typedef struct packed {
     logic write;                                 // rx: write accepted
@@ -134,6 +140,7 @@ package rbt_pkg;
     logic invalidation;                          // ats: acknowledge sent
     logic bad_message;                           // ats: unexpected message dropped
     logic cancel_stage;                          // stage: parked piece cancelled
+    logic cancel_check;                          // stage: translated piece cancelled
     logic cancel_fmt;                            // fmt: piece cancelled at entry
     logic host_drop;                             // fmt: piece dropped by an h reset
     logic host_write;                            // fmt: posted write sent

@@ -32,6 +32,8 @@ module rbt_stage
 
   // EPOCHS
   input  logic                     epoch,
+  input  logic                     inv_active,
+  input  inv_t                     inv_check,
   output logic [1:0]               holds_epoch,
 
   // FORMATTER
@@ -69,7 +71,6 @@ module rbt_stage
     logic               hit;
     logic [PPN_W-1:0]   ppn;
     logic [INDEX_W-1:0] index;
-    logic               epoch;
     logic [VPN_W-1:0]   vpn;
     logic [PASID_W-1:0] pasid;
     logic [11:0]        offset;
@@ -99,7 +100,6 @@ module rbt_stage
     entry.hit = result.hit;
     entry.ppn = result.ppn;
     entry.index = index_of(result.bank, result.entry);
-    entry.epoch = result.epoch;
     entry.vpn = result.piece.vpn;
     entry.pasid = result.piece.pasid;
     entry.offset = result.piece.offset;
@@ -188,6 +188,44 @@ module rbt_stage
 
     assign east_mem[i] = stored;
   end
+
+  // INVALIDATION EDGES
+  // As in the formatter, a piece that passed the check takes the new epoch when the
+  // invalidation ends, so that the next one checks it again.
+  localparam int CHECK = QUEUE + 2;              // queue slots, replay output, engine
+  localparam int CHECK_REP = QUEUE;
+  localparam int CHECK_ENG = QUEUE + 1;
+
+  logic inv_active_q;
+  logic inv_epoch_q;
+  logic relabel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inv_active_q <= 1'b0;
+      inv_epoch_q <= 1'b0;
+    end else begin
+      inv_active_q <= inv_active;
+      if (inv_active) begin
+        inv_epoch_q <= inv_check.epoch;
+      end
+    end
+  end
+
+  assign relabel = inv_active_q & ~inv_active;
+
+  logic [QUEUE-1:0] queue_store;
+  logic [QUEUE-1:0] queue_epoch;
+  logic [QUEUE-1:0] queue_clear;                 // checked, outside the range
+  logic [QUEUE-1:0] queue_covered;               // checked, cancelled
+  logic             head_epoch;
+  logic             head_clear;
+  logic             head_covered;
+  logic             rep_epoch;
+  logic             rep_clear;
+  logic             rep_covered;
+  logic             eng_clear;
+  logic             eng_covered;
 
   // RESULT QUEUE
   // Results are queued as they arrive. The head is kept in its own register with its entry
@@ -279,6 +317,21 @@ module rbt_stage
     always_ff @(posedge store_clk) begin
       queue_mem[i] <= (queue_tail == QUEUE_W'(i)) ? push0 : push1;
     end
+
+    assign queue_store[i] = store;
+  end
+
+  always_comb begin
+    head_epoch = 1'b0;
+    head_clear = 1'b0;
+    head_covered = 1'b0;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (queue_head == QUEUE_W'(i)) begin
+        head_epoch = queue_epoch[i];
+        head_clear = queue_clear[i];
+        head_covered = queue_covered[i];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -326,7 +379,9 @@ module rbt_stage
   assign hit_beat.ppn = result.ppn;
   assign hit_beat.vpn = result.vpn;
   assign hit_beat.pasid = result.pasid;
-  assign hit_beat.epoch = result.epoch;
+  assign hit_beat.epoch = (relabel && head_clear) ? ~inv_epoch_q : head_epoch;
+  assign hit_beat.clear = head_clear && !relabel;
+  assign hit_beat.cancel = head_covered;
   assign hit_beat.chunk = chunk;
   assign hit_beat.first = beat_first;
   assign hit_beat.last = beat.last;
@@ -622,9 +677,6 @@ module rbt_stage
     end
     if (eng_first && !read_go) begin
       eng_cancel <= cancel_next;
-    end
-    if (read_go && eng_first) begin
-      eng_epoch <= epoch;
     end
   end
 
@@ -933,12 +985,15 @@ module rbt_stage
 
   // REPLAY OUTPUT
   xbeat_t     rep_in;
+  xbeat_t     rep_stored;
   logic       rep_out_clk;
 
   assign rep_in.ppn = info.ppn;
   assign rep_in.vpn = info.vpn;
   assign rep_in.pasid = info.pasid;
   assign rep_in.epoch = eng_epoch;
+  assign rep_in.clear = 1'b0;
+  assign rep_in.cancel = 1'b0;
   assign rep_in.chunk = token.field.chunk;
   assign rep_in.first = token.field.first;
   assign rep_in.last = token.field.last;
@@ -961,12 +1016,172 @@ module rbt_stage
   );
 
   always_ff @(posedge rep_out_clk) begin
-    rep_beat <= rep_in;
+    rep_stored <= rep_in;
     rep_index <= eng_index;
   end
 
+  always_comb begin
+    rep_beat = rep_stored;
+    rep_beat.epoch = (relabel && rep_clear) ? ~inv_epoch_q : rep_epoch;
+    rep_beat.clear = rep_clear && !relabel;
+    rep_beat.cancel = rep_covered;
+  end
+
+  // INVALIDATION CHECK
+  // Translated pieces that wait here for the formatter are checked against the active
+  // invalidation, so that the acknowledge never waits for host credits or an h reset while
+  // none of them has started. A covered piece still goes to the formatter, which drops it.
+  // One candidate enters the check in each cycle, and the check takes three: the page is
+  // selected and registered, compared and registered, and the verdict is written if the
+  // candidate still waits with the same piece. A candidate is not written in the cycle that
+  // the formatter takes its first beat or that the engine hands its first beat on, because
+  // the formatter captures the verdict then.
+  logic [3:0]         check_pointer;
+  logic [CHECK-1:0]   check_need;
+  logic [CHECK-1:0]   check_replace;             // candidate gets a new piece at this edge
+  logic               check_live;
+  logic [VPN_W-1:0]   check_vpn;
+  logic [PASID_W-1:0] check_pasid;
+  logic               select_valid;
+  logic [3:0]         select_slot;
+  logic [VPN_W-1:0]   select_vpn;
+  logic [PASID_W-1:0] select_pasid;
+  logic               verdict_valid;
+  logic [3:0]         verdict_slot;
+  logic               verdict_covered;
+  logic               check_go;
+  logic               check_covered;
+
+  assign check_live = inv_active & inv_active_q;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE; i++) begin
+      check_need[i] = queue_valid[i] && queue_mem[i].hit && !queue_clear[i] && !queue_covered[i]
+                      && (queue_epoch[i] == inv_check.epoch)
+                      && !(queue_head == QUEUE_W'(i) && (beat_index != '0 || hit_take));
+      check_replace[i] = queue_store[i];
+    end
+    check_need[CHECK_REP] = rep_valid && rep_stored.first && !rep_clear && !rep_covered
+                            && (rep_epoch == inv_check.epoch) && !rep_ready;
+    check_replace[CHECK_REP] = data_landing;
+    check_need[CHECK_ENG] = (eng_state == ENG_DATA) && !token.cancel && token.field.first
+                            && !eng_clear && !eng_covered && (eng_epoch == inv_check.epoch) && !data_move;
+    check_replace[CHECK_ENG] = read_go && eng_first;
+  end
+
+  // The engine's piece takes its page from the info lookup, which holds its entry from the
+  // data cycle on.
+  always_comb begin
+    check_vpn = info.vpn;
+    check_pasid = info.pasid;
+    if (check_pointer == 4'(CHECK_REP)) begin
+      check_vpn = rep_stored.vpn;
+      check_pasid = rep_stored.pasid;
+    end
+    for (int i = 0; i < QUEUE; i++) begin
+      if (check_pointer == 4'(i)) begin
+        check_vpn = queue_mem[i].vpn;
+        check_pasid = queue_mem[i].pasid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !check_live || check_pointer == 4'(CHECK - 1)) begin
+      check_pointer <= '0;
+    end else begin
+      check_pointer <= check_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+      verdict_valid <= 1'b0;
+    end else begin
+      select_valid <= check_live && check_need[check_pointer] && !check_replace[check_pointer];
+      verdict_valid <= check_live && select_valid && !check_replace[select_slot];
+    end
+  end
+
+  logic check_clk;
+
+  rbt_clock_gate u_check_gate (
+    .clk       (clk),
+    .en        (check_live | select_valid),
+    .test_en   (scan_en),
+    .clk_gated (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    select_slot <= check_pointer;
+    select_vpn <= check_vpn;
+    select_pasid <= check_pasid;
+    verdict_slot <= select_slot;
+    verdict_covered <= covers(inv_check, select_vpn, select_pasid);
+  end
+
+  assign check_go = check_live && verdict_valid && check_need[verdict_slot];
+  assign check_covered = verdict_covered;
+
+  // A push gives a slot new flags, whatever the check found in the same cycle.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE; i++) begin
+      if (rst) begin
+        queue_clear[i] <= 1'b0;
+        queue_covered[i] <= 1'b0;
+      end else if (queue_store[i]) begin
+        queue_epoch[i] <= (queue_tail == QUEUE_W'(i) && result_valid[0]) ? result0.epoch : result1.epoch;
+        queue_clear[i] <= 1'b0;
+        queue_covered[i] <= 1'b0;
+      end else if (relabel && queue_clear[i]) begin
+        queue_epoch[i] <= ~inv_epoch_q;
+        queue_clear[i] <= 1'b0;
+      end else if (check_go && verdict_slot == 4'(i)) begin
+        queue_clear[i] <= ~check_covered;
+        queue_covered[i] <= check_covered;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rep_epoch <= 1'b0;
+      rep_clear <= 1'b0;
+      rep_covered <= 1'b0;
+    end else if (data_landing) begin
+      rep_epoch <= (relabel && eng_clear) ? ~inv_epoch_q : eng_epoch;
+      rep_clear <= eng_clear && !relabel;
+      rep_covered <= eng_covered;
+    end else if (relabel && rep_clear) begin
+      rep_epoch <= ~inv_epoch_q;
+      rep_clear <= 1'b0;
+    end else if (check_go && verdict_slot == 4'(CHECK_REP)) begin
+      rep_clear <= ~check_covered;
+      rep_covered <= check_covered;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eng_epoch <= 1'b0;
+      eng_clear <= 1'b0;
+      eng_covered <= 1'b0;
+    end else if (read_go && eng_first) begin
+      eng_epoch <= epoch;
+      eng_clear <= 1'b0;
+      eng_covered <= 1'b0;
+    end else if (relabel && eng_clear) begin
+      eng_epoch <= ~inv_epoch_q;
+      eng_clear <= 1'b0;
+    end else if (check_go && verdict_slot == 4'(CHECK_ENG)) begin
+      eng_clear <= ~check_covered;
+      eng_covered <= check_covered;
+    end
+  end
+
   // EPOCHS HELD
-  // Hit results and replayed pieces count until the formatter takes their
+  // Hit results and replayed pieces count until they are checked or the formatter takes their
   // first beat. The flag is registered and adds what arrives at the same edge, so a piece is
   // flagged from its arrival on and one cycle longer than it stays.
   logic [1:0] holds_now;
@@ -980,14 +1195,16 @@ module rbt_stage
       holds_now[result1.epoch] = 1'b1;
     end
     for (int i = 0; i < QUEUE; i++) begin
-      if (queue_valid[i] && queue_mem[i].hit && !(QUEUE_W'(i) == queue_head && beat_index != '0)) begin
-        holds_now[queue_mem[i].epoch] = 1'b1;
+      if (queue_valid[i] && queue_mem[i].hit && !queue_clear[i] && !queue_covered[i]
+          && !(QUEUE_W'(i) == queue_head && beat_index != '0)) begin
+        holds_now[queue_epoch[i]] = 1'b1;
       end
     end
-    if (rep_valid && rep_beat.first) begin
-      holds_now[rep_beat.epoch] = 1'b1;
+    if (rep_valid && rep_stored.first && !rep_clear && !rep_covered) begin
+      holds_now[rep_epoch] = 1'b1;
     end
-    if ((eng_state == ENG_WAIT || eng_state == ENG_DATA) && ~token.cancel && token.field.first) begin
+    if ((eng_state == ENG_WAIT || eng_state == ENG_DATA) && ~token.cancel && token.field.first
+        && !eng_clear && !eng_covered) begin
       holds_now[eng_epoch] = 1'b1;
     end
     if (read_go && eng_first && ~read_cancel) begin
@@ -1005,18 +1222,22 @@ module rbt_stage
 
   // EVENTS
   logic cancel_event;
+  logic check_event;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cancel_event <= 1'b0;
+      check_event <= 1'b0;
     end else begin
       cancel_event <= read_go & read_cancel & read_field.last;
+      check_event <= check_go & check_covered;
     end
   end
 
   always_comb begin
     events = '0;
     events.cancel_stage = cancel_event;
+    events.cancel_check = check_event;
   end
 
 endmodule
