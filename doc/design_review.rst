@@ -282,8 +282,9 @@ case, what was done and the run that shows it.
        64, were not specified.
      - moderate
      - Settled in the interface note from the RTL and modelled in the bench: core reset release
-       + 86, q reset 76 cycles after the q logic leaves reset and after started pieces with a
-       hit behind them, h reset none; surplus credits are lost at 64.
+       + 86, q reset at least 76 cycles after the q logic leaves reset and after the last beat of
+       every piece that had started (interface note, section When ats_up rises), h reset none;
+       surplus credits are lost at 64.
      - ``+test=reset_core``, ``reset_h``, ``reset_q``, ``credits``
    * - CR-8
      - The splitter kept a 64-bit byte-enable mask that nothing read.

@@ -198,9 +198,12 @@ piece's (VPN, PASID).
   PASID), an ATS request is issued for it. When the completion arrives, the waiting pieces of
   that page are sent with the new PPN, and the translation is stored in the cache.
 - A fault completion drops every piece that waits for it, including pieces of its page
-  admitted until the completion is processed, 10 core cycles after the ATS port takes it when
-  no other completion is ahead of it, and later while invalidations that reached the port
-  before it wait. ``ATS_FAULTS`` counts the completion.
+  admitted until the completion is processed. That is 10 core cycles after the ATS port takes
+  it when no other completion is ahead of it, and up to 6 core cycles more for each completion
+  ahead of it, depending on the clk_q phase, on fills in the same cache bank and on staging's
+  reads of the miss entries. It is later while invalidations that reached the port before it
+  wait, or while an invalidation walk marks the miss entries or holds the fill of a completion
+  ahead of it. ``ATS_FAULTS`` counts the completion.
 - Pieces of one page (same VPN and PASID) leave the host port in the order in which their
   writes were received. Pieces of different pages may leave in any order. The two pieces of
   one write are always on different pages.
@@ -427,7 +430,9 @@ a command only with byte 0 enabled.
   park). A cancelled parked piece is therefore counted up to 2,062 core cycles after its fault
   completion is taken, its acknowledge or ``ats_up`` rising. That figure is for a full buffer
   of 512 one-slot pieces (eight 4 KiB pieces take 1,054), while staging replays no other piece
-  meanwhile and every cancelled piece has been received whole.
+  meanwhile, no hit received ahead of a cancelled piece waits for the host port, and every
+  cancelled piece has been received whole. Otherwise it counts from the later of the last host
+  beat of those replays and hits and the last receive beat of the cancelled piece.
 
 Resets
 ------
