@@ -1850,6 +1850,92 @@ module rbt_tb;
     wait_quiet();
   endtask
 
+  // ACKNOWLEDGE WITH NO PIECE STARTED
+  // Pages A1 to A6 and P are cached and the block has spent its credits on another page. Six
+  // one-beat writes are taken on successive cycles and wait for credits, and P is invalidated
+  // 150 cycles later. The fabric returns no credit for ACK_CREDITS cycles after that, so no
+  // piece starts and the acknowledge may not wait for one. In variant 1 the sixth write is on P
+  // and must be cancelled. In variant 2 the six writes miss and park, and their completions are
+  // taken, so the replayed pieces wait in the formatter and in staging's replay path.
+  // With at most two such writes waiting, the acknowledge comes about 34 cycles after the
+  // invalidation is sent. ACK_BOUND leaves room for the crossing and the check and is far short
+  // of the credit return.
+  localparam int ACK_BOUND = 100;
+  localparam int ACK_CREDITS = 1000;
+  int ack_only;                                  // +ack=N runs only that case, 1 to 3 here and 4 in +test=reset_h
+
+  task automatic inv_ack_unstarted(int variant);
+    logic [44:0] a;
+    logic [44:0] p;
+    logic [44:0] filler;
+    logic [44:0] vpns [$];
+    string what;
+    longint t0;
+    longint sent;
+    int ids [$];
+    int n;
+    int delay;
+    int cancelled0;
+    int cancelled1;
+    int drops0;
+    int drops1;
+
+    what = variant == 0 ? "six hits" : variant == 1 ? "six hits, the last on P," : "six replayed pieces";
+    a = fresh_block(8);
+    p = a + 45'd6;
+    filler = fresh_vpn();
+    vpns.push_back(p);
+    vpns.push_back(filler);
+    if (variant != 2) for (int k = 0; k < 6; k++) vpns.push_back(a + 45'(k));
+    prefill(vpns);
+    wait_quiet();
+    fabric_starve(filler, 0);
+    read_count(A_CANCELLED, cancelled0);
+    read_count(A_HOST_DROPS, drops0);
+
+    // six writes waiting for credits
+    ats_hold = variant == 2;
+    t0 = cyc;
+    for (int k = 0; k < 6; k++) ids.push_back(send_a(variant == 1 && k == 5 ? p : a + 45'(k), 12'h040, 64));
+    foreach (ids[k]) wait_received(ids[k]);
+    if (variant == 2) begin
+      for (int k = 0; k < 6; k++) wait_request(page_a(a + 45'(k)), t0);
+      ats_hold = 0;
+      ats_release_all(cyc);
+      for (int k = 0; k < 6; k++) wait_completion(page_a(a + 45'(k)), t0);
+    end
+    cycles(150);
+
+    // invalidation of P, credits held back
+    n = ats_invalidate(p, 0, PASID_A, 0, cyc);
+    sent = cyc;
+    foreach (ids[k]) mark_write(ids[k], !(variant == 1 && k == 5), variant == 1 && k == 5);
+    while (cyc < sent + ACK_CREDITS) step();
+    fabric_normal();
+    wait_inv(n);
+    delay = int'(invs[n].acked - sent);
+    note($sformatf("acknowledge with %s waiting for credits: %0d cycles after the invalidation was sent", what, delay));
+    if (invs[n].state != I_ACKED || delay > ACK_BOUND)
+      fail($sformatf("invalidation of P with %s waiting for credits and none started was acknowledged %0d cycles after it was sent, %0d after the credits came back, not within %0d",
+                     what, delay, delay - ACK_CREDITS, ACK_BOUND));
+
+    // waiting pieces sent, the one on P cancelled
+    settle();
+    foreach (ids[k]) begin
+      if (variant == 1 && k == 5) begin
+        if (write_sent(ids[k])) fail("the piece on P was sent after its invalidation was acknowledged");
+      end else if (!write_sent(ids[k])) begin
+        fail($sformatf("the write on A%0d that waited through the invalidation of P was not sent", k + 1));
+      end
+    end
+    read_count(A_CANCELLED, cancelled1);
+    read_count(A_HOST_DROPS, drops1);
+    if (cancelled1 - cancelled0 != int'(variant == 1) || drops1 != drops0)
+      fail($sformatf("acknowledge with %s waiting: CANCELLED went up by %0d and HOST_DROPS by %0d, expected %0d and 0",
+                     what, cancelled1 - cancelled0, drops1 - drops0, int'(variant == 1)));
+    wait_quiet();
+  endtask
+
   task automatic test_invalidate();
     logic [44:0] v;
     logic [44:0] other;
@@ -1871,6 +1957,11 @@ module rbt_tb;
     longint t_i;
     longint t_x;
     int step_size;
+
+    if (ack_only > 0) begin
+      if (ack_only <= 3) inv_ack_unstarted(ack_only - 1);
+      return;
+    end
 
     // POINTS IN A PIECE'S LIFE, with the host port starved
     v = fresh_block(4);
@@ -2140,6 +2231,9 @@ module rbt_tb;
     // STARTED PIECES AND WAITING INVALIDATIONS
     inv_behind_started_piece();
     inv_completion_behind_waiting();
+
+    // ACKNOWLEDGE WITH NO PIECE STARTED
+    for (int variant = 0; variant < 3; variant++) inv_ack_unstarted(variant);
   endtask
   // FAULTS
   int fault_ids [$];
@@ -2885,6 +2979,12 @@ module rbt_tb;
     int pk;
     int hr;
     int count;
+
+    if (ack_only > 0) begin
+      if (ack_only == 4) for (int variant = 0; variant < 2; variant++) h_reset_ack_unstarted(variant);
+      return;
+    end
+
     h = fresh_block(8);
     vpns.push_back(h);
     vpns.push_back(h + 1);
@@ -2940,6 +3040,9 @@ module rbt_tb;
 
     // PARKED PIECE AND A HIT DURING AN H RESET
     h_reset_parked_before_hit();
+
+    // ACKNOWLEDGE DURING AN H RESET
+    for (int variant = 0; variant < 2; variant++) h_reset_ack_unstarted(variant);
   endtask
 
   // A PIECE CANCELLED AS THE H RESET STARTS
@@ -3034,6 +3137,79 @@ module rbt_tb;
         fail($sformatf("hit on P received during an h reset %0d cycles after the completion left before the older parked piece", o));
       settle();
     end
+  endtask
+
+  // ACKNOWLEDGE DURING AN H RESET
+  // Pages A1 to A6 and P are cached and rst_h_n is held low for H_ACK_RESET cycles. In variant 0
+  // six one-beat writes are taken on successive cycles from 20 cycles into the reset, so every
+  // piece must be sent after it. In variant 1 they wait for credits when the pin falls, and the
+  // reset may drop the pieces in the formatter. P is invalidated 150 cycles after the last
+  // write or the fall, whichever is later. No piece can start while the pin is low, so the
+  // acknowledge must come within ACK_BOUND cycles, long before the pin rises.
+  localparam int H_ACK_RESET = 5000;
+
+  task automatic h_reset_ack_unstarted(int variant);
+    logic [44:0] a;
+    logic [44:0] p;
+    logic [44:0] filler;
+    logic [44:0] vpns [$];
+    longint fall;
+    longint rise;
+    longint sent;
+    string what;
+    int ids [$];
+    int n;
+    int delay;
+    int count;
+
+    what = variant == 0 ? "received in it" : "waiting for credits at the fall";
+    a = fresh_block(8);
+    p = a + 45'd6;
+    filler = fresh_vpn();
+    vpns.push_back(p);
+    vpns.push_back(filler);
+    for (int k = 0; k < 6; k++) vpns.push_back(a + 45'(k));
+    prefill(vpns);
+    wait_quiet();
+    if (variant == 1) begin
+      fabric_starve(filler, 0);
+      for (int k = 0; k < 6; k++) ids.push_back(send_a(a + 45'(k), 12'h040, 64));
+      foreach (ids[k]) wait_received(ids[k]);
+      cycles(150);
+    end
+    rst_h_n = 0;
+    fall = cyc;
+    if (variant == 0) begin
+      cycles(20);
+      for (int k = 0; k < 6; k++) ids.push_back(send_a(a + 45'(k), 12'h040, 64));
+      foreach (ids[k]) begin
+        wait_received(ids[k]);
+        mark_write(ids[k], 1, 0);
+      end
+    end
+    cycles(150);
+
+    // invalidation of P while the pin is low
+    n = ats_invalidate(p, 0, PASID_A, 0, cyc);
+    sent = cyc;
+    while (cyc < fall + H_ACK_RESET) step();
+    rst_h_n = 1;
+    rise = cyc;
+    count = 0;
+    while (host_up_now !== 1'b1 && count < 100) begin
+      step();
+      count++;
+    end
+    fabric_normal();
+    wait_inv(n);
+    delay = int'(invs[n].acked - sent);
+    note($sformatf("acknowledge during an h reset with six hits %s: %0d cycles after the invalidation was sent", what, delay));
+    if (invs[n].state != I_ACKED || delay > ACK_BOUND || invs[n].acked >= rise)
+      fail($sformatf("invalidation of P sent during an h reset with six hits %s was acknowledged %0d cycles after it was sent, %0d after rst_h_n rose, not within %0d",
+                     what, delay, int'(invs[n].acked - rise), ACK_BOUND));
+    settle();
+    if (variant == 0)
+      foreach (ids[k]) if (!write_sent(ids[k])) fail($sformatf("the write on A%0d received during the h reset was not sent", k + 1));
   endtask
 
   // Q RESET
@@ -4337,6 +4513,8 @@ module rbt_tb;
     if ($test$plusargs("verbose")) verbose = 1;
     mc_only = 0;
     void'($value$plusargs("mc=%d", mc_only));
+    ack_only = 0;
+    void'($value$plusargs("ack=%d", ack_only));
     next_vpn = BASE_A[56:12] + FIRST_VPN_OFFSET;
     $display("rbt_tb: test %s seed %0d period %0.4f ns BANKS %0d", test_name, seed, period_ns, NBANKS);
 
