@@ -79,6 +79,24 @@ if {$root_inv eq "NULL" || $root_mux eq "NULL"} {
 $root_inv setLocation {*}[$root_mux getLocation]
 $root_inv setPlacementStatus PLACED
 puts "root mux select inverter moved to the mux at [$root_mux getLocation]"
+
+# The clock pin's own buffer can be left halfway to the mux, 90 um north of
+# the pin in one run: the port's driver then charges that wire, the buffer's
+# input slews slowly, and every register came 24 ps later at SS. It goes next
+# to the pin. The mux takes the SLVT cell, as the tree's buffers do; it came
+# out LVT in that run.
+set clock_loads [[[$block findBTerm clk_core] getNet] getITerms]
+if {[llength $clock_loads] != 1} {
+  error "clk_core does not drive a single buffer after the tree"
+}
+set pin_buffer [[lindex $clock_loads 0] getInst]
+set pin_box [[$block findBTerm clk_core] getBBox]
+set core [$block getCoreArea]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$pin_buffer getMaster] getWidth] / 2}]
+$pin_buffer setLocation $pin_x [$core yMin]
+$pin_buffer setPlacementStatus PLACED
+$root_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+puts "clock pin buffer [$pin_buffer getName] moved to [$pin_buffer getLocation], root mux [[$root_mux getMaster] getName]"
 estimate_parasitics -placement
 
 # TARGETS
