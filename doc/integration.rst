@@ -449,14 +449,6 @@ Open items
 - Setup has 11.0 ps to spare at SS on typical-only SRAM views. The flow's timing stages read
   sign-off's extraction and constraints as sign-off does, and their worst setup path agrees
   with sign-off's within 0.5 ps.
-- An invalidation's acknowledge can wait for host credits although no piece has started. In a
-  testbench probe, an invalidation of a page in another PASID was not acknowledged within 3,000
-  cycles while the host port had no credit and hits of other pages waited in the block, on the
-  repaired RTL as before it. The interface note allows the acknowledge to wait only for the
-  host credits of pieces already started. By reading the RTL, hit pieces translated before the
-  invalidation that wait behind uncovered pieces for the formatter hold the drain; this has
-  not been traced in simulation. A top that withholds credits for long should expect
-  invalidations to wait with them.
 - DRC was judged on the windows that sign-off drew, which were clean. 88,160 markers in rules that stock ASAP7 blocks
   also break were not judged (``runs/27_hold_budgets_and_skew.rst``), and the top's DRC of the merged GDS can show them. LVS traced metal to
   the cells' pins, because the kit has no LVS deck.
