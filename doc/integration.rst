@@ -10,9 +10,9 @@ only what the chip top needs beyond it.
 
 These notes describe release 1.1, which recovers power and area on the footprint, pins, pin order
 and macro places of release 1.0.1. What changed for the top is in section Changes from 1.0.1. The
-figures below come from the whole sign-off of a clean clone of commit ``cc4b76f`` (RTL repaired in
-``87dd24b``, final DEF md5 ``db51deb2``), with every pin at its 1.0.1 layer and shape: SIGNOFF PASS,
-29 checks, and the project's own checks and hand-off checks of that clone (``runs/29_rtl_repair.rst``).
+figures below come from the whole sign-off of a clean clone of commit ``9641406`` (RTL of
+``c436f80``, final DEF md5 ``6a251c98``), with every pin at its 1.0.1 layer and shape: SIGNOFF PASS,
+29 checks, and the project's own checks and hand-off checks of that clone (``runs/30_staging_check.rst``).
 Release 1.1 is not released yet: the run with sign-off's release bars has not been made (section
 Open items).
 Timing, power and IR rest on the SRAMs' typical-only views, so they are estimates.
@@ -25,7 +25,7 @@ Timing, power and IR rest on the SRAMs' typical-only views, so they are estimate
    * - die
      - 239.3 × 334.8 um (80,127 um²), long edges west and east
    * - instances
-     - 118,402 (114,756 cells, 3,624 taps, 22 macros), fill cells not counted
+     - 120,956 (117,310 cells, 3,624 taps, 22 macros), fill cells not counted
    * - macros
      - 12 fakeram_256x128, 8 fakeram7_64x256, 2 fakeram_256x64
    * - signal layers
@@ -33,15 +33,15 @@ Timing, power and IR rest on the SRAMs' typical-only views, so they are estimate
    * - supply layers
      - M8 and M9, block supply pins on M9
    * - setup slack, functional mode
-     - +11.0 ps at SS, +108.9 at TT, +155.9 at FF
+     - +11.1 ps at SS, +111.2 at TT, +164.7 at FF
    * - setup slack, shift mode
-     - +551.8 ps at SS
+     - +523.2 ps at SS
    * - hold slack, both modes
-     - +26.6 ps at SS, +17.6 at TT, +10.7 at FF
+     - +23.7 ps at SS, +16.2 at TT, +10.5 at FF
    * - power on the workload
-     - 105.0 mW (TT, the workload run; 1.0.1: 203.5 mW)
+     - 105.3 mW (TT, the workload run; 1.0.1: 203.5 mW)
    * - static IR drop
-     - 0.89% on VDD, 1.14% on VSS
+     - 0.89% on VDD, 1.09% on VSS
 
 Hand-off
 --------
@@ -125,31 +125,31 @@ south centre on M5, with ``clk_core`` on the middle track. A root mux selects ``
      - limit
      - skew, SS
    * - clk_core
-     - 297.4 to 348.7 ps
-     - 234.5 to 278.4 ps
-     - 200.2 to 243.8 ps
+     - 312.8 to 366.9 ps
+     - 245.6 to 285.0 ps
+     - 209.3 to 242.8 ps
      - 380 ps
-     - 51.3 ps
+     - 54.2 ps
    * - clk_h
-     - 296.7 to 325.6 ps
-     - 235.5 to 261.8 ps
-     - 202.2 to 227.8 ps
+     - 313.4 to 355.7 ps
+     - 249.6 to 288.6 ps
+     - 214.3 to 252.3 ps
      - 450 ps
-     - 28.9 ps
+     - 42.3 ps
    * - clk_q
-     - 310.3 to 338.2 ps
-     - 245.9 to 270.7 ps
-     - 213.3 to 236.0 ps
+     - 325.3 to 357.8 ps
+     - 254.8 to 286.0 ps
+     - 217.1 to 248.3 ps
      - 450 ps
-     - 27.9 ps
+     - 32.5 ps
 
 The figures are late arrivals with the constraints' 5% derate, from ``make check-clocks`` on the
-build of ``87dd24b``. The 22 SRAM macros, each clocked through its own clock gate, arrive at
-310.2 to 332.4 ps at SS, inside the clk_core range. The clk_core insertion and skew at SS are
-31.3 and 8.7 ps within their limits. The clock report extracts with the layout tool's own
+build of ``9641406``. The 22 SRAM macros, each clocked through its own clock gate, arrive at
+326.8 to 344.7 ps at SS, inside the clk_core range. The clk_core insertion and skew at SS are
+13.1 and 5.8 ps within their limits. The clock report extracts with the layout tool's own
 extractor, while sign-off uses OpenROAD's, which read the latest register 1.3 ps later on the
 layout of ``8d7201c``. The skew between launch and capture registers of the 2:1 and 4:1
-crossings is at most 38.3 ps in either direction at any corner (``make check-clocks``, SS, TT
+crossings is at most 33.8 ps in either direction at any corner (``make check-clocks``, SS, TT
 and FF). The top balances the parser and the PCIe controller
 against the block by the clock pin latencies of the hand-off, not by the ranges above.
 
@@ -159,8 +159,8 @@ is a rising edge of ``clk_core``, and each stays high for half a core period (33
 cycle is therefore 25% for ``clk_h_out`` and 12.5% for ``clk_q_out``, and the port budgets count
 from rising edges only. Both are held low while the core reset is asserted. In shift mode they
 follow ``scan_clk``. Their latency from the ``clk_core`` pin is in the hand-off's clock latency file
-(360.9 ps for ``clk_h_out`` and 361.1 ps for ``clk_q_out`` at SS, without derates, on the
-build of ``87dd24b``).
+(366.8 ps for ``clk_h_out`` and 362.2 ps for ``clk_q_out`` at SS, without derates, on the
+build of ``9641406``).
 
 The SDC carries setup uncertainty of 3% of each period (20, 40 and 80 ps) and 8 ps for hold.
 The block keeps no other margin for the jitter of ``clk_core``.
@@ -240,21 +240,21 @@ hand-off files are those of 1.0.1, and every signal pin has the layer and shape 
 top, this changes:
 
 - Clock pin latencies. Most registers and every macro now sit behind a clock gate on the
-  ``clk_core`` tree, which adds a gate stage to their branches. On the build of ``87dd24b``
+  ``clk_core`` tree, which adds a gate stage to their branches. On the build of ``9641406``
   the mean late arrival at the registers from the ``clk_core`` pin, without derates, rose from
-  281.0 to 304.8 ps at SS, from 220.7 to 240.2 ps at TT and from 189.1 to 206.5 ps at FF.
-  ``clk_h_out`` and ``clk_q_out`` rose by 21.7 and 22.2 ps at SS. In shift mode the arrival
-  from ``scan_clk`` fell, from 452.0 to 377.4 ps at SS. The top takes the new figures from the hand-off's clock latency file and moves
+  281.0 to 319.9 ps at SS, from 220.7 to 251.9 ps at TT and from 189.1 to 216.0 ps at FF.
+  ``clk_h_out`` and ``clk_q_out`` rose by 27.6 and 23.3 ps at SS. In shift mode the arrival
+  from ``scan_clk`` fell, from 452.0 to 402.7 ps at SS. The top takes the new figures from the hand-off's clock latency file and moves
   its clocks to the parser, the fabric, the AXI4-Lite master and the PCIe controller by the same
   amounts, or gives that difference out of the outside parts of the port budgets.
 - Views. The Liberty views, SPEF, SDCs, netlist and LEF are written again from the new layout.
   Port budgets, drivers and loads are unchanged; the hand-off SDCs' reference pins are the
   registers nearest the new mean arrival and differ from 1.0.1's.
-- Power. The block draws 105.0 mW on the workload at TT instead of 203.5 mW, with the
+- Power. The block draws 105.3 mW on the workload at TT instead of 203.5 mW, with the
   specification's 3 mW for each macro counted in both. The macros' own Liberty power fell from
   91.6 to 8.7 mW, since a macro's clock pin now toggles only in the cycles that may access it.
-- Clock skew. The clk_core skew at SS is 51.3 ps of the 60 ps limit (1.0.1: 43.0 ps), and the
-  latest register arrives at 348.7 ps of the 380 ps limit (section Clocks).
+- Clock skew. The clk_core skew at SS is 54.2 ps of the 60 ps limit (1.0.1: 43.0 ps), and the
+  latest register arrives at 366.9 ps of the 380 ps limit (section Clocks).
 
 Hand-off constraints
 --------------------
@@ -398,10 +398,10 @@ counted in the DEF of the power grid stage). Below them the M8 straps are 0.576 
 straps and the M1 and M2 followpins (``flow/pdn.tcl``). The macros take their supply from the M5
 straps that run over them.
 
-Sign-off fed the grid at every M9 strap, so the drop (0.89% on VDD and 1.14% on VSS, on the
-workload's activity, whole sign-off of ``cc4b76f``, ``runs/29_rtl_repair.rst``) is the block's
+Sign-off fed the grid at every M9 strap, so the drop (0.89% on VDD and 1.09% on VSS, on the
+workload's activity, whole sign-off of ``9641406``, ``runs/30_staging_check.rst``) is the block's
 own. The specification's 2% per rail holds for the block and the top together, so the top's drop
-to these pins may take at most 1.11% on VDD and 0.86% on VSS unless the share is set otherwise
+to these pins may take at most 1.11% on VDD and 0.91% on VSS unless the share is set otherwise
 (1.0.1: 0.51% and 0.36%). The layout of ``8d7201c`` read 1.96% on VSS at a clock leaf buffer west
 of the cache, and the cause of that figure was not looked for. The drop analysis takes each SRAM
 macro as 3 mW, as the specification states, and the top should take the same figure for the
@@ -414,7 +414,7 @@ The 22 macros have a typical view only. The SDC of both modes derates their cell
 early and late, against 5% for standard cells and nets, and sign-off checks that derate. Setup,
 hold, power and IR figures, and the block's Liberty views where a path passes a macro, rest on
 these views and are estimates. A slow or fast view of the macros, once there is one, replaces the
-derate and can move the 11.0 ps of setup slack at SS.
+derate and can move the 11.1 ps of setup slack at SS.
 
 Unused port bits
 ----------------
@@ -446,11 +446,11 @@ Open items
 
 - Release 1.1 has passed the whole sign-off and the hand-off checks, but not yet the run with
   sign-off's release bars.
-- Setup has 11.0 ps to spare at SS on typical-only SRAM views. The flow's timing stages read
+- Setup has 11.1 ps to spare at SS on typical-only SRAM views. The flow's timing stages read
   sign-off's extraction and constraints as sign-off does, and their worst setup path agrees
   with sign-off's within 0.5 ps.
-- DRC was judged on the windows that sign-off drew, which were clean. 88,160 markers in rules that stock ASAP7 blocks
-  also break were not judged (``runs/27_hold_budgets_and_skew.rst``), and the top's DRC of the merged GDS can show them. LVS traced metal to
+- DRC was judged on the windows that sign-off drew, which were clean. 86,851 markers in rules that stock ASAP7 blocks
+  also break were not judged (``runs/30_staging_check.rst``), and the top's DRC of the merged GDS can show them. LVS traced metal to
   the cells' pins, because the kit has no LVS deck.
 - The lookup rate of 2,000 pieces per 1,000 cycles is measured at the ports over the 11 cycles in
   which two hit pieces wait in different banks; sustained, the host port limits it to 500. The

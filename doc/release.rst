@@ -12,7 +12,7 @@ SIGNOFF_BARS=--release`` applies sign-off's release bars, under which the build 
 SIGNOFF PASS (29 passed, every figure as recorded) with the configuration of ``97955d2``.
 
 Release 1.1, the power and area recovery on the 1.0.1 outline, is signed off but not released
-(``runs/19`` to ``runs/29``). A clean clone of ``a76e57f`` had passed the whole sign-off, but its
+(``runs/19`` to ``runs/30``). A clean clone of ``a76e57f`` had passed the whole sign-off, but its
 pins had moved along their edges, so its run with the release bars was stopped. The pins have
 their 1.0.1 places since ``fe2229d``; the flow's timing stages read sign-off's extraction since
 ``514043e`` and its constraints again on the extracted wires since ``e60232a``; the functional
@@ -26,12 +26,18 @@ its page. ``87dd24b`` mends all five, the testbench has a test for each that fai
 of ``36a3398``, and the flow made the layout again from synthesis (``runs/29_rtl_repair.rst``).
 Nothing of the earlier layout was patched.
 
-A clean clone of ``cc4b76f`` (RTL of ``87dd24b``, final DEF md5 ``db51deb2``, nothing in
-``signoff/pending``) was built with ``make`` and passed ``make signoff`` (SIGNOFF PASS, 29 checks,
-every 1.1 goal met; 7,622 s at four jobs, up to 28.2 GB in use) and ``make -j 3 handoff``, which
-passed every check. ``79d6f78`` adds the figures that run recorded to ``runs/signoff.csv``; it is
-the candidate for release 1.1. What is left is the run with sign-off's release bars on a clean
-clone of it, which compares its figures with that file.
+An invalidation's acknowledge still waited for host credits, or for the end of an h reset,
+while pieces translated before it waited for the formatter, although none of them had started.
+``c436f80`` checks those pieces in staging, and the started piece holds the acknowledge until its
+last beat has left the host port register. The testbench times the acknowledge with no piece
+started (fails on ``87dd24b``), and the flow made the layout again, with the clock pin's buffer
+placed at the pin (``9641406``, ``runs/30_staging_check.rst``).
+
+A clean clone of ``9641406`` (final DEF md5 ``6a251c98``, nothing in ``signoff/pending``) was built
+with ``make`` and passed ``make signoff`` (SIGNOFF PASS, 29 checks, every 1.1 goal met; 7,231 s at
+four jobs, up to 27.8 GB in use) and ``make -j 3 handoff``, which passed every check. ``111dc6c`` adds the figures that run recorded
+to ``runs/signoff.csv``; it is the candidate for release 1.1. What is left is the run with
+sign-off's release bars on a clean clone of it, which compares its figures with that file.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +45,7 @@ clone of it, which compares its figures with that file.
    * - figure
      - target
      - release 1.0.1
-     - release 1.1 candidate (``cc4b76f``)
+     - release 1.1 candidate (``9641406``)
    * - sign-off
      - SIGNOFF PASS, both modes
      - SIGNOFF PASS, 28 checks
@@ -47,43 +53,43 @@ clone of it, which compares its figures with that file.
    * - power on the workload, TT
      - 1.1: ≤ 116 mW
      - 203.49 mW
-     - 105.01 mW
+     - 105.33 mW
    * - macros' own power; standard cells' power
      - 1.1: ≤ 10 mW; ≤ 40 mW
      - 91.59; 45.90 mW
-     - 8.70; 30.31 mW
+     - 8.70; 30.63 mW
    * - cell area
      - 1.1: ≤ 20,000 um²
      - 20,805.5 um²
-     - 19,500.9 um²
+     - 19,820.4 um²
    * - hold buffers and delay cells
      - 1.1: ≤ 10,000
      - 20,698
-     - 4,015
+     - 4,283
    * - SLVT cells
      - 1.1: no more than 1.0.1's count
      - 21,917
-     - 5,390
+     - 5,360
    * - setup, func, SS / TT / FF
      - ≥ 0; 1.1: ≥ +8.6 ps at SS
      - +13.6 / +116.2 / +161.6 ps
-     - +11.0 / +108.9 / +155.9 ps
+     - +11.1 / +111.2 / +164.7 ps
    * - hold, both modes, worst
      - ≥ 0; 1.1: ≥ +4.2 ps
      - +9.2 ps (FF)
-     - +10.7 ps (FF)
+     - +10.5 ps (FF)
    * - clk_core insertion and skew, SS
      - ≤ 380 ps, ≤ 60 ps
      - 320.5 ps, 43.0 ps
-     - 348.7 ps, 51.3 ps
+     - 366.9 ps, 54.2 ps
    * - mean clk_core latency from the pin, SS, no derate
      - the top balances against it
      - 281.0 ps
-     - 304.8 ps
+     - 319.9 ps
    * - static IR drop, VDD / VSS
      - ≤ 2% per rail
      - 1.49% / 1.64%
-     - 0.89% / 1.14%
+     - 0.89% / 1.09%
    * - bench figures (rx beats, hit pieces, lanes, sustained, random page, latency)
      - none worse than 1.0.1
      - 970, 2,000, 500, 500, 2,000, 12

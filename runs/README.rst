@@ -303,8 +303,35 @@ is the router's violation count. Times are in ps, TNS in ns, areas in um²
      - not recorded
      - 0 router violations
      - 19,501 + 30,707, 63.8%, 105.0 mW
+   * - `staging check, one cycle <30_staging_check.rst>`_
+     - 1.1 with a single-cycle staging check (not committed)
+     - detailed route, stopped (setup missed on the check's path)
+     - -148.5 (flow)
+     - not recorded
+     - +6.2 (flow)
+     - not recorded
+     - not recorded
+     - 19,823 + 30,707
+   * - `staging check, pipelined <30_staging_check.rst>`_
+     - 1.1, commit c436f80, flow of 76112f6
+     - GDS, clock report failed (clk_core 385.8 ps at SS)
+     - +11.0 (flow)
+     - 0
+     - +11.0 (flow)
+     - not recorded
+     - 0 router violations
+     - 19,834 + 30,707
+   * - `staging check, root buffer <30_staging_check.rst>`_
+     - 1.1, commit c436f80 (clean clone of 9641406)
+     - GDS, whole sign-off (SIGNOFF PASS), hand-off
+     - +11.1
+     - 0
+     - +10.5 (FF)
+     - not recorded
+     - 0 router violations
+     - 19,820 + 30,707, 64.2%, 105.3 mW
 
 The pictures are of the layout of release 1.1 with the pins at their 1.0.1 places (BANKS 4,
-die 239.3 by 334.8 um): placed.png after placement of the repaired RTL of commit 87dd24b, and
-layout.png after routing the repaired RTL of commit 87dd24b, without the supply mesh and fill. Release 1.0.1's pictures are at its commit. The fourth staging macro of each group stands
+die 239.3 by 334.8 um): placed.png after placement of the RTL of commit c436f80, and
+layout.png after routing it (build of 9641406), without the supply mesh and fill. Release 1.0.1's pictures are at its commit. The fourth staging macro of each group stands
 south of the east columns, because columns of four do not fit the core height.
