@@ -132,7 +132,7 @@ cells, 3,624 taps, 22 macros).
   The clock pin latencies that the top balances against rose by 38.9 ps at SS against 1.0.1
   (`doc/integration.rst`).
 - The layout of `8d7201c` read a static IR drop of 1.96% on VSS at a clock leaf buffer, whose
-  cause was not looked for; the repaired layout reads 1.14%.
+  cause was not looked for; the layout of `9641406` reads 1.09%.
 - The wrapper checks are the only check that sees a macro gate closed in the first cycle after
   the core reset; no bench run reads rows 0, 256, 512 or 768 after a reset, and the step that
   would has not been added (`tb/README.rst`).
