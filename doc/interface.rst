@@ -428,11 +428,12 @@ a command only with byte 0 enabled.
   sets ``IRQ_STATUS`` bit 3, only when staging frees its slots, one piece at a time at two core
   cycles per 64-byte slot and two more per piece (a slot read can wait one more cycle for a
   park). A cancelled parked piece is therefore counted up to 2,062 core cycles after its fault
-  completion is taken, its acknowledge or ``ats_up`` rising. That figure is for a full buffer
-  of 512 one-slot pieces (eight 4 KiB pieces take 1,054), while staging replays no other piece
-  meanwhile, no hit received ahead of a cancelled piece waits for the host port, and every
-  cancelled piece has been received whole. Otherwise it counts from the later of the last host
-  beat of those replays and hits and the last receive beat of the cancelled piece.
+  completion is processed (section Pieces and translation), its invalidation's acknowledge is
+  sent, or ``ats_up`` rises after its q reset. That figure is for a full buffer of 512 one-slot
+  pieces (eight 4 KiB pieces take 1,054), while staging replays no other piece meanwhile, no hit
+  received ahead of a cancelled piece waits for the host port, and every cancelled piece has
+  been received whole. Otherwise it counts from the later of the last host beat of those
+  replays and hits and the last receive beat of the cancelled piece.
 
 Resets
 ------
